@@ -1,0 +1,156 @@
+Floydada-NR design review
+=========================
+
+The plan was reviewed before any design work by readers who had no part in it and had only the
+targets and the plan. They worked concrete cases through it (area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the
+design's own hazards) and reported only the faults that they could show. Cases 1 to 12 are
+theirs. Cases 13 to 18 were found on a second reading of the plan. Every fix below is in the
+design specification and the interface specification. None of the covering tests or runs
+exists yet, so every case stays open until its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - 1
+     - Two back-to-back feeder reads are followed by a frozen edge. If the macro is clocked on
+       that edge, the bank read register loses a row or takes X, and the control store loses a
+       word the same way.
+     - high
+     - Every SRAM clock passes through a clock gate enabled by ``run``, so a frozen edge never
+       reaches a macro.
+     - Backpressure run, with east back-pressure toggling during back-to-back feeder reads,
+       compared bit-exact with the model.
+   * - 2
+     - All tiles use their banks about 80% of cycles at the same program points. A group sent
+       as 128 consecutive beats to one bank lands at about 0.2 beat a cycle, so a pass takes
+       2,600 to 5,100 cycles, and a beat that arrives while its bank is busy overwrites the one
+       in the skid register.
+     - high
+     - The groups of a pass are interleaved row by row (beat ``j`` to bank ``j mod 8``). The
+       writer stages one row per bank and drops ``s_axis_tready`` when the target row is full,
+       and the program leaves a feeder-free word in every 16.
+     - Sustained workload (``FIGURE group_cycles`` at most 2,000) and a bursty west-stream run.
+   * - 3
+     - Stored words carry literal row addresses, so the forward transform alone needs 256
+       distinct words and the whole schedule about 1,000, against a 256-word store.
+     - high
+     - The sequencer fills each word's row from pointer registers that step with the loops.
+     - The sustained workload's program assembles into the 256-word store.
+   * - 4
+     - With one chain slot a word and a named tile to fill it, the 1,024 output rows need 1,024
+       words with distinct tiles at the end of each group. That does not fit in 2,000 cycles
+       beside about 1,600 FMA issues.
+     - high
+     - Each tile has an 8-row output queue. A row takes the first empty chain slot that passes
+       its tile, and ``queue_full`` stops the core through ``run``.
+     - Sustained workload, and an assertion that no queue overflows.
+   * - 5
+     - No tile pin, word field or bank row carries the hard threshold, so the compare has
+       nothing to compare with.
+     - medium
+     - The sequencer fills a 16-bit immediate in each word from the active threshold
+       registers, and the immediate is a transport source.
+     - Config run with two threshold values across passes.
+   * - 6
+     - A threshold or loop count sent for the next pass is written in the middle of the current
+       pass, and the rest of that pass uses it. A control-word packet writes a store that is
+       read every cycle.
+     - high
+     - Thresholds and loop counts go to pending registers that become active at the swap of
+       the halves. A control-word packet waits with ``s_axis_tready`` low until the sequencer
+       is idle.
+     - Config run that sends configuration in the middle of a pass.
+   * - 7
+     - Reset is asserted in cycle N, but ``s_axis_tready`` shows 1 until the end of N, so a beat
+       is accepted on the edge where the decoder resets and is lost.
+     - medium
+     - The handshake registers enter reset one cycle before the logic behind them and leave it
+       no earlier.
+     - Reset run, which resets in mid-traffic and attempts a transfer in the first cycle after
+       reset ends.
+   * - 8
+     - About 2,300 bus nets cross every vertical cut of the top, against about 3,200 tracks in
+       a 60 um feeder band and over the macros. That is 96% after the router's layer
+       adjustment.
+     - high
+     - The feeder band is 100 um and the top about 640 x 320 um, which brings the use to about
+       67% of the usable tracks.
+     - Top global route and its congestion map, before any other tuning of the top.
+   * - 9
+     - With the SRAM clock pins at the registers' arrival, the 9 x 138 macro inputs with 50 ps
+       of hold need about 6,200 hold buffers, 11 to 13% of the top's cell area against a limit
+       of 8%.
+     - medium
+     - The SRAM clock pins are clocked about 60 ps ahead of the registers, within the 100 ps
+       skew limit.
+     - Hold-buffer area script and flat clock skew script.
+   * - 10
+     - The feeders and bank ports alone need about 11,700 cells before repeaters and staging,
+       so the top comes to 24,000 to 30,000 cells rather than the planned 16,000.
+     - medium
+     - The first synthesis counts the top, and the specification then corrects its planned
+       size. No function is cut and nothing is padded.
+     - First synthesis cell count, recorded in ``runs/``.
+   * - 11
+     - The kit's SRAM model ORs a write into the old word and drives X after an edge with
+       ``ce_in`` low, so in-place transforms would not match the reference model.
+     - medium
+     - We write our own behavioural model of the macro and name it as the macro's model.
+     - Bench runs with in-place write-back, on RTL and in gate simulation.
+   * - 12
+     - Without packing the in-lane Haar levels the FMA count is about 1,940 issues a group, not
+       the 1,700 first planned.
+     - medium
+     - The in-lane levels take 1.75 FMA issues a row through lane exchanges and select merges,
+       about 1,620 issues a group.
+     - Sustained workload (``FIGURE group_cycles``).
+   * - 13
+     - Pushes that start late stretch the pass past 2,000 cycles. With about 1,168 FMA issues
+       before the first push, 1,024 rows through the one east port at one a cycle end near
+       cycle 2,190.
+     - high
+     - The program interleaves pushes of finished rows with the remaining work, and the
+       schedule budget counts output port cycles (about 1,980 of 2,000 planned).
+     - Sustained workload (``FIGURE group_cycles``).
+   * - 14
+     - A threshold or loop-count packet sent for a later pass overwrites the pending value of a
+       pass that is already fully loaded.
+     - high
+     - A configuration packet that follows the last data beat of a pass waits, with
+       ``s_axis_tready`` low, until that pass has started.
+     - Config run.
+   * - 15
+     - Reset does not reach the core registers while ``run`` is low, because ``run`` gates
+       their clocks.
+     - high
+     - Every clock gate driven by ``run`` or ``chain_run`` is held open while reset is
+       asserted.
+     - Reset run, which resets during an output stall.
+   * - 16
+     - A pass can start while its control store is being rewritten.
+     - high
+     - A control-word packet waits while a fully accepted pass waits or runs, and no pass
+       starts from the packet's first accepted beat until its last word is written.
+     - Config run.
+   * - 17
+     - Control words loaded while ``run`` is low are lost, because the control store's clock
+       is gated.
+     - high
+     - A control-store write completes only on an edge where the store's clock runs, and the
+       decoder holds the word with ``s_axis_tready`` low until then.
+     - Config and backpressure runs.
+   * - 18
+     - The order of rows on the east stream depends on back-pressure, so no model can predict
+       it.
+     - medium
+     - Each row carries its tile and kind on ``m_axis_tuser``, ``m_axis_tlast`` marks each
+       tile's last row, the order is specified within a tile only, and the testbench compares
+       tile by tile.
+     - Every bench run.

@@ -1,0 +1,330 @@
+Floydada-NR interface
+=====================
+
+Floydada-NR (``nr_engine``) filters groups of sixteen 8x8 FP16 blocks. Rows arrive on a
+128-bit AXI4-Stream on the west edge, eight tiles (``nr_tile``) run one program from the
+control store on their own groups, and filtered rows leave on a 128-bit AXI4-Stream on
+the east edge. This document gives what is seen at the ports and what software controls.
+Everything runs on the single clock ``clk``, on its rising edge.
+
+A row is 128 bits holding eight binary16 values. Lane ``i`` is bits ``16*i+15:16*i``.
+
+Ports of the engine
+-------------------
+
+=====================  =====  =====  ===============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ===============================================
+``clk``                in     1      core clock, 800 MHz
+``rst_n``              in     1      reset, active low, asynchronous to ``clk``
+``s_axis_tdata``       in     128    west stream data
+``s_axis_tuser``       in     2      packet kind, see below
+``s_axis_tlast``       in     1      last beat of a packet
+``s_axis_tvalid``      in     1      west stream valid
+``s_axis_tready``      out    1      west stream ready
+``m_axis_tdata``       out    128    east stream data, one filtered or distance row
+``m_axis_tuser``       out    4      ``[2:0]`` tile number, ``[3]`` row kind (1 = distance)
+``m_axis_tlast``       out    1      last row of one tile's group
+``m_axis_tvalid``      out    1      east stream valid
+``m_axis_tready``      in     1      east stream ready
+``bank_conflict``      out    1      sticky flag, two feeders addressed one bank in one cycle
+``scan_en``            in     1      scan shift enable
+``test_mode``          in     1      test mode, bypasses the reset synchronizer
+``scan_in``            in     16     scan chain inputs
+``scan_out``           out    16     scan chain outputs
+=====================  =====  =====  ===============================================
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge where ``tvalid`` and
+``tready`` are both high. ``tkeep`` and ``tstrb`` are not used, and every beat is a whole row.
+
+West stream packets
+-------------------
+
+The kind of a packet is taken from ``s_axis_tuser`` on its first beat. ``s_axis_tlast``
+ends a packet.
+
+=============  ===================  ==========================================================
+``tuser``      Kind                 Beats
+=============  ===================  ==========================================================
+0              data                 rows of the groups of the next pass
+1              control words        one 128-bit control word a beat, stored from address 0
+2              configuration        one register write a beat
+3              reserved             accepted and discarded
+=============  ===================  ==========================================================
+
+Data
+~~~~
+
+One pass filters eight groups, one per tile, and takes 1,024 data beats. Tile ``k`` works on
+group ``k`` in bank ``k``. The groups are interleaved row by row: beat ``j`` of a pass goes to
+bank ``j mod 8``, row ``j div 8`` of that bank's next half. Row ``8*b + r`` of a group is
+row ``r`` of block ``b`` (block 0 is the reference block). A data beat counter counts the
+beats of the pass across packets, so a pass may be sent as one packet or as several, and
+``tlast`` has no meaning for data. Once all 1,024 beats of a pass are accepted, the next
+data beat waits until that pass has started.
+
+Control words
+~~~~~~~~~~~~~
+
+Beat ``n`` of a control-word packet is written to control store address ``n mod 256``.
+The words are written into the store only while the sequencer is idle. A control-word
+packet therefore waits, with ``s_axis_tready`` low, while a pass runs, and also while
+all 1,024 beats of the next pass have been accepted but that pass has not started, so the
+loaded groups run on the program that came before them in the stream. Once the first
+beat of a control-word packet is accepted, no pass starts until its last word is written.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each beat writes one pending register: ``tdata[7:0]`` is the register number and
+``tdata[31:16]`` the value. The pending registers are copied into the active ones when a
+pass starts, so a pass uses the values that were written before its start. A
+configuration packet that follows the last data beat of a pass waits, with
+``s_axis_tready`` low, until that pass has started, so it applies to the pass after it.
+
+========  ========  =====  ==========================================
+Number    Name      Bits   Use
+========  ========  =====  ==========================================
+0         THR0      16     immediate source 1, the hard threshold
+1         THR1      16     immediate source 2
+2         THR2      16     immediate source 3
+4 to 7    LOOP0-3   8      loop counts, ``value[7:0]``
+========  ========  =====  ==========================================
+
+Writes to other numbers are accepted and have no effect. Reset clears every register.
+
+Flow control of the west stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` is a register. It can be low for any of the reasons above, while the
+target bank's staging row is still full, and during reset. No beat is ever dropped once
+accepted, except by a reset.
+
+East stream
+-----------
+
+Each row that a tile pushes to its output queue leaves as one beat. ``m_axis_tuser[2:0]``
+gives the tile (and so the group), ``m_axis_tuser[3]`` the kind that the pushing word gave
+(0 for a filtered pixel row, 1 for a distance row), and ``m_axis_tlast`` the word's last
+flag. The rows of one tile leave in the order in which that tile pushed them. The order
+between rows of different tiles is not specified: it depends on back-pressure, because
+a tile's queue head takes the first empty slot of the result chain that passes it.
+``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is
+high and ``m_axis_tready`` low.
+
+A row pushed by tile 0 reaches ``m_axis_tdata`` at most 10 cycles after it enters tile
+0's result register, when ``m_axis_tready`` is high and the chain is free.
+
+Control words
+-------------
+
+A control word is 128 bits. The sequencer reads one word a cycle from the store, fills in
+its bank row and its immediate, and sends it to tile 0. Tile ``k`` executes each word
+exactly ``k`` running cycles after tile 0.
+
+Stored word
+~~~~~~~~~~~
+
+=========  ===================  ===============================================================
+Bits       Field                Meaning
+=========  ===================  ===============================================================
+2:0        ``fma_a``            source of FMA operand a
+5:3        ``fma_b``            source of FMA operand b
+8:6        ``fma_c``            source of FMA operand c
+9          ``fma_en``           issue an FMA
+10         ``fma_neg_prod``     negate the product
+11         ``fma_neg_c``        negate the addend
+12         ``fma_b_one``        use +1.0 for b
+13         ``fma_c_zero``       use -0.0 for c
+16:14      ``cmp_a``            source of compare operand a
+19:17      ``cmp_b``            source of compare operand b
+22:20      ``cmp_op``           compare operation
+23         ``cmp_en``           issue a compare operation
+31:24      ``lane_mask``        per-lane select for the select operation
+33:32      ``exchange``         lane exchange on source 3: 0 none, 1, 2, 3 = distance 1, 2, 4
+36:34      ``rf_read0``         register read port 0 address
+39:37      ``rf_read1``         register read port 1 address
+42:40      ``rf_read2``         register read port 2 address
+45:43      ``rf_write_addr``    register write address
+48:46      ``rf_write_src``     source written to the register file
+49         ``rf_write_en``      write the register file
+50         ``fd_en``            one feeder access
+51         ``fd_write``         1 = write, 0 = read
+52         ``fd_home``          1 = the tile's own bank, 0 = bank ``fd_bank``
+55:53      ``fd_bank``          bank number
+62:56      ``fd_offset``        row offset, added to the selected pointer
+63         ``fd_other_half``    1 = the other half of the bank
+66:64      ``fd_write_src``     source of the feeder write data
+69:67      ``push_src``         source pushed to the output queue
+70         ``push_en``          push one row
+71         ``push_kind``        kind tag of the row, 1 = distance
+72         ``push_last``        last flag of the row
+79:73      reserved             written as 0
+95:80      ``imm``              literal immediate
+97:96      ``ptr_sel``          pointer added to ``fd_offset``
+99:98      ``imm_sel``          0 literal ``imm``, 1 THR0, 2 THR1, 3 THR2
+101:100    ``loop``             0 none, 1 end of inner loop, 2 end of outer loop, 3 end of program
+103:102    ``count_sel``        loop count register LOOP0 to LOOP3
+111:104    ``target``           address of the loop's first word
+113:112    ``step_sel``         pointer stepped after this word
+120:114    ``step``             added to that pointer, modulo 128
+124:121    ``clear``            mask of pointers cleared after this word
+127:125    reserved             written as 0
+=========  ===================  ===============================================================
+
+Issued word
+~~~~~~~~~~~
+
+The word that the tiles receive has bits 79:0 as stored, except bits 63:56, which hold the
+bank row: ``row[6:0] = (pointer[ptr_sel] + fd_offset) mod 128`` and
+``row[7] = current_half xor fd_other_half``. Bits 95:80 hold the immediate chosen by
+``imm_sel``. Bits 127:96 are zero.
+
+Sources
+~~~~~~~
+
+Every operand, write and push field selects one of eight sources. The values are those
+that the tile holds in the cycle in which it executes the word.
+
+====  ===========  ===========================================================================
+Code  Name         Value
+====  ===========  ===========================================================================
+0     RF0          register file read port 0 (``rf_read0``)
+1     RF1          read port 1 (``rf_read1``)
+2     RF2          read port 2 (``rf_read2``)
+3     RF0X         read port 0 with lanes exchanged: lane ``i`` takes lane ``i xor d``
+4     FMA          the FMA result register
+5     CMP          the compare result register
+6     FEED         the feeder input register
+7     IMM          the issued immediate in every lane
+====  ===========  ===========================================================================
+
+With ``exchange`` 0, RF0X equals RF0.
+
+Execution timing
+~~~~~~~~~~~~~~~~
+
+Let a tile execute word ``w`` in cycle ``t``. The word's fields then act as follows, in
+running cycles of that tile.
+
+=============================  ===============================================================
+Field                          Effect
+=============================  ===============================================================
+register write                 the register is written at the end of cycle ``t``, and word
+                               ``w+1`` reads the new value
+push                           the source value enters the output queue at the end of ``t``
+FMA                            the result register changes at the end of cycle ``t+4``, so
+                               word ``w+5`` and later read it through source FMA
+compare                        the result register changes at the end of cycle ``t+1``, so
+                               word ``w+2`` and later read it through source CMP
+feeder read                    the bank is read at the end of ``t+2``, and the row reaches the
+                               feeder input register at the end of ``t+5``, so word ``w+6``
+                               and later read it through source FEED
+feeder write                   the bank row is written at the end of ``t+2`` with the source
+                               value of cycle ``t``
+=============================  ===============================================================
+
+The FMA and compare result registers and the feeder input register hold their values
+until the next result arrives. Operand fetch therefore takes four cycles from the bank
+read (end of ``t+2``) to the lane input register (end of ``t+6``).
+
+A read by word ``w+1`` of a row written by word ``w`` of the same tile returns the new data.
+
+FMA
+~~~
+
+The FMA computes ``(-1)^neg_prod * a * b + (-1)^neg_c * c`` in IEEE binary16 with one
+rounding, round to nearest, ties to even.
+
+#. ``b`` is +1.0 when ``fma_b_one`` is set, and ``c`` is -0.0 when ``fma_c_zero`` is set.
+#. Subnormal operands are replaced by zero of the same sign.
+#. The product sign is ``sign(a) xor sign(b) xor neg_prod``, the addend sign
+   ``sign(c) xor neg_c``.
+#. A NaN operand, infinity times zero, or infinities of opposite signs in the sum give the
+   canonical NaN 0x7E00.
+#. Otherwise an infinite product gives infinity with the product sign, and an infinite
+   addend gives itself.
+#. Otherwise the exact sum is rounded once to 11 significant bits, with an unbounded
+   exponent range.
+#. With a zero product, a non-zero addend is the result. Two zeros give -0 when both are
+   negative and +0 otherwise. A non-zero product that cancels the addend exactly gives +0.
+#. A rounded magnitude of 2^16 or more gives infinity, and a non-zero rounded magnitude
+   below 2^-14 gives zero, each with the sign of the result.
+
+Compare and select
+~~~~~~~~~~~~~~~~~~
+
+These operations work on bit patterns and flush nothing. NaN means exponent 31 with a
+non-zero fraction.
+
+====  ===========  ==========================================================================
+Op    Name         Result in each lane
+====  ===========  ==========================================================================
+0     pass         a
+1     abs          a with bit 15 cleared
+2     min          0x7E00 if a or b is NaN, else the smaller by value, with -0 below +0,
+                   and a when they are equal
+3     threshold    0x7E00 if a or b is NaN, else a when ``a[14:0] >= b[14:0]``, else +0
+4     select       b where ``lane_mask`` has the lane's bit set, else a
+5-7   reserved     a
+====  ===========  ==========================================================================
+
+Sequencer
+---------
+
+The sequencer is idle after reset. A pass starts when the sequencer is idle, the previous
+pass has ended, all eight next halves hold their 128 rows, and no control-word packet is
+being written. At the start the halves swap, the pending registers become active, the
+pointers and loop counters clear, and the sequencer begins at address 0. It then issues one
+word each running cycle.
+
+A loop-end field acts one word late: the word after the marked word always issues, so it
+belongs to the loop body. When a word with ``loop`` 1 or 2 issues, its counter (inner or
+outer) is compared with ``LOOPn - 1``, where ``n`` is ``count_sel``. While it is smaller,
+the counter increments and the word after next is the one at ``target``. Otherwise the
+counter clears and the sequence goes on. A count of 0 or 1 runs the body once. A word with
+``loop`` 3 ends the program after the word that follows it. The pass ends 16 running
+cycles after that last word issues.
+
+After each word, pointer ``step_sel`` adds ``step``, and then the pointers in ``clear`` are
+set to 0. The row of a word is computed with the pointer values from before its own step.
+
+Banks and feeders
+-----------------
+
+Each bank holds 256 rows: the current group of its tile in one half and the next group in
+the other. A half is rows 0 to 127 or 128 to 255. After reset the current half is rows 0 to
+127 and data is written to rows 128 to 255.
+
+A bank serves at most one access a cycle. When several feeders address one bank in one
+cycle, the lowest tile number wins, the other accesses are dropped, and ``bank_conflict``
+is set until reset. A dropped read delivers the bank read register as it stands: the row
+that the winner read, or, if the winner wrote, the row of that bank's last read. A dropped
+write changes nothing. The stream writer takes only cycles in which no feeder addresses
+the bank.
+
+Output queues and the result chain
+----------------------------------
+
+Each tile has an eight-row output queue. When no row from the west fills the tile's
+result-chain slot, the queue head takes it. A tile whose queue is nearly full stops every
+core register of the engine (sequencer, tiles, feeders, banks) until it has room, so no row
+is lost and every latency above is kept. When the east stream stalls, the result chain
+stops too, and the queues fill.
+
+Reset
+-----
+
+``rst_n`` passes a two-stage synchronizer, bypassed when ``test_mode`` is high. Counting
+edges from the first edge that samples ``rst_n`` low (edge 0), ``s_axis_tready`` and
+``m_axis_tvalid`` are low from edge 2 on, and the rest of the top is in reset from edge 3
+on and the tiles from edge 4 on. A beat accepted on edge 2 or before is discarded. After
+the first edge that samples ``rst_n`` high (edge 0), ``s_axis_tready`` can rise at edge 3,
+and a beat can be accepted from edge 4 on. The stream logic and the top leave reset at
+edge 3, and the tiles at edge 4.
+
+While reset is asserted the clock gates of the core and of the result chain are held
+open, so that every register is reset even when the engine was stopped by back-pressure.
+Reset clears the sequencer, the pointers, the loop counters, the active and pending
+registers, the staging rows, the queues, the result chain, the merger and
+``bank_conflict``. It does not clear the banks or the control store.

@@ -1,0 +1,567 @@
+Floydada-NR design specification
+================================
+
+Design
+------
+
+Floydada-NR is the FP16 denoising engine of one camera pipe in the ISP. It takes groups of
+sixteen 8x8 blocks from the line buffer on a 128-bit AXI4-Stream at its west edge, computes
+the distance of each block to the group's reference block, runs the 3D Haar transform, hard
+threshold and inverse transform of the group, and sends the filtered rows and the distance
+rows east to the aggregation block on a second 128-bit stream. Eight identical tiles do the
+arithmetic. Each tile works on its own group in its own scratchpad bank, and all eight run one
+statically scheduled program of 128-bit control words that the top's sequencer issues one a
+cycle. The engine is built on ASAP7 at 800 MHz (1,250 ps at SS, 0.63 V, 100 C) and finishes
+eight groups every 2,000 cycles. The ports, the control word, the arithmetic and the registers
+that software sees are given in the interface specification (Floydada-NR interface). This
+document is the plan that we build from.
+
+Nothing has been synthesized, placed or simulated yet. Every cell count, area, delay and cycle
+count below is a plan estimate, marked "(plan)" where it stands beside a limit, and the first
+run that measures it replaces it here.
+
+Levels and names
+----------------
+
+The engine is hardened in two levels. The tile is hardened once and placed eight times in one
+row, and the top holds the tiles, the memories and the logic that feeds them.
+
+===================================================  ==================================================
+Item                                                 Name
+===================================================  ==================================================
+tile level (module, sign-off configuration, limits)  ``nr_tile``
+top level (module, sign-off configuration, limits)   ``nr_engine``
+clock port and SDC clock at both levels              ``clk``
+functional mode                                      ``func`` (``clk`` at 1.25 ns, ``scan_en`` = 0,
+                                                     ``test_mode`` = 0)
+scan shift mode                                      ``shift`` (``clk`` at 10 ns, ``scan_en`` = 1,
+                                                     ``test_mode`` = 1)
+reset                                                ``rst_n``, active low
+FP16 lanes per tile                                  ``LANES``, 4 to 8, planned 8
+===================================================  ==================================================
+
+There is one clock domain. The SDC must create the clock as ``clk`` in both modes and name the
+modes ``func`` and ``shift``, because the sign-off limits are written against these names.
+
+The interface fixes a row at eight FP16 values. With ``LANES`` below 8 a tile would need two
+issues for each row, and that mapping is not defined yet. We hold ``LANES`` at 8 until trial
+synthesis reports the tile's area.
+
+Units
+-----
+
+======  ============================  ====================================================  ================
+Level   Unit                          Function                                              Cells (plan)
+======  ============================  ====================================================  ================
+tile    FMA                           eight FP16 fused multiply-add lanes, four pipeline    14,000
+                                      stages
+tile    compare/select                eight lanes of pass, abs, min, threshold and select,  1,500
+                                      one stage
+tile    register file                 8 x 128 bits, three read ports and one write port,    4,000
+                                      one clock gate per entry
+tile    transport                     operand muxes from the eight sources into every unit  3,500
+                                      input, lane exchange on source RF0X
+tile    output queue                  eight rows waiting for a free result-chain slot       2,500
+tile    control                       word decode, word and chain feedthrough, feeder       1,500
+                                      request and write registers
+tile    total                                                                               27,000
+top     packet decoder and stream     parses the west stream, stages one row per bank,      2,500
+        writer                        writes the banks, the pending registers and the
+                                      control store
+top     sequencer                     steps the control store with loop counters and        1,500
+                                      pointers, fills each word's bank row and immediate
+top     feeders and bank ports        eight feeders, eight bank ports with arbitration,     10,000 to 20,000
+                                      read and write buses across the row
+top     output merger                 8-row FIFO, framing, east skid register               2,000
+top     reset, run and clock control  reset synchronizer, distribution of reset, ``run``    500
+                                      and ``chain_run``
+top     total                                                                               16,000
+engine  total                         eight tiles and the top                               232,000
+======  ============================  ====================================================  ================
+
+The top's units add up to 16,500 with the lower feeder figure. A count of the feeders' bus
+registers, 8:1 selects and staging rows gives 24,000 to 30,000, and the planned 16,000 is
+probably low. The first synthesis counts the top, and we then correct its planned size here
+without cutting any function or adding logic to reach a size.
+
+Memories are nine ``fakeram_256x128`` macros of the ASAP7 platform (16.72 x 84 um, every pin
+on the west edge on M4, typical timing view only): eight scratchpad banks and the control
+store. Each macro sits behind one wrapper module. The kit's Verilog model ORs a write into the
+old word and drives X after an edge with ``ce_in`` low, which would not match the reference
+model for in-place transforms. We therefore write our own behavioural model (a write
+overwrites, a read during a write returns the old data, an edge without enable gives X) and name
+it as the macro's model. Apart from the register files, the output queues, the staging rows and
+the merger FIFO, no memory is built from flip-flops.
+
+Data flow
+---------
+
+The sequencer reads one word a cycle from the control store, fills in the bank row from its
+pointer registers and the immediate from the active threshold registers, and registers the
+word with a valid bit into tile 0. Every tile registers the word once and passes it east, so
+tile ``k`` executes a word ``k`` running cycles after tile 0. One word can issue an FMA, a
+compare, three register reads, a register write, a feeder access and a push, all in the same
+cycle. Each tile uses its home bank (bank ``k`` for tile ``k``) unless the word names another.
+
+Operand fetch
+~~~~~~~~~~~~~
+
+Each stage below is one register, and none can be added or removed, because the static schedule
+counts on a fixed fetch latency. Let a tile execute a feeder read in cycle ``t``. Each row of
+the table is the edge at the end of the cycle given.
+
+=======  =======  ============================================  =============================
+Edge     Cycle    Register                                      Where
+=======  =======  ============================================  =============================
+request  ``t``    tile request register (``fd_req_*``)          tile ``k``, north edge
+request  ``t+1``  feeder request register, bus to bank ``b``    feeder band, above tile ``k``
+E0       ``t+2``  SRAM latches the address                      bank ``b``, SRAM row
+E1       ``t+3``  bank read register                            west of SRAM ``b``
+E2       ``t+4``  feeder read register, after the 8:1 bank      feeder band, above tile ``k``
+                  select
+E3       ``t+5``  feeder input register (source FEED)           tile ``k``, north edge
+E4       ``t+6``  lane input register, after the transport mux  tile ``k``, at the lane
+=======  =======  ============================================  =============================
+
+From the bank read at E0 to the lane input register at E4 is four edges, which is exactly the
+specification's limit. A write takes the same two request edges and writes the row at E0 with
+the value that its source had in cycle ``t``. The longest wire of the top is E1 to E2, from any
+bank to any feeder, up to seven tile pitches (about 480 um). That path therefore has a whole
+cycle to itself, and so does the request bus from the feeder request register to E0, which
+crosses the row the other way.
+
+Result chain
+~~~~~~~~~~~~
+
+A push puts one row (a filtered pixel row or a distance row) into the tile's 8-row output
+queue. The result chain is one register per tile carrying 128 data bits, a valid bit and a
+5-bit tag (tile number, kind, last). A row that arrives from the west keeps its slot. An empty
+slot takes the head of the tile's queue, tagged with the tile's number. The eight tiles thus
+share the chain without a static slot plan, and the order between tiles depends on
+back-pressure. Only the order within one tile is specified, and the testbench compares the
+east stream tile by tile.
+
+=================================  ==========================
+Edges after the row enters tile 0  Register
+=================================  ==========================
+0                                  tile 0 chain register
+``k`` (1 to 7)                     tile ``k`` chain register
+8                                  merger FIFO
+9                                  ``m_axis`` output register
+=================================  ==========================
+
+A row from tile 0 is therefore on ``m_axis_tdata`` nine edges after it enters the chain, one
+inside the specification's limit of 10. Each hop is a register, a few buffers and one 10 um
+channel. These paths are short, and their risk is hold (see Tile port budgets).
+
+Flow control
+------------
+
+Two enables stop parts of the engine. Each is computed at the top and registered once in every
+tile near its south edge, and all copies change on the same edge.
+
+=============  ========================================  ========================================
+Enable         Moves                                     Falls when
+=============  ========================================  ========================================
+``run``        sequencer, control store, the core        a tile's output queue could overflow
+               registers of every tile, feeders, bank    from the pushes that may still arrive
+               ports, all nine SRAMs
+``chain_run``  result chain and the queue heads          the merger FIFO could overflow from the
+                                                         rows that the chain may still deliver
+=============  ========================================  ========================================
+
+While ``run`` is low every core register holds, as if the edge had not happened. Every latency
+of the schedule is counted in running cycles. A stop at any point therefore changes the timing
+at the ports but not a result. A tile raises ``queue_full`` at five of its eight rows. The top
+ORs the eight flags into a register and each tile registers ``run`` again, so up to three more
+pushes can land after the count of five is seen. The merger FIFO drops ``chain_run`` by the same
+rule, with room left for the rows still on their way.
+
+The packet decoder, the staging rows, the merger's read side and skid register, and the reset
+and run control are not frozen. The registers below run on the free clock, because the gated
+clocks depend on them or the ports must answer during a stop.
+
+============================  =====  ====================================================
+Register                      Level  Purpose
+============================  =====  ====================================================
+reset synchronizer, 2 stages  top    brings ``rst_n`` onto ``clk``
+reset copy                    top    resets the top, feeds each tile's reset register
+handshake registers           top    ``s_axis_tready``, ``m_axis_tvalid`` and their skid
+                                     registers
+``run``, ``chain_run``        top    OR of the ``queue_full`` flags, merger FIFO level
+run, chain and reset copies   tile   enables of the tile's core and chain clock gates
+``queue_full``                tile   output queue at five rows or more
+============================  =====  ====================================================
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The nine macros are frozen through their clocks, not their enables. Each macro's clock passes
+through its own clock gate, enabled by ``run``. We need this for three reasons:
+
+* A macro's output changes after every enabled edge and becomes unknown after an edge with
+  ``ce_in`` low, so it cannot keep a row across a frozen edge. Take back-to-back reads of rows
+  R1 and R2 followed by a frozen edge. If the SRAM were clocked on that edge, the bank read
+  register would later take R3 or X instead of R2.
+* A write in flight must happen once, on the running edge that the schedule counts.
+* The sequencer reads the control store every running cycle and must stop with it.
+
+As a consequence, the stream writer and the control-store writes use only running edges. A
+write completes only on an edge where the macro's clock runs, and until then the decoder holds
+the beat with ``s_axis_tready`` low. Note that a long east stall keeps ``run`` low and so also
+stalls the west stream. Inside the tile, ``run`` and ``chain_run`` enable the core and chain
+clock gates, and the per-entry gates of the register file and the queues include ``run`` in
+their enables.
+
+Banks, passes and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank serves one access a cycle. Feeder requests have priority. If two feeders address one bank
+in the same cycle the lower tile number wins, the other access is dropped and ``bank_conflict``
+is set (the outcome is given in the interface specification). A correct program does not do
+this, and ``bank_conflict`` therefore reports a program fault. The stream writer takes running
+cycles in which no feeder addresses the bank. Beat ``j`` of a pass goes to bank ``j mod 8`` and
+the writer stages one row per bank, so ``s_axis_tready`` falls when the staging row of the next
+beat's bank is still full.
+
+Each bank holds the current group of its tile in one half and the next group in the other. A
+pass starts when the sequencer is idle, the previous pass has ended, all eight next halves are
+full and no control-word packet is being written. The halves then swap, the pending thresholds
+and loop counts become active, and the sequencer starts at address 0. Configuration and control
+words apply to the pass that follows them in the stream, and three rules keep it so:
+
+* A configuration packet that follows the last data beat of a pass waits, with
+  ``s_axis_tready`` low, until that pass has started. It cannot overwrite the pending values of
+  a pass that is already loaded.
+* A control-word packet waits while a pass runs and while a fully loaded pass waits to start.
+  From its first accepted beat until its last word is written, no pass starts.
+* A control-store write completes only on an edge where the store's clock runs.
+
+Throughput
+----------
+
+Each tile must filter one group in at most 2,000 cycles. The table counts the work of one group
+with the in-lane Haar levels packed through lane exchanges and select merges, at 1.75 FMA
+issues a row instead of 3. These are plan figures. The model's program will replace them, and
+the sustained workload measures the pass (``FIGURE group_cycles``).
+
+========================================  ==============================  ===============
+Work per group                            FMA issues                      Feeder accesses
+========================================  ==============================  ===============
+15 block distances                        240                             128
+forward Haar over lanes, rows and blocks  688                             512
+hard threshold                            0 (compare, in the same words)  0
+inverse Haar, then push                   688                             384
+total                                     about 1,620                     about 1,030
+========================================  ==============================  ===============
+
+Each direction of the transform takes 224 issues in the lanes (128 rows at 1.75), 224 across the
+rows of each block (16 blocks at 14) and 240 across the blocks (8 row positions at 30). A
+distance takes 16 issues (a difference and a square-accumulate for each of its 8 rows). Against
+the 2,000 cycles of a pass this uses each resource as follows.
+
+===============================  ====================  ==============
+Resource, for each tile or port  Cycles a pass (plan)  Share of 2,000
+===============================  ====================  ==============
+FMA issue slot                   1,620                 81%
+home bank, feeder accesses       1,030                 52%
+home bank, stream writer         128                   6%
+west port, data beats            1,024                 51%
+east port, 8 tiles at 143 rows   1,144                 57%
+===============================  ====================  ==============
+
+Each bank has about 970 free cycles, of which the stream writer needs 128. The program leaves at
+least one feeder-free word in every 16, which bounds the wait of a staged row at 16 running
+cycles. That rule alone would give 125 free cycles a pass, three short of the 128 writes. The
+west stream's rate therefore rests on the free cycles that the program has anyway.
+
+The east port shapes the program. A tile pushes 143 rows a pass (128 pixel rows and 15 distance
+rows), and the eight tiles push at the same program points one cycle apart. The port moves one
+row a cycle, so each tile gets one row every eight cycles, and its 128 pixel rows need 1,024
+cycles of port time. The distances must come first, because the in-place transform overwrites
+the blocks that they compare, and their rows leave during the forward transform. The first
+pixel row is then final no earlier than about 240 + 688 = 928 FMA issues into the pass. The pass
+takes at least 928 + 1,024 = 1,952 cycles, plus the 16 cycles at the end of a pass and a few
+cycles of pipeline fill, about 1,980 cycles (plan). The inverse transform must therefore finish
+pixel rows from its first words and push each row as soon as it is final, interleaved with the
+remaining work. If the program instead pushed only after the inverse across the blocks (about
+1,168 issues in), the pass would take about 1,168 + 1,024 = 2,192 cycles. The margin of about 20
+cycles is the main schedule risk, and the sustained workload is the run that decides it.
+
+Clocks
+------
+
+There is one clock, ``clk``, at 800 MHz in ``func`` and 100 MHz in ``shift``. Its pin is on the
+south edge at the middle of the die. We design the top's tree rather than leave it to stock
+clock tree synthesis:
+
+* a trunk along the south strip with eight balanced branches to the tile clock pins,
+* one branch north through the middle channel (between tiles 3 and 4) to a spine in the feeder
+  band, which clocks the top's registers and the nine SRAM clock gates.
+
+The top branch is delayed to match the tile's own tree. All registers of the engine, in the
+tiles and at the top, then share one arrival.
+
+=======================================  =====================  ==================================
+Item                                     Specification's limit  Plan
+=======================================  =====================  ==================================
+insertion, ``clk`` pin to any register   595 ps                 about 500 ps (300 at the top and
+                                                                200 in the tile)
+tile's own tree                                                 about 200 ps, 30 ps skew
+skew among all registers, tiles and top  100 ps                 40 ps (500 ps, plus or minus 20)
+SRAM clock pins                                                 about 440 ps, 60 ps early
+skew with the SRAM clock pins included   100 ps                 about 90 ps (430 to 520 ps)
+=======================================  =====================  ==================================
+
+The macros' view gives 50 ps of setup and hold on each of their 138 inputs and 218 ps from clock
+to output. It is a typical view only, and these figures are estimates. With the SRAM clocks at
+the registers' arrival, each of the 9 x 138 = 1,242 inputs would need about 50 ps of hold delay
+on top of the 8 ps uncertainty. That is about 6,000 hold buffers, 11 to 13% of the top's cell
+area against the limit of 8%. With the SRAM clocks 60 ps early, a register at the mean arrival
+(500 ps) launches at about 515 ps, while the macro needs its input held until 440 + 50 + 8 = 498
+ps, which leaves 17 ps. At the edges of the two arrival windows, the few picoseconds that remain
+come from the route out of the bank's logic column or one buffer. The cost is 60 ps of setup on
+the request and write paths into the macros, which have about 300 ps to spare (plan), and the
+read path from E0 to E1 gains the same 60 ps.
+
+Reset
+-----
+
+``rst_n`` is asynchronous to ``clk``. It enters a two-stage synchronizer wrapper at the top,
+which ``test_mode`` bypasses. Every flip-flop that needs a reset has a synchronous one, because
+the ASAP7 scan flip-flops have no asynchronous reset. The synchronizer output resets the stream
+handshake registers, a registered copy resets the rest of the top, and each tile registers that
+copy once more near its south edge. Counting from the first edge that samples the new level of
+``rst_n`` as edge 0:
+
+====================================================  ===================  =======================
+Registers                                             First edge in reset  First edge out of reset
+====================================================  ===================  =======================
+handshake (``s_axis_tready``, ``m_axis_tvalid``)      2                    3
+decoder, sequencer, feeders, merger, rest of the top  3                    3
+tiles                                                 4                    4
+====================================================  ===================  =======================
+
+The handshake registers thus enter reset one edge before the logic behind them and leave it on
+the same edge. A beat accepted on edge 2 or earlier is discarded, and the first beat after
+reset can be accepted on edge 4. The tiles leave reset one edge after the top, which does no
+harm because no word reaches them before a whole pass of 1,024 beats has loaded.
+
+While reset is asserted, every clock gate driven by ``run`` or ``chain_run`` is held open. These
+are the core and chain gates of each tile and the nine SRAM gates. Without this, a reset that
+arrives while east back-pressure holds ``run`` low would not reach the frozen registers. The
+SRAM wrappers keep ``ce_in`` low during reset, so the open SRAM clocks neither read nor write.
+The per-entry gates of the register file and the queues stay closed, because those registers
+hold data only and are not reset. What reset clears is listed in the interface specification.
+
+Test and scan
+-------------
+
+The design has full scan. Each tile has 16 chains from ``scan_in[15:0]`` on its west edge to
+``scan_out[15:0]`` on its east edge, at the same offsets and layer. The top joins tile ``k`` to
+tile ``k+1`` with straight channel nets, like the other west and east pairs. The top's
+``scan_in`` pins on the south edge feed tile 0, and the top's own registers are stitched onto
+the east end of the 16 chains before its ``scan_out`` pins. The clock gates are ASAP7 ICGs
+behind a wrapper with SE on ``scan_en``, which opens all gated clocks during shift. Scan flops
+are swapped in and stitched by our own odb script, because ``scan_replace`` fails on ASAP7.
+
+We expect about 5,000 flip-flops a tile and 6,000 at the top, about 46,000 in all (plan). A
+chain is then about 2,900 flip-flops long, and one load takes about 29 us at 100 MHz.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is 1:2 (width:height) at a starting utilization of 58%. Its cell area is an estimate
+until synthesis reports it. The table derives the outline from the planned cell count and
+typical ASAP7 cell sizes (the scan flip-flop ``SDFHx1`` is 0.36 um²).
+
+======================================  ===============
+Step                                    Value (plan)
+======================================  ===============
+scan flip-flops, 5,000 at 0.36 um²      about 1,800 um²
+other cells, 22,000 at about 0.095 um²  about 2,100 um²
+cell area (estimate)                    about 3,900 um²
+core area at 58%, 3,900 / 0.58          about 6,720 um²
+width W from W x 2W = 6,720             about 58 um
+height 2W, 430 rows of 0.27 um          about 116 um
+======================================  ===============
+
+When synthesis gives the cell area ``A``, the width becomes ``sqrt(A / (2 x 0.58))`` and the
+height twice that, snapped to the row.
+
+The lanes are horizontal slices stacked north to south, so each lane's result-chain bits run
+straight from the west pins to the east pins. Control decode sits near the west edge, the
+feeder registers along the north edge, and the run, chain and reset registers near the south
+edge.
+
+Tile pins
+~~~~~~~~~
+
+======================================================================  ===  ==========  =====  =====
+Ports                                                                   Dir  Width       Edge   Layer
+======================================================================  ===  ==========  =====  =====
+``cw_in``, ``cw_valid_in``                                              in   128, 1      west   M4
+``rc_in_data``, ``rc_in_valid``, ``rc_in_tag``                          in   128, 1, 5   west   M4
+``scan_in``                                                             in   16          west   M4
+``cw_out``, ``cw_valid_out``                                            out  128, 1      east   M4
+``rc_out_data``, ``rc_out_valid``, ``rc_out_tag``                       out  128, 1, 5   east   M4
+``scan_out``                                                            out  16          east   M4
+``fd_req_valid``, ``fd_req_write``, ``fd_req_bank``, ``fd_req_row``     out  1, 1, 3, 8  north  M5
+``fd_wdata``                                                            out  128         north  M5
+``fd_rdata``, ``fd_rvalid``                                             in   128, 1      north  M5
+``clk``, ``rst_n``, ``run``, ``chain_run``, ``scan_en``, ``test_mode``  in   1 each      south  M5
+``tile_id``                                                             in   3           south  M5
+``queue_full``                                                          out  1           south  M5
+======================================================================  ===  ==========  =====  =====
+
+Each east pin sits at the offset and layer of its west pin, and each channel net is then a
+straight M4 run. The west edge carries 279 pins on 116 um (one every 0.42 um, about nine M4
+tracks), and the north edge 270 pins on 58 um (one every 0.21 um, about four M5 tracks).
+``tile_id`` is tied at the top. The tile's supply pins are its M6 straps. The pin order file
+that the floorplan script writes is delivered with the tile.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Port delays are counted from the mean clock arrival at the tile's registers, and every tile
+port is registered inside the tile.
+
+================================================  ========================  =========================
+Ports                                             Input delay, min and max  Output delay, min and max
+================================================  ========================  =========================
+west inputs (``cw_*``, ``rc_in_*``, ``scan_in``)  -30 ps, 500 ps
+north and south inputs                            0 ps, 500 ps
+every output                                                                0 ps, 500 ps
+================================================  ========================  =========================
+
+The maximum is 40% of the period (500 ps) in and out. It leaves 1,250 - 35 - 500 = 715 ps inside
+the tile, where a registered port needs only a clock-to-output and a few buffers. Setup between
+tiles has a wide margin.
+
+The minimum on the west inputs covers hold between neighbours. The register that launches in the
+west neighbour may be clocked ``s`` ps before ours, where ``s`` is the skew between the two
+tiles. Its data then changes ``15 - s`` ps after our mean arrival, where 15 ps is the smallest
+clock-to-output of a flip-flop and the 10 um channel adds almost nothing. A minimum input delay
+of -30 ps therefore holds for ``s`` up to 45 ps, which covers the planned 40 ps among all
+registers. The tile's hold repair puts the delay on the input side inside the tile. All eight
+instances then carry it, and the channel nets stay plain wires. Note that the skew limit of 100
+ps alone would allow neighbours further apart than this covers. If the flat clock analysis shows
+more than 45 ps between neighbours, the west minimum becomes ``15 - s`` and the tile is rebuilt.
+The north and south inputs come from the top's registers, and any hold repair on them is made at
+the top, where those nets have room.
+
+Top outline
+~~~~~~~~~~~
+
+The top is about 640 x 320 um (plan). From south to north it has a strip for the clock trunk,
+reset, run and scan routing, the tile row, the feeder band with one feeder above each tile, and
+the SRAM row. Each bank sits in R0 above its own tile with its logic column to its west (the
+macro's pins face west), and the control store is at the west end above the decoder. The
+decoder and sequencer take a column west of tile 0, and the merger a column east of tile 7.
+
+============================  ===  =====================  ===
+Across, west to east          um   Up, south to north     um
+============================  ===  =====================  ===
+decoder and sequencer column  40   south strip            12
+gap to tile 0                 10   tile row               116
+8 tiles at 58                 464  feeder band            100
+7 channels at 10              70   SRAM row               84
+gap to the merger             10   halos and core margin  8
+merger column                 30
+core margin, both sides       16
+total                         640  total                  320
+============================  ===  =====================  ===
+
+The outline is set by the tile row and the feeder band's tracks, not by cell area. The tiles
+take 8 x 6,720 = 53,800 um² and the macros 9 x 1,404 = 12,600 um², and the top's own cells, even
+at 30,000, need under 5,000 um².
+
+The feeder band must carry the buses from any bank to any feeder. Every such bus spans the row,
+so all of them cross every vertical cut. The horizontal layers that they may use are M4 and M6
+in the band and M6 over the macros, which block M1 to M4.
+
+==============================  ===========
+Bus nets across a vertical cut  Nets
+==============================  ===========
+bank read buses, 8 x 128        1,024
+feeder write buses, 8 x 128     1,024
+feeder requests, 8 x about 12   about 100
+stream writer data and row      about 140
+total                           about 2,300
+==============================  ===========
+
+===============================================  ===========
+Horizontal tracks across a vertical cut          Tracks
+===============================================  ===========
+band, M4 (100 um at 48 nm)                       2,083
+band, M6 (100 um at 64 nm)                       1,562
+SRAM row, M6 (84 um at 64 nm)                    1,312
+total                                            4,957
+less the M6 power straps (about one track in 7)  about 4,550
+less the router's 25% layer adjustment           about 3,400
+===============================================  ===========
+
+The buses take about 2,300 of 3,400 usable tracks, or 67%. A 60 um band would give about 3,200
+tracks after the straps and 2,400 usable, a use of 96%, which is why the band is 100 um. The
+band also holds the feeders' cells and their local wiring. The top's global route and its
+congestion map must confirm this figure before anything else at the top is tuned.
+
+Layers
+~~~~~~
+
+The tile routes signals on M1 to M6. The top routes signals on M1 to M7, and M8 and M9 carry
+power only. Over the tiles only M7 is free for the top, and it runs vertically in ASAP7. The
+east-west buses therefore stay in the feeder band (M4 and M6) and over the macros (M6). The
+clock trunk runs in the south strip, and the branch north to the spine uses the middle channel.
+
+Power grid
+----------
+
+The grid has followpins on M1 and M2 in every row, vertical M5 and horizontal M6 straps in the
+tile and at the top, M7 straps over the whole die, and an M8 and M9 mesh that carries power
+only. The tile's M6 straps are its supply pins, and the top's M7 straps drop onto them. The
+macros' supply rails are on M4 and connect to M5 straps over the macro. The mesh is fed at a
+regular bump array, which sign-off takes as the power sources.
+
+The specification allows 3% static IR drop per rail, about 19 mV at 0.63 V. A cell in a tile
+sees the top's drop from the bumps to the tile's M6 pins plus the tile's own drop from those
+pins to the cell, because the two grids are in series and their drops add. The limit is
+therefore split into 1% (about 6 mV) inside the tile and 2% (about 13 mV) at the top, and each
+level is signed off against its own share. The tile gets the smaller share because its current
+travels a short way from M6 pins that lie over every row, while the top's grid carries the
+current of eight tiles and nine macros (3 mW each for this analysis) from the bumps. The strap
+pitches start from the kit's grid (M5 and M6 every 5.4 um) and are set by the IR-drop runs.
+
+Budgets
+-------
+
+Clock, latency, floorplan and schedule figures are derived in the sections above. The remaining
+limits are:
+
+==============================  ========================================================
+Item                            Budget
+==============================  ========================================================
+setup                           1,250 ps at SS, 0.63 V, 100 C, with 35 ps uncertainty
+                                and 5% OCV
+hold                            8 ps uncertainty, at the slow and fast corners
+west stream                     560 ps input delay on data, valid, user and last, 500 ps
+                                output delay on ``s_axis_tready``
+east stream                     500 ps output delay on data, valid, user and last, 625
+                                ps input delay on ``m_axis_tready``
+other engine ports, both modes  40% of the period in and out, BUFx4 RVT driver, 5 fF
+                                load
+cells                           tile 27,000, top 16,000, 232,000 in all (the top is
+                                corrected after its first synthesis)
+Vt mix                          SLVT on at most 32% of cells, LVT and RVT free
+hold buffers                    under 8% of cell area
+neighbour timing                setup and hold met on every tile-to-tile path in flat
+                                analysis of all eight instances
+==============================  ========================================================
+
+Every stream port is registered at the boundary, and ``m_axis_tready`` and ``s_axis_tready`` each
+reach only a skid register and its control. With 625 ps of input delay, ``m_axis_tready`` has
+1,250 - 35 - 625 = 590 ps to reach that register, and ``s_axis_tready`` leaves a register with
+715 ps to reach the pin.
