@@ -1,0 +1,45 @@
+// Result chain register of a tile
+//
+// A row arriving from the west keeps its slot. An empty slot takes the head of the output
+// queue, tagged with this tile's number, and pops it.
+
+module nr_result_chain #(
+  parameter int LANES = 8
+) (
+  input  logic                chain_clk,
+  input  logic                reset,
+  input  logic [2:0]          tile_id,
+  input  logic [16*LANES-1:0] in_data,
+  input  logic                in_valid,
+  input  logic [4:0]          in_tag,
+  input  logic [16*LANES-1:0] head_data,
+  input  logic                head_kind,
+  input  logic                head_last,
+  input  logic                queue_empty,
+  output logic                pop,
+  output logic [16*LANES-1:0] out_data,
+  output logic                out_valid,
+  output logic [4:0]          out_tag
+);
+
+  assign pop = !in_valid && !queue_empty;
+
+  always_ff @(posedge chain_clk) begin
+    if (reset)
+      out_valid <= 1'b0;
+    else
+      out_valid <= in_valid || !queue_empty;
+  end
+
+  // Data loads on every chain edge and is only read while the slot is valid.
+  always_ff @(posedge chain_clk) begin
+    if (in_valid) begin
+      out_data <= in_data;
+      out_tag <= in_tag;
+    end else begin
+      out_data <= head_data;
+      out_tag <= {head_last, head_kind, tile_id};
+    end
+  end
+
+endmodule
