@@ -1,0 +1,334 @@
+"""Cycle-level model of the engine core and of the west-stream rules that feed it.
+
+The sequencer's word sequence depends only on the store and the loop counts, so each pass
+first expands it, then steps the eight tiles through it cycle by cycle with the fixed
+latencies of the tile, the feeders and the banks. The core runs as if run and chain_run
+were always high, because freezing changes no result. Each tile's pushed rows are kept in
+push order, since the order between tiles on the east port is free.
+"""
+
+from dataclasses import dataclass, field
+
+from fp16 import compare_row, fma_row
+from isa import LOOP_END, LOOP_NONE, STORE_WORDS, decode, issue
+
+TILES = 8
+LANES = 8
+BANK_ROWS = 256
+HALF_ROWS = 128
+PASS_BEATS = 1024
+DRAIN_CYCLES = 16
+QUEUE_ROWS = 8
+
+ZERO_ROW = (0,) * LANES
+
+EXCHANGE_DISTANCE = (0, 1, 2, 4)
+
+PACKET_DATA = 0
+PACKET_CONTROL = 1
+PACKET_CONFIG = 2
+
+
+@dataclass
+class Beat:
+    data: int
+    last: bool = False
+    kind: int = 0
+
+
+@dataclass
+class PassRecord:
+    index: int
+    words: int
+    cycles: int
+    pushes: list
+    feeder_accesses: int
+    fma_issues: int
+
+
+@dataclass
+class StreamResult:
+    rows: list = field(default_factory=lambda: [[] for _ in range(TILES)])
+    passes: list = field(default_factory=list)
+    bank_conflict: bool = False
+
+
+def row_from_int(value):
+    return tuple((value >> (16 * lane)) & 0xFFFF for lane in range(LANES))
+
+
+def row_to_int(row):
+    value = 0
+    for lane, bits in enumerate(row):
+        value |= bits << (16 * lane)
+    return value
+
+
+def expand(store, loop_counts, immediates, current_half, limit=100000):
+    """Issued words of one pass in order, as the sequencer sends them to tile 0."""
+    pointers = [0, 0, 0, 0]
+    counters = [0, 0]
+    address = 0
+    jump = None
+    ending = False
+    words = []
+    while True:
+        stored = store[address]
+        fields = issue(stored, pointers, current_half, immediates)
+        words.append(fields)
+        if len(words) > limit:
+            raise RuntimeError("program does not end")
+
+        step_sel = fields["step_sel"]
+        pointers[step_sel] = (pointers[step_sel] + fields["step"]) % HALF_ROWS
+        for pointer in range(4):
+            if (fields["clear"] >> pointer) & 1:
+                pointers[pointer] = 0
+
+        if ending:
+            return words
+        following = (address + 1) % STORE_WORDS
+        if jump is not None:
+            following = jump
+            jump = None
+        loop = fields["loop"]
+        if loop in (1, 2):
+            counter = loop - 1
+            limit_count = loop_counts[fields["count_sel"]] - 1
+            if counters[counter] < limit_count:
+                counters[counter] += 1
+                jump = fields["target"]
+            else:
+                counters[counter] = 0
+        elif loop == LOOP_END:
+            ending = True
+        address = following
+
+
+class Tile:
+    def __init__(self, number):
+        self.number = number
+        self.registers = [ZERO_ROW] * 8
+        self.fma_result = ZERO_ROW
+        self.cmp_result = ZERO_ROW
+        self.feed = ZERO_ROW
+        self.pushes = []
+
+    def source(self, code, word, ports):
+        if code <= 2:
+            return ports[code]
+        if code == 3:
+            distance = EXCHANGE_DISTANCE[word["exchange"]]
+            row = ports[0]
+            return tuple(row[lane ^ distance] for lane in range(LANES))
+        if code == 4:
+            return self.fma_result
+        if code == 5:
+            return self.cmp_result
+        if code == 6:
+            return self.feed
+        return (word["imm"],) * LANES
+
+
+class Engine:
+    """Banks, control store and registers of one engine, kept across passes."""
+
+    def __init__(self):
+        self.store = [0] * STORE_WORDS
+        self.banks = [[ZERO_ROW] * BANK_ROWS for _ in range(TILES)]
+        self.read_registers = [ZERO_ROW] * TILES
+        self.tiles = [Tile(number) for number in range(TILES)]
+        self.current_half = 0
+        self.bank_conflict = False
+        self.pass_count = 0
+
+    def reset(self):
+        """What rst_n clears. The banks, the control store and the register files stay."""
+        self.current_half = 0
+        self.bank_conflict = False
+        self.pass_count = 0
+
+    def run_pass(self, groups, store, registers):
+        """Run one pass. groups[k] holds the 128 rows of tile k's group."""
+        self.current_half ^= 1
+        base = self.current_half * HALF_ROWS
+        for bank in range(TILES):
+            for row in range(HALF_ROWS):
+                self.banks[bank][base + row] = groups[bank][row]
+
+        immediates = (registers.get(0, 0), registers.get(1, 0), registers.get(2, 0))
+        loop_counts = tuple(registers.get(4 + n, 0) & 0xFF for n in range(4))
+        words = expand(store, loop_counts, immediates, self.current_half)
+        length = len(words)
+
+        fma_pending = [dict() for _ in range(TILES)]
+        cmp_pending = [dict() for _ in range(TILES)]
+        feed_pending = [dict() for _ in range(TILES)]
+        accesses = {}
+        pushes = [[] for _ in range(TILES)]
+        feeder_accesses = 0
+        fma_issues = 0
+
+        for cycle in range(length + TILES + 8):
+            writes = []
+            for tile in self.tiles:
+                index = cycle - tile.number
+                if not 0 <= index < length:
+                    continue
+                word = words[index]
+                ports = (
+                    tile.registers[word["rf_read0"]],
+                    tile.registers[word["rf_read1"]],
+                    tile.registers[word["rf_read2"]],
+                )
+                number = tile.number
+                if word["fma_en"]:
+                    result = fma_row(
+                        tile.source(word["fma_a"], word, ports),
+                        tile.source(word["fma_b"], word, ports),
+                        tile.source(word["fma_c"], word, ports),
+                        negate_product=word["fma_neg_prod"],
+                        negate_addend=word["fma_neg_c"],
+                        b_one=word["fma_b_one"],
+                        c_zero=word["fma_c_zero"],
+                    )
+                    fma_pending[number][cycle + 4] = result
+                    if number == 0:
+                        fma_issues += 1
+                if word["cmp_en"]:
+                    result = compare_row(
+                        word["cmp_op"],
+                        tile.source(word["cmp_a"], word, ports),
+                        tile.source(word["cmp_b"], word, ports),
+                        word["lane_mask"],
+                    )
+                    cmp_pending[number][cycle + 1] = result
+                if word["fd_en"]:
+                    bank = number if word["fd_home"] else word["fd_bank"]
+                    data = tile.source(word["fd_write_src"], word, ports) if word["fd_write"] else None
+                    accesses.setdefault(cycle + 2, []).append(
+                        (number, bank, word["fd_row"], bool(word["fd_write"]), data)
+                    )
+                    if number == 0:
+                        feeder_accesses += 1
+                if word["push_en"]:
+                    row = tile.source(word["push_src"], word, ports)
+                    pushes[number].append((cycle, row, word["push_kind"], word["push_last"]))
+                if word["rf_write_en"]:
+                    writes.append((tile, word["rf_write_addr"], tile.source(word["rf_write_src"], word, ports)))
+
+            # Banks at the end of the cycle, lowest tile first
+            by_bank = {}
+            for request in accesses.pop(cycle, []):
+                by_bank.setdefault(request[1], []).append(request)
+            for bank, requests in by_bank.items():
+                requests.sort(key=lambda request: request[0])
+                winner = requests[0]
+                if len(requests) > 1:
+                    self.bank_conflict = True
+                if winner[3]:
+                    self.banks[bank][winner[2]] = winner[4]
+                else:
+                    self.read_registers[bank] = self.banks[bank][winner[2]]
+                    feed_pending[winner[0]][cycle + 3] = self.read_registers[bank]
+                for loser in requests[1:]:
+                    if not loser[3]:
+                        feed_pending[loser[0]][cycle + 3] = self.read_registers[bank]
+
+            # Registers at the end of the cycle
+            for tile, address, value in writes:
+                tile.registers[address] = value
+            for tile in self.tiles:
+                number = tile.number
+                if cycle in fma_pending[number]:
+                    tile.fma_result = fma_pending[number].pop(cycle)
+                if cycle in cmp_pending[number]:
+                    tile.cmp_result = cmp_pending[number].pop(cycle)
+                if cycle in feed_pending[number]:
+                    tile.feed = feed_pending[number].pop(cycle)
+
+        self.pass_count += 1
+        record = PassRecord(
+            index=self.pass_count - 1,
+            words=length,
+            cycles=length + DRAIN_CYCLES,
+            pushes=pushes,
+            feeder_accesses=feeder_accesses,
+            fma_issues=fma_issues,
+        )
+        return record
+
+    def run_stream(self, beats):
+        """Apply a west stream. A packet reaches the first pass whose last data beat follows it."""
+        result = StreamResult()
+        pending = {}
+        store = list(self.store)
+        data_count = 0
+        groups = [[ZERO_ROW] * HALF_ROWS for _ in range(TILES)]
+        packet_kind = None
+        packet_beat = 0
+
+        for beat in beats:
+            if packet_kind is None:
+                packet_kind = beat.kind
+                packet_beat = 0
+            if packet_kind == PACKET_DATA:
+                groups[data_count % TILES][data_count // TILES] = row_from_int(beat.data)
+                data_count += 1
+                if data_count == PASS_BEATS:
+                    self.store = list(store)
+                    record = self.run_pass(groups, store, dict(pending))
+                    result.passes.append(record)
+                    for tile in range(TILES):
+                        result.rows[tile].extend(
+                            (row, kind, last) for _, row, kind, last in record.pushes[tile]
+                        )
+                    data_count = 0
+                    groups = [[ZERO_ROW] * HALF_ROWS for _ in range(TILES)]
+            elif packet_kind == PACKET_CONTROL:
+                store[packet_beat % STORE_WORDS] = beat.data
+            elif packet_kind == PACKET_CONFIG:
+                number = beat.data & 0xFF
+                value = (beat.data >> 16) & 0xFFFF
+                if number in (0, 1, 2):
+                    pending[number] = value
+                elif number in (4, 5, 6, 7):
+                    pending[number] = value & 0xFF
+            packet_beat += 1
+            if beat.last:
+                packet_kind = None
+        self.store = list(store)
+        result.bank_conflict = self.bank_conflict
+        return result
+
+
+def east_port_cycles(record, margin=2):
+    """Wall cycles of a pass with the east port always ready, counting core stops.
+
+    The result chain and the queues are stepped as the specification describes them. The
+    core stops in a cycle in which a queue holds QUEUE_ROWS - margin rows or more, which
+    stands in for the RTL's nearly-full rule. Rows left in the queues at the end are not
+    waited for, since they drain while the next pass starts.
+    """
+    events = [dict() for _ in range(TILES)]
+    for tile in range(TILES):
+        for cycle, _, _, _ in record.pushes[tile]:
+            events[tile][cycle] = events[tile].get(cycle, 0) + 1
+    queues = [0] * TILES
+    slots = {}
+    running = 0
+    wall = 0
+    last_running = record.cycles
+    while running < last_running:
+        stopped = any(count >= QUEUE_ROWS - margin for count in queues)
+        for tile in range(TILES):
+            slot = wall - tile
+            if queues[tile] and not slots.get(slot):
+                slots[slot] = True
+                queues[tile] -= 1
+        if not stopped:
+            for tile in range(TILES):
+                queues[tile] += events[tile].get(running, 0)
+            running += 1
+        wall += 1
+    return wall
