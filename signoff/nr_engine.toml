@@ -1,0 +1,27 @@
+# Sign-off of the engine's top level
+include = "signoff/nr_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/nr_engine/results/asap7/nr_engine/base/1_2_yosys.v"
+odb = "build/nr_engine/results/asap7/nr_engine/base/6_final.odb"
+gds = "build/nr_engine/results/asap7/nr_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/nr_engine/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/nr_engine/constraints.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by our own layout script after floorplan"

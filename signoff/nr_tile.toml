@@ -1,0 +1,31 @@
+# Sign-off of the hardened tile
+include = "signoff/nr_tile.limits.toml"
+design = "designs/nr_tile.json"
+patience = 3
+
+[files]
+synth = "build/nr_tile/results/asap7/nr_tile/base/1_2_yosys.v"
+odb = "build/nr_tile/results/asap7/nr_tile/base/6_final.odb"
+gds = "build/nr_tile/results/asap7/nr_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/nr_tile/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/nr_tile/constraints.sdc"]
+
+# tile ports: 40% of the period each way; west inputs may arrive 30 ps early for neighbour skew
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by our own layout script after floorplan"
