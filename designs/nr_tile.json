@@ -53,7 +53,9 @@
       "+test=backpressure +seed=1",
       "+test=bursty +seed=2",
       "+test=reset +seed=3",
-      "+test=conflict"
+      "+test=conflict",
+      "+test=backpressure +seed=4",
+      "+test=bursty +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

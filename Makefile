@@ -1,0 +1,52 @@
+# Floydada-NR: vectors, both levels through the flow, and sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PYTHON ?= python3
+
+.DEFAULT_GOAL := place
+
+include flow/nr_tile.mk
+include flow/nr_engine.mk
+
+.PHONY: nr_tile-gate place cases model-check bench early early-tile early-engine floorplan-check ci signoff clean
+
+place: nr_tile-place nr_engine-place
+
+# Bench vectors
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-check:
+	$(PYTHON) model/filter.py
+
+# Sign-off
+
+bench:
+	signoff run signoff/nr_engine.toml --only lock,design,bench --out build/signoff/bench
+
+early: early-tile early-engine
+
+early-tile: nr_tile-place
+	signoff run signoff/nr_tile.toml --early $(NR_TILE_WORK)/nr_tile_placed.odb
+
+early-engine: nr_engine-synth
+	signoff run signoff/nr_engine.toml --early $(NR_ENGINE_RESULTS)/1_synth.v
+
+# Placed-database gate: constraints that match nothing, unconstrained endpoints,
+# illegal placement and unconnected supplies.
+ASAP7_SLOW_LIBS = $(sort $(filter-out %SRAM%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)))
+
+nr_tile-gate: nr_tile-place
+	PLACED_ODB=$(NR_TILE_WORK)/nr_tile_placed.odb PLACED_SDC=flow/nr_tile/constraints.sdc \
+		PLATFORM_LIBS="$(ASAP7_SLOW_LIBS)" openroad -exit -no_init flow/check_placed.tcl
+
+floorplan-check: nr_tile-place
+	$(PYTHON) flow/check_floorplan.py $(NR_TILE_WORK)/nr_tile_placed.odb $(NR_TILE_FLOW)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/nr_tile build/nr_engine build/signoff
