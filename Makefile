@@ -24,7 +24,7 @@ model-check:
 # Sign-off
 
 bench:
-	signoff run signoff/nr_engine.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/nr_engine.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 early: early-tile early-engine
 
