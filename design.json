@@ -48,6 +48,7 @@
       "+test=workload",
       "+test=specials",
       "+test=config",
+      "+test=config_stall +seed=7",
       "+test=backpressure +seed=1",
       "+test=bursty +seed=2",
       "+test=reset +seed=3",

@@ -750,6 +750,10 @@ module nr_engine_tb;
         ready_mode = ReadyRandom;
         run_stream_test("workload");
       end
+      "config_stall": begin
+        ready_mode = ReadyRandom;
+        run_stream_test("config");
+      end
       "bursty": begin
         west_mode = WestBursty;
         run_stream_test("workload");
