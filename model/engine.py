@@ -302,33 +302,107 @@ class Engine:
         return result
 
 
-def east_port_cycles(record, margin=2):
-    """Wall cycles of a pass with the east port always ready, counting core stops.
+@dataclass
+class EastRecord:
+    """Wall cycles of each pass, the cycles of each in which the core was stopped, and the
+    number of rows that left on the east port."""
 
-    The result chain and the queues are stepped as the specification describes them. The
-    core stops in a cycle in which a queue holds QUEUE_ROWS - margin rows or more, which
-    stands in for the RTL's nearly-full rule. Rows left in the queues at the end are not
-    waited for, since they drain while the next pass starts.
+    wall: list
+    stopped: list
+    rows: int
+
+
+def simulate_east(records):
+    """Step the output queues, the result chain, the merger and the core stop edge by edge,
+    with m_axis_tready held high.
+
+    Passes run back to back, each from the running cycle after the previous one ends, so
+    rows left in the queues at the end of a pass drain into the next. The rules are those of
+    the RTL: a queue's nearly_full register samples an occupancy of five or more, the top
+    registers the OR of the flags into run and each tile registers run again, so three more
+    running edges can push after a queue reaches five. A chain slot that arrives empty takes
+    its tile's queue head, and the merger drops chain_run while its FIFO could overflow.
     """
-    events = [dict() for _ in range(TILES)]
-    for tile in range(TILES):
-        for cycle, _, _, _ in record.pushes[tile]:
-            events[tile][cycle] = events[tile].get(cycle, 0) + 1
-    queues = [0] * TILES
-    slots = {}
-    running = 0
-    wall = 0
-    last_running = record.cycles
-    while running < last_running:
-        stopped = any(count >= QUEUE_ROWS - margin for count in queues)
+    pushes = {}
+    ends = []
+    offset = 0
+    for record in records:
         for tile in range(TILES):
-            slot = wall - tile
-            if queues[tile] and not slots.get(slot):
-                slots[slot] = True
-                queues[tile] -= 1
-        if not stopped:
-            for tile in range(TILES):
-                queues[tile] += events[tile].get(running, 0)
+            for cycle, *_ in record.pushes[tile]:
+                pushes.setdefault(offset + cycle, []).append(tile)
+        offset += record.cycles
+        ends.append(offset)
+
+    queues = [0] * TILES
+    chain = [False] * TILES
+    nearly_full = [False] * TILES
+    run = run_tile = True
+    chain_run = chain_run_local = chain_run_tile = True
+    fifo = 0
+    output = False
+    left = 0
+    running = wall = stops = 0
+    walls = []
+    stopped = []
+    while len(walls) < len(records):
+        if wall > 100 * offset:
+            raise RuntimeError("the east port does not drain")
+
+        # Core edge
+        landing = []
+        if run_tile:
+            landing = pushes.get(running, [])
             running += 1
+        else:
+            stops += 1
+
+        # Chain edge, from the values before this edge
+        new_chain = list(chain)
+        pops = [False] * TILES
+        if chain_run_tile:
+            for tile in range(TILES):
+                incoming = chain[tile - 1] if tile else False
+                pops[tile] = not incoming and queues[tile] > 0
+                new_chain[tile] = incoming or queues[tile] > 0
+
+        # Merger FIFO and the east output register
+        write = chain_run_local and chain[TILES - 1]
+        read = fifo > 0
+        if output:
+            left += 1
+        output = read
+        new_fifo = fifo + int(write) - int(read)
+        if new_fifo > QUEUE_ROWS:
+            raise RuntimeError("merger FIFO overflow")
+
+        # Registers that sample the state before this edge
+        new_nearly_full = [count >= 5 for count in queues]
+        new_run = not any(nearly_full)
+        new_run_tile = run
+        new_chain_run = new_fifo <= 6
+
+        for tile in range(TILES):
+            queues[tile] -= int(pops[tile])
+        for tile in landing:
+            if queues[tile] >= QUEUE_ROWS:
+                raise RuntimeError(f"tile {tile} pushed into a full queue")
+            queues[tile] += 1
+
+        chain = new_chain
+        fifo = new_fifo
+        nearly_full = new_nearly_full
+        chain_run_local, chain_run_tile, chain_run = chain_run, chain_run, new_chain_run
+        run, run_tile = new_run, new_run_tile
         wall += 1
-    return wall
+
+        if running == ends[len(walls)]:
+            walls.append(wall)
+            stopped.append(stops)
+    wall_per_pass = [walls[0]] + [walls[n] - walls[n - 1] for n in range(1, len(walls))]
+    stops_per_pass = [stopped[0]] + [stopped[n] - stopped[n - 1] for n in range(1, len(stopped))]
+    return EastRecord(wall=wall_per_pass, stopped=stops_per_pass, rows=left)
+
+
+def east_port_cycles(record, passes=4):
+    """Wall cycles of one pass in steady state: the same pass run back to back."""
+    return simulate_east([record] * passes).wall[-1]

@@ -22,6 +22,9 @@ LANES = 8
 BLOCKS = 16
 ROWS = 8
 
+# Rows of each block pushed as soon as they are final; the others follow all blocks
+PUSHED_ROWS = 4
+
 ONE_ROW = (0x3C00,) * LANES
 MINUS_ZERO_ROW = (0x8000,) * LANES
 
@@ -58,15 +61,13 @@ def butterfly_in_lanes(row, distance, negate=False):
 # Forward transform of one block
 
 def distance_row(block, reference):
-    """Squares of the differences, summed in four running sums over rows r, r+4, then
-    added in pairs (0 + 1) and (2 + 3), and the two pairs added."""
-    totals = [MINUS_ZERO_ROW] * 4
+    """Squares of the differences, summed in two running sums over the even and the odd
+    rows, then the two sums added."""
+    totals = [MINUS_ZERO_ROW] * 2
     for r in range(ROWS):
         difference = fma(block[r], ONE_ROW, reference[r], negate_addend=True)
-        totals[r % 4] = fma(difference, difference, totals[r % 4])
-    low = fma(totals[0], ONE_ROW, totals[1])
-    high = fma(totals[2], ONE_ROW, totals[3])
-    return fma(low, ONE_ROW, high)
+        totals[r % 2] = fma(difference, difference, totals[r % 2])
+    return fma(totals[0], ONE_ROW, totals[1])
 
 
 def forward_rows(x):
@@ -181,10 +182,11 @@ def filter_group(group, threshold):
 
     pixels = [inverse_block(coefficients[b]) for b in range(BLOCKS)]
     for b in range(BLOCKS):
-        for r in range(ROWS - 1):
+        for r in range(PUSHED_ROWS):
             out.append((pixels[b][r], 0, 0))
     for b in range(BLOCKS):
-        out.append((pixels[b][ROWS - 1], 0, int(b == BLOCKS - 1)))
+        for r in range(PUSHED_ROWS, ROWS):
+            out.append((pixels[b][r], 0, int(b == BLOCKS - 1 and r == ROWS - 1)))
     return out
 
 
@@ -207,9 +209,12 @@ def round_trip_error(group):
     """Largest difference between a group and its filtered copy with no threshold."""
     rows = filter_group(group, 0)
     pixels = [row for row, kind, _ in rows if kind == 0]
+    parked = ROWS - PUSHED_ROWS
+    later = PUSHED_ROWS * BLOCKS
     ordered = []
     for b in range(BLOCKS):
-        ordered += pixels[7 * b:7 * b + 7] + [pixels[7 * BLOCKS + b]]
+        ordered += pixels[PUSHED_ROWS * b:PUSHED_ROWS * (b + 1)]
+        ordered += pixels[later + parked * b:later + parked * (b + 1)]
     worst = 0.0
     for original, filtered in zip(group, ordered):
         for lane in range(LANES):

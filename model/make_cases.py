@@ -7,7 +7,7 @@ import os
 import random
 import sys
 
-from engine import TILES, Beat, Engine, row_to_int
+from engine import TILES, Beat, Engine, row_to_int, simulate_east
 from filter import random_group
 from fp16 import CMP_SELECT, from_float
 from isa import LOOP_END, Assembler, SOURCES
@@ -68,8 +68,9 @@ def write_case(name, beats, result):
         handle.write(f"{len(result.passes):08x}\n")
         handle.write(f"{int(result.bank_conflict):08x}\n")
     cycles = ", ".join(str(record.cycles) for record in result.passes)
-    print(f"{name}: {len(beats)} beats, {sum(counts)} rows, passes of {cycles} cycles, "
-          f"bank_conflict {int(result.bank_conflict)}")
+    wall = ", ".join(str(value) for value in simulate_east(result.passes).wall)
+    print(f"{name}: {len(beats)} beats, {sum(counts)} rows, passes of {cycles} cycles "
+          f"({wall} with the east port), bank_conflict {int(result.bank_conflict)}")
 
 
 # Filter cases

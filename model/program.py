@@ -19,14 +19,20 @@ level two, and 1/2 on the row sums of level one. Without thresholding, the inver
 back the input up to the rounding of the intermediate sums.
 
 Distances. For each of blocks 1 to 15, lane i of its distance row sums (x - x0)^2 over
-the block's eight rows, where x0 is the same pixel of block 0. Rows r, r + 4 go to running
-sum r mod 4, and the four sums are added as (0 + 1) + (2 + 3). The receiver adds the lanes.
+the block's eight rows, where x0 is the same pixel of block 0. The even rows and the odd
+rows go to two running sums, which are then added. The receiver adds the lanes.
 
-Order of the pushed rows of a tile: the distance rows of blocks 1 to 15, rows 0 to 6 of
-blocks 0 to 15, then row 7 of blocks 0 to 15, the last of them with the last flag.
+Order of the pushed rows of a tile: the distance rows of blocks 1 to 15, rows 0 to 3 of
+blocks 0 to 15, then rows 4 to 7 of blocks 0 to 15, the last of them with the last flag.
 
-The loops are software pipelined by model/schedule.py. SCHEDULES holds the interval and
-search settings that schedule.search found for each loop, so that the build is fixed.
+Loops. Five software-pipelined loops give the distances, the transform along the rows and
+lanes of each block, the transform across the blocks with the threshold, its inverse, and
+the inverse along the lanes and rows. The last pushes four rows of each block at once, as
+many as a tile's output queue takes without stopping the engine, and parks the other four
+in rows that it has already read. A plain loop then pushes the parked rows one every eight
+words, the rate at which the east port serves each tile. model/schedule.py places the
+pipelined loops, and SCHEDULES holds the interval and search settings chosen for each, so
+that the build is fixed.
 """
 
 from fp16 import CMP_PASS, CMP_SELECT, CMP_THRESHOLD, from_float
@@ -45,27 +51,34 @@ from schedule import (
 BLOCKS = 16
 ROWS = 8
 
-# Initiation interval and search seed of each loop, found by schedule.search
+# Initiation interval, seed, slack and hold of each loop, chosen from searches over seeds
+# for the shortest pass that fits the store
 SCHEDULES = {
-    "distances": (34, None, 2, 2),
-    "forward": (35, None, 2, 4),
-    "across_forward": (51, 0, 6, 2),
-    "across_inverse": (46, None, 2, 4),
-    "inverse": (51, 0, 10, 4),
-    "last": (2, None, 2, 4),
+    "distances": (20, None, 4, 8),
+    "forward": (32, 4, 6, 2),
+    "across_forward": (43, None, 6, 2),
+    "across_inverse": (44, 6, 2, 4),
+    "inverse": (37, 3, 2, 4),
 }
 
+# Rows that the forward loop copies through the compare unit
+FORWARD_COPIES = (0, 2)
+
+# Rows of each block that the inverse loop pushes at once and rows that it parks
+PUSHED = 4
+PARKED = ROWS - PUSHED
+
 # Loop counts that the configuration must load
-LOOP_COUNTS = {4: 16, 5: 8, 6: 15}
+LOOP_COUNTS = {4: 16, 5: 8, 6: 15, 7: 16 * PARKED - 1}
 COUNT_BLOCKS = 0
 COUNT_POSITIONS = 1
-COUNT_LAST_ROWS = 2
+COUNT_DISTANCES = 2
+COUNT_PARKED = 3
 
-# Registers 5 to 7 keep the lane sign rows while the lane transforms run
+# Registers 6 and 7 keep the lane sign rows while the lane transforms run
 SIGN_REGISTERS = {"sign1": 6, "sign2": 7}
 WORKING = (0, 1, 2, 3, 4, 5)
 ALL_REGISTERS = (0, 1, 2, 3, 4, 5, 6, 7)
-
 
 
 def imm(value):
@@ -111,7 +124,7 @@ def inverse_lanes(graph, prefix, unit):
 
 
 def build_signs(graph, prefix):
-    """The three lane sign rows, built from immediates into registers 5 to 7."""
+    """The two lane sign rows, built from immediates into registers 6 and 7."""
     one = graph.cmp(f"{prefix}_one", CMP_PASS, imm(1.0), imm(1.0))
     graph.sign_values = {}
     for name, mask in (("sign1", 0x55), ("sign2", 0x33)):
@@ -120,20 +133,15 @@ def build_signs(graph, prefix):
             register=SIGN_REGISTERS[name])
 
 
-def add_distance(graph):
-    """Distance row of the block against block 0."""
-    totals = [None] * 4
+def add_distance_pairs(graph):
+    """Distance row of the block against block 0, in running sums over even and odd rows."""
+    totals = [MINUS_ZERO, MINUS_ZERO]
     for r in range(ROWS):
         x = graph.read(f"x{r}", "block", r)
         y = graph.read(f"y{r}", "reference", r)
         difference = graph.fma(f"difference{r}", x, ONE, y, negate_addend=True)
-        copy = graph.cmp(f"copy{r}", CMP_PASS, difference, difference)
-        previous = totals[r % 4]
-        totals[r % 4] = graph.fma(f"total{r}", copy, copy,
-                                  MINUS_ZERO if previous is None else previous)
-    low = graph.fma("total_low", totals[0], ONE, totals[1])
-    high = graph.fma("total_high", totals[2], ONE, totals[3])
-    distance = graph.fma("distance", low, ONE, high)
+        totals[r % 2] = graph.fma(f"total{r}", difference, difference, totals[r % 2])
+    distance = graph.fma("distance", totals[0], ONE, totals[1])
     graph.push("distance_row", distance, kind=1)
 
 
@@ -142,14 +150,18 @@ def phase_distances():
     the transform of the next loop reads from registers 6 and 7."""
     graph = Graph("distances")
     build_signs(graph, "distances")
-    add_distance(graph)
+    add_distance_pairs(graph)
     return graph
 
 
-def phase_blocks_forward():
-    """Transform along the rows and the lanes of one block, written back in place."""
+def phase_blocks_forward(copies=()):
+    """Transform along the rows and the lanes of one block, written back in place. Rows in
+    copies reach their butterfly through the compare unit, which frees register writes."""
     graph = Graph("forward_blocks")
     x = [graph.read(f"x{r}", "block", r) for r in range(ROWS)]
+    reads = list(x)
+    x = [graph.cmp(f"copy{r}", CMP_PASS, x[r], x[r]) if r in copies else x[r]
+         for r in range(ROWS)]
     s1 = [graph.fma(f"s1_{k}", x[2 * k], ONE, x[2 * k + 1]) for k in range(4)]
     t1 = [graph.fma(f"t1_{k}", x[2 * k], ONE, x[2 * k + 1], negate_product=True) for k in range(4)]
     s2 = [graph.fma(f"s2_{k}", s1[2 * k], ONE, s1[2 * k + 1]) for k in range(2)]
@@ -157,7 +169,7 @@ def phase_blocks_forward():
     unit2 = forward_lanes(graph, "unit2", t1)
     unit1 = forward_lanes(graph, "unit1", [s2[0], s2[1], t2[0], t2[1]])
     for position, value in enumerate(unit1 + unit2):
-        graph.write(f"write{position}", "block", position, value, after=[x[position]])
+        graph.write(f"write{position}", "block", position, value, after=[reads[position]])
     return graph
 
 
@@ -218,7 +230,10 @@ def phase_across_inverse():
 
 
 def phase_blocks_inverse():
-    """Inverse along lanes and rows of one block, pushing rows 0 to 6 and parking row 7."""
+    """Inverse along lanes and rows of one block. Rows 0 to PUSHED - 1 leave at once, no more
+    than a tile's output queue takes without stopping the engine. The others are parked, in
+    order, in rows PARKED b to PARKED (b + 1) - 1, which lie in blocks that this loop has
+    already read."""
     graph = Graph("inverse_blocks")
     build_signs(graph, "inverse")
     rows = [graph.read(f"c{r}", "block", r) for r in range(8)]
@@ -230,24 +245,31 @@ def phase_blocks_inverse():
         index = len(s1)
         s1.append(graph.fma(f"s1_{index}", s2, ONE, t2, negate_addend=True))
         s1.append(graph.fma(f"s1_{index + 1}", s2, ONE, t2))
+    x = []
     for k in range(4):
-        low = graph.fma(f"x{2 * k}", s1[k], imm(0.5), unit2[k], negate_addend=True)
-        high = graph.fma(f"x{2 * k + 1}", s1[k], imm(0.5), unit2[k])
-        graph.push(f"push{2 * k}", low, kind=0, after=[f"push{2 * k - 1}"] if k else [])
-        if k < 3:
-            graph.push(f"push{2 * k + 1}", high, kind=0, after=[f"push{2 * k}"])
-        else:
-            graph.write("park7", "block", 7, high, after=[rows[7]])
+        x.append(graph.fma(f"x{2 * k}", s1[k], imm(0.5), unit2[k], negate_addend=True))
+        x.append(graph.fma(f"x{2 * k + 1}", s1[k], imm(0.5), unit2[k]))
+    for r in range(PUSHED):
+        graph.push(f"push{r}", x[r], kind=0, after=[f"push{r - 1}"] if r else [])
+    for r in range(PUSHED, ROWS):
+        graph.write(f"park{r}", "park", r - PUSHED, x[r], after=rows)
     return graph
 
 
-def phase_last_rows():
-    """Row 7 of blocks 0 to 14. The east port takes one row a cycle for all eight tiles, so
-    these pushes fill the queues and the core waits on them."""
-    graph = Graph("last_rows")
-    value = graph.read("row7", "block", 7)
-    graph.push("push7", value, kind=0)
-    return graph
+def emit_parked(assembler, pointer, start, count):
+    """Pushes the parked rows one every eight words, from row 0 on, with the pointer at
+    start. Each pass reads its row and the next one, so the row after the last pass waits
+    in the feeder register for the last word, which pushes it with the last flag."""
+    assembler.label("parked")
+    read = dict(fd_en=1, fd_home=1, ptr_sel=pointer)
+    words = [dict() for _ in range(8)]
+    words[0].update(read, fd_offset=-start % 128)
+    words[1].update(read, fd_offset=(1 - start) % 128)
+    words[6].update(push_en=1, push_src="FEED", push_kind=0)
+    words[6].update(loop=LOOP_INNER, target="parked", count_sel=count)
+    words[7].update(step_sel=pointer, step=1)
+    for fields in words:
+        assembler.emit(**fields)
 
 
 class Phase:
@@ -382,21 +404,28 @@ class Emitter:
         for absolute in range(start):
             self._emit(self._word(sched, phase, entries(absolute), self.pointers))
 
-        # Kernel
+        # Kernel. Each stepped pointer takes its own word at the end of the kernel, so a word
+        # after one of them sees that pointer stepped already.
         self.assembler.label(name)
-        stepping = [(hardware, step) for hardware, base, step in phase.pointers.values() if step]
-        if len(set(stepping)) > 1:
-            raise ValueError("a phase steps one pointer")
+        stepping = sorted({(hardware, step) for hardware, base, step in phase.pointers.values()
+                           if step})
+        if len(stepping) > 2:
+            raise ValueError("a phase steps at most two pointers")
+        step_word = {hardware: ii - 1 - k for k, (hardware, step) in enumerate(stepping)}
         first = len(self.assembler)
         for word in range(ii):
-            fields = self._word(sched, phase, entries(start + word), self.pointers)
+            values = list(self.pointers)
+            for hardware, step in stepping:
+                if word > step_word[hardware]:
+                    values[hardware] = (values[hardware] + step) % 128
+            fields = self._word(sched, phase, entries(start + word), values)
             if word == ii - 2:
                 fields.update(loop=LOOP_INNER, target=name, count_sel=phase.count_sel)
-            if word == ii - 1 and stepping:
-                fields.update(step_sel=stepping[0][0], step=stepping[0][1] % 128)
-            self._emit(fields)
-        if stepping:
-            hardware, step = stepping[0]
+            for hardware, step in stepping:
+                if word == step_word[hardware]:
+                    fields.update(step_sel=hardware, step=step % 128)
+            self.assembler.emit(**fields)
+        for hardware, step in stepping:
             self.pointers[hardware] = (self.pointers[hardware] + phase.iterations * step) % 128
         return first
 
@@ -411,17 +440,15 @@ def build(verbose=False):
     """Schedule the phases and lay out the whole program. Returns (assembler, phases)."""
     phases = {
         "distances": Phase(phase_distances(), SCHEDULES["distances"], WORKING, {},
-                           {"block": (0, 8, 8), "reference": (3, 0, 0)}, 15, COUNT_LAST_ROWS),
-        "forward": Phase(phase_blocks_forward(), SCHEDULES["forward"], WORKING, SIGN_REGISTERS,
-                         {"block": (0, 0, 8)}, 16, COUNT_BLOCKS),
+                           {"block": (0, 8, 8), "reference": (3, 0, 0)}, 15, COUNT_DISTANCES),
+        "forward": Phase(phase_blocks_forward(FORWARD_COPIES), SCHEDULES["forward"], WORKING,
+                         SIGN_REGISTERS, {"block": (0, 0, 8)}, 16, COUNT_BLOCKS),
         "across_forward": Phase(phase_across_forward(), SCHEDULES["across_forward"],
                                 ALL_REGISTERS, {}, {"position": (1, 0, 1)}, 8, COUNT_POSITIONS),
         "across_inverse": Phase(phase_across_inverse(), SCHEDULES["across_inverse"],
                                 ALL_REGISTERS, {}, {"position": (1, 0, 1)}, 8, COUNT_POSITIONS),
         "inverse": Phase(phase_blocks_inverse(), SCHEDULES["inverse"], WORKING, {},
-                         {"block": (2, 0, 8)}, 16, COUNT_BLOCKS),
-        "last": Phase(phase_last_rows(), SCHEDULES["last"], WORKING, {},
-                      {"block": (2, 0, 8)}, 15, COUNT_LAST_ROWS),
+                         {"block": (2, 0, 8), "park": (3, 0, PARKED)}, 16, COUNT_BLOCKS),
     }
     if verbose:
         for key, phase in phases.items():
@@ -429,12 +456,12 @@ def build(verbose=False):
                   f"prologue {phase.prologue}, {phase.iterations} iterations")
 
     emitter = Emitter()
-    for name in ("distances", "forward", "across_forward", "across_inverse", "inverse", "last"):
+    for name in ("distances", "forward", "across_forward", "across_inverse", "inverse"):
         emitter.phase(phases[name], name)
 
-    # The last loop leaves row 7 of block 15 in the feeder register for two words, and the
-    # word after the end word pushes it with the last flag.
     assembler = emitter.assembler
+    emit_parked(assembler, 3, emitter.pointers[3], COUNT_PARKED)
+
     end = assembler.emit()
     assembler.loop_end(end, LOOP_END, 0)
     assembler.emit(push_en=1, push_src="FEED", push_kind=0, push_last=1)
