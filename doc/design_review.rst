@@ -6,8 +6,14 @@ targets and the plan. They worked concrete cases through it (area and pin counts
 floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the
 design's own hazards) and reported only the faults that they could show. Cases 1 to 12 are
 theirs. Cases 13 to 18 were found on a second reading of the plan. Every fix below is in the
-design specification and the interface specification. None of the covering tests or runs
-exists yet, so every case stays open until its run passes.
+design specification and the interface specification.
+
+Status on commit 5809776. The bench runs named below pass on the RTL, bit for bit against the
+model (cases 1, 4, 5, 6, 7, 14, 15, 16 and 18). The top's first global route has no overflow
+(case 8), and the first syntheses are counted in the run records (case 10). Cases 2, 12 and 13
+stay open: the sustained workload measures 2,717 cycles a pass against the limit of 2,000 (see
+the bench record in ``runs/``). Cases 9 and 11 wait for the clock tree and for gate-level
+simulation, which have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +123,10 @@ exists yet, so every case stays open until its run passes.
        cycle 2,190.
      - high
      - The program interleaves pushes of finished rows with the remaining work, and the
-       schedule budget counts output port cycles (about 1,980 of 2,000 planned).
-     - Sustained workload (``FIGURE group_cycles``).
+       schedule budget counts output port cycles. Open: the program reaches 2,717 cycles.
+       The single register-file write port bounds the loops, and with the across-block
+       inverse last the first pixel row is final only after about 1,088 FMA issues.
+     - Sustained workload (``FIGURE group_cycles``), 2,717 on commit 5809776.
    * - 14
      - A threshold or loop-count packet sent for a later pass overwrites the pending value of a
        pass that is already fully loaded.
@@ -144,8 +152,12 @@ exists yet, so every case stays open until its run passes.
        is gated.
      - high
      - A control-store write completes only on an edge where the store's clock runs, and the
-       decoder holds the word with ``s_axis_tready`` low until then.
-     - Config and backpressure runs.
+       decoder holds the word with ``s_axis_tready`` low until then. The state cannot arise in
+       this design anyway: a pass ends 16 running cycles after its last word, and tile 7's
+       last push comes 8 cycles after that word, so ``run`` never falls while the sequencer
+       is idle.
+     - None at the ports can reach it. A copy of the RTL without the guard passed every run,
+       which shows the state is unreachable rather than covered.
    * - 18
      - The order of rows on the east stream depends on back-pressure, so no model can predict
        it.

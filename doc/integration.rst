@@ -26,11 +26,11 @@ SPEF and SDC                        yes                       yes
 tile pin order                      yes                       not applicable
 ==================================  ========================  ==============================
 
-None of these views has been built yet. No synthesis, layout or sign-off run has finished, so
-there is no measured timing, area or power, and the block is not signed off. Until the sustained
-workload has run, the block's power is not known. The macros in the block have a typical timing
-view only, so every figure that rests on them (the Liberty arcs through the banks and the
-control store in particular) is an estimate, derated in sign-off.
+None of these views has been built yet. Both levels are synthesized and placed, but no clock
+tree, routing or sign-off run has finished, so there is no measured timing after routing, no
+power and no view to deliver, and the block is not signed off. The macros in the block have a
+typical timing view only, so every figure that rests on them (the Liberty arcs through the
+banks and the control store in particular) is an estimate, derated in sign-off.
 
 Placement and pins
 ------------------
@@ -75,10 +75,21 @@ east (``m_axis_*``, to the aggregation block)  625 ps on ``m_axis_tready``     5
 other ports, both modes                        40% of the period               40% of the period
 =============================================  ==============================  ==============================
 
-The other ports are timed with a BUFx4 RVT driver and a 5 fF load. At 800 MHz the block takes
-about 1,024 west beats and sends about 1,144 east beats every 2,000 cycles (plan figures), so
-both streams carry a little over half a beat a cycle. An east stall stops the block's core once
+The other ports are timed with a BUFx4 RVT driver and a 5 fF load. A pass takes 1,024 west beats
+and sends 1,144 east beats. At the specification's 2,000 cycles a pass both streams would carry
+a little over half a beat a cycle. The shipped program takes 2,717 cycles a pass (measured by
+the sustained workload), so today they carry about 0.4 beats a cycle. An east stall stops the block's core once
 its queues fill, and a long one then also holds ``s_axis_tready`` low.
+
+East rows
+---------
+
+Each east beat is one row of one tile's group, with the tile on ``m_axis_tuser[2:0]`` and the
+kind on ``m_axis_tuser[3]`` (1 for a distance row). Rows of one tile arrive in the order that
+the program pushes them, and ``m_axis_tlast`` marks each tile's last row of a pass. The order
+between tiles depends on back-pressure, so the aggregation block must sort rows by tile, not by
+arrival. With the shipped program a tile sends its 15 distance rows, then rows 0 to 3 of its
+sixteen blocks, then rows 4 to 7 (the specification's section on the filter program).
 
 Status pin
 ----------

@@ -16,9 +16,8 @@ eight groups every 2,000 cycles. The ports, the control word, the arithmetic and
 that software sees are given in the interface specification (Floydada-NR interface). This
 document is the plan that we build from.
 
-Nothing has been synthesized, placed or simulated yet. Every cell count, area, delay and cycle
-count below is a plan estimate, marked "(plan)" where it stands beside a limit, and the first
-run that measures it replaces it here.
+Figures marked "(plan)" are plan estimates. Where a run has measured a figure, the text gives
+the measured value beside it and names the run record in ``runs/``.
 
 Levels and names
 ----------------
@@ -237,6 +236,34 @@ words apply to the pass that follows them in the stream, and three rules keep it
   From its first accepted beat until its last word is written, no pass starts.
 * A control-store write completes only on an edge where the store's clock runs.
 
+Filter program
+--------------
+
+The filter is a program in the control store, so the hardware fixes only its arithmetic. The
+program that we ship (``model/program.py``, 256 words) works as follows on a group in its
+tile's bank.
+
+Each Haar level replaces a pair (p, q) by the sum p + q and the difference q - p, with no
+scaling. Along the rows of a block there are two levels (rows 2k and 2k+1, then the sums in
+pairs), along the lanes two levels (lanes i and i xor 1, then lanes i and i xor 2 of the
+sums, packed back into rows with the select operation), and across the sixteen blocks three
+levels at each row position, which leaves the sums of blocks 0 to 7 and 8 to 15. Every
+coefficient whose magnitude is below THR0 becomes +0, the two block sums included. The
+inverse rebuilds each pair as the sum plus or minus the difference, and removes the factors
+of two of the forward transform with exact powers of two in the FMA's multiplier. Without a
+threshold it gives back the input up to the rounding of the intermediate sums (within
+0.0078 for pixels in [0, 4) on random groups).
+
+Lane i of the distance row of block b (1 to 15) is the sum of (x - x0)^2 over the block's
+eight rows, where x0 is the same pixel of block 0. The receiver adds the eight lanes. A tile
+pushes its 15 distance rows first, then rows 0 to 3 of blocks 0 to 15, then rows 4 to 7 of
+blocks 0 to 15, the last with the last flag. The program needs LOOP0 = 16, LOOP1 = 8,
+LOOP2 = 15 and LOOP3 = 63, and THR0 set to the threshold.
+
+``model/filter.py`` states the same filter directly over an 8 x 8 x 16 array, with the same
+sequence of FP16 operations, and checks that the engine model running the program gives the
+same rows bit for bit.
+
 Throughput
 ----------
 
@@ -287,6 +314,17 @@ pixel rows from its first words and push each row as soon as it is final, interl
 remaining work. If the program instead pushed only after the inverse across the blocks (about
 1,168 issues in), the pass would take about 1,168 + 1,024 = 2,192 cycles. The margin of about 20
 cycles is the main schedule risk, and the sustained workload is the run that decides it.
+
+The first programs measure well above this plan (bench record in ``runs/``). The current one
+issues 1,579 FMA operations and 1,367 feeder accesses a group in 2,692 cycles of words and
+drain, and the sustained workload measures 2,717 cycles a pass, so the limit of 2,000 is
+missed by 36%. Two causes were found. The register file has one write port, and every lane
+exchange and every row that waits for its partner needs a register write, so the loops run
+at 1.1 to 1.4 register writes per FMA issue and their initiation intervals follow the write
+port, not the FMA. And with the across-block inverse as the last step, the first pixel row is
+final only after about 1,088 FMA issues, which with 992 cycles of port time gives about
+2,100 cycles even for a perfect schedule. Reaching 2,000 needs the across-block transform
+first and a second register write port (an estimate of the model, not a built design).
 
 Clocks
 ------
@@ -390,7 +428,9 @@ height 2W, 430 rows of 0.27 um          about 116 um
 ======================================  ===============
 
 When synthesis gives the cell area ``A``, the width becomes ``sqrt(A / (2 x 0.58))`` and the
-height twice that, snapped to the row.
+height twice that, snapped to the row. The first synthesis gave 35,651 cells and 4,727 um², and the swap to
+scan flip-flops adds 347 um², so the tile is 67.5 x 135 um at 58.5% (run 1 in ``runs/``).
+The FMA lanes took about 2,400 cells each rather than the planned 1,750.
 
 The lanes are horizontal slices stacked north to south, so each lane's result-chain bits run
 straight from the west pins to the east pins. Control decode sits near the west edge, the
