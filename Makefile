@@ -32,7 +32,7 @@ early-tile: nr_tile-place
 	signoff run signoff/nr_tile.toml --early $(NR_TILE_WORK)/nr_tile_placed.odb
 
 early-engine: nr_engine-synth
-	signoff run signoff/nr_engine.toml --early $(NR_ENGINE_RESULTS)/1_synth.v
+	signoff run signoff/nr_engine.toml --early $(NR_ENGINE_RESULTS)/1_2_yosys.v
 
 # Placed-database gate: constraints that match nothing, unconstrained endpoints,
 # illegal placement and unconnected supplies.

@@ -60,7 +60,8 @@
   "spec": "doc/specification.rst",
   "model": "model/engine.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "nr_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -9,8 +9,8 @@ import sys
 
 from engine import TILES, Beat, Engine, row_to_int, simulate_east
 from filter import random_group
-from fp16 import CMP_SELECT, from_float
-from isa import LOOP_END, Assembler, SOURCES
+from fp16 import CMP_MIN, CMP_SELECT, CMP_THRESHOLD, from_float
+from isa import LOOP_END, LOOP_INNER, LOOP_OUTER, Assembler
 import program
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -140,13 +140,54 @@ SPECIAL_TRIPLES = [
     (0x5801, 0x3C00, 0x3800), (0x0C00, 0x3C00, 0x0001), (0x2C01, 0x2C01, 0x0000),
     (0x4200, 0x4000, 0xC600), (0x3C01, 0x3BFF, 0xBC00), (0x4248, 0x3C00, 0xC248),
     (0x3555, 0x4200, 0xBC00), (0x3E00, 0x3E00, 0xC080), (0x6400, 0x6400, 0xF400),
+    # operands with exponent 30 and finite results
+    (0x7800, 0x3800, 0x0000), (0x7800, 0xB800, 0x7800), (0xF800, 0x2C00, 0x4400),
+    (0x3800, 0x7800, 0x3C00),
+    # ties that only the addend's discarded bits break, with the only discarded one in each
+    # bit of the addend's significand, from bit 0 to bit 10
+    (0x3EB5, 0x410B, 0x10E5), (0x4882, 0x4039, 0x1C3A), (0x44FF, 0x4C86, 0x2034),
+    (0x460B, 0x4940, 0x1808), (0x54B3, 0x4E95, 0xA9F0), (0x444C, 0x54EC, 0x9C20),
+    (0x54C2, 0x54C6, 0xAA40), (0x40AF, 0x54C4, 0x1080), (0x45EA, 0x585D, 0x9500),
+    (0x584D, 0x457B, 0x1200), (0x5401, 0x4200, 0x8400), (0x5403, 0x4200, 0x0400),
+    # min of mixed signs
+    (0x3C00, 0xC000, 0x3C00), (0xBC00, 0x4000, 0x0000), (0x0000, 0x8000, 0x0000),
 ]
 
 COMPARE_MASKS = (0x00, 0xFF, 0xA5)
 
+SETS = (len(SPECIAL_TRIPLES) + 7) // 8
+
+# Flags (negate product, negate addend, b = 1, c = -0) and compare operations that run with
+# the operands in every lane
+LANE_FLAGS = ((0, 0, 0, 0), (1, 0, 0, 0), (0, 1, 0, 0), (0, 0, 1, 0), (0, 0, 0, 1))
+LANE_COMPARES = (CMP_MIN, CMP_THRESHOLD)
+
+# Exchange after each block. Two runs of the four blocks see the operands moved by lane
+# offsets 0, 1, 3, 2, 6, 7, 5 and 4, and leave them where they started.
+LANE_EXCHANGES = (1, 2, 1, 3)
+LANE_BLOCK_WORDS = len(LANE_FLAGS) + 3
+
+# Configuration of the specials case, in stream order. The loop counts differ from each
+# other, and their upper bytes are ignored. The writes to numbers 3, 0x80 and 0x84 come
+# last and change nothing; their low bytes differ from every loop count.
+SET_LOOP_REGISTER = 5
+LANE_LOOP_REGISTER = 6
+SPECIAL_REGISTERS = (
+    (0, 0x3266), (1, 0xA5C3), (2, 0x5A3C),
+    (4, 200), (SET_LOOP_REGISTER, SETS), (LANE_LOOP_REGISTER, 0xA502), (7, 0x330D),
+    (3, 0x4411), (0x80, 0x1111), (0x84, 0x6605),
+)
+
+# Loop kind of the loop that steps pointer n, with count register LOOPn
+COUNT_LOOPS = (LOOP_OUTER, LOOP_INNER, LOOP_INNER, LOOP_OUTER)
+
+# Rows read through the pointers lie this far past them
+INDEX_OFFSET = 40
+
 
 def special_rows(tile):
-    """Rows of operands a, b and c, eight triples a row set, rotated by tile."""
+    """Rows of operands a, b and c, eight triples a row set, rotated by tile. The rows after
+    them hold their row and tile number, for the reads through the pointers."""
     triples = SPECIAL_TRIPLES[tile % len(SPECIAL_TRIPLES):] + SPECIAL_TRIPLES[:tile % len(SPECIAL_TRIPLES)]
     while len(triples) % 8:
         triples.append((0x3C00, 0x3C00, 0x3C00))
@@ -154,82 +195,186 @@ def special_rows(tile):
     for start in range(0, len(triples), 8):
         chunk = triples[start:start + 8]
         rows += [tuple(t[0] for t in chunk), tuple(t[1] for t in chunk), tuple(t[2] for t in chunk)]
-    rows += [rows[0]] * (128 - len(rows))
+    for row in range(len(rows), 128):
+        rows.append(tuple((row << 7) | (tile << 3) | lane for lane in range(8)))
+    if len(set(rows)) != len(rows):
+        raise RuntimeError(f"tile {tile}: two rows of the specials group are equal")
     return rows
 
 
-def specials_program(sets):
-    """Reads each row set into registers 0 to 2, runs every FMA flag combination and every
-    compare operation on it and pushes each result."""
+def special_config():
+    counts = [value & 0xFF for number, value in SPECIAL_REGISTERS if 4 <= number <= 7]
+    if len(set(counts)) != 4 or SPECIAL_REGISTERS[-1][1] & 0xFF in counts:
+        raise RuntimeError("the loop counts of the specials case are not distinct")
+    return packet([(value << 16) | number for number, value in SPECIAL_REGISTERS], 2)
+
+
+def specials_program():
+    """Pushes the three thresholds and a literal, runs one loop per count register and reads
+    the rows that the stepped pointers select. Then, for each row set, reads operands a, b
+    and c into registers 0 to 2, runs every FMA flag combination and every compare operation
+    on them, and runs a few of each again with the operands moved through all eight lanes."""
     assembler = Assembler()
+
+    # Immediates
+    for select in (1, 2, 3):
+        assembler.emit(push_en=1, push_src="IMM", imm_sel=select, push_kind=1)
+    assembler.emit(push_en=1, push_src="IMM", imm=0x1357, push_kind=1)
+
+    # Loop counts, each kept in its own pointer
+    for pointer, kind in enumerate(COUNT_LOOPS):
+        start = assembler.emit(step_sel=pointer, step=1)
+        assembler.loop_end(start, kind, start, count_sel=pointer)
+        assembler.emit()
+    for pointer in range(4):
+        assembler.emit(fd_en=1, fd_home=1, ptr_sel=pointer, fd_offset=INDEX_OFFSET)
+    for _ in range(2):
+        assembler.emit()
+    for pointer in range(4):
+        last = assembler.emit(push_en=1, push_src="FEED", push_kind=1)
+    assembler.set(last, clear=0xF)
+
+    # Operands of one row set
+    sweep = len(assembler)
+    for operand in range(3):
+        assembler.emit(fd_en=1, fd_home=1, fd_offset=operand)
+    for _ in range(3):
+        assembler.emit()
+    for operand in range(3):
+        assembler.emit(rf_write_en=1, rf_write_addr=operand, rf_write_src="FEED")
+
+    # Every FMA flag combination
     combos = [(n & 1, (n >> 1) & 1, (n >> 2) & 1, (n >> 3) & 1) for n in range(16)]
-    for index in range(sets):
-        for operand in range(3):
-            assembler.emit(fd_en=1, fd_home=1, fd_offset=3 * index + operand)
-        for _ in range(3):
-            assembler.emit()
-        for operand in range(3):
-            assembler.emit(rf_write_en=1, rf_write_addr=operand, rf_write_src="FEED")
-        words = [dict() for _ in range(16 + 5)]
-        for n, (negate_product, negate_addend, b_one, c_zero) in enumerate(combos):
-            words[n].update(fma_en=1, fma_a="RF0", fma_b="RF1", fma_c="RF2", rf_read0=0,
-                            rf_read1=1, rf_read2=2, fma_neg_prod=negate_product,
-                            fma_neg_c=negate_addend, fma_b_one=b_one, fma_c_zero=c_zero)
-            words[n + 5].update(push_en=1, push_src="FMA", push_kind=0)
-        for fields in words:
-            assembler.emit(**fields)
-        operations = [(op, 0) for op in range(8) if op != CMP_SELECT]
-        operations += [(CMP_SELECT, mask) for mask in COMPARE_MASKS]
-        words = [dict() for _ in range(len(operations) + 2)]
-        for n, (operation, mask) in enumerate(operations):
-            words[n].update(cmp_en=1, cmp_op=operation, cmp_a="RF0", cmp_b="RF1", rf_read0=0,
-                            rf_read1=1, lane_mask=mask)
-            words[n + 2].update(push_en=1, push_src="CMP", push_kind=1)
-        for fields in words:
-            assembler.emit(**fields)
+    start = len(assembler)
+    for _ in range(16 + 5):
+        assembler.emit()
+    for n, flags in enumerate(combos):
+        assembler.set(start + n, **fma_fields(flags))
+        assembler.set(start + n + 5, push_en=1, push_src="FMA", push_kind=0)
+
+    # Every compare operation
+    operations = [(op, 0) for op in range(8) if op != CMP_SELECT]
+    operations += [(CMP_SELECT, mask) for mask in COMPARE_MASKS]
+    start = len(assembler)
+    for _ in range(len(operations) + 2):
+        assembler.emit()
+    for n, (operation, mask) in enumerate(operations):
+        assembler.set(start + n, **compare_fields(operation, mask))
+        assembler.set(start + n + 2, push_en=1, push_src="CMP", push_kind=1)
+
+    # The operands in every lane. Each block issues, pushes its results and exchanges the
+    # lanes of registers 0 to 2 after their last read.
+    inner = len(assembler)
+    blocks = len(LANE_EXCHANGES)
+    for _ in range(LANE_BLOCK_WORDS * (blocks - 1) + len(LANE_FLAGS) + 5):
+        assembler.emit()
+    for block, exchange in enumerate(LANE_EXCHANGES):
+        base = inner + LANE_BLOCK_WORDS * block
+        for n, flags in enumerate(LANE_FLAGS):
+            assembler.set(base + n, **fma_fields(flags))
+            assembler.set(base + n + 5, push_en=1, push_src="FMA", push_kind=0)
+        for n, operation in enumerate(LANE_COMPARES):
+            assembler.set(base + n, **compare_fields(operation, 0))
+            assembler.set(base + n + 2, push_en=1, push_src="CMP", push_kind=1)
+        for register in range(3):
+            assembler.set(base + len(LANE_FLAGS) + register, rf_write_en=1,
+                          rf_write_addr=register, rf_write_src="RF0X", rf_read0=register,
+                          exchange=exchange)
+    assembler.loop_end(len(assembler) - 2, LOOP_INNER, inner, count_sel=LANE_LOOP_REGISTER - 4)
+
+    # Next row set
+    step = assembler.emit(step_sel=0, step=3)
+    assembler.loop_end(step, LOOP_OUTER, sweep, count_sel=SET_LOOP_REGISTER - 4)
+    assembler.emit()
+
     end = assembler.emit()
     assembler.loop_end(end, LOOP_END, 0)
     assembler.emit()
     return assembler.assemble()
 
 
+def fma_fields(flags):
+    negate_product, negate_addend, b_one, c_zero = flags
+    return dict(fma_en=1, fma_a="RF0", fma_b="RF1", fma_c="RF2", rf_read0=0, rf_read1=1,
+                rf_read2=2, fma_neg_prod=negate_product, fma_neg_c=negate_addend,
+                fma_b_one=b_one, fma_c_zero=c_zero)
+
+
+def compare_fields(operation, mask):
+    return dict(cmp_en=1, cmp_op=operation, cmp_a="RF0", cmp_b="RF1", rf_read0=0, rf_read1=1,
+                lane_mask=mask)
+
+
 def specials():
-    sets = (len(SPECIAL_TRIPLES) + 7) // 8
     groups = [special_rows(tile) for tile in range(TILES)]
-    return program_beats(specials_program(sets)) + data_beats(groups)
+    return program_beats(specials_program()) + special_config() + data_beats(groups)
+
+
+# Accesses of each bank in one round of the conflict case: a read of a row, a write of a
+# row with a register, or a read of the tile's own bank
+CONFLICT_ROUNDS = (
+    (("read", 10), ("read", 11)),
+    (("write", 20, 3), ("read", 21)),
+    (("read", 30), ("write", 31, 4)),
+    (("write", 40, 3), ("write", 41, 4)),
+    (("read", 50), ("read", 51), ("read", 52)),
+    (("home", 60), ("read", 61)),
+)
+
+# Rows of the tile's own group that registers 3 and 4 take, and the rows read back at the end
+OWN_ROWS = (0, 1)
+WRITTEN_ROWS = (20, 31, 40, 41)
 
 
 def conflict_program():
-    """Pairs of consecutive words on bank 3, so that tile k+1's first word meets tile k's
-    second word on the bank in one cycle. Reads are pushed as they arrive, and the rows
-    that the writes left are read back at the end from tile 0 alone and pushed."""
+    """Rounds of consecutive words on one bank, bank after bank. Tile k+1 executes a word in
+    the cycle in which tile k executes the next one, so two or three feeders meet on each
+    bank in every round, and in the last round tile k's read of its own bank meets the
+    reads of bank k by other tiles. Writes carry rows of the writer's own group, and reads
+    are pushed as they arrive. At the end the written rows are read back and pushed. The
+    read-back starts nine words after the last round and takes the banks in turn, so that
+    no two tiles meet in it."""
     assembler = Assembler()
-    bank = {"fd_en": 1, "fd_home": 0, "fd_bank": 3}
-    pairs = [
-        (dict(fd_offset=10), dict(fd_offset=11)),
-        (dict(fd_offset=12), dict(fd_offset=13, fd_write=1, fd_write_src="IMM", imm=0x4500)),
-        (dict(fd_offset=14, fd_write=1, fd_write_src="IMM", imm=0x4600), dict(fd_offset=15)),
-        (dict(fd_offset=16, fd_write=1, fd_write_src="IMM", imm=0x4700),
-         dict(fd_offset=17, fd_write=1, fd_write_src="IMM", imm=0x4800)),
-        (dict(fd_offset=20), dict(fd_offset=20)),
-    ]
-    start = len(assembler)
-    for first, second in pairs:
-        assembler.emit(**bank, **first)
-        assembler.emit(**bank, **second)
-        for _ in range(4):
-            assembler.emit()
-        assembler.emit(push_en=1, push_src="FEED", push_kind=0)
-        assembler.emit(push_en=1, push_src="FEED", push_kind=0)
-        for _ in range(2):
-            assembler.emit()
-    # Read back the written rows one word every eight, so that no two tiles meet
-    for offset in (13, 14, 16, 17):
-        assembler.emit(**bank, fd_offset=offset)
-        for _ in range(5):
-            assembler.emit()
-        assembler.emit(push_en=1, push_src="FEED", push_kind=1)
+
+    # Registers 3 and 4 from the tile's own group
+    for row in OWN_ROWS:
+        assembler.emit(fd_en=1, fd_home=1, fd_offset=row)
+    for _ in range(4):
         assembler.emit()
+    for register in (3, 4):
+        assembler.emit(rf_write_en=1, rf_write_addr=register, rf_write_src="FEED")
+
+    # Rounds, with each read pushed six words later
+    accesses = []
+    for round_accesses in CONFLICT_ROUNDS:
+        for bank in range(TILES):
+            accesses += [(bank,) + access for access in round_accesses]
+    start = len(assembler)
+    for _ in range(len(accesses) + 8):
+        assembler.emit()
+    for n, access in enumerate(accesses):
+        bank, kind, row = access[:3]
+        fields = dict(fd_en=1, fd_offset=row)
+        if kind == "home":
+            fields.update(fd_home=1)
+        else:
+            fields.update(fd_bank=bank)
+        if kind == "write":
+            fields.update(fd_write=1, fd_write_src="RF0", rf_read0=access[3])
+        else:
+            assembler.set(start + n + 6, push_en=1, push_src="FEED", push_kind=0)
+        assembler.set(start + n, **fields)
+
+    # Written rows, read back one bank a word
+    start = len(assembler)
+    reads = [(bank, row) for row in WRITTEN_ROWS for bank in range(TILES)]
+    for _ in range(len(reads) + 6):
+        assembler.emit()
+    for n, (bank, row) in enumerate(reads):
+        assembler.set(start + n, fd_en=1, fd_bank=bank, fd_offset=row)
+        assembler.set(start + n + 6, push_en=1, push_src="FEED", push_kind=1,
+                      push_last=int(n == len(reads) - 1))
+
     end = assembler.emit()
     assembler.loop_end(end, LOOP_END, 0)
     assembler.emit()

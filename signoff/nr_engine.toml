@@ -25,3 +25,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by our own layout script after floorplan"
+
+# The hardened tile, by its views (written from the tile's placed database until it is routed)
+[[macro]]
+name = "nr_tile"
+lef = "build/nr_engine/views/nr_tile.lef"
+gds = "build/nr_tile/results/asap7/nr_tile/base/6_final.gds"
+lib = { slow = "build/nr_engine/views/nr_tile_slow.lib", typical = "build/nr_engine/views/nr_tile_typical.lib", fast = "build/nr_engine/views/nr_tile_fast.lib" }
