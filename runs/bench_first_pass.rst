@@ -59,3 +59,18 @@ state cannot be reached: a pass ends 16 running cycles after its last word, whil
 last push comes 8 cycles after that word, so ``run`` always falls before the sequencer is
 idle and stays high while it is idle. The decoder's wait for ``run`` is therefore
 unreachable from the ports, and no port-level test can show it.
+
+Second mutant draw
+------------------
+
+The specials case was rebuilt to put every special operand in every lane of every tile
+(lane exchanges rotate the operands, and the data rotates by tile), to break rounding ties
+with each bit of a far-aligned addend, to use THR1, THR2 and all four loop registers with
+distinct counts, and to run an outer loop of 200 iterations. The conflict case now meets
+feeders on all eight banks, with reads and writes. On commit 7a9bbde the draw catches 30 of
+30 over all modules and 19 of 20 in control logic. Each of the seven faults was also planted
+by hand in a copy of the RTL, where it fails the new vectors and passes the old ones. The
+outer counter's fault shows only as a hang, which the bench's watchdog reports.
+
+One survivor stands: a push accepted into a full output queue. The engine stops the core
+three pushes before a queue can fill, so no input reaches that state.
