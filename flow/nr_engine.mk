@@ -1,0 +1,81 @@
+# nr_engine through OpenROAD-flow-scripts, one target a stage
+#
+#   make nr_engine-views nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-groute
+
+NR_ENGINE_WORK    := build/nr_engine
+NR_ENGINE_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/base
+NR_ENGINE_REPORTS := $(NR_ENGINE_WORK)/reports/asap7/nr_engine/base
+NR_ENGINE_FLOW    := flow/nr_engine
+
+# The platform overwrites DONT_USE_CELLS in its config.mk, so it goes on the command line.
+# Without DFFHQx4, Yosys maps flops to DFFHQN, which has a scan twin.
+NR_ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+NR_ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(NR_ENGINE_FLOW)/config.mk) \
+	WORK_HOME=$(NR_ENGINE_WORK) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(NR_ENGINE_DONT_USE)'
+
+# Tile views
+
+# LEF and Liberty of the tile from its placed database, written in a work folder of our own.
+# Each corner gets a session of its own, since with several loaded every view takes the slow
+# clock-to-output, and the SDC loses set_driving_cell, which the timing model would count
+# into every arc.
+NR_ENGINE_TILE_RESULTS := build/nr_tile/results/asap7/nr_tile/base
+NR_ENGINE_VIEWS_WORK   := $(NR_ENGINE_WORK)/views_work
+NR_ENGINE_VIEWS_OUT    := $(NR_ENGINE_VIEWS_WORK)/results/asap7/nr_tile/base
+
+NR_ENGINE_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/nr_tile/config.mk) \
+	WORK_HOME=$(NR_ENGINE_VIEWS_WORK) \
+	NUM_CORES=4 \
+	ABSTRACT_SOURCE=3_place
+
+.PHONY: nr_engine-views nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-groute
+
+nr_engine-views: $(NR_ENGINE_WORK)/views/nr_tile.lef
+
+$(NR_ENGINE_WORK)/views/nr_tile.lef: $(wildcard $(NR_ENGINE_TILE_RESULTS)/3_place.odb)
+	mkdir -p $(NR_ENGINE_VIEWS_OUT) $(NR_ENGINE_WORK)/views
+	cp $(NR_ENGINE_TILE_RESULTS)/3_place.odb $(NR_ENGINE_VIEWS_OUT)/3_place.odb
+	grep -v '^set_driving_cell' $(NR_ENGINE_TILE_RESULTS)/3_place.sdc > $(NR_ENGINE_VIEWS_OUT)/3_place.sdc
+	$(NR_ENGINE_VIEWS_ORFS) CORNERS=slow do-generate_abstract
+	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_slow.lib $(NR_ENGINE_WORK)/views/
+	$(NR_ENGINE_VIEWS_ORFS) CORNERS=fast do-generate_abstract
+	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_fast.lib $(NR_ENGINE_WORK)/views/
+	$(NR_ENGINE_VIEWS_ORFS) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' do-generate_abstract
+	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_typical.lib $(NR_ENGINE_WORK)/views/
+	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile.lef $@
+
+# Stages
+
+nr_engine-synth: nr_engine-views
+	$(NR_ENGINE_ORFS) synth
+	$(NR_ENGINE_ORFS) run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/report.tcl) \
+		NR_ENGINE_STAGE=1_synth RUN_LOG_NAME_STEM=1_report
+
+# The floorplan follows the tile's LEF; a new plan redoes it.
+nr_engine-floorplan: nr_engine-synth
+	python3 $(NR_ENGINE_FLOW)/floorplan.py $(NR_ENGINE_WORK)/views/nr_tile.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(NR_ENGINE_WORK)/floorplan
+	if [ $(NR_ENGINE_RESULTS)/2_1_floorplan.odb -ot $(NR_ENGINE_WORK)/floorplan/plan.tcl ]; then \
+		$(NR_ENGINE_ORFS) clean_floorplan; fi
+	$(NR_ENGINE_ORFS) floorplan
+
+# Placed timing twice: with the flow's constraints, where scan_en and test_mode are free at
+# the func period, and as sign-off's func mode reads the SDC.
+nr_engine-place: nr_engine-floorplan
+	$(NR_ENGINE_ORFS) place
+	$(NR_ENGINE_ORFS) run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/report.tcl) \
+		NR_ENGINE_STAGE=3_place RUN_LOG_NAME_STEM=3_report
+	SIGNOFF_MODE=func $(NR_ENGINE_ORFS) run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/report.tcl) \
+		NR_ENGINE_STAGE=3_place RUN_LOG_NAME_STEM=3_report_func
+
+# The clock tree is not built yet, so global routing runs on the placed database.
+nr_engine-groute: nr_engine-place
+	$(NR_ENGINE_ORFS) run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/global_route.tcl) \
+		RUN_LOG_NAME_STEM=5_1_grt
+	openroad -python -exit $(NR_ENGINE_FLOW)/congestion_map.py \
+		$(NR_ENGINE_RESULTS)/5_1_grt.odb $(NR_ENGINE_WORK)/nr_engine_congestion.png

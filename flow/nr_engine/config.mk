@@ -1,0 +1,83 @@
+export PLATFORM    = asap7
+export DESIGN_NAME = nr_engine
+
+NR_ENGINE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+NR_ROOT       := $(abspath $(NR_ENGINE_DIR)/../..)
+
+export WORK_HOME ?= $(NR_ROOT)/build/nr_engine
+
+# Tile and RAM views
+
+# The tile's LEF and Liberty are written into our own build folder from the tile's placed
+# database (flow/nr_engine.mk, nr_engine-views), one corner a session.
+export NR_TILE_VIEWS = $(WORK_HOME)/views
+export NR_RAM_LEF    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export NR_RAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export ADDITIONAL_LEFS = $(NR_TILE_VIEWS)/nr_tile.lef $(NR_RAM_LEF)
+export ADDITIONAL_LIBS = $(NR_TILE_VIEWS)/nr_tile_slow.lib $(NR_RAM_LIB)
+
+# Sources and constraints
+
+# The tile and the RAM come in as cells of their Liberty, so their RTL stays out.
+export VERILOG_FILES = $(sort $(wildcard $(NR_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(NR_ROOT)/rtl/top/*.sv))
+export SDC_FILE      = $(NR_ENGINE_DIR)/constraints.sdc
+export NR_ENGINE_SDC = $(SDC_FILE)
+
+# Synthesis
+
+# The first Vt gives the flops and clock buffers. DONT_USE_CELLS is set on make's command
+# line (flow/nr_engine.mk), since the platform overwrites it here.
+export ASAP7_USE_VT           = LVT RVT SLVT
+export CORNER                 = WC
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Corners for repair
+
+# The RAM has only a typical view, which serves both corners; the SDC derates it by 10%.
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(NR_TILE_VIEWS)/nr_tile_slow.lib $(NR_RAM_LIB)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(NR_TILE_VIEWS)/nr_tile_fast.lib $(NR_RAM_LIB)
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+
+# Die, core, macro places and pins come from flow/nr_engine/floorplan.py, which reads the
+# tile's and the RAM's LEF; outline.mk is absent during synthesis.
+-include $(WORK_HOME)/floorplan/outline.mk
+export NR_ENGINE_PLAN = $(WORK_HOME)/floorplan/plan.tcl
+
+export FOOTPRINT_TCL       = $(NR_ENGINE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(NR_ENGINE_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(NR_ENGINE_DIR)/macros.tcl
+export PDN_TCL             = $(NR_ENGINE_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+
+# The cells fill 5% of the free core, and a low density spreads the bus logic. The
+# routability passes took 20 minutes on an estimate that the global route then cleared,
+# so we judge congestion at global route.
+export PLACE_DENSITY          = 0.35
+export GPL_ROUTABILITY_DRIVEN = 0
+# The timing-driven passes stop on scan_en (RSZ-2008, 6,500 loads from one port buffer);
+# repair_design and our setup repair after placement buffer it.
+export GPL_TIMING_DRIVEN      = 0
+export POST_GLOBAL_PLACE_TCL  = $(NR_ENGINE_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL        = $(NR_ENGINE_DIR)/post_resize.tcl
+
+# Reports
+
+# M8 and M9 carry only the supply mesh, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL = $(NR_ENGINE_DIR)/layer_rc.tcl

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+scan_swap scan_en
