@@ -80,8 +80,11 @@ engine  total                         eight tiles and the top                   
 
 The top's units add up to 16,500 with the lower feeder figure. A count of the feeders' bus
 registers, 8:1 selects and staging rows gives 24,000 to 30,000, and the planned 16,000 is
-probably low. The first synthesis counts the top, and we then correct its planned size here
-without cutting any function or adding logic to reach a size.
+probably low. The first synthesis counted 26,505 cells for the top, or 22,985 without
+buffers and ties (run 2 in ``runs/``), most of it the two crossbars between feeders and banks
+(about 10,000 cells) and 6,489 flops. The planned size of the top is therefore about 27,000
+cells, and the engine about 8 x 35,651 + 26,505 = 311,700 cells before repair, with no
+function cut and nothing added to reach a size.
 
 Memories are nine ``fakeram_256x128`` macros of the ASAP7 platform (16.72 x 84 um, every pin
 on the west edge on M4, typical timing view only): eight scratchpad banks and the control
