@@ -53,6 +53,9 @@ module nr_output_queue #(
       write_pointer <= write_pointer + 4'd1;
   end
 
+  // queue_full stops the core three pushes before the queue can fill, so no push finds it full
+  assert property (@(posedge core_clk) disable iff (reset) push |-> !full);
+
   entry_t [ENTRIES-1:0] entries;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
