@@ -81,4 +81,4 @@ Queue assertion
 Each tile's output queue now asserts that no push finds it full. In a copy of the RTL whose
 ``queue_full`` threshold was raised from 5 to 7, the assertion fired in the specials and
 conflict runs (``Assertion failed in nr_engine_tb.dut.column[1].tile.output_queue``), and
-the clean RTL passes all ten runs (commit after 5b73fa5).
+the clean RTL passes all ten runs on commit 55efb2d.
