@@ -318,7 +318,7 @@ Reset
 ``rst_n`` passes a two-stage synchronizer, bypassed when ``test_mode`` is high. Counting
 edges from the first edge that samples ``rst_n`` low (edge 0), ``s_axis_tready`` and
 ``m_axis_tvalid`` are low from edge 2 on, and the rest of the top is in reset from edge 3
-on and the tiles from edge 4 on. A beat accepted on edge 2 or before is discarded. After
+on and the tiles from edge 4 on. A reset discards every beat that the engine holds, the one accepted on edge 2 included. After
 the first edge that samples ``rst_n`` high (edge 0), ``s_axis_tready`` can rise at edge 3,
 and a beat can be accepted from edge 4 on. The stream logic and the top leave reset at
 edge 3, and the tiles at edge 4.

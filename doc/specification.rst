@@ -384,15 +384,15 @@ tiles                                                 4                    4
 ====================================================  ===================  =======================
 
 The handshake registers thus enter reset one edge before the logic behind them and leave it on
-the same edge. A beat accepted on edge 2 or earlier is discarded, and the first beat after
-reset can be accepted on edge 4. The tiles leave reset one edge after the top, which does no
+the same edge. A beat accepted on edge 2 can be lost with everything else that the engine
+holds, and the first beat after reset can be accepted on edge 4. The tiles leave reset one edge after the top, which does no
 harm because no word reaches them before a whole pass of 1,024 beats has loaded.
 
-While reset is asserted, every clock gate driven by ``run`` or ``chain_run`` is held open. These
-are the core and chain gates of each tile and the nine SRAM gates. Without this, a reset that
+While reset is asserted, every clock gate of a register that reset clears is held open. These
+are the core and chain gates of each tile and the top's core gate. Without this, a reset that
 arrives while east back-pressure holds ``run`` low would not reach the frozen registers. The
-SRAM wrappers keep ``ce_in`` low during reset, so the open SRAM clocks neither read nor write.
-The per-entry gates of the register file and the queues stay closed, because those registers
+nine SRAM gates follow ``run`` alone, because the macros hold nothing that reset clears and
+every request into them comes from a register that is reset. The per-entry gates of the register file and the queues stay closed, because those registers
 hold data only and are not reset. What reset clears is listed in the interface specification.
 
 Test and scan
