@@ -65,7 +65,7 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make nr_tile-gate floorplan-check` | our own checks of the placed tile |
 | `make early` | sign-off's early checks on both levels |
 
-The test command, which CI runs on every landing, is `bash .ci/run`.
+The test command, which CI runs on every landing, is `bash .ci/run`. From a clean checkout it took 22 to 31 minutes on this machine and ended with `7 passed, 0 failed`.
 
 ## Layout of the repository
 
