@@ -6,6 +6,16 @@ PYTHON ?= python3
 
 .DEFAULT_GOAL := place
 
+# Cells barred at both levels
+
+# The platform bars every xp cell, the HB delay cells among them. From the clock tree on we
+# free those four, so that one delay cell serves a scan link where two buffers would.
+ASAP7_XP_CELLS := $(sort $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_R$$/\1/p' \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef))
+ASAP7_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+ASAP7_DONT_USE_HOLD := *x1p*_ASAP7* DFFHQx4_ASAP7_75t_* \
+	$(addsuffix _ASAP7*,$(filter-out HB%,$(ASAP7_XP_CELLS)))
+
 include flow/nr_tile.mk
 include flow/nr_engine.mk
 
@@ -24,7 +34,7 @@ model-check:
 # Sign-off
 
 bench:
-	signoff run signoff/nr_engine.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/nr_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: early-tile early-engine
 

@@ -9,13 +9,13 @@ NR_TILE_FLOW    := flow/nr_tile
 
 # The platform overwrites DONT_USE_CELLS in its config.mk, so it goes on the command line.
 # Without DFFHQx4, Yosys maps flops to DFFHQN, which has a scan twin.
-NR_TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
-
-NR_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+NR_TILE_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(NR_TILE_FLOW)/config.mk) \
 	WORK_HOME=$(NR_TILE_WORK) \
-	NUM_CORES=8 \
-	DONT_USE_CELLS='$(NR_TILE_DONT_USE)'
+	NUM_CORES=8
+
+NR_TILE_ORFS      = $(NR_TILE_ORFS_BASE) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+NR_TILE_ORFS_HOLD = $(NR_TILE_ORFS_BASE) DONT_USE_CELLS='$(ASAP7_DONT_USE_HOLD)'
 
 .PHONY: nr_tile-synth nr_tile-floorplan nr_tile-place nr_tile-cts nr_tile-route nr_tile-final
 .PHONY: nr_tile-place-report
@@ -37,10 +37,10 @@ nr_tile-place-report:
 	python3 flow/check_floorplan.py $(NR_TILE_WORK)/nr_tile_placed.odb $(NR_TILE_FLOW)
 
 nr_tile-cts: nr_tile-place
-	$(NR_TILE_ORFS) cts
+	$(NR_TILE_ORFS_HOLD) cts
 
 nr_tile-route: nr_tile-cts
-	$(NR_TILE_ORFS) route
+	$(NR_TILE_ORFS_HOLD) route
 
 nr_tile-final: nr_tile-route
-	$(NR_TILE_ORFS) finish
+	$(NR_TILE_ORFS_HOLD) finish

@@ -29,7 +29,10 @@ export ADDER_MAP_FILE     =
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN  = 15
+# Scan links have 17 to 27 ps of hold slack at FF on an ideal clock, so a margin of 15 ps
+# bought one delay cell for nearly every link. 10 ps still covers the few picoseconds that
+# flat timing reads worse than the tile alone.
+export HOLD_SLACK_MARGIN  = 10
 
 # Floorplan
 
@@ -57,4 +60,6 @@ export POST_DETAIL_PLACE_TCL = $(NR_TILE_DIR)/post_detail_place.tcl
 # Port budgets follow the built tree, so timing repair runs in our own hook after
 # the SDC is read again with clock_tree_built set.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(NR_TILE_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(NR_TILE_DIR)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L

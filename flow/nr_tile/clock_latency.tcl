@@ -1,0 +1,26 @@
+# Mean clock arrival at the routed tile's flops, for the top's tree
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+if {$count == 0} {
+  utl::error FLW 960 "No scan flops found in the tile."
+}
+
+set corner $::env(CORNERS)
+set out [open $::env(NR_TILE_CLOCK_FILE) a]
+puts $out [format "set tile_clock_latency_%s %.1f" $corner [expr {$sum / $count}]]
+close $out
+utl::info FLW 961 [format "Tile clock at %s: %.1f ps mean over %d flops." $corner [expr {$sum / $count}] $count]
