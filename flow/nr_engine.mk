@@ -9,44 +9,60 @@ NR_ENGINE_FLOW    := flow/nr_engine
 
 # The platform overwrites DONT_USE_CELLS in its config.mk, so it goes on the command line.
 # Without DFFHQx4, Yosys maps flops to DFFHQN, which has a scan twin.
-NR_ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
-
-NR_ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+NR_ENGINE_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(NR_ENGINE_FLOW)/config.mk) \
 	WORK_HOME=$(NR_ENGINE_WORK) \
-	NUM_CORES=4 \
-	DONT_USE_CELLS='$(NR_ENGINE_DONT_USE)'
+	NUM_CORES=4
+
+NR_ENGINE_ORFS      = $(NR_ENGINE_ORFS_BASE) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+NR_ENGINE_ORFS_HOLD = $(NR_ENGINE_ORFS_BASE) DONT_USE_CELLS='$(ASAP7_DONT_USE_HOLD)'
 
 # Tile views
 
-# LEF and Liberty of the tile from its placed database, written in a work folder of our own.
-# Each corner gets a session of its own, since with several loaded every view takes the slow
-# clock-to-output, and the SDC loses set_driving_cell, which the timing model would count
-# into every arc.
+# LEF and Liberty of the routed tile, written in a work folder of our own. Each corner gets
+# a session of its own, since with several loaded every view takes the slow clock-to-output,
+# and the SDC loses set_driving_cell, which the timing model would count into every arc.
+# nr_tile_clock.tcl holds the tile's own clock latency for the top's tree. CI synthesizes
+# the top from the placed tile's views (NR_TILE_VIEW_STAGE=3_place), which have no latency.
+NR_TILE_VIEW_STAGE ?= 6_final
+NR_TILE_VIEW_TARGET = $(if $(filter 6_final,$(NR_TILE_VIEW_STAGE)),nr_tile-final,nr_tile-place)
+
 NR_ENGINE_TILE_RESULTS := build/nr_tile/results/asap7/nr_tile/base
 NR_ENGINE_VIEWS_WORK   := $(NR_ENGINE_WORK)/views_work
 NR_ENGINE_VIEWS_OUT    := $(NR_ENGINE_VIEWS_WORK)/results/asap7/nr_tile/base
+NR_ENGINE_VIEWS        := $(NR_ENGINE_WORK)/views
+NR_ENGINE_VIEW_ODB     := $(NR_ENGINE_TILE_RESULTS)/$(NR_TILE_VIEW_STAGE).odb
 
 NR_ENGINE_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/nr_tile/config.mk) \
 	WORK_HOME=$(NR_ENGINE_VIEWS_WORK) \
 	NUM_CORES=4 \
-	ABSTRACT_SOURCE=3_place
+	ABSTRACT_SOURCE=$(NR_TILE_VIEW_STAGE) \
+	NR_TILE_CLOCK_FILE=$(abspath $(NR_ENGINE_VIEWS))/nr_tile_clock.tcl
 
-.PHONY: nr_engine-views nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-groute
+.PHONY: nr_engine-views nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-cts
+.PHONY: nr_engine-groute nr_engine-route nr_engine-final
 
-nr_engine-views: $(NR_ENGINE_WORK)/views/nr_tile.lef
+nr_engine-views: $(NR_ENGINE_VIEWS)/nr_tile.lef
 
-$(NR_ENGINE_WORK)/views/nr_tile.lef: $(wildcard $(NR_ENGINE_TILE_RESULTS)/3_place.odb)
-	mkdir -p $(NR_ENGINE_VIEWS_OUT) $(NR_ENGINE_WORK)/views
-	cp $(NR_ENGINE_TILE_RESULTS)/3_place.odb $(NR_ENGINE_VIEWS_OUT)/3_place.odb
-	grep -v '^set_driving_cell' $(NR_ENGINE_TILE_RESULTS)/3_place.sdc > $(NR_ENGINE_VIEWS_OUT)/3_place.sdc
-	$(NR_ENGINE_VIEWS_ORFS) CORNERS=slow do-generate_abstract
-	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_slow.lib $(NR_ENGINE_WORK)/views/
-	$(NR_ENGINE_VIEWS_ORFS) CORNERS=fast do-generate_abstract
-	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_fast.lib $(NR_ENGINE_WORK)/views/
+$(NR_ENGINE_VIEWS)/nr_tile.lef: $(wildcard $(NR_ENGINE_VIEW_ODB))
+	test -f $(NR_ENGINE_VIEW_ODB) || $(MAKE) $(NR_TILE_VIEW_TARGET)
+	mkdir -p $(NR_ENGINE_VIEWS_OUT) $(NR_ENGINE_VIEWS)
+	cp $(NR_ENGINE_VIEW_ODB) $(wildcard $(NR_ENGINE_TILE_RESULTS)/$(NR_TILE_VIEW_STAGE).spef) \
+		$(NR_ENGINE_VIEWS_OUT)/
+	grep -v '^set_driving_cell' $(NR_ENGINE_TILE_RESULTS)/$(NR_TILE_VIEW_STAGE).sdc \
+		> $(NR_ENGINE_VIEWS_OUT)/$(NR_TILE_VIEW_STAGE).sdc
+	rm -f $(NR_ENGINE_VIEWS)/nr_tile_clock.tcl
+	for corner in slow fast; do \
+		$(NR_ENGINE_VIEWS_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+		cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_$$corner.lib $(NR_ENGINE_VIEWS)/ || exit 1; \
+		if [ $(NR_TILE_VIEW_STAGE) = 6_final ]; then \
+			$(NR_ENGINE_VIEWS_ORFS) CORNERS=$$corner run RUN_LOG_NAME_STEM=clock_$$corner \
+				RUN_SCRIPT=$(abspath flow/nr_tile/clock_latency.tcl) || exit 1; \
+		fi; \
+	done
 	$(NR_ENGINE_VIEWS_ORFS) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' do-generate_abstract
-	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_typical.lib $(NR_ENGINE_WORK)/views/
+	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_typical.lib $(NR_ENGINE_VIEWS)/
 	cp $(NR_ENGINE_VIEWS_OUT)/nr_tile.lef $@
 
 # Stages
@@ -73,9 +89,16 @@ nr_engine-place: nr_engine-floorplan
 	SIGNOFF_MODE=func $(NR_ENGINE_ORFS) run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/report.tcl) \
 		NR_ENGINE_STAGE=3_place RUN_LOG_NAME_STEM=3_report_func
 
-# The clock tree is not built yet, so global routing runs on the placed database.
-nr_engine-groute: nr_engine-place
-	$(NR_ENGINE_ORFS) run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/global_route.tcl) \
-		RUN_LOG_NAME_STEM=5_1_grt
+nr_engine-cts: nr_engine-place
+	$(NR_ENGINE_ORFS_HOLD) cts
+
+nr_engine-groute: nr_engine-cts
+	$(NR_ENGINE_ORFS_HOLD) grt
 	openroad -python -exit $(NR_ENGINE_FLOW)/congestion_map.py \
 		$(NR_ENGINE_RESULTS)/5_1_grt.odb $(NR_ENGINE_WORK)/nr_engine_congestion.png
+
+nr_engine-route: nr_engine-groute
+	$(NR_ENGINE_ORFS_HOLD) route
+
+nr_engine-final: nr_engine-route
+	$(NR_ENGINE_ORFS_HOLD) finish

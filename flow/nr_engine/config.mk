@@ -77,6 +77,28 @@ export GPL_TIMING_DRIVEN      = 0
 export POST_GLOBAL_PLACE_TCL  = $(NR_ENGINE_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(NR_ENGINE_DIR)/post_resize.tcl
 
+# Clock tree
+
+# The builder makes the tree of the top's registers; the tiles' trunk, the delay that
+# matches the two, and the RAM clocks' lead are ours (pre_cts.tcl, post_cts.tcl). Timing
+# repair runs in our hook, after the SDC is read again with clock_tree_built set.
+export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT buffers take a quarter off each of the tree's 15 or so levels. The clock gates are
+# spread over the die, and with the stock 270 um for a cluster of them, one leaf buffer
+# drove five gates through 32 fF in 120 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 50
+export PRE_CTS_TCL            = $(NR_ENGINE_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(NR_ENGINE_DIR)/post_cts.tcl
+
+# Routing
+
+# With M7 as its top layer, the global router takes M7 over the tiles as blocked, although
+# their LEF obstructs only M1 to M6, and every net across the tile row detours. Offering M8
+# at no capacity frees M7 there (fastroute.tcl); signals stay on M2 to M7.
+export FASTROUTE_TCL        = $(NR_ENGINE_DIR)/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(NR_ENGINE_DIR)/pre_detail_route.tcl
+
 # Reports
 
 # M8 and M9 carry only the supply mesh, and the platform gives them no resistance.

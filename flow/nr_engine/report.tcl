@@ -10,6 +10,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$stage.odb
+  set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
   read_sdc $::env(NR_ENGINE_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
 } else {

@@ -1,0 +1,236 @@
+# Tile trunk, top delay, RAM offset, then timing repair on the built tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set delay_cell BUFx4_ASAP7_75t_SL
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+source $::env(NR_TILE_VIEWS)/nr_tile_clock.tcl
+
+set ::clock_tree_built 1
+source $::env(NR_ENGINE_SDC)
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      utl::error FLW 951 "No clock arrival at [get_full_name $pin]."
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc new_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Tile trunk
+
+# A balanced binary trunk along the south strip: the root at the clock pin, then buffers at
+# the middle of each half, each quarter, and below each tile's clock pin. The strip lies
+# between the core's edge and the tile row, so its y is fixed by the floorplan.
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nr_tile"} {
+    lappend tile_clock_pins [$inst findITerm clk]
+  }
+}
+set tile_y [microns [lindex [[[lindex $tile_clock_pins 0] getInst] getLocation] 1]]
+set strip_y [expr {([microns [[$block getCoreArea] yMin]] + $tile_y) / 2.0}]
+
+set pins_by_x {}
+foreach iterm $tile_clock_pins {
+  lassign [$iterm getAvgXY] ok x y
+  lappend pins_by_x [list [microns $x] $iterm]
+}
+set pins_by_x [lsort -real -index 0 $pins_by_x]
+
+set level {}
+foreach entry $pins_by_x {
+  lappend level [list [lindex $entry 0] [list [lindex $entry 1]]]
+}
+
+# Each pass pairs neighbours; a node holds its x and the loads that its buffer drives.
+set depth 0
+while {[llength $level] > 1} {
+  set next {}
+  foreach {left right} $level {
+    set x [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
+    lappend next [list $x [list $left $right]]
+  }
+  set level $next
+  incr depth
+}
+
+# A node whose loads are a single tile pin gets no buffer: its parent drives the pin.
+set ::trunk_buffers 0
+set ::trunk_nets {}
+proc build_trunk {node input_net name master y} {
+  lassign $node x loads
+  set output [new_buffer $name $master $x $y $input_net]
+  incr ::trunk_buffers
+  lappend ::trunk_nets $output
+  set index 0
+  foreach load $loads {
+    lassign $load load_x load_loads
+    if {[llength $load_loads] == 1} {
+      [lindex $load_loads 0] connect $output
+    } else {
+      build_trunk $load $output ${name}_$index $master $y
+    }
+    incr index
+  }
+}
+build_trunk [lindex $level 0] $port_net tile_trunk $buffer_master $strip_y
+utl::info FLW 952 "Tile trunk: $::trunk_buffers buffers, $depth levels, at y $strip_y um."
+
+# The trunk's wires are long (up to 150 um a segment), so they get twice the width and
+# spacing, which the tree builder gives only its own root nets.
+set trunk_rule [odb::dbTechNonDefaultRule_create $block tile_trunk_rule]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
+  $rule setWidth [expr {2 * [$layer getWidth]}]
+  $rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+foreach net $::trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+
+estimate_parasitics -placement
+
+# Top registers against the tiles
+
+# A tile's flops see the arrival at its clock pin plus the tile's own tree, which the tile's
+# build measured (nr_tile_clock.tcl). The top's tree is shorter, so we delay it at its root
+# until the two meet.
+set tile_pins {}
+foreach iterm $tile_clock_pins {
+  lappend tile_pins [get_pins [[$iterm getInst] getName]/clk]
+}
+set register_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match SDFH* $cell] || [string match DFF* $cell]} {
+    lappend register_pins $pin
+  }
+}
+
+set root_pins {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match tile_trunk* [$inst getName]]} {
+    lappend root_pins $iterm
+  }
+}
+if {[llength $root_pins] != 1} {
+  utl::error FLW 953 "Expected the tree's root alone beside the trunk on [$port_net getName]."
+}
+set root_iterm [lindex $root_pins 0]
+set port_x [microns [[$clock_port getBBox] xCenter]]
+
+set tile_arrival [expr {[mean_arrival $tile_pins] + $tile_clock_latency_slow}]
+set top_arrival [mean_arrival $register_pins]
+set trunk_iterm [[$block findInst tile_trunk] findITerm A]
+set delay_buffers 0
+while {abs($top_arrival - $tile_arrival) > 10.0} {
+  if {$top_arrival < $tile_arrival} {
+    set late_iterm $root_iterm
+    set name top_clock_delay_$delay_buffers
+  } else {
+    set late_iterm $trunk_iterm
+    set name tile_clock_delay_$delay_buffers
+  }
+  set late_pin [get_pins [[$late_iterm getInst] getName]/[[$late_iterm getMTerm] getName]]
+  insert_buffer -buffer_cell $delay_cell -load_pins $late_pin \
+    -location [list $port_x [expr {$strip_y + 2.0 + $delay_buffers}]] \
+    -buffer_name $name -net_name $name
+  if {$top_arrival < $tile_arrival} {
+    set root_iterm [[$block findInst $name] findITerm A]
+  } else {
+    set trunk_iterm [[$block findInst $name] findITerm A]
+  }
+  incr delay_buffers
+  estimate_parasitics -placement
+  set tile_arrival [expr {[mean_arrival $tile_pins] + $tile_clock_latency_slow}]
+  set top_arrival [mean_arrival $register_pins]
+  if {$delay_buffers > 40} {
+    utl::error FLW 954 "Tiles and top still [expr {$tile_arrival - $top_arrival}] ps apart after 40 delay buffers."
+  }
+}
+utl::info FLW 955 [format "Clock at SS: tile flops %.1f ps, top flops %.1f ps, %d delay buffers." \
+  $tile_arrival $top_arrival $delay_buffers]
+
+# RAM clocks ahead
+
+# Each RAM's clock gate moves up the tree, one buffer at a time, until the RAM's clock pin
+# is at least 50 ps ahead of the top's flops. That covers the RAM's 50 ps input hold. The
+# lead after a move is read from the arrivals already known; timing is updated after each
+# pass over the RAMs, and a RAM still short gets another pass.
+set ram_lead_target 50.0
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend rams $inst
+  }
+}
+set moves {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $rams {
+    set ram_pin [get_pins [$inst getName]/clk]
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set gate_clock [$gate findITerm CLK]
+    set lead [expr {$top_arrival - [get_property $ram_pin arrival_max_rise]}]
+    while {$lead < $ram_lead_target} {
+      set driver [[[$gate_clock getNet] getFirstOutput] getInst]
+      if {[$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      if {$upper eq $port_net} {
+        break
+      }
+      set driver_delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
+        - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      set lead [expr {$lead + $driver_delay}]
+      $gate_clock disconnect
+      $gate_clock connect $upper
+      dict incr moves [$inst getName]
+    }
+  }
+  estimate_parasitics -placement
+  set top_arrival [mean_arrival $register_pins]
+}
+
+foreach inst $rams {
+  set name [$inst getName]
+  set lead [expr {$top_arrival - [get_property [get_pins $name/clk] arrival_max_rise]}]
+  set levels [expr {[dict exists $moves $name] ? [dict get $moves $name] : 0}]
+  utl::info FLW 957 [format "%s: clock %.1f ps ahead of the top's flops, %d levels up." $name $lead $levels]
+}
+
+# Timing repair
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+global_connect
