@@ -328,3 +328,8 @@ open, so that every register is reset even when the engine was stopped by back-p
 Reset clears the sequencer, the pointers, the loop counters, the active and pending
 registers, the staging rows, the queues, the result chain, the merger and
 ``bank_conflict``. It does not clear the banks or the control store.
+
+``m_axis_tuser`` and ``m_axis_tlast`` are 0 from edge 3 on and then change only when a row
+is presented, so they are never unknown. ``m_axis_tdata`` is undefined until the first row.
+Inside the engine the same holds for each tile's feeder request fields and result-chain
+tag, which are 0 after reset, while the data fields beside them are not reset.

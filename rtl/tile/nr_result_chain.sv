@@ -33,13 +33,20 @@ module nr_result_chain #(
 
   // Data loads on every chain edge and is only read while the slot is valid.
   always_ff @(posedge chain_clk) begin
-    if (in_valid) begin
+    if (in_valid)
       out_data <= in_data;
-      out_tag <= in_tag;
-    end else begin
+    else
       out_data <= head_data;
+  end
+
+  // The tag is reset and holds while the slot is empty, so rc_out_tag is never unknown.
+  always_ff @(posedge chain_clk) begin
+    if (reset)
+      out_tag <= 5'd0;
+    else if (in_valid)
+      out_tag <= in_tag;
+    else if (!queue_empty)
       out_tag <= {head_last, head_kind, tile_id};
-    end
   end
 
 endmodule

@@ -101,7 +101,11 @@ module nr_tile_control #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (feeder_access) begin
+    if (reset) begin
+      fd_req_write <= 1'b0;
+      fd_req_bank <= 3'd0;
+      fd_req_row <= 8'd0;
+    end else if (feeder_access) begin
       fd_req_write <= word.fd_write;
       fd_req_bank <= word.fd_home ? tile_id : word.fd_bank;
       fd_req_row <= word.fd_row;

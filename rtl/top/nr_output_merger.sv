@@ -124,7 +124,15 @@ module nr_output_merger (
 
   always_ff @(posedge clk) begin
     if (output_free)
-      output_row <= skid_valid ? skid_row : fifo_head;
+      output_row[127:0] <= skid_valid ? skid_row[127:0] : fifo_head[127:0];
+  end
+
+  // The framing bits are reset and change only with a row, so tuser and tlast are never unknown.
+  always_ff @(posedge clk) begin
+    if (stream_reset)
+      output_row[132:128] <= 5'd0;
+    else if (output_free && (skid_valid || fifo_read))
+      output_row[132:128] <= skid_valid ? skid_row[132:128] : fifo_head[132:128];
   end
 
   assign m_axis_tdata = output_row[127:0];
