@@ -58,5 +58,43 @@ floorplan-check: nr_tile-place
 ci:
 	bash .ci/run
 
+# Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each, and
+# our own gate-level, flat and cross-level checks. Every step runs, and the target fails if
+# any did. It takes hours and runs outside CI.
+SIGNOFF_CORES ?= 6
+NR_TILE_FINAL   = $(NR_TILE_RESULTS)/6_final.odb
+NR_ENGINE_FINAL = $(NR_ENGINE_RESULTS)/6_final.odb
+
+.PHONY: signoff-tile signoff-engine gate-scan gate-reset pin-alignment pictures signoff-checks
+
+signoff:
+	$(MAKE) nr_tile-final
+	$(MAKE) nr_engine-final
+	$(MAKE) -k signoff-tile signoff-engine signoff-checks pictures
+
+signoff-tile:
+	signoff run signoff/nr_tile.toml -j $(SIGNOFF_CORES) --record
+
+signoff-engine:
+	signoff run signoff/nr_engine.toml -j $(SIGNOFF_CORES) --record
+
+signoff-checks: gate-scan gate-reset pin-alignment checks
+
+gate-scan:
+	$(PYTHON) tests/gate/scan_shift.py $(NR_TILE_FINAL) $(NR_ENGINE_FINAL) --work build/gate/scan
+
+gate-reset:
+	$(PYTHON) tests/gate/reset_xcheck.py $(NR_TILE_FINAL) $(NR_ENGINE_FINAL) --work build/gate/reset
+
+pin-alignment:
+	$(PYTHON) flow/check_floorplan.py --routed $(NR_TILE_FINAL) $(NR_TILE_FLOW)
+
+# Layout pictures of both routed levels, shrunk for runs/
+pictures:
+	PICTURE_ODB=$(NR_TILE_FINAL) PICTURE_PNG=build/nr_tile/nr_tile_final.png \
+		openroad -exit -no_init flow/picture.tcl
+	PICTURE_ODB=$(NR_ENGINE_FINAL) PICTURE_PNG=build/nr_engine/nr_engine_final.png \
+		openroad -exit -no_init flow/picture.tcl
+
 clean:
 	rm -rf build/nr_tile build/nr_engine build/signoff

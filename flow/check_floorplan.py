@@ -1,9 +1,10 @@
 """Check a tile's floorplan and scan chains in a database or DEF.
 
-Usage: python3 flow/check_floorplan.py LAYOUT [FLOW_DIR]
+Usage: python3 flow/check_floorplan.py [--routed] LAYOUT [FLOW_DIR]
 
 LAYOUT is an .odb or a .def; FLOW_DIR (default flow/nr_tile) holds config.mk and
-pin_order.tcl. Exits 1 with one line per violation.
+pin_order.tcl. With --routed the starting utilization is not checked, since the clock tree
+and repair have added cells since. Exits 1 with one line per violation.
 """
 
 import os
@@ -255,20 +256,25 @@ class Checker:
             self.fail(f"{len(missing)} of {len(flops)} flops are on no chain, such as {sorted(missing)[:3]}")
         self.note(f"{len(scan_in)} chains over {len(on_chain)} of {len(flops)} flops, lengths {lengths}")
 
-    def run(self):
-        for check in (self.outline, self.utilization, self.pins, self.layers, self.scan):
+    def run(self, routed):
+        checks = [self.outline, self.pins, self.layers, self.scan]
+        if not routed:
+            checks.insert(1, self.utilization)
+        for check in checks:
             check()
         return not self.errors
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+    routed = len(arguments) < len(sys.argv) - 1
+    if not arguments:
         print(__doc__)
         sys.exit(2)
-    layout = sys.argv[1]
-    flow_dir = sys.argv[2] if len(sys.argv) > 2 else "flow/nr_tile"
+    layout = arguments[0]
+    flow_dir = arguments[1] if len(arguments) > 1 else "flow/nr_tile"
     checker = Checker(load(layout), flow_dir)
-    if checker.run():
+    if checker.run(routed):
         print(f"PASS {layout}")
         sys.exit(0)
     print(f"{len(checker.errors)} violations in {layout}")

@@ -1,5 +1,5 @@
 # Sign-off of the engine's top level
-include = "signoff/nr_engine.limits.toml"
+include = ["signoff/nr_engine.limits.toml", "signoff/nr_engine.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -81,12 +81,10 @@ while {[llength $level] > 1} {
 
 # A node whose loads are a single tile pin gets no buffer: its parent drives the pin.
 set ::trunk_buffers 0
-set ::trunk_nets {}
 proc build_trunk {node input_net name master y} {
   lassign $node x loads
   set output [new_buffer $name $master $x $y $input_net]
   incr ::trunk_buffers
-  lappend ::trunk_nets $output
   set index 0
   foreach load $loads {
     lassign $load load_x load_loads
@@ -101,28 +99,11 @@ proc build_trunk {node input_net name master y} {
 build_trunk [lindex $level 0] $port_net tile_trunk $buffer_master $strip_y
 utl::info FLW 952 "Tile trunk: $::trunk_buffers buffers, $depth levels, at y $strip_y um."
 
-# The trunk's wires are long (up to 150 um a segment), so they get twice the width and
-# spacing, which the tree builder gives only its own root nets.
-set trunk_rule [odb::dbTechNonDefaultRule_create $block tile_trunk_rule]
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
-    continue
-  }
-  set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
-  $rule setWidth [expr {2 * [$layer getWidth]}]
-  $rule setSpacing [expr {2 * [$layer getSpacing]}]
-}
-foreach net $::trunk_nets {
-  $net setNonDefaultRule $trunk_rule
-}
-
-estimate_parasitics -placement
-
 # Top registers against the tiles
 
 # A tile's flops see the arrival at its clock pin plus the tile's own tree, which the tile's
-# build measured (nr_tile_clock.tcl). The top's tree is shorter, so we delay it at its root
-# until the two meet.
+# build measured (nr_tile_clock.tcl). Delay buffers go in at the root of whichever side is
+# early, one at a time, until the two are within 15 ps or the early side has passed the other.
 set tile_pins {}
 foreach iterm $tile_clock_pins {
   lappend tile_pins [get_pins [[$iterm getInst] getName]/clk]
@@ -152,8 +133,9 @@ set tile_arrival [expr {[mean_arrival $tile_pins] + $tile_clock_latency_slow}]
 set top_arrival [mean_arrival $register_pins]
 set trunk_iterm [[$block findInst tile_trunk] findITerm A]
 set delay_buffers 0
-while {abs($top_arrival - $tile_arrival) > 10.0} {
-  if {$top_arrival < $tile_arrival} {
+set top_early [expr {$top_arrival < $tile_arrival}]
+while {abs($top_arrival - $tile_arrival) > 15.0 && ($top_arrival < $tile_arrival) == $top_early} {
+  if {$top_early} {
     set late_iterm $root_iterm
     set name top_clock_delay_$delay_buffers
   } else {
@@ -164,10 +146,11 @@ while {abs($top_arrival - $tile_arrival) > 10.0} {
   insert_buffer -buffer_cell $delay_cell -load_pins $late_pin \
     -location [list $port_x [expr {$strip_y + 2.0 + $delay_buffers}]] \
     -buffer_name $name -net_name $name
-  if {$top_arrival < $tile_arrival} {
-    set root_iterm [[$block findInst $name] findITerm A]
+  set new_input [[[[$late_iterm getNet] getFirstOutput] getInst] findITerm A]
+  if {$top_early} {
+    set root_iterm $new_input
   } else {
-    set trunk_iterm [[$block findInst $name] findITerm A]
+    set trunk_iterm $new_input
   }
   incr delay_buffers
   estimate_parasitics -placement
