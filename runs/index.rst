@@ -20,3 +20,5 @@ Records:
 * ``tile_first_placement.rst``: the tile's first synthesis, the choice of ``LANES``, and placement.
 * ``engine_first_placement.rst``: the top's first synthesis, placement and global route.
 * ``bench_first_pass.rst``: the bench on the RTL, the group cycle figure, and the first mutant draw.
+* ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
+  2,000 cycles a pass.
