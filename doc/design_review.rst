@@ -125,7 +125,8 @@ simulation, which have not been run.
      - The program interleaves pushes of finished rows with the remaining work, and the
        schedule budget counts output port cycles. Open: the program reaches 2,717 cycles.
        The single register-file write port bounds the loops, and with the across-block
-       inverse last the first pixel row is final only after about 1,088 FMA issues.
+       inverse last the first pixel row is final only after about 1,088 FMA issues. A cube
+       order in the model takes 2,434, and its port bounds come to about 2,014.
      - Sustained workload (``FIGURE group_cycles``), 2,717 on commit 5809776.
    * - 14
      - A threshold or loop-count packet sent for a later pass overwrites the pending value of a

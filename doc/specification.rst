@@ -326,8 +326,17 @@ exchange and every row that waits for its partner needs a register write, so the
 at 1.1 to 1.4 register writes per FMA issue and their initiation intervals follow the write
 port, not the FMA. And with the across-block inverse as the last step, the first pixel row is
 final only after about 1,088 FMA issues, which with 992 cycles of port time gives about
-2,100 cycles even for a perfect schedule. Reaching 2,000 needs the across-block transform
-first and a second register write port (an estimate of the model, not a built design).
+2,100 cycles even for a perfect schedule.
+
+A second program in the model (record ``runs/cube_order.rst``) filters the group as four
+independent cubes of 32 rows, which keeps the push order and brings the first pixel row
+forward from cycle 1,606 to 739. It takes 2,434 cycles a pass with the one write port, and
+2,357 with a second one. Its loops are bounded by ports, not by the FMA: the push loop needs
+32 cycles a block because eight tiles share the one east port, and the other loops need 18
+words for every 16 feeder accesses. These bounds alone come to about 2,014 cycles, so neither
+the transform order nor a second write port reaches 2,000 with this structure. Fusing the
+across-block forward and inverse into one loop and parking some rows would bound it near 1,970
+(a counting estimate), but that program does not fit the 256-word control store.
 
 Clocks
 ------

@@ -42,9 +42,10 @@ their typical-only timing view with a 10% derate, so it is an estimate.
 
 - Throughput. The filter program takes 2,717 cycles a pass. The register file's single write
   port bounds the loops, and the first pixel row is final only after about 1,088 FMA issues,
-  so even a perfect schedule of this transform order needs about 2,100 cycles. The model
-  estimates that the across-block transform first and a second register write port would
-  reach about 2,000. This is listed in `signoff/pending`.
+  so even a perfect schedule of this transform order needs about 2,100 cycles. A second
+  program in the model, in cube order, takes 2,434 (2,357 with a second write port), and the
+  east port and feeder bounds of its loops alone come to about 2,014 (`runs/cube_order.rst`).
+  This is listed in `signoff/pending`.
 - The top's placement gathers the feeder and bank-port logic in one cluster above the middle
   channel instead of one column a tile, and six reset paths miss by up to 35.5 ps.
 - Clock trees, routing, GDS, the hand-off views, gate-level simulation, coverage and the full
