@@ -65,12 +65,12 @@ SIGNOFF_CORES ?= 6
 NR_TILE_FINAL   = $(NR_TILE_RESULTS)/6_final.odb
 NR_ENGINE_FINAL = $(NR_ENGINE_RESULTS)/6_final.odb
 
-.PHONY: signoff-tile signoff-engine gate-scan gate-reset pin-alignment pictures signoff-checks
+.PHONY: signoff-tile signoff-engine gate-scan gate-reset pin-alignment pictures signoff-checks handoff
 
 signoff:
 	$(MAKE) nr_tile-final
 	$(MAKE) nr_engine-final
-	$(MAKE) -k signoff-tile signoff-engine signoff-checks pictures
+	$(MAKE) -k signoff-tile signoff-engine signoff-checks handoff pictures
 
 signoff-tile:
 	signoff run signoff/nr_tile.toml -j $(SIGNOFF_CORES) --record
@@ -88,6 +88,29 @@ gate-reset:
 
 pin-alignment:
 	$(PYTHON) flow/check_floorplan.py --routed $(NR_TILE_FINAL) $(NR_TILE_FLOW)
+
+# Hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC. The
+# tile's LEF and Liberty are those the top was built with; the top's are written the same way,
+# one corner a session, from an SDC without set_driving_cell.
+HANDOFF := build/handoff
+NR_ENGINE_HANDOFF_WORK := build/nr_engine_views
+NR_ENGINE_HANDOFF_OUT  := $(NR_ENGINE_HANDOFF_WORK)/results/asap7/nr_engine/base
+
+handoff: nr_engine-final
+	mkdir -p $(HANDOFF)/nr_tile $(HANDOFF)/nr_engine $(NR_ENGINE_HANDOFF_OUT)
+	cp $(NR_TILE_RESULTS)/6_final.gds $(NR_TILE_RESULTS)/6_final.v $(NR_TILE_RESULTS)/6_final.spef \
+		$(NR_TILE_RESULTS)/6_final.sdc $(NR_ENGINE_VIEWS)/nr_tile.lef \
+		$(NR_ENGINE_VIEWS)/nr_tile_slow.lib $(NR_ENGINE_VIEWS)/nr_tile_fast.lib $(HANDOFF)/nr_tile/
+	cp flow/nr_tile/pin_order.tcl $(HANDOFF)/nr_tile/
+	cp $(NR_ENGINE_RESULTS)/6_final.odb $(NR_ENGINE_RESULTS)/6_final.spef $(NR_ENGINE_HANDOFF_OUT)/
+	grep -v '^set_driving_cell' $(NR_ENGINE_RESULTS)/6_final.sdc > $(NR_ENGINE_HANDOFF_OUT)/6_final.sdc
+	for corner in slow fast; do \
+		$(NR_ENGINE_ORFS_BASE) WORK_HOME=$(NR_ENGINE_HANDOFF_WORK) NR_TILE_VIEWS=$(abspath $(NR_ENGINE_VIEWS)) CORNERS=$$corner \
+			ABSTRACT_SOURCE=6_final do-generate_abstract || exit 1; \
+		cp $(NR_ENGINE_HANDOFF_OUT)/nr_engine_$$corner.lib $(HANDOFF)/nr_engine/ || exit 1; \
+	done
+	cp $(NR_ENGINE_HANDOFF_OUT)/nr_engine.lef $(NR_ENGINE_RESULTS)/6_final.gds $(NR_ENGINE_RESULTS)/6_final.v \
+		$(NR_ENGINE_RESULTS)/6_final.spef $(NR_ENGINE_RESULTS)/6_final.sdc $(HANDOFF)/nr_engine/
 
 # Layout pictures of both routed levels, shrunk for runs/
 pictures:

@@ -352,6 +352,24 @@ clock tree synthesis:
 The top branch is delayed to match the tile's own tree. All registers of the engine, in the
 tiles and at the top, then share one arrival.
 
+As built, the tree has four parts.
+
+* The tile's own tree is made by the flow's clock tree builder from the tile's ``clk`` pin,
+  with BUFx12 buffers and the clock wires estimated on M5 (19 ohm/um, where the platform
+  assumes 51). The tile's build measures the mean clock arrival at its flops at SS and FF
+  and hands it to the top with the tile's views.
+* The tiles' trunk is our own (``flow/nr_engine/post_cts.tcl``). Seven BUFx12 buffers in
+  three levels run along the south strip, pairing neighbours, so that every tile's clock
+  pin sees the same wire and the same two buffers below the root.
+* The top's registers get the builder's tree, with the tiles' clock pins taken off the net
+  first (``flow/nr_engine/pre_cts.tcl``). The run gate is cut into eight copies, each for an
+  eighth of its 2,650 flops from west to east, and the RAM clock gates are ICGx4, since an
+  ICGx1 took 204 ps to drive a RAM's clock pin.
+* Delay buffers then go in at the root of whichever side is early, until the tiles' flops
+  (trunk plus the tile's own tree) and the top's flops meet at SS. Each RAM's clock gate is
+  then moved up the top's tree, one buffer at a time, until the RAM's clock pin leads the
+  top's flops by at least 50 ps.
+
 =======================================  =====================  ==================================
 Item                                     Specification's limit  Plan
 =======================================  =====================  ==================================

@@ -25,7 +25,7 @@ NR_ENGINE_ORFS_HOLD = $(NR_ENGINE_ORFS_BASE) DONT_USE_CELLS='$(ASAP7_DONT_USE_HO
 # nr_tile_clock.tcl holds the tile's own clock latency for the top's tree. CI synthesizes
 # the top from the placed tile's views (NR_TILE_VIEW_STAGE=3_place), which have no latency.
 NR_TILE_VIEW_STAGE ?= 6_final
-NR_TILE_VIEW_TARGET = $(if $(filter 6_final,$(NR_TILE_VIEW_STAGE)),nr_tile-final,nr_tile-place)
+NR_TILE_VIEW_TARGET = $(if $(filter 3_place,$(NR_TILE_VIEW_STAGE)),nr_tile-place,nr_tile-final)
 
 NR_ENGINE_TILE_RESULTS := build/nr_tile/results/asap7/nr_tile/base
 NR_ENGINE_VIEWS_WORK   := $(NR_ENGINE_WORK)/views_work
@@ -56,7 +56,7 @@ $(NR_ENGINE_VIEWS)/nr_tile.lef: $(wildcard $(NR_ENGINE_VIEW_ODB))
 	for corner in slow fast; do \
 		$(NR_ENGINE_VIEWS_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 		cp $(NR_ENGINE_VIEWS_OUT)/nr_tile_$$corner.lib $(NR_ENGINE_VIEWS)/ || exit 1; \
-		if [ $(NR_TILE_VIEW_STAGE) = 6_final ]; then \
+		if [ $(NR_TILE_VIEW_STAGE) != 3_place ]; then \
 			$(NR_ENGINE_VIEWS_ORFS) CORNERS=$$corner run RUN_LOG_NAME_STEM=clock_$$corner \
 				RUN_SCRIPT=$(abspath flow/nr_tile/clock_latency.tcl) || exit 1; \
 		fi; \

@@ -45,6 +45,10 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(NR_TILE_VIEWS)/nr_tile_fast.li
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Buffer removal in setup repair took the repeaters off the reset net to the tiles and left
+# a 300 um wire with a 4 ns slew, which no later pass mended.
+export SKIP_BUFFER_REMOVAL = 1
+
 # Floorplan
 
 # Die, core, macro places and pins come from flow/nr_engine/floorplan.py, which reads the

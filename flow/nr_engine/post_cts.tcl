@@ -132,6 +132,8 @@ set port_x [microns [[$clock_port getBBox] xCenter]]
 set tile_arrival [expr {[mean_arrival $tile_pins] + $tile_clock_latency_slow}]
 set top_arrival [mean_arrival $register_pins]
 set trunk_iterm [[$block findInst tile_trunk] findITerm A]
+utl::info FLW 962 [format "Clock at SS before balancing: tile flops %.1f ps, top flops %.1f ps." \
+  $tile_arrival $top_arrival]
 set delay_buffers 0
 set top_early [expr {$top_arrival < $tile_arrival}]
 while {abs($top_arrival - $tile_arrival) > 15.0 && ($top_arrival < $tile_arrival) == $top_early} {
@@ -213,6 +215,9 @@ foreach inst $rams {
 
 # Timing repair
 
+# Placement's setup repair took out the repeaters of the reset net to the tiles (a 1.4 ns
+# wire at SS), so slew and wire length are repaired again first.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
