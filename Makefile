@@ -18,6 +18,7 @@ ASAP7_DONT_USE_HOLD := *x1p*_ASAP7* DFFHQx4_ASAP7_75t_* \
 
 include flow/nr_tile.mk
 include flow/nr_engine.mk
+include flow/checks/checks.mk
 
 .PHONY: nr_tile-gate place cases model-check bench early early-tile early-engine floorplan-check ci signoff clean
 
