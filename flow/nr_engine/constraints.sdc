@@ -77,8 +77,9 @@ set_output_delay {*}$outside -min 0 [concat $west_out $east_out $other_out]
 # rst_n is asynchronous to clk and is sampled by a two-flop synchronizer.
 if {$mode ne "shift"} {
     # We bound the asynchronous reset's delay to the synchronizer by one period instead of
-    # timing it against a clock edge.
-    set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+    # timing it against a clock edge. Its input delay is taken from the tree's mean arrival,
+    # so the bound counts clock latency at both ends, as the other port budgets do.
+    set_max_delay -from [get_ports rst_n] $period
     # The synchronizer's first stage is allowed to go metastable, so rst_n has no hold requirement.
     set_false_path -hold -from [get_ports rst_n]
 }

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
-set delay_cell BUFx4_ASAP7_75t_SL
+set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 source $::env(NR_TILE_VIEWS)/nr_tile_clock.tcl
@@ -144,11 +144,11 @@ while {abs($top_arrival - $tile_arrival) > 15.0 && ($top_arrival < $tile_arrival
     set late_iterm $trunk_iterm
     set name tile_clock_delay_$delay_buffers
   }
-  set late_pin [get_pins [[$late_iterm getInst] getName]/[[$late_iterm getMTerm] getName]]
-  insert_buffer -buffer_cell $delay_cell -load_pins $late_pin \
-    -location [list $port_x [expr {$strip_y + 2.0 + $delay_buffers}]] \
-    -buffer_name $name -net_name $name
-  set new_input [[[[$late_iterm getNet] getFirstOutput] getInst] findITerm A]
+  set delayed [new_buffer $name $delay_master $port_x [expr {$strip_y + 2.0 + $delay_buffers}] \
+    [$late_iterm getNet]]
+  $late_iterm disconnect
+  $late_iterm connect $delayed
+  set new_input [[$block findInst $name] findITerm A]
   if {$top_early} {
     set root_iterm $new_input
   } else {
