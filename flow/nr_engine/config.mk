@@ -101,6 +101,11 @@ export POST_CTS_TCL           = $(NR_ENGINE_DIR)/post_cts.tcl
 # their LEF obstructs only M1 to M6, and every net across the tile row detours. Offering M8
 # at no capacity frees M7 there (fastroute.tcl); signals stay on M2 to M7.
 export FASTROUTE_TCL        = $(NR_ENGINE_DIR)/fastroute.tcl
+
+# Repair after global routing re-routes each changed net, and at the top it took seven
+# minutes a thousand nets (about four hours in all), so the top is repaired at the tree
+# stage only and its last misses are left to an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(NR_ENGINE_DIR)/pre_detail_route.tcl
 
 # Reports
