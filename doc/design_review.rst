@@ -95,8 +95,11 @@ simulation, which have not been run.
        of 8%.
      - medium
      - The SRAM clock pins are clocked about 60 ps ahead of the registers, within the 100 ps
-       skew limit.
-     - Hold-buffer area script and flat clock skew script.
+       skew limit. As built, each RAM's clock gate is moved up the top's tree until its
+       clock pin leads the top's flops by at least 50 ps. The tree stage of the routed run
+       gave leads of 37 to 82 ps at SS, and its hold repair inserted 3,549 buffers.
+     - Hold-buffer area script and flat clock skew script (``flow/checks/``), on the routed
+       top once it exists.
    * - 10
      - The feeders and bank ports alone need about 11,700 cells before repeaters and staging,
        so the top comes to 24,000 to 30,000 cells rather than the planned 16,000.

@@ -10,15 +10,34 @@ Run    Level            Commit     Stage reached    WNS (ps)    TNS (ps)    Hold
 =====  ===============  =========  ===============  ==========  ==========  ============  ==========  =========  ======================
 1      ``nr_tile``      47f9285    placement        +220.9      0           -21.4 [1]_    not run     not run    5,048 (34,498 cells)
 2      ``nr_engine``    48b5a54    global route     -35.5       -62.4       not read      0           not run    6,605 (33,382 cells)
+3      ``nr_tile``      3d9e4ca    clock tree       not read    not read    [2]_          not run     not run    trials, see record
+4      ``nr_engine``    df694bb    clock tree       not read    not read    not read      not run     not run    trials, see record
+5      both             4653eb9    gate checks      --          --          --            --          --         --
+6      ``nr_tile``      bfd0828    GDS              +116.3 [3]_ 0           -2.8 [3]_     0           0 [4]_     5,485 (38,557 cells)
+7      ``nr_engine``    c99a848    global route     -195.3 [5]_ -1,046.3    not read      0           not run    6,557 (38,787 cells)
 =====  ===============  =========  ===============  ==========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
    the tile's own repair for input-side delay at the clock-tree stage.
+.. [2] Hold buffers at the tree stage: 6,486 with the stock settings, 2,292 with the changes
+   (8 ps margin); the routed run 6 inserted 2,707 (10 ps margin).
+.. [3] The flow's final report on extracted parasitics: setup at SS, hold at FF (three
+   endpoints, the feeder read data inputs).
+.. [4] The detailed router's count after its last iteration; sign-off's own DRC is in its run.
+.. [5] In sign-off's ``func`` mode at SS on placement parasitics, clock tree built. The path
+   group of the reset's one-period bound reads -282.1 ps.
 
 Records:
 
 * ``tile_first_placement.rst``: the tile's first synthesis, the choice of ``LANES``, and placement.
 * ``engine_first_placement.rst``: the top's first synthesis, placement and global route.
 * ``bench_first_pass.rst``: the bench on the RTL, the group cycle figure, and the first mutant draw.
+* ``tile_clock_tree.rst``: the tile's clock tree and hold repair (run 3).
+* ``engine_clock_tree.rst``: the top's tree trials (run 4).
+* ``gate_checks.rst``: scan shift and four-state reset on the placed netlists, and the reset fix (run 5).
+* ``tile_routed.rst``: the tile to GDS and its sign-off run (run 6).
+* ``engine_routed.rst``: the top through the tree and global route (run 7).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
+
+The RTL is frozen at commit bfd0828.

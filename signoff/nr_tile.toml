@@ -29,3 +29,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by our own layout script after floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's south pins carry test_mode like every column's; the tile's clock gates take scan_en and it has no reset synchronizer to bypass, so nothing inside reads it"

@@ -11,6 +11,9 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Reading a pin's arrival before the session is timed crashes OpenSTA.
+sta::find_timing
+
 set sum 0.0
 set count 0
 foreach pin [get_pins -hierarchical */CLK] {

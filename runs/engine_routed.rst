@@ -1,0 +1,59 @@
+Top: clock tree and global route
+================================
+
+Run 7 of the run table. The top was synthesized and placed from the RTL of commit bfd0828
+(3 threads, 54 minutes), with the tile's views of the earlier session, written from the
+tile's placed database. The clock tree stage (commit 13fd0e5) read the tile's views from
+its tree stage (``NR_TILE_VIEW_STAGE=4_cts``), whose own clock latency came to 294.3 ps at SS
+and 182.8 ps at FF. Global routing (commit c99a848) ran on 8 threads.
+
+Clock tree
+----------
+
+From the tree stage's log::
+
+   [INFO FLW-0952] Tile trunk: 7 buffers, 3 levels, at y 8.208 um.
+   [INFO FLW-0955] Clock at SS: tile flops 559.9 ps, top flops 546.7 ps, 1 delay buffers.
+   [INFO FLW-0957] column\[4\].bank.memory.ram: clock 37.0 ps ahead of the top's flops, 4 levels up.
+   [INFO FLW-0957] column\[0\].bank.memory.ram: clock 81.5 ps ahead of the top's flops, 3 levels up.
+
+The RAM clocks lead the top's flops by 37 to 82 ps. Two of the nine stay short of the 50 ps
+that the script aims for, since the estimate of a move's gain is read before the move.
+Repair then inserted 3,549 hold buffers (5.5% of the top's cell area) and left setup
+misses.
+
+Timing
+------
+
+In sign-off's ``func`` mode at SS, on placement parasitics after global routing (from
+``5_1_grt_func.rpt``)::
+
+   wns -282.1 ps, tns -1046.3 ps (worst corner)
+   _22906_/A (NOR2x2_ASAP7_75t_SL)      1250.00 1532.08 -282.08 (VIOLATED)
+   core_gate.gate_0/ENA (ICGx1_ASAP7_75t_R) 1508.57 1703.86 -195.29 (VIOLATED)
+   column[0].tile/chain_run (nr_tile)   1619.11 1800.96 -181.85 (VIOLATED)
+
+Two causes stand out. The run enable reaches the eight copies of the run gate and the tiles'
+``chain_run`` pins late, because a clock gate's own clock arrives about 200 ps before the
+flops' and the enable must settle before it. Moving the clock of the run and chain-run
+registers up the tree by that much, or a copy of each register beside the gates, should
+close it. And the reset's one-period bound from ``rst_n`` ends at a gate of the
+synchronizer's bypass, which has no clock, while the port's input delay is counted from the
+tree's mean arrival.
+
+Global route
+------------
+
+Overflow 0 on every layer, M8 unused, the highest use 17% (M2). Repair after global routing
+took seven minutes a thousand nets and was stopped after 8,000 of 43,000; the run that
+counts skipped it (``SKIP_INCREMENTAL_REPAIR``). Detailed routing was started on 8 threads
+and stopped in its first iteration, since it would not end within the session.
+
+What this run is not
+--------------------
+
+The tile's own run (run 6) made the tile 68.04 x 136.08 um, against the 67.5 x 135 um that
+the top's floorplan was built from, so this database does not match the routed tile and is
+superseded. Its placement also predates commit 61b7d99, which keeps the reset net's
+repeaters through setup repair, so ``make`` from a clean checkout now gives a different
+placement. The top has no routed database, no GDS and no sign-off run yet.

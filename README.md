@@ -14,6 +14,13 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 has been globally routed once. No clock tree, detailed routing, GDS or full sign-off run
 exists yet, and the throughput misses its limit (below).
 
+## RTL freeze
+
+The RTL is frozen at commit bfd0828 (the reset of the feeder request fields, the chain tag
+and the east framing bits, which the four-state reset check called for). From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and CI measures
+coverage with every bench run.
+
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
@@ -60,13 +67,28 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | Command | What it does |
 |---|---|
 | `make cases` | writes the bench vectors in `tests/cases/` from the model |
-| `make bench` | sign-off's lock, design, bench and mutant checks on the RTL |
-| `make nr_tile-place` | the tile through synthesis, floorplan, scan and placement |
-| `make nr_engine-groute` | the tile's views, then the top through global route |
+| `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
+| `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
+| `make nr_engine-final` | the routed tile's views, then the top to GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each with `--record`, and our own checks |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make nr_tile-gate floorplan-check` | our own checks of the placed tile |
 | `make early` | sign-off's early checks on both levels |
 
-The test command, which CI runs on every landing, is `bash .ci/run`. From a clean checkout it took 22 to 31 minutes on this machine and ended with `7 passed, 0 failed`.
+Our own checks, which `make signoff` runs after the sign-off command:
+
+| Target | Check |
+|---|---|
+| `gate-scan` | a pattern shifted through all 16 chains of the tile and of the top (Verilator) |
+| `gate-reset` | no control output unknown after reset, tile and top netlists (Icarus, four-state) |
+| `pin-alignment` | every west/east pin pair of the routed tile at the same offset and layer |
+| `checks-timing` | flat setup and hold of the top with all eight tiles, SS and FF, both modes, and every tile-to-tile hop |
+| `checks-clock` | flat clock insertion and skew over every register of both levels |
+| `checks-cells` | hold-buffer area and SLVT share, per level and for the engine |
+| `checks-ir` | static IR drop of the tile and the top, and their sum against 3% |
+
+The test command, which CI runs on every landing, is `bash .ci/run`. From a clean checkout it
+took 22 to 31 minutes on this machine and ended with `7 passed, 0 failed`.
 
 ## Layout of the repository
 
