@@ -1,0 +1,15 @@
+name,figure,value
+nr_tile,bench_cycles,12167
+nr_tile,bench_group_cycles,2717
+nr_tile,cell_area_um2,5484.46
+nr_tile,core_area_um2,8822.65
+nr_tile,die_area_um2,9258.88
+nr_tile,excepted_endpoints,0
+nr_tile,exceptions,2
+nr_tile,hold_slack_ns,0.001498
+nr_tile,period_ns,1.25
+nr_tile,power_mw,10.5016
+nr_tile,setup_slack_ns,0.147074
+nr_tile,synth_cells,35930
+nr_tile,timed_endpoints,19922
+nr_tile,wire_length_um,236624

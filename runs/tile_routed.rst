@@ -1,0 +1,65 @@
+Tile: routing, GDS and sign-off
+===============================
+
+Run 6 of the run table: ``make nr_tile-final`` on commit bfd0828, 8 threads, 2 h 40 min from
+synthesis to GDS while other runs shared the machine. Detailed routing took 1 h 52 min of it
+and ended with no violation after six iterations (10,165 after the first). The tile came out
+at 68.04 x 136.08 um, since the reset fix of bfd0828 added a few flops before the floorplan
+sized the die.
+
+The flow's final report, on extracted parasitics (``6_finish.rpt``)::
+
+   tns max 0.00
+   worst slack max 116.27
+   hold violation count 3
+   -2.75   slack (VIOLATED)      fd_rdata[111] -> feed[111]$_DFF_P_, FF
+
+The clock tree reached the flops at a mean of 273.4 ps at SS and 163.4 ps at FF
+(``flow/nr_tile/clock_latency.tcl`` on the routed database). The tree stage inserted 2,707
+hold buffers and global routing 72 more, 5.2% of the cell area (``checks-cells``); 18.1% of the
+cells are SLVT.
+
+Sign-off
+--------
+
+``signoff run signoff/nr_tile.toml -j 6 --record`` took 25 minutes and ended::
+
+   SIGNOFF FAIL nr_tile (not signed off): 25 passed; failed: structure
+   figures: ... cell_area_um2=5484.5 power_mw=10.502 setup_slack_ns=0.14707
+            hold_slack_ns=0.001498 timed_endpoints=19922 exceptions=2
+
+The one failure was ``test_mode``, a tile input that nothing inside reads (the tile's clock
+gates take ``scan_en``, and it has no reset synchronizer to bypass). It is now listed under
+``[[allow]]`` with that reason, and ``--only structure`` passes. The whole run was started
+again for the verdict that the top's ``levels`` check needs.
+
+Sign-off's setup and hold slack (+147 and +1.5 ps) differ from the flow's report (+116 and
+-2.8 ps), which reads both corners in one session. Its notes say what it did not judge: LVS
+traced the GDS's metal to the cells' pins without device extraction (the kit has no LVS
+deck), DRC ran on 36 of 98 windows and left 13,350 markers in 13 rules that stock blocks also
+break, and the power figure has no glitch power.
+
+Our own checks on the routed database
+-------------------------------------
+
+==========================  ===============================================  =======
+Check                       Result                                           Time
+==========================  ===============================================  =======
+scan shift (Verilator)      16 chains, 297 and 298 flops, pattern out of     69 s
+                            every ``scan_out`` after the traced length
+four-state reset (Icarus)   every control output defined from edge 1, with   42 s
+                            ``run`` and ``chain_run`` high and with both low
+pin alignment               279 of 279 west/east pairs at the same offset    10 s
+                            and layer, signals on M2 to M6, 16 chains
+==========================  ===============================================  =======
+
+Open
+----
+
+* Two mutants of the tile's draw survived, although the draw passed (26 of 30 and 14 of 20
+  are needed): a transport select stuck at 0 for one source and consumer
+  (``nr_transport.sv`` line 79), which the filter program never selects, and the reset value
+  of a compare lane's ``input_valid`` inverted (``nr_compare_lane.sv`` line 28). Both need a
+  better test, not yet written.
+* The three hold misses of the flow's report are not in sign-off's reading; an ECO on the
+  routed database would clear them if they return.
