@@ -30,8 +30,14 @@ Sign-off
 
 The one failure was ``test_mode``, a tile input that nothing inside reads (the tile's clock
 gates take ``scan_en``, and it has no reset synchronizer to bypass). It is now listed under
-``[[allow]]`` with that reason, and ``--only structure`` passes. The whole run was started
-again for the verdict that the top's ``levels`` check needs.
+``[[allow]]`` with that reason (commit da91526), and the whole run, started again for the
+verdict that the top's ``levels`` check needs, ended in 25 minutes with::
+
+   SIGNOFF PASS nr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its figures include a clock latency of 279 ps at SS with 41 ps of skew, a static IR drop of
+0.29% (2.1 mV, fed at the tile's 25 M6 pin shapes of each rail), 10.5 mW on the bench
+workload, no router or DRC violation, and every figure within 2% of the first run's record.
 
 Sign-off's setup and hold slack (+147 and +1.5 ps) differ from the flow's report (+116 and
 -2.8 ps), which reads both corners in one session. Its notes say what it did not judge: LVS

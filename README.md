@@ -8,11 +8,11 @@ eight FP16 FMA lanes each) run one statically scheduled program under a top leve
 (`nr_engine`) that holds the stream decoder, the sequencer, nine 256x128 SRAMs, the feeders
 and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C).
 
-![Top level after placement: eight tiles in one row at the south, the feeder band, and the SRAM row at the north edge](runs/nr_engine_placed.png)
+![The routed tile, 68 x 136 um: the FMA lanes in the middle rows, feeder ports on the north edge](runs/nr_tile_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at 1.25 ns and the top
-has been globally routed once. No clock tree, detailed routing, GDS or full sign-off run
-exists yet, and the throughput misses its limit (below).
+**Status: not signed off.** The tile is routed, has a GDS and signs off (`SIGNOFF PASS
+nr_tile`). The top has a clock tree and a global route but no detailed route, GDS or sign-off
+run yet, and the throughput misses its limit (below).
 
 ## RTL freeze
 
@@ -25,25 +25,35 @@ coverage with every bench run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, bit-exact against the model | every run passes | 10 of 10 runs | bench, 7a9bbde |
-| Cycles per group pass of one tile | at most 2,000 | **2,717, missed** | bench workload, 5809776 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | mutants, 7a9bbde |
-| Tile setup slack after placement, SS | at least -62 ps (this stage) | +220.9 ps | run 1, 47f9285 |
-| Top setup slack after placement, SS, func | at least -62 ps (this stage) | -35.5 ps | run 2, 48b5a54 |
-| Top global route overflow | none | 0 | run 2, 48b5a54 |
-| Tile cells, synthesized | 27,000 planned, 81,000 at most | 35,651 | run 1, 47f9285 |
-| Top cells, synthesized, without buffers and ties | 16,000 planned, 48,000 at most | 22,985 | run 2, 48b5a54 |
-| Tile outline | 1:2 at 58% | 67.5 x 135 um at 58.5% | run 1, 47f9285 |
-| Channels between tiles | at most 10 um | 9.83 um | run 2, 48b5a54 |
-| Tile pin alignment, west/east pairs | same offset and layer | 279 of 279 | run 1, 47f9285 |
-| Scan chains in the tile | 16 | 16, of 297 to 298 flops | run 1, 47f9285 |
-| SLVT share, tile | at most 32% | 14.9% | run 1, 47f9285 |
-| Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted, every bench result depends on it | bench, 7a9bbde |
-| Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench, 7a9bbde |
-| Clock skew, insertion, hold buffers, IR drop, neighbour timing, DRC, LVS | as specified | not run yet | |
+| Bench on RTL, bit-exact against the model | every run passes | 13 of 13 bench items | bench, bfd0828 |
+| Cycles per group pass of one tile | at most 2,000 | **2,717, missed** | bench workload, bfd0828 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (top draw) | bench, bfd0828 |
+| Coverage, lines and branches | 90% | 99.8% and 99.1% | bench, bfd0828 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 6, da91526 |
+| Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, bfd0828 |
+| Tile DRC, LVS, routing | as specified | pass (LVS traces metal to pins; the kit has no LVS deck) | run 6, da91526 |
+| Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
+| Tile clock tree | about 200 ps, 30 ps skew (plan) | 279 ps at SS, 41 ps skew | run 6, da91526 |
+| Tile power, bench workload | none | 10.5 mW | run 6, bfd0828 |
+| Top setup slack, func, SS | at least 0 | **-195.3 ps** after global route, placement parasitics (estimate) | run 7, c99a848 |
+| Top global route overflow | none | 0 | run 7, c99a848 |
+| Tile cells, synthesized | 27,000 planned | 35,930 | run 6, bfd0828 |
+| Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
+| Tile outline | 1:2 at 58% | 68.04 x 136.08 um | run 6, bfd0828 |
+| Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
+| Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (routed), top 16 of 16 (placed) | runs 5 and 6 |
+| No control output unknown after reset | four-state simulation | pass: routed tile, and the top's placed netlist with it (both failed before the fix of bfd0828) | runs 5, 6 and 8 |
+| Hold buffers | under 8% of cell area | tile 5.2%, top 5.5% (tree stage), engine 5.2% | runs 6 and 7 |
+| SLVT share | at most 32% | tile 18.1%, top 19.2%, engine 18.2% | runs 6 and 7 |
+| Clock insertion and skew, flat | 595 ps, 100 ps | not measured flat yet; the top's tree stage read 547 ps for the top's flops and 560 for the tiles' at SS | run 7 |
+| SRAM clock lead | about 60 ps | 37 to 82 ps (tree stage) | run 7 |
+| Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
+| Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
+| Neighbour timing, flat | met | not measured on routed data yet | |
+| Top DRC, LVS, IR drop (2%) | as specified | not run yet | |
 
-Figures before the clock tree use ideal clocks, and every figure that rests on the SRAMs uses
-their typical-only timing view with a 10% derate, so it is an estimate.
+Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
+are estimates.
 
 ## What is open
 
@@ -53,10 +63,15 @@ their typical-only timing view with a 10% derate, so it is an estimate.
   program in the model, in cube order, takes 2,434 (2,357 with a second write port), and the
   east port and feeder bounds of its loops alone come to about 2,014 (`runs/cube_order.rst`).
   This is listed in `signoff/pending`.
-- The top's placement gathers the feeder and bank-port logic in one cluster above the middle
-  channel instead of one column a tile, and six reset paths miss by up to 35.5 ps.
-- Clock trees, routing, GDS, the hand-off views, gate-level simulation, coverage and the full
-  sign-off runs of both levels.
+- The top. Its tree, global route and timing repair exist (run 7), but not its detailed
+  route, GDS, sign-off run or our flat checks on routed data. Setup misses by 195 ps in
+  `func` on the run enable to the clock gates and tiles, whose clocks arrive about 200 ps
+  before the flops' (`runs/engine_routed.rst`). The builder's tree lands the top's flops
+  near 550 to 620 ps at SS, close to the 595 ps limit, and a tree designed as a spine through
+  the feeder band is the next work (`runs/engine_clock_tree.rst`).
+- Two mutants of the tile's draw survived (the draw passes); each needs a better test.
+- The top's placement gathers the feeder and bank-port logic above the middle channel
+  instead of one column a tile.
 
 ## Building
 
