@@ -43,6 +43,11 @@ fix (commit bfd0828) resets them, and the tag and framing bits now change only w
 The bench passed again on that commit (13 of 13 bench items, 30 of 30 and 19 of 20 mutants
 caught, 99.8% of lines and 99.1% of branches covered).
 
+After the fix both checks were run again with the routed tile (run 6) in every column of the
+top's placed netlist of run 8: reset passed in 227 s (``m_axis_tuser`` and ``m_axis_tlast``
+defined from edge 2, every tile output from edge 1), and the scan shift passed in 236 s with
+chains of 2,780 to 2,792 flops.
+
 Each check was seen to fail on a bad input: a chain cut by tying one SI pin to 0 (the trace
 stops and 148 flops are on no chain), one scan flop's SE tied low (the pattern does not come
 out), two SI pins swapped between chains 3 and 4 (each ends on the other's port), and the

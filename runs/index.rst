@@ -13,19 +13,20 @@ Run    Level            Commit     Stage reached    WNS (ps)    TNS (ps)    Hold
 3      ``nr_tile``      3d9e4ca    clock tree       not read    not read    [2]_          not run     not run    trials, see record
 4      ``nr_engine``    df694bb    clock tree       not read    not read    not read      not run     not run    trials, see record
 5      both             4653eb9    gate checks      --          --          --            --          --         --
-6      ``nr_tile``      bfd0828    GDS              +116.3 [3]_ 0           -2.8 [3]_     0           0 [4]_     5,485 (38,557 cells)
+6      ``nr_tile``      da91526    sign-off PASS    +147.1 [3]_ 0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
 7      ``nr_engine``    c99a848    global route     -195.3 [5]_ -1,046.3    not read      0           not run    6,557 (38,787 cells)
+8      ``nr_engine``    da91526    global route     -183.3 [5]_ -914.9      not read      0           not run    7,251 (38,686 cells)
 =====  ===============  =========  ===============  ==========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
    the tile's own repair for input-side delay at the clock-tree stage.
 .. [2] Hold buffers at the tree stage: 6,486 with the stock settings, 2,292 with the changes
    (8 ps margin); the routed run 6 inserted 2,707 (10 ps margin).
-.. [3] The flow's final report on extracted parasitics: setup at SS, hold at FF (three
-   endpoints, the feeder read data inputs).
-.. [4] The detailed router's count after its last iteration; sign-off's own DRC is in its run.
+.. [3] Sign-off's slack on extracted parasitics: setup at SS, hold at FF. The flow's own
+   final report read +116.3 and -2.8 ps (three feeder read data inputs).
+.. [4] The detailed router's count, and sign-off's DRC and routing checks (no violation).
 .. [5] In sign-off's ``func`` mode at SS on placement parasitics, clock tree built. The path
-   group of the reset's one-period bound reads -282.1 ps.
+   group of the reset's one-period bound reads -282.1 ps (run 7) and -330.0 ps (run 8).
 
 Records:
 
@@ -36,7 +37,7 @@ Records:
 * ``engine_clock_tree.rst``: the top's tree trials (run 4).
 * ``gate_checks.rst``: scan shift and four-state reset on the placed netlists, and the reset fix (run 5).
 * ``tile_routed.rst``: the tile to GDS and its sign-off run (run 6).
-* ``engine_routed.rst``: the top through the tree and global route (run 7).
+* ``engine_routed.rst``: the top through the tree and global route (runs 7 and 8).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 

@@ -35,18 +35,19 @@ coverage with every bench run.
 | Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 279 ps at SS, 41 ps skew | run 6, da91526 |
 | Tile power, bench workload | none | 10.5 mW | run 6, bfd0828 |
-| Top setup slack, func, SS | at least 0 | **-195.3 ps** after global route, placement parasitics (estimate) | run 7, c99a848 |
-| Top global route overflow | none | 0 | run 7, c99a848 |
+| Top setup slack, func, SS | at least 0 | **-183.3 ps** after global route, placement parasitics (estimate) | run 8, da91526 |
+| Top global route overflow | none | 0 | run 8, da91526 |
 | Tile cells, synthesized | 27,000 planned | 35,930 | run 6, bfd0828 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58% | 68.04 x 136.08 um | run 6, bfd0828 |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
 | Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (routed), top 16 of 16 (placed) | runs 5 and 6 |
 | No control output unknown after reset | four-state simulation | pass: routed tile, and the top's placed netlist with it (both failed before the fix of bfd0828) | runs 5, 6 and 8 |
-| Hold buffers | under 8% of cell area | tile 5.2%, top 5.5% (tree stage), engine 5.2% | runs 6 and 7 |
+| Hold buffers | under 8% of cell area | tile 5.2%, top 5.5% (run 7's tree stage), engine 5.2% | runs 6 and 7 |
 | SLVT share | at most 32% | tile 18.1%, top 19.2%, engine 18.2% | runs 6 and 7 |
-| Clock insertion and skew, flat | 595 ps, 100 ps | not measured flat yet; the top's tree stage read 547 ps for the top's flops and 560 for the tiles' at SS | run 7 |
-| SRAM clock lead | about 60 ps | 37 to 82 ps (tree stage) | run 7 |
+| Clock insertion, flat, SS | at most 595 ps | **735 ps, missed** (top's flops 532 to 735, tiles' 564 to 609; global-route estimate) | run 8, da91526 |
+| Clock skew, flat, SS | at most 100 ps | **203 ps among flops, missed**; each tile 45 ps | run 8, da91526 |
+| SRAM clock lead | about 60 ps | 49 ps ahead of the registers' mean, flat (-68 to +147 ps a RAM at the tree stage) | run 8, da91526 |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
 | Neighbour timing, flat | met | not measured on routed data yet | |
