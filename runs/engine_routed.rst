@@ -80,4 +80,31 @@ placement parasitics (``5_1_grt_func.rpt``)::
    column[0].tile/chain_run (nr_tile)   1636.79 1820.07 -183.28 (VIOLATED)
    core_gate.gate_0/ENA (ICGx1_ASAP7_75t_R) 1510.56 1548.22  -37.65 (VIOLATED)
 
-The causes are those of run 7. Detailed routing, GDS and the top's sign-off run are next.
+The causes are those of run 7.
+
+Flat checks
+-----------
+
+With the routed tile's netlist and extracted SPEF in all eight columns, and the top's netlist
+with a global-route estimate of its parasitics (``checks-estimate``, then ``checks-clock-slow``
+and ``checks-timing-slow-func``, 4 threads, 291 and 405 s). These are estimates:
+
+=========================================  ==========================================
+Figure at SS                               Value
+=========================================  ==========================================
+clock, the top's flops                     532 to 735 ps (6,489 flops)
+clock, each tile's flops                   564 to 609 ps
+clock, the RAM pins                        444 to 649 ps, 49 ps ahead of the mean
+insertion / skew among flops               735 ps / 203 ps (limits 595 and 100)
+setup in ``func``                          -776.1 ps, 119 endpoints
+hold in ``func``                           -57.8 ps, 94 endpoints
+tile-to-tile hops, setup                   +422.2 to +437.6 ps, all seven met
+tile-to-tile hops, hold                    +176.9 to +193.2 ps, all seven met
+=========================================  ==========================================
+
+The worst setup path runs from the merger's ``chain_run`` register into tile 0's own
+``chain_run_q``, the same enable as above but read flat, where it misses by far more than
+the tile's Liberty arc suggested at the top (-183 ps); the gap between the two readings is
+not yet explained. The hold misses are scan links in the merger, which the tree stage's
+repair met on placement parasitics. FF, ``shift``, and the IR check were not run on this
+data. Detailed routing, GDS and the top's sign-off run are next.

@@ -50,7 +50,8 @@ coverage with every bench run.
 | SRAM clock lead | about 60 ps | 49 ps ahead of the registers' mean, flat (-68 to +147 ps a RAM at the tree stage) | run 8, da91526 |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
-| Neighbour timing, flat | met | not measured on routed data yet | |
+| Neighbour timing, flat, every tile-to-tile hop | met | met at SS: setup +422 to +438 ps, hold +177 to +193 ps (FF not run) | run 8, da91526 |
+| Flat setup and hold, SS, func | at least 0 | **setup -776 ps** (the chain-run enable into tile 0), **hold -57.8 ps** (94 endpoints); FF and shift not run | run 8, da91526 |
 | Top DRC, LVS, IR drop (2%) | as specified | not run yet | |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
