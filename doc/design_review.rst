@@ -96,8 +96,9 @@ simulation, which have not been run.
      - medium
      - The SRAM clock pins are clocked about 60 ps ahead of the registers, within the 100 ps
        skew limit. As built, each RAM's clock gate is moved up the top's tree until its
-       clock pin leads the top's flops by at least 50 ps. The tree stage of the routed run
-       gave leads of 37 to 82 ps at SS, and its hold repair inserted 3,549 buffers.
+       clock pin leads the top's flops by at least 50 ps. In run 8 the RAMs led the top's
+       flop mean by 49 ps on average, flat at SS, but spread from -68 to +147 ps a RAM, and
+       the tree stage's hold repair inserted 3,620 buffers (5.5% of the top's area). Open.
      - Hold-buffer area script and flat clock skew script (``flow/checks/``), on the routed
        top once it exists.
    * - 10

@@ -26,9 +26,10 @@ SPEF and SDC                        yes                       yes
 tile pin order                      yes                       not applicable
 ==================================  ========================  ==============================
 
-None of these views has been built yet. Both levels are synthesized and placed, but no clock
-tree, routing or sign-off run has finished, so there is no measured timing after routing, no
-power and no view to deliver, and the block is not signed off. The macros in the block have a
+``make handoff`` collects these views in ``build/handoff/``. So far the tile is routed and
+signs off, and its views (GDS, LEF, SS and FF Liberty from the routed database, netlist,
+SPEF and SDC) exist. The top has reached global routing only, so it has no GDS, netlist after
+routing or timing views yet, and the block is not signed off. The macros in the block have a
 typical timing view only, so every figure that rests on them (the Liberty arcs through the
 banks and the control store in particular) is an estimate, derated in sign-off.
 
@@ -45,8 +46,8 @@ Clock and reset
 ---------------
 
 ``clk`` runs at 800 MHz in function and 100 MHz in scan shift, and there is no other clock. The
-block's clock insertion, from the pin to its registers, is about 500 ps (plan estimate, at most
-595 ps). The stream budgets below count from the mean clock arrival at the block's registers,
+block's clock insertion, from the pin to its registers, is planned at about 500 ps (at most
+595 ps); the current tree reaches 735 ps at SS (an estimate before detailed routing). The stream budgets below count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin. The neighbouring blocks' registers should be balanced to that arrival,
 which the Liberty view includes in its port arcs.
 

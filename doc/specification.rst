@@ -370,6 +370,14 @@ As built, the tree has four parts.
   then moved up the top's tree, one buffer at a time, until the RAM's clock pin leads the
   top's flops by at least 50 ps.
 
+Measured so far (records ``runs/tile_routed.rst`` and ``runs/engine_routed.rst``, run 8), the
+tile's own tree reaches its flops at 279 ps at SS with 41 ps of skew, against the plan's 200
+and 30. Flat over both levels, on an estimate of the top's parasitics after global routing,
+the tiles' flops sit at 564 to 609 ps and the top's at 532 to 735 ps, so insertion (735 ps)
+and skew (203 ps among flops) miss their limits. The builder's tree for the top is the cause:
+it balances 43 gated branches spread over the whole die by padding the shallow ones, and the
+deepest sets the latency of all. The spine that the plan describes is not built yet.
+
 =======================================  =====================  ==================================
 Item                                     Specification's limit  Plan
 =======================================  =====================  ==================================
