@@ -30,18 +30,18 @@ coverage with every bench run.
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (top draw) | bench, bfd0828 |
 | Coverage, lines and branches | 90% | 99.8% and 99.1% | bench, bfd0828 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 6, da91526 |
-| Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, bfd0828 |
+| Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, da91526 |
 | Tile DRC, LVS, routing | as specified | pass (LVS traces metal to pins; the kit has no LVS deck) | run 6, da91526 |
 | Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 279 ps at SS, 41 ps skew | run 6, da91526 |
-| Tile power, bench workload | none | 10.5 mW | run 6, bfd0828 |
+| Tile power, bench workload | none | 10.5 mW | run 6, da91526 |
 | Top setup slack, func, SS | at least 0 | **-183.3 ps** after global route, placement parasitics (estimate) | run 8, da91526 |
 | Top global route overflow | none | 0 | run 8, da91526 |
 | Tile cells, synthesized | 27,000 planned | 35,930 | run 6, bfd0828 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58% | 68.04 x 136.08 um | run 6, bfd0828 |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
-| Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (routed), top 16 of 16 (placed) | runs 5 and 6 |
+| Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (routed), top 16 of 16 (placed, with the routed tile) | runs 6 and 8 |
 | No control output unknown after reset | four-state simulation | pass: routed tile, and the top's placed netlist with it (both failed before the fix of bfd0828) | runs 5, 6 and 8 |
 | Hold buffers | under 8% of cell area | tile 5.2%, top 5.5% (run 7's tree stage), engine 5.2% | runs 6 and 7 |
 | SLVT share | at most 32% | tile 18.1%, top 19.2%, engine 18.2% | runs 6 and 7 |
@@ -65,12 +65,14 @@ are estimates.
   program in the model, in cube order, takes 2,434 (2,357 with a second write port), and the
   east port and feeder bounds of its loops alone come to about 2,014 (`runs/cube_order.rst`).
   This is listed in `signoff/pending`.
-- The top. Its tree, global route and timing repair exist (run 7), but not its detailed
-  route, GDS, sign-off run or our flat checks on routed data. Setup misses by 195 ps in
-  `func` on the run enable to the clock gates and tiles, whose clocks arrive about 200 ps
-  before the flops' (`runs/engine_routed.rst`). The builder's tree lands the top's flops
-  near 550 to 620 ps at SS, close to the 595 ps limit, and a tree designed as a spine through
-  the feeder band is the next work (`runs/engine_clock_tree.rst`).
+- The top. Its tree, global route and timing repair exist (run 8), but not its detailed
+  route, GDS or sign-off run, and the flat checks ran at SS in `func` only, on an estimate of
+  its parasitics. Setup misses by 183 ps in `func` (776 ps read flat) on the run and
+  chain-run enables to the clock gates and tiles, whose clocks arrive about 200 ps before
+  the flops' (`runs/engine_routed.rst`). The builder's tree lands the top's flops at 532 to
+  735 ps at SS, so flat insertion and skew miss, and a tree designed as a spine through the
+  feeder band is the next work (`runs/engine_clock_tree.rst`). These are in
+  `signoff/pending`.
 - Two mutants of the tile's draw survived (the draw passes); each needs a better test.
 - The top's placement gathers the feeder and bank-port logic above the middle channel
   instead of one column a tile.
