@@ -41,7 +41,7 @@ NR_ENGINE_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NR_TILE_CLOCK_FILE=$(abspath $(NR_ENGINE_VIEWS))/nr_tile_clock.tcl
 
 .PHONY: nr_engine-views nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-cts
-.PHONY: nr_engine-groute nr_engine-route nr_engine-final
+.PHONY: nr_engine-groute nr_engine-route nr_engine-eco nr_engine-final
 
 nr_engine-views: $(NR_ENGINE_VIEWS)/nr_tile.lef
 
@@ -100,5 +100,16 @@ nr_engine-groute: nr_engine-cts
 nr_engine-route: nr_engine-groute
 	$(NR_ENGINE_ORFS_HOLD) route
 
-nr_engine-final: nr_engine-route
-	$(NR_ENGINE_ORFS_HOLD) finish
+# The routed database gets one more round of slew, setup and hold repair on its extracted
+# parasitics (eco.tcl), and the flow's last stages run on the result as the variant eco.
+NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
+
+nr_engine-eco: nr_engine-route
+	mkdir -p $(NR_ENGINE_ECO_RESULTS)
+	cp $(NR_ENGINE_RESULTS)/5_route.odb $(NR_ENGINE_ECO_RESULTS)/eco_source.odb
+	cp $(NR_ENGINE_RESULTS)/5_route.sdc $(NR_ENGINE_ECO_RESULTS)/eco_source.sdc
+	$(NR_ENGINE_ORFS_HOLD) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
+		RUN_LOG_NAME_STEM=5_4_eco
+
+nr_engine-final: nr_engine-eco
+	$(NR_ENGINE_ORFS_HOLD) FLOW_VARIANT=eco do-finish do-gds

@@ -3,10 +3,14 @@ include = ["signoff/nr_engine.limits.toml", "signoff/nr_engine.power.toml"]
 design = "design.json"
 patience = 4
 
+# The routed database after the ECO stage; -D variant=base reads the one before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/nr_engine/results/asap7/nr_engine/base/1_2_yosys.v"
-odb = "build/nr_engine/results/asap7/nr_engine/base/6_final.odb"
-gds = "build/nr_engine/results/asap7/nr_engine/base/6_final.gds"
+odb = "build/nr_engine/results/asap7/nr_engine/$variant/6_final.odb"
+gds = "build/nr_engine/results/asap7/nr_engine/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +30,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by our own layout script after floorplan"
 
-# The hardened tile, by its views (written from the tile's placed database until it is routed)
+# The hardened tile, by the views written from its routed database
 [[macro]]
 name = "nr_tile"
 lef = "build/nr_engine/views/nr_tile.lef"

@@ -67,14 +67,19 @@ proc print_row {label values} {
 puts ""
 puts "clock arrivals at $corner in $mode, ps (late, rising edge)"
 puts [format "  %-26s %7s %9s %9s %9s %9s" group pins min mean max skew]
+# A clock gate is a stage of the tree, clocked ahead of its registers by its own delay and
+# the tree below it, so its pin is listed but neither sets the insertion nor the skew.
 set registers {}
+set gate_arrivals {}
 set tile_arrivals {}
 foreach key [lsort -dictionary [dict keys $groups]] {
   lassign $key level kind
   set values [dict get $groups $key]
   print_row "$level $kind" $values
-  if {$kind ne "ram"} {
+  if {$kind eq "flop"} {
     lappend registers {*}$values
+  } elseif {$kind eq "gate"} {
+    lappend gate_arrivals {*}$values
   }
   if {$level ne "top" && $kind eq "flop"} {
     dict lappend tile_arrivals $level {*}$values
@@ -83,9 +88,10 @@ foreach key [lsort -dictionary [dict keys $groups]] {
 set ram_arrivals [dict get $groups {top ram}]
 set everything [concat $registers $ram_arrivals]
 puts ""
-print_row "flops and clock gates" $registers
+print_row "flops" $registers
+print_row "clock gates" $gate_arrivals
 print_row "RAM clock pins" $ram_arrivals
-print_row "all, RAM pins included" $everything
+print_row "flops and RAM pins" $everything
 
 lassign [spread $everything] count low mean insertion skew
 lassign [spread $registers] count low register_mean

@@ -31,7 +31,11 @@ proc level_file {name final estimate} {
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set checks_dir [setting CHECK_DIR $root/build/checks]
 set estimates [setting CHECK_ESTIMATES $checks_dir/placed]
-set top_results $root/build/nr_engine/results/asap7/nr_engine/base
+# The top's final files come from its ECO stage when that has run
+set top_results $root/build/nr_engine/results/asap7/nr_engine/[setting CHECK_TOP_VARIANT eco]
+if {![file exists $top_results/6_final.v]} {
+  set top_results $root/build/nr_engine/results/asap7/nr_engine/base
+}
 set tile_results $root/build/nr_tile/results/asap7/nr_tile/base
 
 set corner [setting CHECK_CORNER]
@@ -127,7 +131,7 @@ foreach line [split $annotation \n] {
     fail "unparsed line in the parasitic annotation report: $line"
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     incr missing
     if {$missing <= 10} {
       puts "no parasitics: $line"

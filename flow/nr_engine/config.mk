@@ -104,9 +104,18 @@ export FASTROUTE_TCL        = $(NR_ENGINE_DIR)/fastroute.tcl
 
 # Repair after global routing re-routes each changed net, and at the top it took seven
 # minutes a thousand nets (about four hours in all), so the top is repaired at the tree
-# stage only and its last misses are left to an ECO on the routed database.
+# stage only, design repair runs again on the global route's parasitics
+# (post_global_route.tcl), and the last misses are left to an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(NR_ENGINE_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(NR_ENGINE_DIR)/pre_detail_route.tcl
+
+# GDS
+
+# The tile's own GDS is merged in. The RAM is an abstract of the platform with no layout,
+# so its cell stays empty in the top's GDS.
+export ADDITIONAL_GDS  = $(NR_ROOT)/build/nr_tile/results/asap7/nr_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Reports
 

@@ -78,8 +78,14 @@ set_output_delay {*}$outside -min 0 [concat $west_out $east_out $other_out]
 if {$mode ne "shift"} {
     # We bound the asynchronous reset's delay to the synchronizer by one period instead of
     # timing it against a clock edge. Its input delay is taken from the tree's mean arrival,
-    # so the bound counts clock latency at both ends, as the other port budgets do.
-    set_max_delay -from [get_ports rst_n] $period
+    # so the bound counts clock latency at both ends, as the other port budgets do. The bound
+    # names the first stage, since with test_mode held low the bypass gate is a dead end that
+    # would otherwise be timed as an endpoint without a clock.
+    set first_stage [get_pins -quiet reset_control.synchronizer.first_n*/D]
+    if {[llength $first_stage] != 1} {
+        error "the reset synchronizer's first stage is not found"
+    }
+    set_max_delay -from [get_ports rst_n] -to $first_stage $period
     # The synchronizer's first stage is allowed to go metastable, so rst_n has no hold requirement.
     set_false_path -hold -from [get_ports rst_n]
 }

@@ -169,8 +169,8 @@ utl::info FLW 955 [format "Clock at SS: tile flops %.1f ps, top flops %.1f ps, %
 
 # Each RAM's clock gate moves up the tree, one buffer at a time, until the RAM's clock pin
 # is at least 50 ps ahead of the top's flops. That covers the RAM's 50 ps input hold. The
-# lead after a move is read from the arrivals already known; timing is updated after each
-# pass over the RAMs, and a RAM still short gets another pass.
+# lead is read again after every move, since a move also loads the upper net, and a move
+# that lost lead is taken back.
 set ram_lead_target 50.0
 set rams {}
 foreach inst [$block getInsts] {
@@ -178,38 +178,41 @@ foreach inst [$block getInsts] {
     lappend rams $inst
   }
 }
-set moves {}
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $rams {
-    set ram_pin [get_pins [$inst getName]/clk]
-    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-    set gate_clock [$gate findITerm CLK]
-    set lead [expr {$top_arrival - [get_property $ram_pin arrival_max_rise]}]
-    while {$lead < $ram_lead_target} {
-      set driver [[[$gate_clock getNet] getFirstOutput] getInst]
-      if {[$driver findITerm A] eq "NULL"} {
-        break
-      }
-      set upper [[$driver findITerm A] getNet]
-      if {$upper eq $port_net} {
-        break
-      }
-      set driver_delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
-        - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-      set lead [expr {$lead + $driver_delay}]
-      $gate_clock disconnect
-      $gate_clock connect $upper
-      dict incr moves [$inst getName]
-    }
-  }
+
+proc ram_lead {ram_pin register_pins} {
   estimate_parasitics -placement
-  set top_arrival [mean_arrival $register_pins]
+  return [expr {[mean_arrival $register_pins] - [get_property $ram_pin arrival_max_rise]}]
 }
 
 foreach inst $rams {
   set name [$inst getName]
-  set lead [expr {$top_arrival - [get_property [get_pins $name/clk] arrival_max_rise]}]
-  set levels [expr {[dict exists $moves $name] ? [dict get $moves $name] : 0}]
+  set ram_pin [get_pins $name/clk]
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set gate_clock [$gate findITerm CLK]
+  set lead [ram_lead $ram_pin $register_pins]
+  set levels 0
+  while {$lead < $ram_lead_target} {
+    set driver [[[$gate_clock getNet] getFirstOutput] getInst]
+    if {[$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set lower [$gate_clock getNet]
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq $port_net} {
+      break
+    }
+    $gate_clock disconnect
+    $gate_clock connect $upper
+    set moved_lead [ram_lead $ram_pin $register_pins]
+    if {$moved_lead <= $lead} {
+      $gate_clock disconnect
+      $gate_clock connect $lower
+      break
+    }
+    set lead $moved_lead
+    incr levels
+  }
+  set lead [ram_lead $ram_pin $register_pins]
   utl::info FLW 957 [format "%s: clock %.1f ps ahead of the top's flops, %d levels up." $name $lead $levels]
 }
 
