@@ -1,4 +1,4 @@
-# Tile trunk, register delays, top delay, RAM offset, then timing repair on the built tree
+# Tile trunk, top delay, RAM offset, then timing repair on the built tree
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -29,7 +29,17 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
-# new_buffer comes from pre_cts.tcl, which runs in the same session.
+proc new_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
 
 # Tile trunk
 
@@ -88,81 +98,6 @@ proc build_trunk {node input_net name master y} {
 }
 build_trunk [lindex $level 0] $port_net tile_trunk $buffer_master $strip_y
 utl::info FLW 952 "Tile trunk: $::trunk_buffers buffers, $depth levels, at y $strip_y um."
-
-# Plain registers against gated ones
-
-# The registers behind a gate see the gate and the builder's tree below it, the plain
-# registers of a place only their own tree. Each group is headed by its gate or by its
-# place's register root (pre_cts.tcl), and a delay buffer goes in front of every head that
-# is more than 12 ps early, a pass at a time, until the groups meet the latest.
-proc group_head {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst findITerm CLK]
-    }
-    if {[string match *_register_root [$inst getName]]} {
-      return [$inst findITerm A]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-
-set groups {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match SDFH* $master] && ![string match DFF* $master]} {
-    continue
-  }
-  set head [group_head [$inst findITerm CLK]]
-  if {$head eq ""} {
-    utl::error FLW 964 "[$inst getName] has neither a gate nor a register root above it."
-  }
-  dict lappend groups [[$head getInst] getName] [get_pins [$inst getName]/CLK]
-}
-
-set group_delays 0
-for {set pass 0} {$pass < 20} {incr pass} {
-  estimate_parasitics -placement
-  set means {}
-  dict for {name pins} $groups {
-    dict set means $name [mean_arrival $pins]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set early 0
-  dict for {name mean} $means {
-    if {$latest - $mean <= 12.0} {
-      continue
-    }
-    set head_inst [$block findInst $name]
-    set head [expr {[string match ICG* [[$head_inst getMaster] getName]] \
-      ? [$head_inst findITerm CLK] : [$head_inst findITerm A]}]
-    lassign [$head_inst getLocation] x y
-    set delayed [new_buffer group_delay_$group_delays $delay_master [microns $x] [microns $y] \
-      [$head getNet]]
-    $head disconnect
-    $head connect $delayed
-    incr group_delays
-    incr early
-  }
-  if {$early == 0} {
-    break
-  }
-}
-dict for {name mean} $means {
-  utl::info FLW 965 [format "%s: registers at %.1f ps." $name $mean]
-}
-utl::info FLW 966 [format "%d register groups within 12 ps of %.1f ps after %d delay buffers." \
-  [dict size $groups] $latest $group_delays]
 
 # Top registers against the tiles
 
