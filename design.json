@@ -54,7 +54,9 @@
       "+test=reset +seed=3",
       "+test=conflict",
       "+test=backpressure +seed=4",
-      "+test=bursty +seed=5"
+      "+test=bursty +seed=5",
+      "+test=routes",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,9 +7,9 @@ import os
 import random
 import sys
 
-from engine import TILES, Beat, Engine, row_to_int, simulate_east
+from engine import HALF_ROWS, LANES, TILES, Beat, Engine, row_to_int, simulate_east
 from filter import random_group
-from fp16 import CMP_MIN, CMP_SELECT, CMP_THRESHOLD, from_float
+from fp16 import CMP_MIN, CMP_PASS, CMP_SELECT, CMP_THRESHOLD, ONE, from_float
 from isa import LOOP_END, LOOP_INNER, LOOP_OUTER, Assembler
 import program
 
@@ -387,6 +387,221 @@ def conflict():
     return program_beats(conflict_program()) + data_beats(groups)
 
 
+# Operand routes
+
+# Every consumer of a word takes every source, in two sets whose rows and immediates are the
+# bit complements of each other, so that each bit of each route is seen as 0 and as 1. Every
+# value is a normal number, which the FMA passes exactly with b = +1.0 and c = -0, or as the
+# addend of a zero product.
+ROUTE_SOURCES = ("RF0", "RF1", "RF2", "RF0X", "FMA", "CMP", "FEED", "IMM")
+ROUTE_CONSUMERS = 8
+ROUTE_SETS = 2
+ROUTE_SET_ROWS = 8
+ROUTE_LOADS = 5
+ROUTE_WRITTEN_ROWS = 64
+ROUTE_SCRATCH = 4
+ROUTE_ZERO = 6
+ROUTE_ONE = 7
+ROUTE_COUNT = ROUTE_CONSUMERS * len(ROUTE_SOURCES)
+
+
+def normal_value(generator):
+    return (generator.getrandbits(1) << 15) | (generator.randint(1, 30) << 10) | generator.getrandbits(10)
+
+
+def complement(row):
+    return tuple(value ^ 0xFFFF for value in row)
+
+
+def route_rows(generator):
+    """A group of normal numbers, with rows 8 to 12 the complements of rows 0 to 4."""
+    rows = [tuple(normal_value(generator) for _ in range(LANES)) for _ in range(HALF_ROWS)]
+    for row in range(ROUTE_LOADS):
+        rows[ROUTE_SET_ROWS + row] = complement(rows[row])
+    return rows
+
+
+def route_fields(source, number, flip, immediates):
+    """Read fields that put a data register on the source, and the source code of a free
+    read port for a constant register. number counts the routes of a set."""
+    fields = {}
+    if source == "RF0":
+        fields.update(rf_read0=0)
+    elif source == "RF1":
+        fields.update(rf_read1=1)
+    elif source == "RF2":
+        fields.update(rf_read2=2)
+    elif source == "RF0X":
+        fields.update(rf_read0=3, exchange=number % 3 + 1)
+    elif source == "IMM":
+        fields.update(imm=immediates[number] ^ flip)
+    free = "RF1" if source in ("RF0", "RF0X") else "RF0"
+    return fields, free
+
+
+def constant_read(free, register):
+    return {"rf_read1" if free == "RF1" else "rf_read0": register}
+
+
+def routes_program(immediates):
+    """Per set, loads registers 0 to 3 and the feeder input register from the set's rows,
+    fills the FMA and compare result registers, and then routes every source to the push,
+    the register write, the three FMA operands, the two compare operands and the feeder
+    write. Each result is pushed. immediates holds a literal for each route of a set."""
+    assembler = Assembler()
+
+    for route_set in range(ROUTE_SETS):
+        base = ROUTE_SET_ROWS * route_set
+        flip = 0xFFFF if route_set else 0
+        numbers = iter(range(len(immediates)))
+
+        def source_fields(source):
+            return route_fields(source, next(numbers), flip, immediates)
+
+        # Registers and the feeder input register
+        for row in range(ROUTE_LOADS):
+            assembler.emit(fd_en=1, fd_home=1, fd_offset=base + row)
+        assembler.emit(rf_write_en=1, rf_write_addr=ROUTE_ONE, rf_write_src="IMM", imm=ONE)
+        for register in range(ROUTE_LOADS - 1):
+            assembler.emit(rf_write_en=1, rf_write_addr=register, rf_write_src="FEED")
+        assembler.emit(rf_write_en=1, rf_write_addr=ROUTE_ZERO, rf_write_src="IMM", imm=0)
+
+        # FMA and compare results from register 3
+        assembler.emit(fma_en=1, fma_a="RF0", fma_b_one=1, fma_c_zero=1, rf_read0=3,
+                       cmp_en=1, cmp_op=CMP_PASS, cmp_a="RF0X", exchange=3)
+        for _ in range(4):
+            assembler.emit()
+
+        # Push
+        for source in ROUTE_SOURCES:
+            fields, _ = source_fields(source)
+            assembler.emit(push_en=1, push_src=source, **fields)
+
+        # Register write, pushed by the next word
+        for source in ROUTE_SOURCES:
+            fields, _ = source_fields(source)
+            assembler.emit(rf_write_en=1, rf_write_addr=ROUTE_SCRATCH, rf_write_src=source, **fields)
+            assembler.emit(push_en=1, push_src="RF0", rf_read0=ROUTE_SCRATCH)
+
+        # FMA operands a, b and c, each result pushed five words later
+        word = len(assembler)
+        for _ in range(3 * len(ROUTE_SOURCES) + 5):
+            assembler.emit()
+        for operand in ("a", "b", "c"):
+            for source in ROUTE_SOURCES:
+                fields, free = source_fields(source)
+                fields.update(fma_en=1)
+                fields["fma_" + operand] = source
+                if operand == "a":
+                    fields.update(fma_b_one=1, fma_c_zero=1)
+                elif operand == "b":
+                    fields.update(fma_a=free, fma_c_zero=1, **constant_read(free, ROUTE_ONE))
+                else:
+                    fields.update(fma_a=free, fma_b_one=1, **constant_read(free, ROUTE_ZERO))
+                assembler.set(word, **fields)
+                assembler.set(word + 5, push_en=1, push_src="FMA")
+                word += 1
+
+        # Compare operands a (pass) and b (select in every lane), pushed two words later
+        word = len(assembler)
+        for _ in range(2 * len(ROUTE_SOURCES) + 2):
+            assembler.emit()
+        for operand in ("a", "b"):
+            for source in ROUTE_SOURCES:
+                fields, free = source_fields(source)
+                fields.update(cmp_en=1)
+                if operand == "a":
+                    fields.update(cmp_op=CMP_PASS, cmp_a=source)
+                else:
+                    fields.update(cmp_op=CMP_SELECT, lane_mask=0xFF, cmp_a=free, cmp_b=source,
+                                  **constant_read(free, ROUTE_ONE))
+                assembler.set(word, **fields)
+                assembler.set(word + 2, push_en=1, push_src="CMP", push_kind=1)
+                word += 1
+
+        # Feeder write into the tile's own bank, read back and pushed six words later
+        written = ROUTE_WRITTEN_ROWS + base
+        for offset, source in enumerate(ROUTE_SOURCES):
+            fields, _ = source_fields(source)
+            assembler.emit(fd_en=1, fd_write=1, fd_home=1, fd_offset=written + offset,
+                           fd_write_src=source, **fields)
+        word = len(assembler)
+        for _ in range(len(ROUTE_SOURCES) + 6):
+            assembler.emit()
+        for offset in range(len(ROUTE_SOURCES)):
+            assembler.set(word + offset, fd_en=1, fd_home=1, fd_offset=written + offset)
+            assembler.set(word + offset + 6, push_en=1, push_src="FEED")
+
+    assembler.set(len(assembler) - 1, push_last=1)
+    end = assembler.emit()
+    assembler.loop_end(end, LOOP_END, 0)
+    assembler.emit()
+    return assembler.assemble()
+
+
+def routes(seed=15):
+    generator = random.Random(seed)
+    groups = [route_rows(generator) for _ in range(TILES)]
+    immediates = [normal_value(generator) for _ in range(ROUTE_COUNT)]
+    return program_beats(routes_program(immediates)) + data_beats(groups)
+
+
+# Short reset in a running pass
+
+SHORT_RESET_LOOP_REGISTER = 4
+SHORT_RESET_LOOPS = 200
+SHORT_RESET_BODY = 16
+
+
+def short_reset_a_program(immediates):
+    """An FMA and a compare that leave +0 in every lane, then a long loop whose words issue
+    neither, but whose FMA and compare fields pass a non-zero immediate. Each body pushes its
+    first immediate. A reset that cuts the loop leaves such a word in the lanes' input
+    registers."""
+    assembler = Assembler()
+    passing = dict(fma_a="IMM", fma_b_one=1, fma_c_zero=1, cmp_op=CMP_PASS, cmp_a="IMM")
+
+    assembler.emit(fma_en=1, cmp_en=1, imm=0, **passing)
+    start = len(assembler)
+    for value in immediates[:SHORT_RESET_BODY]:
+        assembler.emit(imm=value, **passing)
+    assembler.set(start, push_en=1, push_src="IMM", push_kind=1)
+    assembler.loop_end(len(assembler) - 2, LOOP_INNER, start, count_sel=0)
+
+    end = assembler.emit(imm=immediates[-1], **passing)
+    assembler.loop_end(end, LOOP_END, 0)
+    assembler.emit(imm=immediates[-1], **passing)
+    return assembler.assemble()
+
+
+def short_reset_b_program(value):
+    """Pushes the compare and FMA results before this pass issues either, then one of each."""
+    assembler = Assembler()
+    assembler.emit(push_en=1, push_src="CMP", push_kind=1)
+    assembler.emit(push_en=1, push_src="FMA", push_kind=1)
+    assembler.emit(fma_en=1, fma_a="IMM", fma_b_one=1, fma_c_zero=1, cmp_en=1, cmp_op=CMP_PASS,
+                   cmp_a="IMM", imm=value)
+    for _ in range(5):
+        assembler.emit()
+    assembler.set(4, push_en=1, push_src="CMP")
+    assembler.set(7, push_en=1, push_src="FMA", push_last=1)
+    end = assembler.emit()
+    assembler.loop_end(end, LOOP_END, 0)
+    assembler.emit()
+    return assembler.assemble()
+
+
+def short_reset_streams(seed=16):
+    generator = random.Random(seed)
+    immediates = [normal_value(generator) for _ in range(SHORT_RESET_BODY + 1)]
+    cut = program_beats(short_reset_a_program(immediates))
+    cut += packet([(SHORT_RESET_LOOPS << 16) | SHORT_RESET_LOOP_REGISTER], 2)
+    cut += data_beats([random_group(generator) for _ in range(TILES)])
+    fresh = program_beats(short_reset_b_program(normal_value(generator)))
+    fresh += data_beats([random_group(generator) for _ in range(TILES)])
+    return cut, fresh
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
 
@@ -405,6 +620,9 @@ def main():
         raise RuntimeError("the conflict case sets no conflict")
     write_case("conflict", beats, result)
 
+    beats = routes()
+    write_case("routes", beats, Engine().run_stream(beats))
+
     cut, fresh = reset_streams()
     first = Engine()
     write_case("reset_a", cut, first.run_stream(cut))
@@ -413,6 +631,15 @@ def main():
     if first.run_stream(fresh).rows != fresh_result.rows:
         raise RuntimeError("reset_b depends on what the banks or the store held before")
     write_case("reset_b", fresh, fresh_result)
+
+    cut, fresh = short_reset_streams()
+    first = Engine()
+    write_case("short_reset_a", cut, first.run_stream(cut))
+    fresh_result = Engine().run_stream(fresh)
+    first.reset()
+    if first.run_stream(fresh).rows != fresh_result.rows:
+        raise RuntimeError("short_reset_b depends on what the cut pass left")
+    write_case("short_reset_b", fresh, fresh_result)
 
 
 if __name__ == "__main__":

@@ -13,6 +13,10 @@ module nr_engine_tb;
   localparam int QuietCycles = 200;
   localparam int TlastCapacity = 256;
   localparam int ProgressCycles = 20000;
+  localparam int ShortResetRows = 80;
+  // Three edges is the shortest reset whose edge 2 comes before the release, so the beat
+  // offered with the release is never one that the reset discards.
+  localparam int ShortResetEdges = 3;
 
   // ports
   logic clk = 1'b0;
@@ -719,6 +723,38 @@ module nr_engine_tb;
     finish_set(1);
   endtask
 
+  // Hold rst_n low from this falling edge over the given number of rising edges, then
+  // release it with the set's first beat offered.
+  task automatic pulse_reset(input int edges, input int set);
+    rst_n = 1'b0;
+    assert_edge = edge_index + 1;
+    release_edge = -1;
+    west_enabled = 1'b0;
+    s_axis_tvalid = 1'b0;
+    ticks(edges - 1);
+    release_reset(set);
+  endtask
+
+  // short reset that cuts a running pass
+  task automatic run_short_reset_test();
+    load_case(0, "short_reset_a");
+    load_case(1, "short_reset_b");
+    begin_stage("first reset", 20);
+    ticks(10);
+
+    release_reset(0);
+    begin_stage("short_reset_a up to the reset", watchdog_cycles(0));
+    while (rows_total < ShortResetRows) begin
+      tick();
+    end
+    report_progress();
+    $display("INFO reset of %0d edges at cycle %0d", ShortResetEdges, edge_index + 1);
+    pulse_reset(ShortResetEdges, 1);
+    run_set(1);
+    report_progress();
+    finish_set(1);
+  endtask
+
   // watchdog of last resort
   initial begin
     #1;
@@ -743,7 +779,7 @@ module nr_engine_tb;
         run_stream_test("workload");
         report_figures();
       end
-      "specials", "config", "conflict": begin
+      "specials", "config", "conflict", "routes": begin
         run_stream_test(test_name);
       end
       "backpressure": begin
@@ -760,6 +796,9 @@ module nr_engine_tb;
       end
       "reset": begin
         run_reset_test();
+      end
+      "short_reset": begin
+        run_short_reset_test();
       end
       default: begin
         fail_now($sformatf("ERROR unknown test '%s'", test_name));
