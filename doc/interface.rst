@@ -327,7 +327,8 @@ While reset is asserted the clock gates of the core and of the result chain are 
 open, so that every register is reset even when the engine was stopped by back-pressure.
 Reset clears the sequencer, the pointers, the loop counters, the active and pending
 registers, the staging rows, the queues, the result chain, the merger and
-``bank_conflict``. It does not clear the banks or the control store.
+``bank_conflict``, and sets each tile's FMA and CMP result rows to +0. It does not clear the
+banks, the control store or the register files.
 
 ``m_axis_tuser`` and ``m_axis_tlast`` are 0 from edge 3 on and then change only when a row
 is presented, so they are never unknown. ``m_axis_tdata`` is undefined until the first row.

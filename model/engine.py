@@ -147,6 +147,9 @@ class Engine:
         self.current_half = 0
         self.bank_conflict = False
         self.pass_count = 0
+        for tile in self.tiles:
+            tile.fma_result = ZERO_ROW
+            tile.cmp_result = ZERO_ROW
 
     def run_pass(self, groups, store, registers):
         """Run one pass. groups[k] holds the 128 rows of tile k's group."""
