@@ -44,6 +44,10 @@ if {!$flow_run} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The tile's timing view gives its input pins no transition limit, so repair left a
+# 2.6 ns slew on the chain-run net at tile 0. Every pin gets the cell library's 320 ps.
+set_max_transition 320 [current_design]
+
 # Port budgets
 
 source /opt/signoff/sdc.tcl
