@@ -1,5 +1,6 @@
 # ECO on the routed top: slew, setup and hold repair on extracted parasitics
 
+set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_source.odb eco_source.sdc
 
@@ -14,8 +15,8 @@ set block [ord::get_db_block]
 
 # One extraction serves both corners. Read once without a corner, the SPEF left the fast
 # corner's hold a few ps off sign-off's, so each corner reads it.
+define_process_corner -ext_model_index 0 X
 proc read_extracted {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   foreach corner {slow fast} {
@@ -60,19 +61,19 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Only new and resized cells move in legalisation.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name]
       && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins changed or moved lose their wires, and the routers redo them.
@@ -107,7 +108,7 @@ global_route -end_incremental \
 
 # Detailed route of the changed nets
 
-source $::env(NR_ENGINE_DIR)/pre_detail_route.tcl
+source $flow_dir/pre_detail_route.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
