@@ -64,7 +64,7 @@ ci:
 # any did. It takes hours and runs outside CI.
 SIGNOFF_CORES ?= 6
 NR_TILE_FINAL   = $(NR_TILE_RESULTS)/6_final.odb
-NR_ENGINE_FINAL = $(NR_ENGINE_ECO_RESULTS)/6_final.odb
+NR_ENGINE_FINAL = $(NR_ENGINE_RESULTS)/6_final.odb
 
 .PHONY: signoff-tile signoff-engine gate-scan gate-reset pin-alignment pictures signoff-checks handoff
 
@@ -103,15 +103,15 @@ handoff: nr_engine-final
 		$(NR_TILE_RESULTS)/6_final.sdc $(NR_ENGINE_VIEWS)/nr_tile.lef \
 		$(NR_ENGINE_VIEWS)/nr_tile_slow.lib $(NR_ENGINE_VIEWS)/nr_tile_fast.lib $(HANDOFF)/nr_tile/
 	cp flow/nr_tile/pin_order.tcl $(HANDOFF)/nr_tile/
-	cp $(NR_ENGINE_ECO_RESULTS)/6_final.odb $(NR_ENGINE_ECO_RESULTS)/6_final.spef $(NR_ENGINE_HANDOFF_OUT)/
-	grep -v '^set_driving_cell' $(NR_ENGINE_ECO_RESULTS)/6_final.sdc > $(NR_ENGINE_HANDOFF_OUT)/6_final.sdc
+	cp $(NR_ENGINE_RESULTS)/6_final.odb $(NR_ENGINE_RESULTS)/6_final.spef $(NR_ENGINE_HANDOFF_OUT)/
+	grep -v '^set_driving_cell' $(NR_ENGINE_RESULTS)/6_final.sdc > $(NR_ENGINE_HANDOFF_OUT)/6_final.sdc
 	for corner in slow fast; do \
 		$(NR_ENGINE_ORFS_BASE) WORK_HOME=$(NR_ENGINE_HANDOFF_WORK) NR_TILE_VIEWS=$(abspath $(NR_ENGINE_VIEWS)) CORNERS=$$corner \
 			ABSTRACT_SOURCE=6_final do-generate_abstract || exit 1; \
 		cp $(NR_ENGINE_HANDOFF_OUT)/nr_engine_$$corner.lib $(HANDOFF)/nr_engine/ || exit 1; \
 	done
-	cp $(NR_ENGINE_HANDOFF_OUT)/nr_engine.lef $(NR_ENGINE_ECO_RESULTS)/6_final.gds $(NR_ENGINE_ECO_RESULTS)/6_final.v \
-		$(NR_ENGINE_ECO_RESULTS)/6_final.spef $(NR_ENGINE_ECO_RESULTS)/6_final.sdc $(HANDOFF)/nr_engine/
+	cp $(NR_ENGINE_HANDOFF_OUT)/nr_engine.lef $(NR_ENGINE_RESULTS)/6_final.gds $(NR_ENGINE_RESULTS)/6_final.v \
+		$(NR_ENGINE_RESULTS)/6_final.spef $(NR_ENGINE_RESULTS)/6_final.sdc $(HANDOFF)/nr_engine/
 
 # Layout pictures of both routed levels, shrunk for runs/
 pictures:

@@ -100,8 +100,13 @@ nr_engine-groute: nr_engine-cts
 nr_engine-route: nr_engine-groute
 	$(NR_ENGINE_ORFS_HOLD) route
 
-# The routed database gets one more round of slew, setup and hold repair on its extracted
-# parasitics (eco.tcl), and the flow's last stages run on the result as the variant eco.
+nr_engine-final: nr_engine-route
+	$(NR_ENGINE_ORFS_HOLD) finish
+
+# One more round of slew, setup and hold repair on the routed database's extracted
+# parasitics (eco.tcl), with the flow's last stages run on the result as the variant eco.
+# Its detailed route of the changed nets broke down on its first run (runs/engine_routed.rst,
+# run 11), so nr_engine-final and sign-off do not use it yet.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
 
 nr_engine-eco: nr_engine-route
@@ -110,6 +115,4 @@ nr_engine-eco: nr_engine-route
 	cp $(NR_ENGINE_RESULTS)/5_route.sdc $(NR_ENGINE_ECO_RESULTS)/eco_source.sdc
 	$(NR_ENGINE_ORFS_HOLD) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
 		RUN_LOG_NAME_STEM=5_4_eco
-
-nr_engine-final: nr_engine-eco
 	$(NR_ENGINE_ORFS_HOLD) FLOW_VARIANT=eco do-finish do-gds

@@ -3,9 +3,9 @@ include = ["signoff/nr_engine.limits.toml", "signoff/nr_engine.power.toml"]
 design = "design.json"
 patience = 4
 
-# The routed database after the ECO stage; -D variant=base reads the one before it.
+# The routed database of the flow; -D variant=eco reads the ECO stage's result.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/nr_engine/results/asap7/nr_engine/base/1_2_yosys.v"
@@ -23,6 +23,15 @@ sdc = ["flow/nr_engine/constraints.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
+
+# rst_n is asynchronous to clk. In func it reaches only the two-stage synchronizer; in shift
+# the synchronizer is bypassed and the tester drives rst_n on the clock.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["reset_control.synchronizer.first_n"]
+modes = ["func"]
+reason = "asynchronous reset into the two-stage reset synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -14,7 +14,7 @@ CHECKS_TOP_RESULTS  := build/nr_engine/results/asap7/nr_engine/base
 CHECKS_TILE_RESULTS := build/nr_tile/results/asap7/nr_tile/base
 
 # The latest database of each level, unless given
-CHECKS_TOP_ODB  ?= $(firstword $(wildcard $(CHECKS_TOP_RESULTS:base=eco)/6_final.odb $(addprefix $(CHECKS_TOP_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
+CHECKS_TOP_ODB  ?= $(firstword $(wildcard $(addprefix $(CHECKS_TOP_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
 CHECKS_TILE_ODB ?= $(firstword $(wildcard $(addprefix $(CHECKS_TILE_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb)) build/nr_tile/nr_tile_placed.odb)
 
 # Before clock tree synthesis, CHECKS_CLOCKS=ideal

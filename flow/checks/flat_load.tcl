@@ -31,11 +31,8 @@ proc level_file {name final estimate} {
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set checks_dir [setting CHECK_DIR $root/build/checks]
 set estimates [setting CHECK_ESTIMATES $checks_dir/placed]
-# The top's final files come from its ECO stage when that has run
-set top_results $root/build/nr_engine/results/asap7/nr_engine/[setting CHECK_TOP_VARIANT eco]
-if {![file exists $top_results/6_final.v]} {
-  set top_results $root/build/nr_engine/results/asap7/nr_engine/base
-}
+# CHECK_TOP_VARIANT=eco reads the top's ECO stage
+set top_results $root/build/nr_engine/results/asap7/nr_engine/[setting CHECK_TOP_VARIANT base]
 set tile_results $root/build/nr_tile/results/asap7/nr_tile/base
 
 set corner [setting CHECK_CORNER]
