@@ -115,9 +115,9 @@ handoff: nr_engine-final
 
 # Layout pictures of both routed levels, shrunk for runs/
 pictures:
-	PICTURE_ODB=$(NR_TILE_FINAL) PICTURE_PNG=build/nr_tile/nr_tile_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(NR_TILE_FINAL) PICTURE_PNG=build/nr_tile/nr_tile_final.png \
 		openroad -exit -no_init flow/picture.tcl
-	PICTURE_ODB=$(NR_ENGINE_FINAL) PICTURE_PNG=build/nr_engine/nr_engine_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(NR_ENGINE_FINAL) PICTURE_PNG=build/nr_engine/nr_engine_final.png \
 		openroad -exit -no_init flow/picture.tcl
 
 clean:
