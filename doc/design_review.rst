@@ -96,11 +96,13 @@ simulation, which have not been run.
      - medium
      - The SRAM clock pins are clocked about 60 ps ahead of the registers, within the 100 ps
        skew limit. As built, each RAM's clock gate is moved up the top's tree until its
-       clock pin leads the top's flops by at least 50 ps. In run 8 the RAMs led the top's
-       flop mean by 49 ps on average, flat at SS, but spread from -68 to +147 ps a RAM, and
-       the tree stage's hold repair inserted 3,620 buffers (5.5% of the top's area). Open.
-     - Hold-buffer area script and flat clock skew script (``flow/checks/``), on the routed
-       top once it exists.
+       clock pin leads the top's flops by at least 50 ps, and the lead is read again after
+       every move. On run 8's routed database the RAMs lead the registers' mean by 69 ps
+       flat at SS, and hold buffers are 5.7% of the top's area; in run 9 every RAM led by
+       51 to 78 ps at the tree stage. The top's skew among flops (200 ps) still misses.
+       Open.
+     - Hold-buffer area script and flat clock skew script (``flow/checks/``), run on the
+       routed top (run 8).
    * - 10
      - The feeders and bank ports alone need about 11,700 cells before repeaters and staging,
        so the top comes to 24,000 to 30,000 cells rather than the planned 16,000.

@@ -372,11 +372,13 @@ As built, the tree has four parts.
 
 Measured so far (records ``runs/tile_routed.rst`` and ``runs/engine_routed.rst``, run 8), the
 tile's own tree reaches its flops at 279 ps at SS with 41 ps of skew, against the plan's 200
-and 30. Flat over both levels, on an estimate of the top's parasitics after global routing,
-the tiles' flops sit at 564 to 609 ps and the top's at 532 to 735 ps, so insertion (735 ps)
-and skew (203 ps among flops) miss their limits. The builder's tree for the top is the cause:
-it balances 43 gated branches spread over the whole die by padding the shallow ones, and the
-deepest sets the latency of all. The spine that the plan describes is not built yet.
+and 30. Flat over both levels with the extracted parasitics of both, the tiles' flops sit at
+499 to 544 ps and the top's at 432 to 632 ps, so insertion (632 ps) and skew (200 ps among
+flops) miss their limits, and the RAM pins lead the registers' mean by 69 ps. The builder's
+tree for the top is the cause: it balances 43 gated branches spread over the whole die by
+padding the shallow ones, and it feeds the merger's column over a 340 um wire. A trial of
+our own roots for each place (run 10, ``runs/engine_clock_tree.rst``) put the band's gates
+too deep, and the spine that the plan describes is not built yet.
 
 =======================================  =====================  ==================================
 Item                                     Specification's limit  Plan

@@ -50,3 +50,33 @@ decoder flop at the west edge, fed through three wire buffers that repair added 
 tree. A tree designed as the plan says (a spine through the feeder band with taps above each
 column, each tap's region clustered by the builder) should do better than the builder's
 balancing of 36 branches over the whole die, and is the next work.
+
+Run 10: a root for each place (trial)
+-------------------------------------
+
+Run 10 of the run table tried the designed tree on run 9's placement (commit c2c6644, taken
+back in e109097). The decoder column, the merger column and the feeder band each got a root
+of their own, reached from the clock pin by repeaters at most 100 um apart along the south
+strip and up the middle channel. Each place had one root for its clock gates and one for
+its plain registers, the builder made the trees below the roots (``-clk_nets``), and
+``post_cts.tcl`` put delay buffers in front of every early group until all met the latest.
+We read the arrivals at SS on placement parasitics in a session of our own, stopped after
+the builder::
+
+   band_clock_repeater_0/Y .. _3/Y   96, 142, 187, 220 ps (45 ps a repeater)
+   band_gate_root/Y                  377 ps
+   core_gate.gate_4/CLK              561 ps (five levels below the band's gate root)
+   registers behind the band's gates 687 to 770 ps (group means)
+   merger's registers                373 ps plain, 443 to 464 ps gated
+   decoder's plain registers         488 ps
+
+The repeaters cost 45 ps each, against 25 to 35 ps for the builder's own buffers over the
+same distance, and the band's 32 gates (the RAM gates along the north edge among them) sat
+five levels below a root that spanned 540 um, so every gated register came 100 to 170 ps
+later than with the builder's tree. The delay loop then ran its 20 passes and 578 buffers
+without meeting, and the tree stage put the top's flops at 954 ps. The trial was stopped at
+the tree stage and taken back. What it showed is still useful: the merger's column hung on
+a root of its own came to 373 to 464 ps, about 270 ps earlier than on the builder's tree,
+where the column's registers are fed over a 340 um wire from the middle of the band. A
+designed tree has to keep the band's gates within two or three levels of the trunk, for
+example with one gate root a column.

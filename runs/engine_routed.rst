@@ -108,3 +108,155 @@ the tile's Liberty arc suggested at the top (-183 ps); the gap between the two r
 not yet explained. The hold misses are scan links in the merger, which the tree stage's
 repair met on placement parasitics. FF, ``shift``, and the IR check were not run on this
 data. Detailed routing, GDS and the top's sign-off run are next.
+
+Run 9
+-----
+
+Run 8's placement, taken again from the tree stage on commit 36fa64b (8 threads, 41
+minutes to the end of global routing). Two changes: each RAM's lead is read again after
+every move of its gate, and design repair runs once more on the global route's own
+parasitics (``post_global_route.tcl``). The reset's one-period bound now names the
+synchronizer's first stage.
+
+Placement's estimate takes every wire at the platform's mean resistance, while the global
+route puts many long nets on M2 and M3. On run 8's global route, 619 pins broke a slew or
+capacitance limit, against 50 on the placement estimate. The repair on run 9's global
+route::
+
+   [INFO RSZ-0034] Found 422 slew violations.
+   [INFO RSZ-0039] Resized 45 instances.
+   [INFO RSZ-0038] Inserted 612 buffers in 379 nets.
+
+It went through the 43,464 nets in about 15 minutes, where the flow's full repair after
+global routing had taken about four hours.
+
+From the tree stage::
+
+   [INFO FLW-0957] column\[0\].bank.memory.ram: clock 60.0 ps ahead of the top's flops, 2 levels up.
+   [INFO FLW-0957] column\[7\].bank.memory.ram: clock 77.7 ps ahead of the top's flops, 3 levels up.
+   [INFO FLW-0957] control_store.ram: clock 54.5 ps ahead of the top's flops, 2 levels up.
+
+Every RAM now leads by 50.6 to 77.7 ps at the tree stage (run 8: -68 to +147 ps).
+
+Both runs read on their global route's parasitics, in ``func`` at SS and FF with sign-off's
+SDC (estimates):
+
+==========================  ===============  =========================
+Figure                      Run 8            Run 9
+==========================  ===============  =========================
+setup WNS, SS               -159.7 ps        -96.4 ps
+setup TNS, SS               -4,532 ps        -1,968 ps
+hold WNS                    -104.7 ps        -102.6 ps
+slew or capacitance misses  619              110
+worst setup path            run gate enable  control store RAM address
+flat setup, SS              -776.1 ps, 119   -776.1 ps, 64
+flat hold, SS               -57.8 ps, 94     -55.8 ps, 95
+flat insertion / skew, SS   735 / 203 ps     732 / 200 ps
+==========================  ===============  =========================
+
+The flat setup figure did not move, and reading the path showed why. The chain-run net
+from the merger to tile 0 reaches the tile's pin with a 2.6 ns slew::
+
+    133.5   23.1   46.0  749.9 v wire4805/Y (BUFx24_ASAP7_75t_R)
+          2566.9  852.8 1602.6 v column[0].tile/chain_run (nr_tile)
+
+The tile's timing view gives its input pins no transition limit, so no repair saw it, and
+at the top the view's setup arc hides the cost that the flat analysis finds inside the
+tile. The SDC now sets the cell library's 320 ps on every pin (commit 1196961), which the
+ECO stage applies to the routed database. The hold misses are the merger's links, whose
+clock arrives about 115 ps later on the global route's estimate than on placement's.
+Run 9 was not routed in detail this session, since one detailed route takes 23 GB and run
+8's was already under way.
+
+Run 8 to GDS
+------------
+
+Run 8's global route (commit da91526) was routed in detail on 8 threads in a work folder of
+its own, with that commit's scripts, and taken through the flow's final stages and the GDS
+merge. The detailed router took 2 h 46 min and 27.6 GB, most of it in the first three
+passes::
+
+   [INFO DRT-0199]   Number of violations = 16548.    (first pass, 55 min)
+   [INFO DRT-0199]   Number of violations = 3533.     (second pass, 67 min)
+   [INFO DRT-0199]   Number of violations = 2681.     (third pass)
+   [INFO DRT-0199]   Number of violations = 64.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+The first pass left 4,902 end-of-line keep-out and 1,897 short markers on M2, most of them
+in the feeder band above the middle channel, where the placer gathered the bank-port and
+feeder logic (the congestion map of run 8). The GDS merges the routed tile's GDS; the RAM's
+cell stays empty, since the platform ships no layout for it.
+
+Run 11: the ECO stage (stopped)
+-------------------------------
+
+Run 11 of the run table ran ``eco.tcl`` (commit 3fd4c92) on run 8's routed database. On the
+extracted parasitics, with the flow's constraints (``scan_en`` and ``test_mode`` free at the
+func period), it read::
+
+   == Routed
+   worst slack max -477.1
+   worst slack min -82.7
+   tns max -510757.0
+
+and repaired 1,379 slew and capacitance misses (872 buffers in 614 nets), 4,157 setup
+endpoints (281 resized, 224 cloned) and 639 hold endpoints (1,248 hold buffers). 4,382 nets
+lost their wires. The detailed route that followed climbed to 802,266 violations a fifth of
+the way into its first pass and was stopped: it took the untouched nets' guides as well
+(524,188 guides, against 509,357 in the flow's own route) and appears to have routed them
+again over their old wires. The cause is not settled. The stage stays in the flow as
+``make nr_engine-eco`` but not in ``nr_engine-final``, and sign-off reads the database
+without it.
+
+First sign-off run of the top
+-----------------------------
+
+``signoff run signoff/nr_engine.toml -j 6 --record`` on run 8's routed database and GDS
+(commit 3fd4c92 with the reset crossing listed). A run that started 15 minutes earlier
+without that entry failed only ``crossings`` beside the misses below, and was restarted.
+The run's own lines, in the order they came::
+
+   PASS  design, structure, crossings, equiv, rtl, placement, bench (15 of 15), grid,
+         parasitics, coverage, corners, macros, exceptions, constrained, sdc, power,
+         mutants, lvs
+   FAIL  electrical   slew/func/SS: 1379 pins over; worst column[0].tile/fd_rdata[64] 1.374 ns
+   OPEN  slack        setup/func/SS: -0.037774 ns, reset_control.core_reset to core_gate.gate_0/ENA
+                      hold/func/FF: -0.082737 ns, merger.slot[2].stored[127] to merger.read_select[2]/SI; 257 endpoints
+   FAIL  gatesim      0 of 24: nr_output_queue.sv:57: Assertion failed ... from seed3
+   FAIL  clocks       port_skew/func/SS/clk: 0.091226 ns (at most 0.0625), merger.m_axis_tdata[70]
+                      slew/func/TT: 248.34 ps (at most 60), run_local$_DFF_P_/CLK
+   FAIL  ir           drop/VDD: 5.2916 % (at most 2), 37 mV at column[4].tile
+
+The DRC deck cuts the top's GDS into 476 windows and had read 59 of them in 32 minutes,
+two at a time, so the run would have needed about four more hours. It was stopped, and
+``routing``, ``levels``, ``goals`` and ``record`` did not report, so this run has no
+verdict and wrote nothing to ``runs/signoff.csv``. The finished windows held via enclosure
+markers between M2 and M8 (V5.M6.AUX.2 13,044, V4.M5.AUX.2 10,000, V7.M8.AUX.2 4,788,
+V6.M7.AUX.2 3,700) and M4.S.5 (3,314), most of which point at the top's supply grid above
+M6, which the tile does not have. Every miss is in ``signoff/pending`` with its cause.
+
+Our own checks on the same database (``make signoff-checks``, extracted parasitics of both
+levels):
+
+=======================================  ======================================================
+Check                                    Result
+=======================================  ======================================================
+scan shift, top netlist with the tiles   pass, 16 chains, 3,048 shift cycles
+four-state reset                         pass
+hold buffers, SLVT                       pass: top 5.7% and 19.4%, engine 5.2% and 18.2%
+flat setup, func, SS                     -37.8 ps, one endpoint (the same as sign-off's)
+flat hold, func, SS / FF                 -37.8 ps (69) / -87.8 ps (269 endpoints)
+flat shift, SS / FF                      setup met, hold -37.8 / -82.7 ps
+tile-to-tile hops                        all met: setup +427 ps, hold +171 (SS) and +77 ps (FF)
+flat clock, SS                           insertion 631.7 ps, skew 200.0 ps among flops
+flat clock, FF                           insertion 463.5 ps, skew 203.3 ps
+RAM clock lead, SS                       69.3 ps ahead of the registers' mean
+static IR, vectorless, tile / top / sum  3.2 to 3.4% / 6.7 to 6.9% / 9.9 to 10.3%
+=======================================  ======================================================
+
+The flat setup figure that read -776 ps on the global route's estimate reads -37.8 ps on the
+extracted wires: the chain-run net's slew into tile 0 is 1.3 ns extracted rather than
+2.6 ns. Our IR script uses vectorless activity, which puts 32 mW into each tile against
+the 10.5 mW of the bench workload that sign-off uses, so its figures are pessimistic; the
+top's own drop misses by sign-off's reading as well.

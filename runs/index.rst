@@ -1,22 +1,25 @@
-Runs
+Runs  
 ====
 
 Each row is one run of the flow or the bench that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the specification's 35 ps setup uncertainty and 5% derates,
 before the clock tree (ideal clocks). Area is standard-cell area without macros.
 
-=====  ===============  =========  ===============  ==========  ==========  ============  ==========  =========  ======================
-Run    Level            Commit     Stage reached    WNS (ps)    TNS (ps)    Hold (ps)     Overflow    DRC        Cell area (um2)
-=====  ===============  =========  ===============  ==========  ==========  ============  ==========  =========  ======================
-1      ``nr_tile``      47f9285    placement        +220.9      0           -21.4 [1]_    not run     not run    5,048 (34,498 cells)
-2      ``nr_engine``    48b5a54    global route     -35.5       -62.4       not read      0           not run    6,605 (33,382 cells)
-3      ``nr_tile``      3d9e4ca    clock tree       not read    not read    [2]_          not run     not run    trials, see record
-4      ``nr_engine``    df694bb    clock tree       not read    not read    not read      not run     not run    trials, see record
-5      both             4653eb9    gate checks      --          --          --            --          --         --
-6      ``nr_tile``      da91526    sign-off PASS    +147.1 [3]_ 0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
-7      ``nr_engine``    c99a848    global route     -195.3 [5]_ -1,046.3    not read      0           not run    6,557 (38,787 cells)
-8      ``nr_engine``    da91526    global route     -183.3 [5]_ -914.9      not read      0           not run    7,251 (38,686 cells)
-=====  ===============  =========  ===============  ==========  ==========  ============  ==========  =========  ======================
+=====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
+Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hold (ps)     Overflow    DRC        Cell area (um2)
+=====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
+1      ``nr_tile``      47f9285    placement        +220.9       0           -21.4 [1]_    not run     not run    5,048 (34,498 cells)
+2      ``nr_engine``    48b5a54    global route     -35.5        -62.4       not read      0           not run    6,605 (33,382 cells)
+3      ``nr_tile``      3d9e4ca    clock tree       not read     not read    [2]_          not run     not run    trials, see record
+4      ``nr_engine``    df694bb    clock tree       not read     not read    not read      not run     not run    trials, see record
+5      both             4653eb9    gate checks      --           --          --            --          --         --
+6      ``nr_tile``      da91526    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
+7      ``nr_engine``    c99a848    global route     -195.3 [5]_  -1,046.3    not read      0           not run    6,557 (38,787 cells)
+8      ``nr_engine``    da91526    sign-off [7]_    -37.8 [8]_   -37.8       -82.7 [8]_    0           0 [7]_     6,519 (38,686 cells)
+9      ``nr_engine``    36fa64b    global route     -96.4 [6]_   -1,967.9    -102.6 [6]_   0           not run    7,340 (39,403 cells)
+10     ``nr_engine``    c2c6644    clock tree       not read     not read    not read      not run     not run    trial, see record
+11     ``nr_engine``    3fd4c92    ECO (stopped)    -477 [9]_    -510,757    -82.7         0           802,266    run 8 plus 2,120 cells
+=====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
    the tile's own repair for input-side delay at the clock-tree stage.
@@ -27,6 +30,15 @@ Run    Level            Commit     Stage reached    WNS (ps)    TNS (ps)    Hold
 .. [4] The detailed router's count, and sign-off's DRC and routing checks (no violation).
 .. [5] In sign-off's ``func`` mode at SS on placement parasitics, clock tree built. The path
    group of the reset's one-period bound reads -282.1 ps (run 7) and -330.0 ps (run 8).
+.. [6] In sign-off's ``func`` mode on the global route's parasitics, setup at SS and hold at
+   FF. Run 8 read the same way gives -159.7 ps, -4,532.1 ps and -104.7 ps.
+.. [7] Detailed routing ended with 0 violations and the GDS was merged. Sign-off's first
+   whole run was stopped in its DRC, which had read 59 of 476 windows (see the record). At
+   global route this run read -183.3 ps and -914.9 ps on placement parasitics.
+.. [8] Sign-off's slack on extracted parasitics: setup at SS in ``func``, hold at FF.
+.. [9] With the flow's constraints, where shift paths are timed at the func period, on the
+   routed database's extracted parasitics before the ECO's repair. The DRC figure is the
+   detailed router's count a fifth of the way into its first pass, when it was stopped.
 
 Records:
 
@@ -34,10 +46,11 @@ Records:
 * ``engine_first_placement.rst``: the top's first synthesis, placement and global route.
 * ``bench_first_pass.rst``: the bench on the RTL, the group cycle figure, and the first mutant draw.
 * ``tile_clock_tree.rst``: the tile's clock tree and hold repair (run 3).
-* ``engine_clock_tree.rst``: the top's tree trials (run 4).
+* ``engine_clock_tree.rst``: the top's tree trials (runs 4 and 10).
 * ``gate_checks.rst``: scan shift and four-state reset on the placed netlists, and the reset fix (run 5).
 * ``tile_routed.rst``: the tile to GDS and its sign-off run (run 6).
-* ``engine_routed.rst``: the top through the tree and global route (runs 7 and 8).
+* ``engine_routed.rst``: the top through the tree, global and detailed route, its ECO stage and
+  its first sign-off run (runs 7, 8, 9 and 11).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 

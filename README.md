@@ -11,8 +11,12 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 ![The routed tile, 68 x 136 um: the FMA lanes in the middle rows, feeder ports on the north edge](runs/nr_tile_routed.png)
 
 **Status: not signed off.** The tile is routed, has a GDS and signs off (`SIGNOFF PASS
-nr_tile`). The top has a clock tree and a global route but no detailed route, GDS or sign-off
-run yet, and the throughput misses its limit (below).
+nr_tile`). The top is routed with no router violation and has a GDS. Its first sign-off run
+found misses in hold, slew, clock, IR drop and gate-level simulation, each listed in
+`signoff/pending` with its cause, and was stopped in its DRC, which needs about four
+more hours, so it has no verdict yet. The throughput misses its limit (below).
+
+![The routed top, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
 ## RTL freeze
 
@@ -25,34 +29,34 @@ coverage with every bench run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, bit-exact against the model | every run passes | 13 of 13 bench items | bench, bfd0828 |
+| Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs) | bench, 78b217d |
 | Cycles per group pass of one tile | at most 2,000 | **2,717, missed** | bench workload, bfd0828 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 (top draw) | bench, bfd0828 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | tile sign-off 65a36eb, bench 78b217d |
 | Coverage, lines and branches | 90% | 99.8% and 99.1% | bench, bfd0828 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 6, da91526 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (again on 65a36eb with the new bench runs) | run 6, da91526 |
 | Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, da91526 |
 | Tile DRC, LVS, routing | as specified | pass (LVS traces metal to pins; the kit has no LVS deck) | run 6, da91526 |
 | Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 279 ps at SS, 41 ps skew | run 6, da91526 |
 | Tile power, bench workload | none | 10.5 mW | run 6, da91526 |
-| Top setup slack, func, SS | at least 0 | **-183.3 ps** after global route, placement parasitics (estimate) | run 8, da91526 |
-| Top global route overflow | none | 0 | run 8, da91526 |
+| Top setup and hold slack, sign-off, extracted | at least 0 | **setup -37.8 ps** (one endpoint), **hold -37.8 ps SS, -82.7 ps FF** | run 8, da91526 |
+| Top routing | no overflow, no router violation | overflow 0, 0 violations after 2 h 46 min of detailed routing; LVS pass | run 8, da91526 |
 | Tile cells, synthesized | 27,000 planned | 35,930 | run 6, bfd0828 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58% | 68.04 x 136.08 um | run 6, bfd0828 |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
-| Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (routed), top 16 of 16 (placed, with the routed tile) | runs 6 and 8 |
-| No control output unknown after reset | four-state simulation | pass: routed tile, and the top's placed netlist with it (both failed before the fix of bfd0828) | runs 5, 6 and 8 |
-| Hold buffers | under 8% of cell area | tile 5.2%, top 5.5% (run 7's tree stage), engine 5.2% | runs 6 and 7 |
-| SLVT share | at most 32% | tile 18.1%, top 19.2%, engine 18.2% | runs 6 and 7 |
-| Clock insertion, flat, SS | at most 595 ps | **735 ps, missed** (top's flops 532 to 735, tiles' 564 to 609; global-route estimate) | run 8, da91526 |
-| Clock skew, flat, SS | at most 100 ps | **203 ps among flops, missed**; each tile 45 ps | run 8, da91526 |
-| SRAM clock lead | about 60 ps | 49 ps ahead of the registers' mean, flat (-68 to +147 ps a RAM at the tree stage) | run 8, da91526 |
+| Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 6 and 8 |
+| No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 8 |
+| Hold buffers | under 8% of cell area | tile 5.2%, top 5.7%, engine 5.2% (routed) | runs 6 and 8 |
+| SLVT share | at most 32% | tile 18.1%, top 19.4%, engine 18.2% (routed) | runs 6 and 8 |
+| Clock insertion, flat, SS | at most 595 ps | **631.7 ps, missed** (top's flops 432 to 632, tiles' 499 to 544; extracted); 463.5 ps at FF | run 8, da91526 |
+| Clock skew, flat, SS | at most 100 ps | **200 ps among flops, 254 ps with the RAM pins, missed**; each tile 45 ps | run 8, da91526 |
+| SRAM clock lead | about 60 ps | 69 ps ahead of the registers' mean, flat (run 8); 51 to 78 ps a RAM at the tree stage of run 9 | runs 8 and 9 |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
-| Neighbour timing, flat, every tile-to-tile hop | met | met at SS: setup +422 to +438 ps, hold +177 to +193 ps (FF not run) | run 8, da91526 |
-| Flat setup and hold, SS, func | at least 0 | **setup -776 ps** (the chain-run enable into tile 0), **hold -57.8 ps** (94 endpoints); FF and shift not run | run 8, da91526 |
-| Top DRC, LVS, IR drop (2%) | as specified | not run yet | |
+| Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +427 ps (SS), hold at least +171 ps (SS) and +77 ps (FF), extracted | run 8, da91526 |
+| Flat setup and hold, both modes, SS and FF | at least 0 | **setup -37.8 ps** (SS func, one endpoint), **hold -87.8 ps** (FF func, 269 endpoints); shift meets setup | run 8, da91526 |
+| Top LVS, IR drop (2% of the 3%) | as specified | LVS pass; **IR 5.29% VDD, 6.46% VSS, missed**; DRC not finished (59 of 476 windows, via markers above M2) | run 8, da91526 |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
@@ -65,17 +69,26 @@ are estimates.
   program in the model, in cube order, takes 2,434 (2,357 with a second write port), and the
   east port and feeder bounds of its loops alone come to about 2,014 (`runs/cube_order.rst`).
   This is listed in `signoff/pending`.
-- The top. Its tree, global route and timing repair exist (run 8), but not its detailed
-  route, GDS or sign-off run, and the flat checks ran at SS in `func` only, on an estimate of
-  its parasitics. Setup misses by 183 ps in `func` (776 ps read flat) on the run and
-  chain-run enables to the clock gates and tiles, whose clocks arrive about 200 ps before
-  the flops' (`runs/engine_routed.rst`). The builder's tree lands the top's flops at 532 to
-  735 ps at SS, so flat insertion and skew miss, and a tree designed as a spine through the
-  feeder band is the next work (`runs/engine_clock_tree.rst`). These are in
-  `signoff/pending`.
-- Two mutants of the tile's draw survived (the draw passes); each needs a better test.
+- The top. Run 8 is routed in detail with no router violation and has a GDS, and its
+  first sign-off run, stopped in its DRC after 59 of 476 windows, misses on hold (-37.8 ps at SS, -82.7 ps
+  at FF, the merger's links), one setup endpoint (-37.8 ps), slew at the tiles' inputs
+  (1,379 pins over 320 ps, up to 1.37 ns), clock port skew and slew, IR drop (5.3% and
+  6.5% against the top's 2%) and gate simulation from one random start (the tile's queue
+  assertion fires before reset arrives). Each is in `signoff/pending` with its cause.
+  Run 8 was routed with commit da91526's scripts; the flow at the head adds the repair on
+  the global route's parasitics and the SDC's transition limit, which were measured on run 9
+  at global route (slew misses 619 to 110, WNS -160 to -96 ps) but not yet routed.
+- The ECO stage (`make nr_engine-eco`) repaired slew, setup and hold on run 8's extracted
+  parasitics, but its detailed route of the changed nets broke down and was stopped (run
+  11). Sign-off reads the routed database without it.
+- The clock tree. Flat over both levels with extracted parasitics, insertion is 632 ps and
+  skew among flops 200 ps at SS, against 595 and 100. The builder's tree feeds the merger's
+  column over a 340 um wire, and a trial of our own roots for each place (run 10) landed
+  the band's gated registers later still (`runs/engine_clock_tree.rst`).
+- Our own IR script reads the sum of both levels at 9.9% and 10.3% with vectorless
+  activity, which gives the tile 32 mW against the workload's 10.5 mW.
 - The top's placement gathers the feeder and bank-port logic above the middle channel
-  instead of one column a tile.
+  instead of one column a tile, and most of the router's work was there.
 
 ## Building
 
@@ -107,7 +120,7 @@ Our own checks, which `make signoff` runs after the sign-off command:
 | `checks-ir` | static IR drop of the tile and the top, and their sum against 3% |
 
 The test command, which CI runs on every landing, is `bash .ci/run`. From a clean checkout it
-took 22 to 31 minutes on this machine and ended with `7 passed, 0 failed`.
+took 22 to 38 minutes on this machine and ended with `7 passed, 0 failed`.
 
 ## Layout of the repository
 
