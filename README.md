@@ -102,6 +102,7 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
 | `make nr_engine-final` | the routed tile's views, then the top to GDS |
+| `make nr_engine-eco` | slew, setup and hold repair on the routed top's extracted parasitics; its detailed route of the changed nets does not yet work (run 11) |
 | `make signoff` | both levels to GDS, `signoff run` on each with `--record`, and our own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make nr_tile-gate floorplan-check` | our own checks of the placed tile |
