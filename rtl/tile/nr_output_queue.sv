@@ -53,8 +53,17 @@ module nr_output_queue #(
       write_pointer <= write_pointer + 4'd1;
   end
 
-  // queue_full stops the core three pushes before the queue can fill, so no push finds it full
-  assert property (@(posedge core_clk) disable iff (reset) push |-> !full);
+  // queue_full stops the core three pushes before the queue can fill, so no push finds it full.
+  // The check starts at the first reset: before it, the pointers hold whatever power-up left.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge core_clk) disable iff (reset || !reset_seen) push |-> !full);
+`endif
 
   entry_t [ENTRIES-1:0] entries;
 
