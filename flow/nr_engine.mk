@@ -97,8 +97,10 @@ nr_engine-groute: nr_engine-cts
 	openroad -python -exit $(NR_ENGINE_FLOW)/congestion_map.py \
 		$(NR_ENGINE_RESULTS)/5_1_grt.odb $(NR_ENGINE_WORK)/nr_engine_congestion.png
 
+# Detailed routing is most of the top's run and has the machine to itself, so it takes 12
+# threads. The count is fixed so that a run repeats exactly.
 nr_engine-route: nr_engine-groute
-	$(NR_ENGINE_ORFS_HOLD) route
+	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 route
 
 nr_engine-final: nr_engine-route
 	$(NR_ENGINE_ORFS_HOLD) finish

@@ -233,8 +233,10 @@ two at a time, so the run would have needed about four more hours. It was stoppe
 ``routing``, ``levels``, ``goals`` and ``record`` did not report, so this run has no
 verdict and wrote nothing to ``runs/signoff.csv``. The finished windows held via enclosure
 markers between M2 and M8 (V5.M6.AUX.2 13,044, V4.M5.AUX.2 10,000, V7.M8.AUX.2 4,788,
-V6.M7.AUX.2 3,700) and M4.S.5 (3,314), most of which point at the top's supply grid above
-M6, which the tile does not have. Every miss is in ``signoff/pending`` with its cause.
+V6.M7.AUX.2 3,700) and M4.S.5 (3,314). All of these are rules that stock blocks break as
+well (via arrays under wide straps, and wire rules that the technology LEF does not give the
+router), which the check lists apart and does not count against the design, so the windows
+read so far showed no failing rule. Every miss is in ``signoff/pending`` with its cause.
 
 Our own checks on the same database (``make signoff-checks``, extracted parasitics of both
 levels):

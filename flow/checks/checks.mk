@@ -21,9 +21,9 @@ CHECKS_TILE_ODB ?= $(firstword $(wildcard $(addprefix $(CHECKS_TILE_RESULTS)/,6_
 CHECKS_CLOCKS ?= propagated
 export CHECK_CLOCKS = $(CHECKS_CLOCKS)
 
-# The top is fed at its bump array (flow/nr_engine/bumps.py, 80 um a rail); a tile is fed
+# The top is fed at its bump array (flow/nr_engine/bumps.py, 40 um a rail); a tile is fed
 # where the top's M7 straps cross its M6 supply pins, every 10.8 um.
-CHECKS_BUMP_PITCH ?= 80
+CHECKS_BUMP_PITCH ?= 40
 CHECKS_TILE_FEED_PITCH ?= 10.8
 
 # A log for each run, whose last lines are shown, and the run's own exit status

@@ -41,6 +41,74 @@ proc new_buffer {name master x y input_net} {
   return $output
 }
 
+# A line of buffers from (x0, y0) to (x1, y1), along x and then y, at most 70 um apart. The
+# first buffer stands at the start, and the last one's output net is returned.
+proc repeater_line {prefix master x0 y0 x1 y1 input_net} {
+  set run_x [expr {abs($x1 - $x0)}]
+  set length [expr {$run_x + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / 70.0)))}]
+  set net $input_net
+  for {set index 0} {$index < $steps} {incr index} {
+    set distance [expr {$length * $index / $steps}]
+    if {$distance <= $run_x} {
+      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $distance}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - $run_x)}]
+    }
+    set net [new_buffer ${prefix}_$index $master $x $y $net]
+  }
+  return $net
+}
+
+# One delay buffer ahead of an input pin; returns the new buffer's input pin.
+proc add_delay {iterm name master x y} {
+  set delayed [new_buffer $name $master $x $y [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect $delayed
+  return [[[ord::get_db_block] findInst $name] findITerm A]
+}
+
+proc is_clock_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]]
+    && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+
+# A net is ungated when buffers alone lie between it and the clock pin.
+proc ungated {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+# Tree buffers left without loads once their sinks have moved, removed up the tree
+proc remove_unloaded {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lappend nets [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
 # Tile trunk
 
 # A balanced binary trunk along the south strip: the root at the clock pin, then buffers at
@@ -108,10 +176,17 @@ set tile_pins {}
 foreach iterm $tile_clock_pins {
   lappend tile_pins [get_pins [[$iterm getInst] getName]/clk]
 }
+# The merger's flops get a branch of their own once the rest are balanced (merger_clock.tcl).
 set register_pins {}
+set merger_register_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match SDFH* $cell] || [string match DFF* $cell]} {
+  if {![string match SDFH* $cell] && ![string match DFF* $cell]} {
+    continue
+  }
+  if {[string match merger.* [get_full_name $pin]]} {
+    lappend merger_register_pins $pin
+  } else {
     lappend register_pins $pin
   }
 }
@@ -127,6 +202,7 @@ if {[llength $root_pins] != 1} {
   utl::error FLW 953 "Expected the tree's root alone beside the trunk on [$port_net getName]."
 }
 set root_iterm [lindex $root_pins 0]
+set tree_root_iterm $root_iterm
 set port_x [microns [[$clock_port getBBox] xCenter]]
 
 set tile_arrival [expr {[mean_arrival $tile_pins] + $tile_clock_latency_slow}]
@@ -165,56 +241,9 @@ while {abs($top_arrival - $tile_arrival) > 15.0 && ($top_arrival < $tile_arrival
 utl::info FLW 955 [format "Clock at SS: tile flops %.1f ps, top flops %.1f ps, %d delay buffers." \
   $tile_arrival $top_arrival $delay_buffers]
 
-# RAM clocks ahead
+source [file join [file dirname [info script]] merger_clock.tcl]
 
-# Each RAM's clock gate moves up the tree, one buffer at a time, until the RAM's clock pin
-# is at least 50 ps ahead of the top's flops. That covers the RAM's 50 ps input hold. The
-# lead is read again after every move, since a move also loads the upper net, and a move
-# that lost lead is taken back.
-set ram_lead_target 50.0
-set rams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    lappend rams $inst
-  }
-}
-
-proc ram_lead {ram_pin register_pins} {
-  estimate_parasitics -placement
-  return [expr {[mean_arrival $register_pins] - [get_property $ram_pin arrival_max_rise]}]
-}
-
-foreach inst $rams {
-  set name [$inst getName]
-  set ram_pin [get_pins $name/clk]
-  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-  set gate_clock [$gate findITerm CLK]
-  set lead [ram_lead $ram_pin $register_pins]
-  set levels 0
-  while {$lead < $ram_lead_target} {
-    set driver [[[$gate_clock getNet] getFirstOutput] getInst]
-    if {[$driver findITerm A] eq "NULL"} {
-      break
-    }
-    set lower [$gate_clock getNet]
-    set upper [[$driver findITerm A] getNet]
-    if {$upper eq $port_net} {
-      break
-    }
-    $gate_clock disconnect
-    $gate_clock connect $upper
-    set moved_lead [ram_lead $ram_pin $register_pins]
-    if {$moved_lead <= $lead} {
-      $gate_clock disconnect
-      $gate_clock connect $lower
-      break
-    }
-    set lead $moved_lead
-    incr levels
-  }
-  set lead [ram_lead $ram_pin $register_pins]
-  utl::info FLW 957 [format "%s: clock %.1f ps ahead of the top's flops, %d levels up." $name $lead $levels]
-}
+source [file join [file dirname [info script]] ram_clock.tcl]
 
 # Timing repair
 
@@ -222,6 +251,40 @@ foreach inst $rams {
 # wire at SS), so slew and wire length are repaired again first.
 repair_design_helper
 repair_timing_helper
+
+# Long clock leaves
+
+# The builder and the wire repair above hang a few sinks on wires of over 100 um (run_local in the
+# south strip, 164 um and 186 ps of slew at TT on the placement estimate), against sign-off's
+# 60 ps clock slew at TT. Each such register or gate gets a repeater line from its driver.
+set long_leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || [string match tile_trunk* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [is_clock_buffer [$iterm getInst]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 100.0} {
+      lappend long_leaves [list $iterm [microns $driver_x] [microns $driver_y] [microns $x] [microns $y]]
+    }
+  }
+}
+set index 0
+foreach leaf $long_leaves {
+  lassign $leaf iterm driver_x driver_y x y
+  set line_net [repeater_line clock_leaf_$index $buffer_master $driver_x $driver_y $x $y [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect $line_net
+  incr index
+}
+utl::info FLW 973 "[llength $long_leaves] clock pins over 100 um from their driver got a repeater line."
+
 detailed_placement
 estimate_parasitics -placement
 global_connect

@@ -12,5 +12,28 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Setup on the global route, in func
+
+# The flow's SDC leaves scan_en and test_mode free, so shift paths are timed at the func
+# period and a setup repair would chase thousands of them. We hold both at 0, as sign-off's
+# func mode does, for the setup repair alone.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Hold on the global route
+
+# The merger's scan links met hold on placement parasitics at the tree stage, but the
+# global route clocks the merger's column up to 115 ps later, and run 8 routed them with
+# 257 hold misses at FF (-82.7 ps). Hold repair alone adds a few hundred buffers.
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
