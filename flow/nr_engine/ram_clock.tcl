@@ -6,9 +6,10 @@
 # their own: a repeater line north through the middle channel from the root of the top's
 # tree, and from its end a line to each gate. The spine is faster than the builder's tree,
 # so delay buffers, first at the spine's root and then on each gate's line, bring every RAM
-# to between 50 and 75 ps ahead of the flops' mean. Sourced by post_cts.tcl.
+# to between 50 and 80 ps ahead of the flops' mean, a window wider than one buffer's delay.
+# Sourced by post_cts.tcl.
 set ram_lead_min 50.0
-set ram_lead_max 75.0
+set ram_lead_max 80.0
 
 set ram_pins {}
 set ram_gates {}
