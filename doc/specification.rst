@@ -366,9 +366,21 @@ As built, the tree has four parts.
   eighth of its 2,650 flops from west to east, and the RAM clock gates are ICGx4, since an
   ICGx1 took 204 ps to drive a RAM's clock pin.
 * Delay buffers then go in at the root of whichever side is early, until the tiles' flops
-  (trunk plus the tile's own tree) and the top's flops meet at SS. Each RAM's clock gate is
-  then moved up the top's tree, one buffer at a time, until the RAM's clock pin leads the
-  top's flops by at least 50 ps.
+  (trunk plus the tile's own tree) and the top's flops meet at SS.
+* The merger's part of the builder's tree is cut where it enters the merger's column, east of
+  tile 7, and fed from a repeater line of its own along the south strip
+  (``flow/nr_engine/merger_clock.tcl``). Delay buffers at the line's root bring the merger's
+  flops to the other top flops' mean. The builder had fed the column over a 340 um wire,
+  which clocked the merger's stream registers about 90 ps late once routed.
+* The nine RAM clock gates hang on a spine of their own (``flow/nr_engine/ram_clock.tcl``):
+  a repeater line north through the middle channel from the root of the top's tree, and from
+  its end a repeater line to each gate. Delay buffers, first common and then on each gate's
+  line, bring every RAM's clock pin to between 50 and 80 ps ahead of the top's flops.
+* Any register or clock gate left more than 100 um from its driver after the tree stage's
+  repair gets a repeater line of its own, since sign-off allows 60 ps of clock slew at TT.
+
+The repeater lines use BUFx12 at most 70 um apart, and each stands where the script puts it
+before legalization.
 
 Measured so far (records ``runs/tile_routed.rst`` and ``runs/engine_routed.rst``, run 8), the
 tile's own tree reaches its flops at 279 ps at SS with 41 ps of skew, against the plan's 200
@@ -378,7 +390,10 @@ flops) miss their limits, and the RAM pins lead the registers' mean by 69 ps. Th
 tree for the top is the cause: it balances 43 gated branches spread over the whole die by
 padding the shallow ones, and it feeds the merger's column over a 340 um wire. A trial of
 our own roots for each place (run 10, ``runs/engine_clock_tree.rst``) put the band's gates
-too deep, and the spine that the plan describes is not built yet.
+too deep. The merger's line and the RAM spine came after run 8 and are measured in runs 13 and 14.
+The builder's tree for the rest of the top's registers is still deeper than the plan's
+300 ps (about 575 ps at SS on the tree stage's estimate, which includes about 110 ps of
+delay buffers that the builder adds to balance its gated and ungated branches).
 
 =======================================  =====================  ==================================
 Item                                     Specification's limit  Plan

@@ -59,6 +59,26 @@ pin alignment               279 of 279 west/east pairs at the same offset    10 
                             and layer, signals on M2 to M6, 16 chains
 ==========================  ===============================================  =======
 
+Run 12: the same tile, built again
+----------------------------------
+
+Run 12 of the run table is ``make nr_tile-final`` on commit 431bc63, from an empty build
+folder on a new machine, 8 threads and nothing else running for most of it: 1 h 54 min from
+synthesis to GDS, of which detailed routing took 79 minutes. The RTL change of 431bc63 is an
+assertion that only simulation reads, so the netlist is run 6's (35,930 cells after
+synthesis). The router's passes went another way this time (14,786 violations after the
+first, then 2,067, 1,549, 38, 5, 5 and 0), but the flow's final report reads as run 6's
+(+116.3 ps setup, three hold misses of -2.75 ps at most on ``fd_rdata``).
+
+``signoff run signoff/nr_tile.toml -j 4 --record`` took 40 minutes beside the top's flow and
+ended::
+
+   SIGNOFF PASS nr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: ... cell_area_um2=5484.5 power_mw=10.502 setup_slack_ns=0.14707 hold_slack_ns=0.001498
+
+Every recorded figure equals run 6's, so ``runs/signoff.csv`` did not change. Gate simulation
+passed 24 of 24 runs, and pin alignment (``make pin-alignment``) passed 279 of 279 pairs.
+
 Open
 ----
 
