@@ -19,6 +19,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 9      ``nr_engine``    36fa64b    global route     -96.4 [6]_   -1,967.9    -102.6 [6]_   0           not run    7,340 (39,403 cells)
 10     ``nr_engine``    c2c6644    clock tree       not read     not read    not read      not run     not run    trial, see record
 11     ``nr_engine``    3fd4c92    ECO (stopped)    -477 [9]_    -510,757    -82.7         0           802,266    run 8 plus 2,120 cells
+12     ``nr_tile``      431bc63    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
+13     ``nr_engine``    7b8ace4    tree (trial)     not read     not read    not read      not run     not run    trial, see record
+14     ``nr_engine``    7940042    detailed route   -252 [10]_   -296 [10]_  +15.0 [10]_   0           [11]_      7,453 at global route
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -40,6 +43,11 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    routed database's extracted parasitics before the ECO's repair. The DRC figure is the
    detailed router's count a fifth of the way into its first pass, when it was stopped.
 
+.. [10] At the end of our repair on the global route's parasitics: setup in ``func`` with the
+   flow's SDC (the two endpoints left are on a bound that only the flow's SDC holds, see the
+   record), hold against the repair's 15 ps margin. Estimates.
+.. [11] Detailed routing had not ended when the records were written.
+
 Records:
 
 * ``tile_first_placement.rst``: the tile's first synthesis, the choice of ``LANES``, and placement.
@@ -48,9 +56,11 @@ Records:
 * ``tile_clock_tree.rst``: the tile's clock tree and hold repair (run 3).
 * ``engine_clock_tree.rst``: the top's tree trials (runs 4 and 10).
 * ``gate_checks.rst``: scan shift and four-state reset on the placed netlists, and the reset fix (run 5).
-* ``tile_routed.rst``: the tile to GDS and its sign-off run (run 6).
+* ``tile_routed.rst``: the tile to GDS and its sign-off runs (runs 6 and 12).
 * ``engine_routed.rst``: the top through the tree, global and detailed route, its ECO stage and
   its first sign-off run (runs 7, 8, 9 and 11).
+* ``engine_clock_lines.rst``: the top built again, with the merger's clock line, the RAM
+  clock spine and repair on the global route (runs 13 and 14).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 

@@ -30,6 +30,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 repair_timing_helper -hold
 
+# Run 14 left 498 pins over the slew limit after the two timing repairs (logic gates of x1
+# strength into the wire buffers of the first design repair, up to 612 ps), so design
+# repair runs once more on what they changed.
+estimate_parasitics -global_routing
+repair_design_helper
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

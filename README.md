@@ -11,10 +11,13 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 ![The routed tile, 68 x 136 um: the FMA lanes in the middle rows, feeder ports on the north edge](runs/nr_tile_routed.png)
 
 **Status: not signed off.** The tile is routed, has a GDS and signs off (`SIGNOFF PASS
-nr_tile`). The top is routed with no router violation and has a GDS. Its first sign-off run
+nr_tile`, runs 6 and 12, the second from an empty build folder with the same figures). The
+top was routed with no router violation and given a GDS in run 8, whose first sign-off run
 found misses in hold, slew, clock, IR drop and gate-level simulation, each listed in
-`signoff/pending` with its cause, and was stopped in its DRC, which needs about four
-more hours, so it has no verdict yet. The throughput misses its limit (below).
+`signoff/pending` with its cause, and was stopped in its DRC, so the top has no verdict
+yet. Run 14 rebuilt the top with our own clock lines for the merger and the RAMs and with
+setup and hold repair on the global route, and its detailed route had not ended when these
+figures were written. The throughput misses its limit (below).
 
 ![The routed top, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
@@ -33,7 +36,7 @@ coverage with every bench run.
 | Cycles per group pass of one tile | at most 2,000 | **2,717, missed** | bench workload, bfd0828 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | tile sign-off 65a36eb, bench 78b217d |
 | Coverage, lines and branches | 90% | 99.8% and 99.1% | bench, bfd0828 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (again on 65a36eb with the new bench runs) | run 6, da91526 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (again on 65a36eb with the new bench runs, and in run 12 from an empty build folder, every figure equal) | runs 6 and 12, da91526 and 431bc63 |
 | Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, da91526 |
 | Tile DRC, LVS, routing | as specified | pass (LVS traces metal to pins; the kit has no LVS deck) | run 6, da91526 |
 | Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
@@ -51,7 +54,7 @@ coverage with every bench run.
 | SLVT share | at most 32% | tile 18.1%, top 19.4%, engine 18.2% (routed) | runs 6 and 8 |
 | Clock insertion, flat, SS | at most 595 ps | **631.7 ps, missed** (top's flops 432 to 632, tiles' 499 to 544; extracted); 463.5 ps at FF | run 8, da91526 |
 | Clock skew, flat, SS | at most 100 ps | **200 ps among flops, 254 ps with the RAM pins, missed**; each tile 45 ps | run 8, da91526 |
-| SRAM clock lead | about 60 ps | 69 ps ahead of the registers' mean, flat (run 8); 51 to 78 ps a RAM at the tree stage of run 9 | runs 8 and 9 |
+| SRAM clock lead | about 60 ps | 69 ps ahead of the registers' mean, flat (run 8); 57.9 to 77.3 ps a RAM at the tree stage of run 14, on the RAM clock spine | runs 8 and 14 |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
 | Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +427 ps (SS), hold at least +171 ps (SS) and +77 ps (FF), extracted | run 8, da91526 |
@@ -69,6 +72,14 @@ are estimates.
   program in the model, in cube order, takes 2,434 (2,357 with a second write port), and the
   east port and feeder bounds of its loops alone come to about 2,014 (`runs/cube_order.rst`).
   This is listed in `signoff/pending`.
+- The top's new build. Run 14 (commit 7940042) hangs the merger and the RAM gates on clock
+  lines of our own and repairs setup and hold on the global route's parasitics, where hold
+  read -29.7 ps before repair against -102.6 ps in run 9 (`runs/engine_clock_lines.rst`).
+  Its detailed route had not ended when this was written, so none of the misses below has
+  been measured again. The global route still read 498 pins over the slew limit after the
+  timing repairs, and design repair now runs once more after them (not yet run). The flow's
+  written SDC carries a stray `set_max_delay -from rst_n` after the scan swap, which the
+  flow's reports and the hand-off SDC see but sign-off does not.
 - The top. Run 8 is routed in detail with no router violation and has a GDS, and its
   first sign-off run, stopped in its DRC after 59 of 476 windows, misses on hold (-37.8 ps at SS, -82.7 ps
   at FF, the merger's links), one setup endpoint (-37.8 ps), slew at the tiles' inputs
@@ -82,9 +93,10 @@ are estimates.
   parasitics, but its detailed route of the changed nets broke down and was stopped (run
   11). Sign-off reads the routed database without it.
 - The clock tree. Flat over both levels with extracted parasitics, insertion is 632 ps and
-  skew among flops 200 ps at SS, against 595 and 100. The builder's tree feeds the merger's
-  column over a 340 um wire, and a trial of our own roots for each place (run 10) landed
-  the band's gated registers later still (`runs/engine_clock_tree.rst`).
+  skew among flops 200 ps at SS, against 595 and 100 (run 8). The merger's line and the RAM
+  spine of run 14 remove two causes, but the builder's tree for the rest of the top's
+  registers reaches them at about 575 ps at SS already at the tree stage, about 110 ps of
+  it in delay buffers that balance its gated and ungated branches.
 - Our own IR script reads the sum of both levels at 9.9% and 10.3% with vectorless
   activity, which gives the tile 32 mW against the workload's 10.5 mW.
 - The top's placement gathers the feeder and bank-port logic above the middle channel
@@ -121,7 +133,8 @@ Our own checks, which `make signoff` runs after the sign-off command:
 | `checks-ir` | static IR drop of the tile and the top, and their sum against 3% |
 
 The test command, which CI runs on every landing, is `bash .ci/run`. From a clean checkout it
-took 22 to 38 minutes on this machine and ended with `7 passed, 0 failed`.
+took 22 to 38 minutes on this machine and ended with `7 passed, 0 failed` (27 minutes at
+commit 0e42135).
 
 ## Layout of the repository
 
