@@ -88,8 +88,11 @@ the merger's clock no longer runs late. Two setup endpoints were left at -252 ps
 bound from ``rst_n`` that exists only in the flow: the SDC that the flow writes after the
 scan swap holds a second ``set_max_delay -from rst_n`` without its ``-to`` pin, which then
 times the synchronizer's bypass gate. Sign-off reads the committed SDC, which has no such
-bound, but the flow's own reports and the SDC of the hand-off views carry it. This is a
-fault to fix.
+bound, but the flow's own reports and the SDC of the hand-off views carried it. The scan
+swap makes new flops, and the exception lost the pin it named. ``post_floorplan.tcl`` now
+drops what is left of the bound after the swap and reads the constraints again. A floorplan
+stage run on run 14's synthesis then wrote the bound with its ``-to`` pin, and no other line of
+the written SDC changed. Run 14 itself has the stray bound.
 
 The stage's own report then read 498 pins over the 320 ps slew limit, up to 612 ps, on x1
 logic gates driving the wire buffers of the first design repair. The hook now runs design

@@ -77,9 +77,11 @@ are estimates.
   read -29.7 ps before repair against -102.6 ps in run 9 (`runs/engine_clock_lines.rst`).
   Its detailed route had not ended when this was written, so none of the misses below has
   been measured again. The global route still read 498 pins over the slew limit after the
-  timing repairs, and design repair now runs once more after them (not yet run). The flow's
-  written SDC carries a stray `set_max_delay -from rst_n` after the scan swap, which the
-  flow's reports and the hand-off SDC see but sign-off does not.
+  timing repairs, and design repair now runs once more after them (not yet run). Run 14's
+  written SDC also carries a stray `set_max_delay -from rst_n`, left when the scan swap
+  replaced the synchronizer's first stage; the floorplan stage now reads the constraints
+  again after the swap (checked on a floorplan run only). Sign-off reads the committed SDC
+  and never saw it.
 - The top. Run 8 is routed in detail with no router violation and has a GDS, and its
   first sign-off run, stopped in its DRC after 59 of 476 windows, misses on hold (-37.8 ps at SS, -82.7 ps
   at FF, the merger's links), one setup endpoint (-37.8 ps), slew at the tiles' inputs
