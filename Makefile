@@ -62,7 +62,9 @@ ci:
 # Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each, and
 # our own gate-level, flat and cross-level checks. Every step runs, and the target fails if
 # any did. It takes hours and runs outside CI.
-SIGNOFF_CORES ?= 6
+# The machine is free by then. The top's DRC is most of its run: it read two windows at a
+# time with -j 6 in run 8, which would have taken about 4.5 hours in all.
+SIGNOFF_CORES ?= 12
 NR_TILE_FINAL   = $(NR_TILE_RESULTS)/6_final.odb
 NR_ENGINE_FINAL = $(NR_ENGINE_RESULTS)/6_final.odb
 
