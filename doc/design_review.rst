@@ -95,12 +95,12 @@ simulation, which have not been run.
        of 8%.
      - medium
      - The SRAM clock pins are clocked about 60 ps ahead of the registers, within the 100 ps
-       skew limit. As built, each RAM's clock gate is moved up the top's tree until its
-       clock pin leads the top's flops by at least 50 ps, and the lead is read again after
-       every move. On run 8's routed database the RAMs lead the registers' mean by 69 ps
-       flat at SS, and hold buffers are 5.7% of the top's area; in run 9 every RAM led by
-       51 to 78 ps at the tree stage. The top's skew among flops (200 ps) still misses.
-       Open.
+       skew limit. Runs 8 and 9 moved each RAM's clock gate up the top's tree until its
+       clock pin led the top's flops by at least 50 ps. On run 8's routed database the RAMs
+       lead the registers' mean by 69 ps flat at SS, and hold buffers are 5.7% of the top's
+       area. That move hung some gates on wires of up to 270 um, so from run 14 the gates sit
+       on a clock spine of their own with delay buffers, which gave leads of 57.9 to 77.3 ps
+       at the tree stage. The top's skew among flops (200 ps in run 8) still misses. Open.
      - Hold-buffer area script and flat clock skew script (``flow/checks/``), run on the
        routed top (run 8).
    * - 10
