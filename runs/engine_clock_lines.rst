@@ -1,7 +1,7 @@
 Top: clock lines of our own and repair on the global route
 ==========================================================
 
-Runs 13 and 14 of the run table. The build folder of the earlier runs was gone, so both
+Runs 13 to 15 of the run table. The build folder of the earlier runs was gone, so both
 levels were built again from the committed scripts: the tile as run 12
 (``runs/tile_routed.rst``), and the top first as a trial on the tile's tree-stage views
 (run 13), then from the routed tile's views (run 14).
@@ -98,6 +98,30 @@ The stage's own report then read 498 pins over the 320 ps slew limit, up to 612 
 logic gates driving the wire buffers of the first design repair. The hook now runs design
 repair once more after the hold repair (commit after 7940042); run 14 was routed without it,
 so sign-off's electrical check is expected to fail on these pins.
+
+Detailed routing on 12 threads took 35 minutes for its first pass (16,710 violations) and
+45 for its second (3,270), against 55 and 67 minutes on 8 threads in run 8.
+
+Run 15: routing layer adjustment, at global route only
+------------------------------------------------------
+
+Run 8's detailed route spent most of its passes on end-of-line and short markers on M2 above
+the middle channel. We routed run 14's tree-stage database globally again with more of M2
+and M3 held back for pin access (adjustments 0.6 on M2, 0.45 on M3 and 0.25 above, set in
+the global route's own session, since ``fastroute.tcl`` is read at the floorplan):
+
+=========================  ===============  ===============
+Global route               run 14           run 15
+=========================  ===============  ===============
+M2 demand                  686,005          475,238
+M3 demand                  604,944          521,514
+M4 to M7 demand            1,177,526        1,550,338
+overflow                   0                0
+wire length                1,512 mm         1,575 mm
+=========================  ===============  ===============
+
+``fastroute.tcl`` now sets these adjustments. Whether they shorten the detailed route, as
+they did on other blocks of this flow, is for the next run to show.
 
 What was not run: detailed routing had not ended when this record was written, so run 14
 has no sign-off run, no flat checks and no IR figure. The bump array of 40 um a rail and the

@@ -22,6 +22,7 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 12     ``nr_tile``      431bc63    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
 13     ``nr_engine``    7b8ace4    tree (trial)     not read     not read    not read      not run     not run    trial, see record
 14     ``nr_engine``    7940042    detailed route   -252 [10]_   -296 [10]_  +15.0 [10]_   0           [11]_      7,453 at global route
+15     ``nr_engine``    7940042    global route     not read     not read    not read      0           not run    run 14's, layer trial
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -60,7 +61,7 @@ Records:
 * ``engine_routed.rst``: the top through the tree, global and detailed route, its ECO stage and
   its first sign-off run (runs 7, 8, 9 and 11).
 * ``engine_clock_lines.rst``: the top built again, with the merger's clock line, the RAM
-  clock spine and repair on the global route (runs 13 and 14).
+  clock spine and repair on the global route (runs 13 to 15).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 

@@ -102,7 +102,10 @@ are estimates.
 - Our own IR script reads the sum of both levels at 9.9% and 10.3% with vectorless
   activity, which gives the tile 32 mW against the workload's 10.5 mW.
 - The top's placement gathers the feeder and bank-port logic above the middle channel
-  instead of one column a tile, and most of the router's work was there.
+  instead of one column a tile, and most of the router's work was there. Its detailed route
+  takes about two hours on 12 threads (run 14). The global route now leaves more of M2 and
+  M3 to pin access, which cut M2's demand by a third at global route (run 15); its effect
+  on the detailed route is not yet measured.
 
 ## Building
 
