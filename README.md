@@ -87,10 +87,11 @@ are estimates.
   at FF, the merger's links), one setup endpoint (-37.8 ps), slew at the tiles' inputs
   (1,379 pins over 320 ps, up to 1.37 ns), clock port skew and slew, IR drop (5.3% and
   6.5% against the top's 2%) and gate simulation from one random start (the tile's queue
-  assertion fires before reset arrives). Each is in `signoff/pending` with its cause.
-  Run 8 was routed with commit da91526's scripts; the flow at the head adds the repair on
-  the global route's parasitics and the SDC's transition limit, which were measured on run 9
-  at global route (slew misses 619 to 110, WNS -160 to -96 ps) but not yet routed.
+  assertion fired before reset arrived; it now waits for the first reset, and the
+  synthesized netlist then passed from every start). Each is in `signoff/pending` with its
+  cause. Run 8 was routed with commit da91526's scripts; the flow at the head adds the SDC's
+  transition limit, the repairs on the global route's parasitics, the clock lines of run 14
+  and a bump array of 40 um a rail, none of which has been routed yet.
 - The ECO stage (`make nr_engine-eco`) repaired slew, setup and hold on run 8's extracted
   parasitics, but its detailed route of the changed nets broke down and was stopped (run
   11). Sign-off reads the routed database without it.
@@ -102,8 +103,8 @@ are estimates.
 - Our own IR script reads the sum of both levels at 9.9% and 10.3% with vectorless
   activity, which gives the tile 32 mW against the workload's 10.5 mW.
 - The top's placement gathers the feeder and bank-port logic above the middle channel
-  instead of one column a tile, and most of the router's work was there. Its detailed route
-  takes about two hours on 12 threads (run 14). The global route now leaves more of M2 and
+  instead of one column a tile, and most of the router's work was there. In run 14 the
+  detailed router's first two passes took 80 minutes on 12 threads. The global route now leaves more of M2 and
   M3 to pin access, which cut M2's demand by a third at global route (run 15); its effect
   on the detailed route is not yet measured.
 
