@@ -71,8 +71,9 @@ From the tree stage::
    [INFO FLW-0973] 3 clock pins over 100 um from their driver got a repeater line.
 
 Every RAM leads by 57.9 to 77.3 ps. Global routing ended with overflow 0 on every layer
-(10.7% of the resources, 1,512 mm of wire), and the congestion map shows the same crowding
-above the middle channel as run 8. Our hook then repaired the global route's parasitics:
+(10.7% of the resources, 1,512 mm of wire), and the congestion map
+(``nr_engine_congestion_run14.png``, drawn by ``flow/nr_engine/congestion_map.py``) shows the
+same crowding above the middle channel as run 8. Our hook then repaired the global route's parasitics:
 
 ============================  ============================================  ========
 Step                          Result                                        Time
