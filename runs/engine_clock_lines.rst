@@ -100,8 +100,15 @@ logic gates driving the wire buffers of the first design repair. The hook now ru
 repair once more after the hold repair (commit after 7940042); run 14 was routed without it,
 so sign-off's electrical check is expected to fail on these pins.
 
-Detailed routing on 12 threads took 35 minutes for its first pass (16,710 violations) and
-45 for its second (3,270), against 55 and 67 minutes on 8 threads in run 8.
+Detailed routing on 12 threads ended with no violation after 1 h 48 min (29.7 GB), against
+2 h 46 min on 8 threads in run 8::
+
+   [INFO DRT-0199]   Number of violations = 16710.    (first pass, 35 min)
+   [INFO DRT-0199]   Number of violations = 3270.     (second pass, 45 min)
+   [INFO DRT-0199]   Number of violations = 2652.     (third pass, 11 min)
+   [INFO DRT-0199]   Number of violations = 76.
+   [INFO DRT-0199]   Number of violations = 0.        (after four more short passes)
+   [INFO DRT-0198] Complete detail routing.
 
 Run 15: routing layer adjustment, at global route only
 ------------------------------------------------------
@@ -124,6 +131,7 @@ wire length                1,512 mm         1,575 mm
 ``fastroute.tcl`` now sets these adjustments. Whether they shorten the detailed route, as
 they did on other blocks of this flow, is for the next run to show.
 
-What was not run: detailed routing had not ended when this record was written, so run 14
-has no sign-off run, no flat checks and no IR figure. The bump array of 40 um a rail and the
-gate simulation of the routed netlist are therefore still unmeasured.
+What was not run: the flow's last stage (fill, extraction, GDS) had not ended when this
+record was written, so run 14 has no sign-off run, no flat checks and no IR figure. The bump
+array of 40 um a rail and the gate simulation of the routed netlist are therefore still
+unmeasured.

@@ -21,7 +21,7 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 11     ``nr_engine``    3fd4c92    ECO (stopped)    -477 [9]_    -510,757    -82.7         0           802,266    run 8 plus 2,120 cells
 12     ``nr_tile``      431bc63    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
 13     ``nr_engine``    7b8ace4    tree (trial)     not read     not read    not read      not run     not run    trial, see record
-14     ``nr_engine``    7940042    detailed route   -252 [10]_   -296 [10]_  +15.0 [10]_   0           [11]_      7,453 at global route
+14     ``nr_engine``    7940042    detailed route   -252 [10]_   -296 [10]_  +15.0 [10]_   0           0 [11]_    7,453 at global route
 15     ``nr_engine``    7940042    global route     not read     not read    not read      0           not run    run 14's, layer trial
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
@@ -47,7 +47,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 .. [10] At the end of our repair on the global route's parasitics: setup in ``func`` with the
    flow's SDC (the two endpoints left are on a bound that only the flow's SDC holds, see the
    record), hold against the repair's 15 ps margin. Estimates.
-.. [11] Detailed routing had not ended when the records were written.
+.. [11] The detailed router's count, after 1 h 48 min on 12 threads. The flow's last stage
+   (fill, extraction and GDS) had not ended when the records were written.
 
 Records:
 

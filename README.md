@@ -16,7 +16,8 @@ top was routed with no router violation and given a GDS in run 8, whose first si
 found misses in hold, slew, clock, IR drop and gate-level simulation, each listed in
 `signoff/pending` with its cause, and was stopped in its DRC, so the top has no verdict
 yet. Run 14 rebuilt the top with our own clock lines for the merger and the RAMs and with
-setup and hold repair on the global route, and its detailed route had not ended when these
+setup and hold repair on the global route. It routed with no violation in 1 h 48 min on 12
+threads, but its last stage (fill, extraction, GDS) and sign-off had not run when these
 figures were written. The throughput misses its limit (below).
 
 ![The routed top, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
@@ -75,8 +76,8 @@ are estimates.
 - The top's new build. Run 14 (commit 7940042) hangs the merger and the RAM gates on clock
   lines of our own and repairs setup and hold on the global route's parasitics, where hold
   read -29.7 ps before repair against -102.6 ps in run 9 (`runs/engine_clock_lines.rst`).
-  Its detailed route had not ended when this was written, so none of the misses below has
-  been measured again. The global route still read 498 pins over the slew limit after the
+  It routed with no violation, but its GDS and sign-off had not been made when this was
+  written, so none of the misses below has been measured again. The global route still read 498 pins over the slew limit after the
   timing repairs, and design repair now runs once more after them (not yet run). Run 14's
   written SDC also carries a stray `set_max_delay -from rst_n`, left when the scan swap
   replaced the synchronizer's first stage; the floorplan stage now reads the constraints
@@ -104,7 +105,8 @@ are estimates.
   activity, which gives the tile 32 mW against the workload's 10.5 mW.
 - The top's placement gathers the feeder and bank-port logic above the middle channel
   instead of one column a tile, and most of the router's work was there. In run 14 the
-  detailed router's first two passes took 80 minutes on 12 threads. The global route now leaves more of M2 and
+  detailed route took 1 h 48 min on 12 threads, 80 minutes of it in the first two passes.
+  The global route now leaves more of M2 and
   M3 to pin access, which cut M2's demand by a third at global route (run 15); its effect
   on the detailed route is not yet measured.
 
