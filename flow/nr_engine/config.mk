@@ -89,8 +89,11 @@ export POST_RESIZE_TCL        = $(NR_ENGINE_DIR)/post_resize.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers take a quarter off each of the tree's 15 or so levels. The clock gates are
 # spread over the die, and with the stock 270 um for a cluster of them, one leaf buffer
-# drove five gates through 32 fF in 120 ps.
+# drove five gates through 32 fF in 120 ps. With the builder's own choice of 30 sinks in
+# 50 um, leaves beside the RAMs' pin edges routed to 123 ps of clock slew at TT (run 14),
+# against 60, so leaves are held to 16 sinks within 25 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 50
 export PRE_CTS_TCL            = $(NR_ENGINE_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(NR_ENGINE_DIR)/post_cts.tcl

@@ -243,6 +243,8 @@ utl::info FLW 955 [format "Clock at SS: tile flops %.1f ps, top flops %.1f ps, %
 
 source [file join [file dirname [info script]] merger_clock.tcl]
 
+source [file join [file dirname [info script]] leaf_balance.tcl]
+
 source [file join [file dirname [info script]] ram_clock.tcl]
 
 # Timing repair

@@ -27,8 +27,21 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # The merger's scan links met hold on placement parasitics at the tree stage, but the
 # global route clocks the merger's column up to 115 ps later, and run 8 routed them with
 # 257 hold misses at FF (-82.7 ps). Hold repair alone adds a few hundred buffers.
+# The global route's estimate of the builder's tree came out up to 70 ps later at FF than
+# the routed tree (run 14), while our RAM spine and tile trunk, buffered every 70 um, came
+# out within 10 ps. Hold into the RAMs and tiles, whose clocks come from those lines, then
+# read 68 ps better here than routed: the control store missed by 40 ps at FF, and flat
+# timing missed by 26 ps at SS into the tiles' feeder inputs. The repair therefore keeps
+# 40 ps of hold uncertainty at those clock pins, in place of the SDC's 8, and the written
+# constraints go back to the SDC's.
+set line_clock_pins [get_pins {column[*].tile/clk column[*].bank.memory.ram/clk control_store.ram/clk}]
+if {[llength $line_clock_pins] != 17} {
+  utl::error FLW 978 "Expected 17 tile and RAM clock pins, found [llength $line_clock_pins]."
+}
+set_clock_uncertainty -hold 40 $line_clock_pins
 estimate_parasitics -global_routing
 repair_timing_helper -hold
+unset_clock_uncertainty -hold $line_clock_pins
 
 # Run 14 left 498 pins over the slew limit after the two timing repairs (logic gates of x1
 # strength into the wire buffers of the first design repair, up to 612 ps), so design

@@ -6,10 +6,13 @@
 # their own: a repeater line north through the middle channel from the root of the top's
 # tree, and from its end a line to each gate. The spine is faster than the builder's tree,
 # so delay buffers, first at the spine's root and then on each gate's line, bring every RAM
-# to between 50 and 80 ps ahead of the flops' mean, a window wider than one buffer's delay.
-# Sourced by post_cts.tcl.
+# to between 50 and 80 ps ahead of the flops' mean at SS, a window wider than one buffer's
+# delay. The lines have more wire than the tree, so the lead shrinks at FF (run 14: the
+# control store 37 ps behind its write data's flops once routed), and no delay goes in
+# where the lead at FF would fall under 62 ps. Sourced by post_cts.tcl.
 set ram_lead_min 50.0
 set ram_lead_max 80.0
+set ram_lead_fast_min 62.0
 
 set ram_pins {}
 set ram_gates {}
@@ -25,12 +28,22 @@ foreach inst [$block getInsts] {
   lappend ram_gates $gate
 }
 
+# Leads at SS, and at FF in fast_leads. Both corners are loaded, so a pin's latest arrival
+# is its SS one and its earliest the FF one.
 proc ram_leads {ram_pins register_pins} {
+  upvar fast_leads fast_leads
   estimate_parasitics -placement
   set mean [mean_arrival $register_pins]
+  set sum 0.0
+  foreach pin $register_pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  set fast_mean [expr {$sum / [llength $register_pins]}]
   set leads {}
+  set fast_leads {}
   foreach pin $ram_pins {
     lappend leads [expr {$mean - [get_property $pin arrival_max_rise]}]
+    lappend fast_leads [expr {$fast_mean - [get_property $pin arrival_min_rise]}]
   }
   return $leads
 }
@@ -67,7 +80,8 @@ set removed [remove_unloaded $old_nets]
 
 set leads [ram_leads $ram_pins $register_pins]
 set common 0
-while {[tcl::mathfunc::min {*}$leads] > $ram_lead_max} {
+while {[tcl::mathfunc::min {*}$leads] > $ram_lead_max
+       && [tcl::mathfunc::min {*}$fast_leads] > $ram_lead_fast_min} {
   set spine_first [add_delay $spine_first ram_clock_delay_$common $delay_master \
     [expr {$port_x - 3.0}] [expr {$strip_y + 2.0 + $common}]]
   incr common
@@ -84,7 +98,8 @@ set rounds 0
 while 1 {
   set added 0
   for {set index 0} {$index < [llength $ram_pins]} {incr index} {
-    if {[lindex $leads $index] <= $ram_lead_max} {
+    if {[lindex $leads $index] <= $ram_lead_max
+        || [lindex $fast_leads $index] <= $ram_lead_fast_min} {
       continue
     }
     set count [lindex $own $index]
@@ -104,10 +119,11 @@ while 1 {
 
 for {set index 0} {$index < [llength $ram_pins]} {incr index} {
   set lead [lindex $leads $index]
-  utl::info FLW 957 [format "%s: clock %.1f ps ahead of the top's flops, %d delay buffers of its own." \
-    [get_full_name [lindex $ram_pins $index]] $lead [lindex $own $index]]
-  if {$lead < $ram_lead_min} {
-    utl::warn FLW 971 [format "%s leads by %.1f ps only." [get_full_name [lindex $ram_pins $index]] $lead]
+  utl::info FLW 957 [format "%s: clock %.1f ps ahead of the top's flops at SS, %.1f ps at FF, %d delay buffers of its own." \
+    [get_full_name [lindex $ram_pins $index]] $lead [lindex $fast_leads $index] [lindex $own $index]]
+  if {$lead < $ram_lead_min || [lindex $fast_leads $index] < $ram_lead_min} {
+    utl::warn FLW 971 [format "%s leads by %.1f ps only at SS or %.1f ps at FF." \
+      [get_full_name [lindex $ram_pins $index]] $lead [lindex $fast_leads $index]]
   }
 }
 utl::info FLW 972 "RAM spine: $common common delay buffers, $removed tree buffers removed."
