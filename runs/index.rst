@@ -21,8 +21,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 11     ``nr_engine``    3fd4c92    ECO (stopped)    -477 [9]_    -510,757    -82.7         0           802,266    run 8 plus 2,120 cells
 12     ``nr_tile``      431bc63    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
 13     ``nr_engine``    7b8ace4    tree (trial)     not read     not read    not read      not run     not run    trial, see record
-14     ``nr_engine``    7940042    detailed route   -252 [10]_   -296 [10]_  +15.0 [10]_   0           0 [11]_    7,453 at global route
+14     ``nr_engine``    7940042    sign-off [12]_   +99.5 [8]_   0           -40.3 [8]_    0           0 [12]_    6,831 (40,173 cells)
 15     ``nr_engine``    7940042    global route     not read     not read    not read      0           not run    run 14's, layer trial
+16     ``nr_engine``    aa9aae0    global route     +1.5 [10]_   0 [10]_     +15.0 [10]_   0           not run    not read
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -49,6 +50,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    record), hold against the repair's 15 ps margin. Estimates.
 .. [11] The detailed router's count, after 1 h 48 min on 12 threads. The flow's last stage
    (fill, extraction and GDS) had not ended when the records were written.
+.. [12] A whole sign-off run: SIGNOFF FAIL, with DRC, LVS and routing passing and hold,
+   slew and clock misses (``engine_signoff.rst``).
 
 Records:
 
@@ -63,6 +66,7 @@ Records:
   its first sign-off run (runs 7, 8, 9 and 11).
 * ``engine_clock_lines.rst``: the top built again, with the merger's clock line, the RAM
   clock spine and repair on the global route (runs 13 to 15).
+* ``engine_signoff.rst``: the top's whole sign-off run on run 14, and run 16.
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 

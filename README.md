@@ -12,13 +12,13 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 
 **Status: not signed off.** The tile is routed, has a GDS and signs off (`SIGNOFF PASS
 nr_tile`, runs 6 and 12, the second from an empty build folder with the same figures). The
-top was routed with no router violation and given a GDS in run 8, whose first sign-off run
-found misses in hold, slew, clock, IR drop and gate-level simulation, each listed in
-`signoff/pending` with its cause, and was stopped in its DRC, so the top has no verdict
-yet. Run 14 rebuilt the top with our own clock lines for the merger and the RAMs and with
-setup and hold repair on the global route. It routed with no violation in 1 h 48 min on 12
-threads, but its last stage (fill, extraction, GDS) and sign-off had not run when these
-figures were written. The throughput misses its limit (below).
+top (run 14, commit 7940042) is routed with no router violation, has a GDS, and has had a
+whole sign-off run (`SIGNOFF FAIL nr_engine`, figures in `runs/signoff.csv`). DRC, LVS,
+routing, IR drop, gate simulation and setup pass there. It misses on hold into the control
+store (-40.3 ps at FF), slew at 453 tile input pins, port-register skew and clock slew at
+TT, each listed in `signoff/pending` with its cause, and the throughput misses its limit
+(below). Run 16 (commit aa9aae0) changes the top's clock tree for these misses and had
+reached detailed routing when these figures were written.
 
 ![The routed top, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
@@ -43,24 +43,24 @@ coverage with every bench run.
 | Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 279 ps at SS, 41 ps skew | run 6, da91526 |
 | Tile power, bench workload | none | 10.5 mW | run 6, da91526 |
-| Top setup and hold slack, sign-off, extracted | at least 0 | **setup -37.8 ps** (one endpoint), **hold -37.8 ps SS, -82.7 ps FF** | run 8, da91526 |
-| Top routing | no overflow, no router violation | overflow 0, 0 violations after 2 h 46 min of detailed routing; LVS pass | run 8, da91526 |
+| Top setup and hold slack, sign-off, extracted | at least 0 | setup +99.5 ps; **hold -11.3 ps SS, -40.3 ps FF** (116 endpoints into the control store) | run 14, 7940042 |
+| Top routing, DRC, LVS | as specified | overflow 0, 0 router violations after 1 h 48 min on 12 threads; sign-off's routing, DRC (476 windows) and LVS pass | run 14, 7940042 |
 | Tile cells, synthesized | 27,000 planned | 35,930 | run 6, bfd0828 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58% | 68.04 x 136.08 um | run 6, bfd0828 |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
-| Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 6 and 8 |
-| No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 8 |
-| Hold buffers | under 8% of cell area | tile 5.2%, top 5.7%, engine 5.2% (routed) | runs 6 and 8 |
-| SLVT share | at most 32% | tile 18.1%, top 19.4%, engine 18.2% (routed) | runs 6 and 8 |
-| Clock insertion, flat, SS | at most 595 ps | **631.7 ps, missed** (top's flops 432 to 632, tiles' 499 to 544; extracted); 463.5 ps at FF | run 8, da91526 |
-| Clock skew, flat, SS | at most 100 ps | **200 ps among flops, 254 ps with the RAM pins, missed**; each tile 45 ps | run 8, da91526 |
-| SRAM clock lead | about 60 ps | 69 ps ahead of the registers' mean, flat (run 8); 57.9 to 77.3 ps a RAM at the tree stage of run 14, on the RAM clock spine | runs 8 and 14 |
+| Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 6 and 14 |
+| No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
+| Hold buffers | under 8% of cell area | tile 5.2%, top 5.8%, engine 5.3% (routed) | runs 6 and 14 |
+| SLVT share | at most 32% | tile 18.1%, top 19.0%, engine 18.2% (routed) | runs 6 and 14 |
+| Clock insertion, flat, SS | at most 595 ps | **626.9 ps, missed** (top's flops 408.5 to 626.9 ps; extracted) | run 14, 7940042 |
+| Clock skew, flat, SS | at most 100 ps | **218.3 ps with the RAM pins, missed** (147.3 ps at FF); each tile 44.5 ps | run 14, 7940042 |
+| SRAM clock lead | about 60 ps | 73.7 ps ahead of the flops' mean at SS, flat; the control store about 8 ps at FF, routed | run 14, 7940042 |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
-| Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +427 ps (SS), hold at least +171 ps (SS) and +77 ps (FF), extracted | run 8, da91526 |
-| Flat setup and hold, both modes, SS and FF | at least 0 | **setup -37.8 ps** (SS func, one endpoint), **hold -87.8 ps** (FF func, 269 endpoints); shift meets setup | run 8, da91526 |
-| Top LVS, IR drop (2% of the 3%) | as specified | LVS pass; **IR 5.29% VDD, 6.46% VSS, missed**; DRC not finished (59 of 476 windows, via markers above M2) | run 8, da91526 |
+| Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +438 ps (SS), hold at least +52.7 ps (FF), extracted | run 14, 7940042 |
+| Flat setup and hold, both modes, SS and FF | at least 0 | setup +75.6 ps (SS); **hold -26.3 ps at SS** (tile feeder inputs) and **-40.3 ps at FF** (control store) | run 14, 7940042 |
+| Top IR drop (2% of the 3%) | as specified | sign-off 1.16% VDD, 1.04% VSS (bench activity); our vectorless script, both levels summed, **6.48% and 7.03%** | run 14, 7940042 |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
@@ -73,42 +73,25 @@ are estimates.
   program in the model, in cube order, takes 2,434 (2,357 with a second write port), and the
   east port and feeder bounds of its loops alone come to about 2,014 (`runs/cube_order.rst`).
   This is listed in `signoff/pending`.
-- The top's new build. Run 14 (commit 7940042) hangs the merger and the RAM gates on clock
-  lines of our own and repairs setup and hold on the global route's parasitics, where hold
-  read -29.7 ps before repair against -102.6 ps in run 9 (`runs/engine_clock_lines.rst`).
-  It routed with no violation, but its GDS and sign-off had not been made when this was
-  written, so none of the misses below has been measured again. The global route still read 498 pins over the slew limit after the
-  timing repairs, and design repair now runs once more after them (not yet run). Run 14's
-  written SDC also carries a stray `set_max_delay -from rst_n`, left when the scan swap
-  replaced the synchronizer's first stage; the floorplan stage now reads the constraints
-  again after the swap (checked on a floorplan run only). Sign-off reads the committed SDC
-  and never saw it.
-- The top. Run 8 is routed in detail with no router violation and has a GDS, and its
-  first sign-off run, stopped in its DRC after 59 of 476 windows, misses on hold (-37.8 ps at SS, -82.7 ps
-  at FF, the merger's links), one setup endpoint (-37.8 ps), slew at the tiles' inputs
-  (1,379 pins over 320 ps, up to 1.37 ns), clock port skew and slew, IR drop (5.3% and
-  6.5% against the top's 2%) and gate simulation from one random start (the tile's queue
-  assertion fired before reset arrived; it now waits for the first reset, and the
-  synthesized netlist then passed from every start). Each is in `signoff/pending` with its
-  cause. Run 8 was routed with commit da91526's scripts; the flow at the head adds the SDC's
-  transition limit, the repairs on the global route's parasitics, the clock lines of run 14
-  and a bump array of 40 um a rail, none of which has been routed yet.
-- The ECO stage (`make nr_engine-eco`) repaired slew, setup and hold on run 8's extracted
-  parasitics, but its detailed route of the changed nets broke down and was stopped (run
-  11). Sign-off reads the routed database without it.
-- The clock tree. Flat over both levels with extracted parasitics, insertion is 632 ps and
-  skew among flops 200 ps at SS, against 595 and 100 (run 8). The merger's line and the RAM
-  spine of run 14 remove two causes, but the builder's tree for the rest of the top's
-  registers reaches them at about 575 ps at SS already at the tree stage, about 110 ps of
-  it in delay buffers that balance its gated and ungated branches.
-- Our own IR script reads the sum of both levels at 9.9% and 10.3% with vectorless
-  activity, which gives the tile 32 mW against the workload's 10.5 mW.
-- The top's placement gathers the feeder and bank-port logic above the middle channel
-  instead of one column a tile, and most of the router's work was there. In run 14 the
-  detailed route took 1 h 48 min on 12 threads, 80 minutes of it in the first two passes.
-  The global route now leaves more of M2 and
-  M3 to pin access, which cut M2's demand by a third at global route (run 15); its effect
-  on the detailed route is not yet measured.
+- The top's hold into the control store, slew at the tiles' inputs, port-register skew and
+  clock slew at TT (run 14, `runs/engine_signoff.rst`). Run 16 (aa9aae0) balances every
+  group of top flops that arrives more than 20 ps early, limits the RAM delays by their lead
+  at FF, builds smaller leaves, runs design repair again after the timing repairs, and
+  repairs hold on the global route with 40 ps of uncertainty at the RAM and tile clock pins.
+  At its tree stage the top's flops spread over 79 ps (run 14: 178) and the port registers
+  from 540 to 604 ps; its global route had overflow 0, hold +15.0 ps and setup met on the
+  estimate. It had not finished detailed routing when these figures were written.
+- The clock tree, flat: insertion 626.9 ps and skew 218.3 ps at SS (run 14). The latest
+  flops sit behind six delay buffers that the builder put into its tree, and the tile
+  trunk's unbuffered 155 um wires put the tiles' clock pins 46 ps apart once routed.
+- Our own IR script, with vectorless activity (the tile at 32 mW against the workload's
+  10.5 mW), reads both levels summed at 6.5% and 7.0% (run 14); sign-off, with the bench's
+  activity, reads the top at 1.16% and 1.04%.
+- The ECO stage (`make nr_engine-eco`) broke down in its detailed route (run 11), and the
+  stray `set_max_delay -from rst_n` in run 14's written SDC is removed at the head (70d67ff)
+  but was not in a routed run. Sign-off reads the committed SDC and never saw it.
+- The top's detailed route takes 1 h 48 min on 12 threads (run 14), most of it above the
+  middle channel where the placer gathers the feeder and bank-port logic.
 
 ## Building
 
