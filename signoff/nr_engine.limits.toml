@@ -48,6 +48,11 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# outline at RTL freeze: the tile row with its channels, the feeder band and the RAM row
+[[goal]]
+figure = "die_area_um2"
+max = 235000
+
 [[goal]]
 figure = "bench_group_cycles"      # cycles per group pass of one tile, from the sustained workload
 max = 2000

@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 1:2 at 58% starting utilization, 68.04 x 136.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 9300
