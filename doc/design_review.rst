@@ -1,19 +1,52 @@
 Floydada-NR design review
 =========================
 
-The plan was reviewed before any design work by readers who had no part in it and had only the
-targets and the plan. They worked concrete cases through it (area and pin counts against the
-floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the
-design's own hazards) and reported only the faults that they could show. Cases 1 to 12 are
-theirs. Cases 13 to 18 were found on a second reading of the plan. Every fix below is in the
-design specification and the interface specification.
+The plan was reviewed before any design work, against the targets and the plan alone.
+Concrete cases were worked through it (area and pin counts against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and the design's own
+hazards), and only faults that could be shown were reported. Cases 1 to 12 come from that
+review, and cases 13 to 18 from a second reading of the plan. Every fix below is in the design
+specification and the interface specification.
 
-Status on commit 5809776. The bench runs named below pass on the RTL, bit for bit against the
-model (cases 1, 4, 5, 6, 7, 14, 15, 16 and 18). The top's first global route has no overflow
-(case 8), and the first syntheses are counted in the run records (case 10). Cases 2, 12 and 13
-stay open: the sustained workload measures 2,717 cycles a pass against the limit of 2,000 (see
-the bench record in ``runs/``). Cases 9 and 11 wait for the clock tree and for gate-level
-simulation, which have not been run.
+Status
+------
+
+The status is that of run 14 (commit 7940042, the top routed and taken through a whole
+sign-off run) and of runs 6 and 12 (the tile, signed off). Run 16 (commit aa9aae0) had reached
+global routing when this was written, so none of its figures is routed.
+
+=========================  ==========  ===================================================================
+Cases                      Status      Evidence
+=========================  ==========  ===================================================================
+1, 4, 5, 6, 7, 14, 15,     closed      The bench runs named in the cases pass on the RTL, bit for bit
+16, 18                                 against the model (15 of 15 bench items on commit 78b217d), and
+                                       sign-off's gate simulation passes 24 of 24 runs on the final
+                                       netlist of the routed top in run 14 (run 8: 0 of 24).
+3                          closed      The shipped program assembles into the 256-word store.
+8                          closed      Run 14's global route has overflow 0, its detailed route ends with
+                                       no violation, and sign-off's routing and DRC checks pass.
+10                         closed      The first syntheses are counted (runs 1 and 2), and the
+                                       specification's planned sizes follow them.
+11                         closed      The bench runs with in-place write-back pass on the RTL and in
+                                       gate simulation of run 14's final netlist, with our own model
+                                       named as the macro's model.
+2, 12                      fixed       The fixes are in the design and hold where they can be measured.
+                                       The pass itself is open under case 13.
+9                          partly      Hold buffers are 5.2% of the tile's area (run 6) and 5.8% of the
+                           open        top's (run 14), under the 8% limit. Hold into the control store
+                                       still misses at FF (run 14).
+13                         open        2,717 cycles a pass against 2,000 (run 14's sign-off).
+17                         no test     The state cannot be reached from the ports.
+=========================  ==========  ===================================================================
+
+Case 13, the first case of the second reading, stays open with the present figure of 2,717
+cycles a pass. A structural change is being studied in the model, because the cube-order
+program there reaches 2,434 cycles (2,357 with a second register write port) and its port
+bounds alone come to about 2,014. Case 9's hold miss is carried by the top's pending items,
+with run 16's changes not yet routed.
+
+Cases
+-----
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +74,10 @@ simulation, which have not been run.
      - high
      - The groups of a pass are interleaved row by row (beat ``j`` to bank ``j mod 8``). The
        writer stages one row per bank and drops ``s_axis_tready`` when the target row is full,
-       and the program leaves a feeder-free word in every 16.
+       and the program leaves a feeder-free word in every 16. The bursty runs pass, and the
+       sustained workload's pass (2,717 cycles, run 14) is one cycle longer than the model's
+       count for the program with the east port (2,716, cube-order study), so the west stream
+       adds at most one cycle to the pass. The limit of 2,000 itself is case 13.
      - Sustained workload (``FIGURE group_cycles`` at most 2,000) and a bursty west-stream run.
    * - 3
      - Stored words carry literal row addresses, so the forward transform alone needs 256
@@ -86,54 +122,65 @@ simulation, which have not been run.
        a 60 um feeder band and over the macros. That is 96% after the router's layer
        adjustment.
      - high
-     - The feeder band is 100 um and the top about 640 x 320 um, which brings the use to about
-       67% of the usable tracks.
-     - Top global route and its congestion map, before any other tuning of the top.
+     - The feeder band is 100 um and the top about 640 x 320 um (696.82 x 336.96 um as built),
+       which brings the use to about 67% of the usable tracks. Run 2's global route had no
+       overflow, and run 14 routed with overflow 0 and no detailed-route violation.
+     - Top global route and its congestion map, before any other tuning of the top (runs 2 and
+       14), and sign-off's routing and DRC checks (run 14).
    * - 9
      - With the SRAM clock pins at the registers' arrival, the 9 x 138 macro inputs with 50 ps
        of hold need about 6,200 hold buffers, 11 to 13% of the top's cell area against a limit
        of 8%.
      - medium
      - The SRAM clock pins are clocked about 60 ps ahead of the registers, within the 100 ps
-       skew limit. Runs 8 and 9 moved each RAM's clock gate up the top's tree until its
-       clock pin led the top's flops by at least 50 ps. On run 8's routed database the RAMs
-       lead the registers' mean by 69 ps flat at SS, and hold buffers are 5.7% of the top's
-       area. That move hung some gates on wires of up to 270 um, so from run 14 the gates sit
-       on a clock spine of their own with delay buffers, which gave leads of 57.9 to 77.3 ps
-       at the tree stage. The top's skew among flops (200 ps in run 8) still misses. Open.
-     - Hold-buffer area script and flat clock skew script (``flow/checks/``), run on the
-       routed top (run 8).
+       skew limit. Runs 8 and 9 moved each RAM's clock gate up the top's tree, which hung some
+       gates on wires of up to 270 um, so from run 14 the gates sit on a clock spine of their
+       own with delay buffers. On run 14's routed database the RAM pins lead the flops' mean by
+       73.7 ps flat at SS, and hold buffers are 5.8% of the top's area and 5.2% of the tile's
+       (run 6), so the fault shown here is fixed. The control store's line has more wire than
+       the builder's tree, and its lead falls to about 8 ps at FF once routed, so hold into it
+       misses by 40.3 ps at FF (116 endpoints, an estimate on the RAM's typical view). The skew
+       among all registers is 218.3 ps at SS. Run 16 stops adding delay where a RAM's lead at
+       FF would fall under 62 ps and keeps 40 ps of hold margin at the RAM clock pins, but is
+       not yet routed. Open for the hold miss.
+     - Hold-buffer area and flat clock skew scripts (``flow/checks/``) and sign-off's hold
+       check, run on the routed top (run 14).
    * - 10
      - The feeders and bank ports alone need about 11,700 cells before repeaters and staging,
        so the top comes to 24,000 to 30,000 cells rather than the planned 16,000.
      - medium
      - The first synthesis counts the top, and the specification then corrects its planned
        size. No function is cut and nothing is padded.
-     - First synthesis cell count, recorded in ``runs/``.
+     - First synthesis cell counts of the tile and the top (runs 1 and 2).
    * - 11
      - The kit's SRAM model ORs a write into the old word and drives X after an edge with
        ``ce_in`` low, so in-place transforms would not match the reference model.
      - medium
      - We write our own behavioural model of the macro and name it as the macro's model.
-     - Bench runs with in-place write-back, on RTL and in gate simulation.
+     - Bench runs with in-place write-back, on RTL (15 of 15 items) and in sign-off's gate
+       simulation of run 14's final netlist (24 of 24).
    * - 12
      - Without packing the in-lane Haar levels the FMA count is about 1,940 issues a group, not
        the 1,700 first planned.
      - medium
      - The in-lane levels take 1.75 FMA issues a row through lane exchanges and select merges,
-       about 1,620 issues a group.
-     - Sustained workload (``FIGURE group_cycles``).
+       about 1,620 issues a group. The shipped program issues 1,579 FMA operations a group
+       (model), so the count is met. The pass is bounded by the register file's single write
+       port instead, which is case 13.
+     - Sustained workload (``FIGURE group_cycles``) and the model's issue count.
    * - 13
      - Pushes that start late stretch the pass past 2,000 cycles. With about 1,168 FMA issues
        before the first push, 1,024 rows through the one east port at one a cycle end near
        cycle 2,190.
      - high
      - The program interleaves pushes of finished rows with the remaining work, and the
-       schedule budget counts output port cycles. Open: the program reaches 2,717 cycles.
-       The single register-file write port bounds the loops, and with the across-block
-       inverse last the first pixel row is final only after about 1,088 FMA issues. A cube
-       order in the model takes 2,434, and its port bounds come to about 2,014.
-     - Sustained workload (``FIGURE group_cycles``), 2,717 on commit 5809776.
+       schedule budget counts output port cycles. Open at 2,717 cycles a pass. The single
+       register-file write port bounds the loops, and with the across-block inverse last the
+       first pixel row is final only after about 1,088 FMA issues. A cube order in the model
+       takes 2,434 (2,357 with a second write port), and its port bounds alone come to about
+       2,014, so a structural change is needed and is being studied in the model.
+     - Sustained workload (``FIGURE group_cycles``), 2,717 in run 14's sign-off (first
+       measured on commit 5809776).
    * - 14
      - A threshold or loop-count packet sent for a later pass overwrites the pending value of a
        pass that is already fully loaded.

@@ -1,86 +1,215 @@
 Floydada-NR integration notes
 =============================
 
-Floydada-NR (``nr_engine``) is delivered as one hard block for the ISP. The ISP carries two of
-them, one per camera pipe, and they share nothing. Each sits between the line-buffer block on
-its west edge and the aggregation block on its east edge, runs on one clock and is built on
-ASAP7. Its ports and their behaviour are given in the interface specification (Floydada-NR
-interface).
+Floydada-NR (``nr_engine``) is the denoising engine of one camera pipe, delivered as one hard
+block on ASAP7. The ISP carries two of them, one for each pipe, and they share no signal. Each
+engine takes rows from its line-buffer block on a 128-bit AXI4-Stream at its west edge and sends
+filtered rows to its aggregation block from its east edge. It runs on one clock, ``clk``, at
+800 MHz and has one supply domain. Its ports and their behaviour are given in the interface
+specification (Floydada-NR interface), and the design behind them in the design specification
+(Floydada-NR design specification).
 
-Deliverables
-------------
+The block is not signed off. The tile (``nr_tile``) signs off (runs 6 and 12). The top was
+routed with no router violation in run 14 (commit 7940042) and taken through a whole sign-off
+run, which ended SIGNOFF FAIL on the hold, slew and clock misses listed under Open items. Run 16
+(commit aa9aae0) changes the top's clock tree for these misses and had reached global routing
+when these notes were written. Every measured figure below names its run, and a figure that
+rests on the SRAMs' typical-only timing view or on a timing abstract is marked as an estimate.
 
-The block is hardened in two levels. The chip team places ``nr_engine``. The tile views are
-delivered as well, so that the top can be rebuilt and timed flat.
+Outline
+-------
 
-==================================  ========================  ==============================
-View                                ``nr_tile``               ``nr_engine``
-==================================  ========================  ==============================
-GDS                                 hardened tile             whole block, with the eight
-                                                              tiles
-netlist (Verilog)                   after routing             after routing, tiles as
-                                                              instances
-LEF abstract                        yes, for the top's build  yes
-Liberty, SS (0.63 V, 100 C) and FF  yes                       yes
-SPEF and SDC                        yes                       yes
-tile pin order                      yes                       not applicable
-==================================  ========================  ==============================
+The block is 696.82 x 336.96 um, a die of 234,799 um² with a core of 230,352 um² (run 14). The
+core sits 2.16 um inside the die on every side. From south to north it holds a 12 um strip for
+the clock trunk and the reset, run and scan wires, the row of eight tiles (68.04 x 136.08 um
+each, with channels of just under 10 um), a feeder band of about 100 um, and the row of nine
+RAMs flush with the core's north edge. The decoder and sequencer sit in a 40 um column west of
+the tiles, with the control store above them, and the output merger in a 40 um column east of
+them. All figures in these notes are for the block in R0.
 
-``make handoff`` collects these views in ``build/handoff/``. So far the tile is routed and
-signs off, and its views (GDS, LEF, SS and FF Liberty from the routed database, netlist,
-SPEF and SDC) exist. The top has reached global routing only, so it has no GDS, netlist after
-routing or timing views yet, and the block is not signed off. The macros in the block have a
-typical timing view only, so every figure that rests on them (the Liberty arcs through the
-banks and the control store in particular) is an estimate, derated in sign-off.
+Pins
+----
 
-Placement and pins
+Every signal pin lies on the west, east or south edge, on the platform's tracks, and is 0.4 um
+long. The north edge has none. Each row below is placed in the order given, bus bits from bit 0,
+from south to north on the west and east edges and from west to east on the south edge.
+
+=====  =====  ========  ========================================================  ==========================
+Edge   Layer  Pitch     Pins, in order                                            Place on the edge
+=====  =====  ========  ========================================================  ==========================
+west   M4     0.384 um  ``s_axis_tdata[0]`` to ``[127]``, ``s_axis_tuser[0]``     centred between the top
+                        and ``[1]``, ``s_axis_tlast``, ``s_axis_tvalid``,         of the tile row and the
+                        ``s_axis_tready`` (133 pins, about 51 um)                 core's north edge
+east   M4     0.384 um  ``m_axis_tdata[0]`` to ``[127]``, ``m_axis_tuser[0]`` to  centred on the height of
+                        ``[3]``, ``m_axis_tlast``, ``m_axis_tvalid``,             tile 7's result-chain
+                        ``m_axis_tready`` (135 pins, about 51.5 um)               outputs
+south  M5     0.96 um   ``scan_out[0]`` to ``[15]``                               west end
+south  M5     0.96 um   ``scan_in[0]`` to ``[15]``                                just west of tile 0
+south  M5     2.16 um   ``test_mode``, ``rst_n``, ``clk``, ``scan_en``,           middle, with ``clk`` on
+                        ``bank_conflict``                                         the die's centre line
+=====  =====  ========  ========================================================  ==========================
+
+``flow/nr_engine/floorplan.py`` writes these rows and ``flow/nr_engine/pins.tcl`` places them.
+The exact coordinates are in the LEF abstract.
+
+Supplies and bumps
 ------------------
 
-The block is about 640 x 320 um (plan estimate). The west stream's pins are on the west edge,
-the east stream's pins on the east edge, and ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-``scan_in``, ``scan_out`` and ``bank_conflict`` on the south edge, with ``clk`` at its middle.
-The pin layers are given in the LEF abstract. The block uses every metal layer up to M9 (M8
-and M9 carry its power mesh only), so no chip wiring can cross it.
+The block has one voltage domain, with the supply nets ``VDD`` and ``VSS``, and is timed at SS
+(0.63 V, 100 C) and FF. Its grid is built as follows.
 
-Clock and reset
----------------
+======  ==============================================================================
+Layer   Supply use
+======  ==============================================================================
+M1, M2  followpins in every row
+M4      the RAMs' supply rails, joined to the M5 straps above them
+M5      straps every 5.4 um, in the tiles and at the top
+M6      the tiles' supply pins (straps every 5.4 um), and straps every 10.8 um at the top
+M7      straps every 10.8 um over the whole die, dropping onto the tiles' M6 pins
+M8, M9  1.6 um straps, ``VDD`` and ``VSS`` alternating every 20 um
+======  ==============================================================================
 
-``clk`` runs at 800 MHz in function and 100 MHz in scan shift, and there is no other clock. The
-block's clock insertion, from the pin to its registers, is planned at about 500 ps (at most
-595 ps); the current tree reaches 735 ps at SS (an estimate before detailed routing). The stream budgets below count from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. The neighbouring blocks' registers should be balanced to that arrival,
-which the Liberty view includes in its port arcs.
+Each rail has a bump at every crossing of its own M8 and M9 straps, so a rail's bumps are 40 um
+apart and the two rails form a checkerboard. Sign-off takes these bumps as the supply sources,
+each as a 16 um pad along its M9 strap (``signoff/nr_engine.power.toml``, written by
+``flow/nr_engine/bumps.py``).
 
-``rst_n`` is active low and may be asynchronous. It is synchronized inside the block, and the
-clock must run while it is low. Hold it low for at least two clock cycles, because a single
-sample can be lost in the synchronizer. The block's reset latency is given in the interface
-specification. Note that ``s_axis_tready`` and ``m_axis_tvalid`` fall two edges after ``rst_n``
-is first sampled low, and that the first west beat after reset can be accepted on the fourth
-edge after ``rst_n`` is first sampled high. With ``test_mode`` high the synchronizer is
-bypassed, and ``rst_n`` must then be driven synchronously to ``clk``.
+=====  =====  ==============================  ==============================
+Rail   Bumps  x (um)                          y (um)
+=====  =====  ==============================  ==============================
+VDD    136    32.16 + 40 i, i = 0 to 16       32.16 + 40 j, j = 0 to 7
+VSS    162    12.16 + 40 i, i = 0 to 17       12.16 + 40 j, j = 0 to 8
+=====  =====  ==============================  ==============================
 
-Stream budgets
---------------
+The IR figures below hold for these points only, so a different bump map at the chip calls for
+the analysis to be run again. Note that the easternmost and northernmost VSS bumps lie about 4.7
+and 4.8 um inside the die edge, where a 16 um pad would reach past it.
+
+Static IR drop, as sign-off reads it with the activity of the bench's sustained workload, is
+1.16% on ``VDD`` and 1.04% on ``VSS`` at the top against its 2% share (run 14), and 0.29%
+(2.1 mV) in the tile against its 1% (run 6). The top's figure is an estimate, since each RAM
+draws an assumed 3 mW. Our own vectorless script reads 6.48% and 7.03% for both levels summed
+against 3% (run 14). It puts 32.1 mW into each tile against the workload's 10.5 mW, so it is
+pessimistic, but it is not closed.
+
+Layers
+------
+
+===========  ==================================================================================
+Layer        Use in the block
+===========  ==================================================================================
+M1           cell pins and followpins
+M2, M3       signals
+M4           signals, clock nets from here up, west and east pins, RAM pins and supply rails
+M5, M6       signals, south pins on M5, supply straps
+M7           signals (the only signal layer over the tiles) and supply straps
+M8, M9       supply mesh and bumps only
+===========  ==================================================================================
+
+The block uses every layer from M1 to M9 and leaves none free for chip wiring. Chip signals must
+be routed around it.
+
+Clock
+-----
+
+``clk`` runs at 800 MHz in function and at 100 MHz in scan shift, and the block has no other
+clock. It enters on M5 at the middle of the south edge. Inside, a trunk along the south strip
+feeds the eight tiles' clock pins, the tool's tree feeds the top's registers, and a spine of
+repeaters feeds the nine RAM clock gates, which are clocked about 60 ps ahead of the registers
+by design. The design specification describes the tree (section Clocks). Run 14 measures it as
+follows, flat over both levels with extracted parasitics. The mean arrival, the port registers
+and the clock slew are sign-off's readings of the top.
+
+=============================================  ==================================  ==========
+Figure                                         Run 14                              Limit
+=============================================  ==================================  ==========
+insertion, ``clk`` pin to the latest register  626.9 ps at SS                      595 ps
+top's flops                                    408.5 to 626.9 ps at SS
+mean arrival at the top's registers            507 ps at SS
+stream (port) registers, furthest from the     123.9 ps at SS, 94.7 at TT, 78.7    62.5 ps
+mean arrival                                   at FF
+skew, all registers and RAM pins               218.3 ps at SS, 147.3 ps at FF      100 ps
+RAM clock pins                                 73.7 ps ahead of the flops' mean
+                                               at SS
+clock slew                                     123.5 ps at TT on 30 pins           60 ps
+=============================================  ==================================  ==========
+
+The stream budgets below count from the mean clock arrival at the block's registers, not from the
+``clk`` pin. The Liberty views are written from the routed database, so their port arcs include
+the block's own insertion, and chip timing with those views sees it. Note that the merger's
+``m_axis`` registers are clocked at 383 ps at SS in run 14, 124 ps before the mean, so the east
+outputs change earlier than the budget assumes, which counts against hold at the aggregation
+block. At run 16's tree stage the port registers lie between 540 and 604 ps at SS (an estimate
+before routing).
+
+Reset and test pins
+-------------------
+
+===================  ===  ===================================================================
+Pin                  Dir  Use
+===================  ===  ===================================================================
+``rst_n``            in   reset, active low, asynchronous to ``clk`` in function
+``test_mode``        in   1 bypasses the reset synchronizer, 0 in function
+``scan_en``          in   1 shifts the scan chains and opens every clock gate, 0 in function
+``scan_in[15:0]``    in   scan chain inputs
+``scan_out[15:0]``   out  scan chain outputs
+``bank_conflict``    out  sticky status flag (see Status pin)
+===================  ===  ===================================================================
+
+In function, ``scan_en`` and ``test_mode`` are held low and ``clk`` runs. Every reset inside is
+synchronous, so the clock must run while ``rst_n`` is low. ``rst_n`` passes a two-stage
+synchronizer and should be held low for at least three rising edges of ``clk``, the shortest
+reset that the bench applies. Counting from the first edge that samples ``rst_n`` low (edge 0),
+``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 2, the top is in reset from edge 3 and
+the tiles from edge 4. Counting from the first edge that samples ``rst_n`` high (edge 0),
+``s_axis_tready`` can rise at edge 3 and the first west beat can be accepted at edge 4. The
+software then sends the control words, the configuration and the data, as the interface
+specification gives them.
+
+In scan shift, ``scan_en`` and ``test_mode`` are high and ``clk`` runs at 100 MHz. ``test_mode``
+bypasses the synchronizer, so ``rst_n`` must then be driven in step with ``clk`` like any other
+input. The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, each through all eight
+tiles and then the top's own flops. They are 2,780 to 2,792 flops long (gate-level scan check of
+run 5, repeated on run 8's placed netlist with the routed tile), so one load takes about 28 us.
+A pattern shifts through all 16 chains of run 14's routed netlist. The chip's scan controller
+connects the chains as it needs.
+
+Port budgets
+------------
 
 Both streams are registered at the block's boundary, and each ``tready`` reaches only a skid
-register. The block is timed with the following external delays, which the neighbouring
-blocks must meet:
+register. The block is timed with the delays below, counted from the mean clock arrival at its
+registers. An input delay is the part of the cycle that the neighbour uses before the pin, and
+an output delay is the part left to the neighbour after it.
 
-=============================================  ==============================  ==============================
-Stream                                         Input delay                     Output delay
-=============================================  ==============================  ==============================
-west (``s_axis_*``, from the line buffer)      560 ps on data, valid, user     500 ps on ``s_axis_tready``
-                                               and last
-east (``m_axis_*``, to the aggregation block)  625 ps on ``m_axis_tready``     500 ps on data, valid, user
-                                                                               and last
-other ports, both modes                        40% of the period               40% of the period
-=============================================  ==============================  ==============================
+==============================================  =====  ===================  ===================
+Ports                                           Mode   Input delay, max     Output delay, max
+==============================================  =====  ===================  ===================
+``s_axis_tdata``, ``_tuser``, ``_tlast``,       func   560 ps
+``_tvalid``
+``s_axis_tready``                               func                        500 ps
+``m_axis_tready``                               func   625 ps
+``m_axis_tdata``, ``_tuser``, ``_tlast``,       func                        500 ps
+``_tvalid``
+``rst_n``, ``scan_en``, ``test_mode``,          func   500 ps (40%)
+``scan_in``
+``scan_out``, ``bank_conflict``                 func                        500 ps (40%)
+every port                                      shift  4 ns (40%)           4 ns (40%)
+==============================================  =====  ===================  ===================
 
-The other ports are timed with a BUFx4 RVT driver and a 5 fF load. A pass takes 1,024 west beats
-and sends 1,144 east beats. At the specification's 2,000 cycles a pass both streams would carry
-a little over half a beat a cycle. The shipped program takes 2,717 cycles a pass (measured by
-the sustained workload), so today they carry about 0.4 beats a cycle. An east stall stops the block's core once
-its queues fill, and a long one then also holds ``s_axis_tready`` low.
+Every minimum delay is 0 ps, so a neighbour's outputs must not change before the block's mean
+clock arrival. Each input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output with
+5 fF of load, and every pin is held to 320 ps of transition. In function ``rst_n`` is bounded by
+one period to the synchronizer's first stage and has no hold requirement. With these budgets the
+top's setup slack is +99.5 ps at SS (run 14, an estimate through the tiles' timing view and the
+RAMs' typical view).
+
+A pass takes 1,024 west data beats and sends 1,144 east beats (143 rows from each tile). The
+bench's sustained workload measures 2,717 cycles a pass (run 14), a pass of eight groups every
+3.4 us, so on average the west stream carries 0.38 data beats a cycle and the east stream 0.42.
+At the specification's 2,000 cycles they would carry 0.51 and 0.57. A program load adds up to
+256 control-word beats and each configuration register one beat. An east stall stops the
+block's core once its output queues fill, and a long one then also holds ``s_axis_tready`` low.
 
 East rows
 ---------
@@ -90,22 +219,124 @@ kind on ``m_axis_tuser[3]`` (1 for a distance row). Rows of one tile arrive in t
 the program pushes them, and ``m_axis_tlast`` marks each tile's last row of a pass. The order
 between tiles depends on back-pressure, so the aggregation block must sort rows by tile, not by
 arrival. With the shipped program a tile sends its 15 distance rows, then rows 0 to 3 of its
-sixteen blocks, then rows 4 to 7 (the specification's section on the filter program).
+sixteen blocks, then rows 4 to 7 (the design specification's section on the filter program).
 
 Status pin
 ----------
 
-``bank_conflict`` is a registered output that is set when two tiles address one scratchpad
-bank in the same cycle, and stays set until reset. A correct program never does this, so the
-pin reports a fault in the control words that software loaded, and the rows of the passes
-since then do not come from the program as written. We suggest that it be wired to an ISP
-status register or interrupt. It has no timing relation to the streams and falls under the
-budget for other ports.
+``bank_conflict`` is a registered output that rises when two tiles reach one scratchpad bank on
+the same edge, and stays high until reset. A correct program never does this, so the pin reports
+a fault in the control words that software loaded, and the rows of the passes since then do not
+come from the program as written. We suggest that it be wired to an ISP status register or
+interrupt. It has no timing relation to the streams and falls under the budget for other ports.
 
-Scan
-----
+Power
+-----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz
-with ``scan_en`` and ``test_mode`` high. All clock gates open while ``scan_en`` is high. A chain
-is about 2,900 flip-flops long (plan estimate), and the chip's scan controller connects the
-chains as it needs.
+Sign-off's power check reads 152.4 mW for the top on the bench's sustained workload at 800 MHz,
+from the final netlist with its parasitics (run 14). The tile alone reads 10.5 mW on the same
+workload (runs 6 and 12). The top's figure is an estimate, since each RAM enters at the 3 mW
+that the specification's limits give it, and the run records do not split it by level. The
+tile's record notes that its figure has no glitch power.
+
+Views and how to build them
+---------------------------
+
+``make handoff`` collects the views of both levels in ``build/handoff/nr_engine/`` and
+``build/handoff/nr_tile/``. It needs the routed databases of both levels and builds them first
+if they are missing (``make nr_engine-final``, which takes the tile and then the top to GDS).
+From an empty build folder that is several hours: the tile took 1 h 54 min (run 12), and the
+top took 58 minutes to its tree, 47 minutes of global routing and 1 h 48 min of detailed routing
+on 12 threads (run 14). The chip team places ``nr_engine``, and the tile's views come along so
+that the top can be rebuilt and timed flat.
+
+===============  =============================  ==========================  ==============================
+View             ``nr_engine``                  ``nr_tile``                 How it is made
+===============  =============================  ==========================  ==============================
+GDS              ``6_final.gds``                ``6_final.gds``             the flow's last stage, the
+                                                                            tile's GDS merged into the top
+LEF              ``nr_engine.lef``              ``nr_tile.lef``             written from the routed
+                                                                            database
+Liberty, SS      ``nr_engine_slow.lib``         ``nr_tile_slow.lib``        written from the routed
+and FF           ``nr_engine_fast.lib``         ``nr_tile_fast.lib``        database, one corner a
+                                                                            session, from an SDC without
+                                                                            ``set_driving_cell``
+netlist          ``6_final.v``, the tiles as    ``6_final.v``               the flow's last stage
+                 ``nr_tile`` instances
+SPEF             ``6_final.spef``               ``6_final.spef``            the flow's one extraction
+                                                                            with the platform's rules
+SDC              ``6_final.sdc``                ``6_final.sdc``             the constraints that the flow
+                                                                            wrote
+tile pin order                                  ``pin_order.tcl``           side, layer and slot of every
+                                                                            tile pin, written by
+                                                                            ``flow/nr_tile/pin_order.py``
+===============  =============================  ==========================  ==============================
+
+Three of these differ from what chip timing needs, and are open:
+
+* The SPEF is one extraction of each level, with the platform's rules, and it serves both
+  corners, in our flat checks as well. No SPEF is written for SS and FF apart.
+* The SDC that the flow writes times at the ``func`` period with ``scan_en`` and ``test_mode``
+  left free, which is neither mode. Run 14's copy also holds the stray ``set_max_delay`` from
+  ``rst_n``, which the flow drops since commit 70d67ff (not yet in a routed run). The ``func`` and
+  ``shift`` constraints are ``flow/nr_engine/constraints.sdc`` and ``flow/nr_tile/constraints.sdc``,
+  read with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. They take the mean clock arrival, from
+  which the port budgets count, from the sign-off installation's ``sdc.tcl``, so a chip tool
+  needs that file or the arrival above in its place.
+* No run record covers ``make handoff`` on run 14's database, so the top's LEF and Liberty have
+  not been written from it on record, and sign-off does not judge a Liberty view against its
+  layout.
+
+The RAM (``fakeram_256x128``) is the platform's abstract. The platform ships no layout for it, so
+its nine cells are empty in the top's GDS, and its timing view is typical only, derated by 10%
+for both corners. A memory that is to be built in these nine places needs views of its own, and
+every figure that rests on the RAMs must then be read again.
+
+Open items
+----------
+
+=====================================  ==================================================================
+Item                                   State
+=====================================  ==================================================================
+throughput                             2,717 cycles a pass against 2,000 (run 14). The register file's
+                                       single write port bounds the loops and the first pixel row is
+                                       final late. The cube-order program in the model reaches 2,434,
+                                       and a change of structure is studied there.
+hold into the control store            -40.3 ps at FF, -30.4 ps at TT and -11.3 ps at SS, 116 of 17,384
+                                       endpoints at FF, all into the control store's write data (run
+                                       14, an estimate on the RAM's typical view)
+hold into the tiles' feeder inputs,    -26.3 ps at SS, 42 endpoints into tile 4, which the tile's timing
+flat                                   view reads about 25 ps better (run 14)
+slew                                   453 pins over 320 ps at SS, worst 411 ps at
+                                       ``column[1].tile/fd_rdata[67]`` (run 14). Run 14 was routed
+                                       without the second design repair, which run 16 has.
+port-register skew                     123.9 ps at SS against 62.5 (136 of 417 port registers, run 14)
+clock slew                             123.5 ps at TT against 60 on 30 pins (run 14)
+clock insertion and skew, flat         626.9 ps against 595 and 218.3 ps against 100 at SS (run 14)
+IR drop, own vectorless script         6.48% and 7.03% summed against 3% (run 14), while sign-off's
+                                       reading passes
+run 16                                 at its tree stage the top's flops spread over 79 ps and the port
+                                       registers lie at 540 to 604 ps. Its global route has overflow 0,
+                                       and repair there ends at hold +15.0 ps with setup met (+1.5 ps),
+                                       all estimates. It has not been routed or signed off, and the
+                                       tile trunk's 155 um wires still have no repeater.
+ECO stage                              ``make nr_engine-eco`` broke down in its detailed route (run 11)
+                                       and is not part of ``nr_engine-final``
+stray ``rst_n`` bound                  in run 14's written SDC, removed at commit 70d67ff and not yet in
+                                       a routed run. Sign-off reads the committed SDC and never saw it.
+hand-off views                         no SPEF for each corner, the flow's SDC in place of ``func`` and
+                                       ``shift``, no recorded ``make handoff`` of run 14 (see Views)
+RAM                                    typical-only timing view and no layout (see Views)
+scan capture                           no mode of its own in the constraints, and the gate-level scan
+                                       check shifts only (run 5 record)
+LVS and DRC                            sign-off's LVS traces the GDS's metal to the cells' pins without
+                                       device extraction, since the kit has no LVS deck (noted in run
+                                       6). The top's DRC passes with 183,537 markers in rules that stock
+                                       blocks also break (run 14), and the tile's DRC ran on 36 of its
+                                       98 windows (run 6).
+tile                                   the flow's own report reads three hold misses of at most -2.75 ps
+                                       on ``fd_rdata`` at FF, which sign-off does not see (runs 6 and
+                                       12). Two mutants of the tile's draw survive and need better tests.
+top's detailed route                   1 h 48 min on 12 threads (run 14), most of it above the middle
+                                       channel, where the placer gathers the feeder and bank-port logic
+=====================================  ==================================================================

@@ -59,28 +59,36 @@ One pass filters eight groups, one per tile, and takes 1,024 data beats. Tile ``
 group ``k`` in bank ``k``. The groups are interleaved row by row: beat ``j`` of a pass goes to
 bank ``j mod 8``, row ``j div 8`` of that bank's next half. Row ``8*b + r`` of a group is
 row ``r`` of block ``b`` (block 0 is the reference block). A data beat counter counts the
-beats of the pass across packets, so a pass may be sent as one packet or as several, and
-``tlast`` has no meaning for data. Once all 1,024 beats of a pass are accepted, the next
-data beat waits until that pass has started.
+beats of the pass across packets, so a pass may be sent as one packet or as several.
+``s_axis_tlast`` on a data beat ends the packet, and the beat after it starts a new packet
+whose kind is read from its ``s_axis_tuser``, but the pass count does not see it. Once all
+1,024 beats of a pass have gone to their staging rows, the next data beat waits in the
+decoder until that pass has started.
 
 Control words
 ~~~~~~~~~~~~~
 
-Beat ``n`` of a control-word packet is written to control store address ``n mod 256``.
+Beat ``n`` of a control-word packet is written to control store address ``n mod 256``, so
+a packet of more than 256 words overwrites its own first words, the later word winning.
 The words are written into the store only while the sequencer is idle. A control-word
-packet therefore waits, with ``s_axis_tready`` low, while a pass runs, and also while
-all 1,024 beats of the next pass have been accepted but that pass has not started, so the
-loaded groups run on the program that came before them in the stream. Once the first
-beat of a control-word packet is accepted, no pass starts until its last word is written.
+packet therefore waits while a pass runs, and also while all 1,024 beats of the next pass
+have gone to their staging rows but that pass has not started, so the loaded groups run on
+the program that came before them in the stream. From the edge that writes its first word
+until its last word is written, no pass starts. A beat of the packet that is only held in
+the decoder does not stop a loaded pass from starting: that pass starts, and the packet
+then waits until it has ended. Because the store is written only while no pass runs or
+waits, a write and a read of the store never meet.
 
 Configuration
 ~~~~~~~~~~~~~
 
 Each beat writes one pending register: ``tdata[7:0]`` is the register number and
 ``tdata[31:16]`` the value. The pending registers are copied into the active ones when a
-pass starts, so a pass uses the values that were written before its start. A
-configuration packet that follows the last data beat of a pass waits, with
-``s_axis_tready`` low, until that pass has started, so it applies to the pass after it.
+pass starts, so a pass uses the values that were written before its start. Values sent
+between the data beats of a pass therefore apply to that pass. A configuration packet that
+follows the last data beat of a pass waits until that pass has started, so it applies to the
+pass after it, and a register write never falls on the edge of a pass start. Two writes to
+one register act in stream order.
 
 ========  ========  =====  ==========================================
 Number    Name      Bits   Use
@@ -96,9 +104,15 @@ Writes to other numbers are accepted and have no effect. Reset clears every regi
 Flow control of the west stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axis_tready`` is a register. It can be low for any of the reasons above, while the
-target bank's staging row is still full, and during reset. No beat is ever dropped once
-accepted, except by a reset.
+``s_axis_tready`` is a register. Behind it the decoder holds two beats: a head register,
+whose beat goes to its target, and a skid register. A beat that has to wait stays in the
+head register. ``s_axis_tready`` stays high until one more beat has been taken into the skid
+register, and falls on the edge that takes it. It rises again on the edge that passes the
+head beat on. A beat waits for any of the reasons above, and a data beat also while the
+staging row of its bank is still full. Staging rows and control words are written only on
+edges where the core runs, so a long stall of the east stream also holds the west stream
+(see Output queues and the result chain). ``s_axis_tready`` is low during reset. No beat is
+ever dropped once accepted, except by a reset.
 
 East stream
 -----------
@@ -112,8 +126,11 @@ a tile's queue head takes the first empty slot of the result chain that passes i
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is
 high and ``m_axis_tready`` low.
 
-A row pushed by tile 0 reaches ``m_axis_tdata`` at most 10 cycles after it enters tile
-0's result register, when ``m_axis_tready`` is high and the chain is free.
+A row that tile ``k`` pushes at the end of cycle ``t`` enters the tile's result-chain register
+at the end of ``t+1`` at the earliest, and then moves one tile a cycle. A row that enters
+tile 0's chain register on edge 0 is on ``m_axis_tdata``, with ``m_axis_tvalid`` high, from
+edge 9 on, when the chain keeps moving and the merger holds no earlier row (edge ``9 - k``
+for a row that enters tile ``k``'s register on edge 0). The specification's limit is 10.
 
 Control words
 -------------
@@ -211,7 +228,8 @@ running cycles of that tile.
 Field                          Effect
 =============================  ===============================================================
 register write                 the register is written at the end of cycle ``t``, and word
-                               ``w+1`` reads the new value
+                               ``w+1`` reads the new value, while a read by word ``w``
+                               itself returns the old one
 push                           the source value enters the output queue at the end of ``t``
 FMA                            the result register changes at the end of cycle ``t+4``, so
                                word ``w+5`` and later read it through source FMA
@@ -229,6 +247,7 @@ until the next result arrives. Operand fetch therefore takes four cycles from th
 read (end of ``t+2``) to the lane input register (end of ``t+6``).
 
 A read by word ``w+1`` of a row written by word ``w`` of the same tile returns the new data.
+The bank edge of an access, for ordering between tiles, is given under Banks and feeders.
 
 FMA
 ~~~
@@ -243,7 +262,7 @@ rounding, round to nearest, ties to even.
 #. A NaN operand, infinity times zero, or infinities of opposite signs in the sum give the
    canonical NaN 0x7E00.
 #. Otherwise an infinite product gives infinity with the product sign, and an infinite
-   addend gives itself.
+   addend gives infinity with the addend sign.
 #. Otherwise the exact sum is rounded once to 11 significant bits, with an unbounded
    exponent range.
 #. With a zero product, a non-zero addend is the result. Two zeros give -0 when both are
@@ -296,21 +315,34 @@ Each bank holds 256 rows: the current group of its tile in one half and the next
 the other. A half is rows 0 to 127 or 128 to 255. After reset the current half is rows 0 to
 127 and data is written to rows 128 to 255.
 
-A bank serves at most one access a cycle. When several feeders address one bank in one
-cycle, the lowest tile number wins, the other accesses are dropped, and ``bank_conflict``
-is set until reset. A dropped read delivers the bank read register as it stands: the row
-that the winner read, or, if the winner wrote, the row of that bank's last read. A dropped
-write changes nothing. The stream writer takes only cycles in which no feeder addresses
-the bank.
+A feeder access of a word that a tile executes in cycle ``t`` reaches its bank at the end
+of ``t+2``, its bank edge. Accesses to one bank act in the order of their bank edges,
+whichever tiles made them, so a read returns the row as written by every access whose bank
+edge came earlier. Since tile ``k`` runs ``k`` cycles behind tile 0, word ``w`` of tile
+``k`` and word ``w + 1`` of tile ``k - 1`` reach the bank on the same edge.
+
+A bank serves at most one access a bank edge. When several feeders reach one bank on the
+same edge, the lowest tile number wins and the other accesses are dropped. ``bank_conflict``
+then rises at the end of ``t+1`` and stays high until reset. A dropped read still returns a
+row at the end of ``t+5``, namely the bank read register as it stands: the row that the
+winner read, or, if the winner wrote, the row of that bank's last read. A dropped write
+changes nothing.
+
+The stream writer takes only bank edges that no feeder access reaches. A program that
+touches the other half of a bank (``fd_other_half`` = 1) while the next pass is loading
+therefore meets the writer's rows in an order that depends on the timing of the west
+stream. That order is not specified.
 
 Output queues and the result chain
 ----------------------------------
 
 Each tile has an eight-row output queue. When no row from the west fills the tile's
-result-chain slot, the queue head takes it. A tile whose queue is nearly full stops every
-core register of the engine (sequencer, tiles, feeders, banks) until it has room, so no row
-is lost and every latency above is kept. When the east stream stalls, the result chain
-stops too, and the queues fill.
+result-chain slot, the queue head takes it, so a row from the west always keeps its slot. A
+tile whose queue holds five rows or more stops every core register of the engine
+(sequencer, control store, tiles, feeders, banks) until it has room. Up to three more pushes
+can land after the count of five, so no push finds a queue full (a push into a full queue
+would be dropped), no row is lost and every latency above is kept in running cycles. When
+the east stream stalls, the result chain stops too, and the queues fill.
 
 Reset
 -----
@@ -318,19 +350,22 @@ Reset
 ``rst_n`` passes a two-stage synchronizer, bypassed when ``test_mode`` is high. Counting
 edges from the first edge that samples ``rst_n`` low (edge 0), ``s_axis_tready`` and
 ``m_axis_tvalid`` are low from edge 2 on, and the rest of the top is in reset from edge 3
-on and the tiles from edge 4 on. A reset discards every beat that the engine holds, the one accepted on edge 2 included. After
-the first edge that samples ``rst_n`` high (edge 0), ``s_axis_tready`` can rise at edge 3,
-and a beat can be accepted from edge 4 on. The stream logic and the top leave reset at
-edge 3, and the tiles at edge 4.
+on and the tiles from edge 4 on. A reset discards every beat that the engine holds, the
+one accepted on edge 2 included. After the first edge that samples ``rst_n`` high (edge 0),
+``s_axis_tready`` can rise at edge 3, and a beat can be accepted from edge 4 on. The stream
+logic and the top leave reset at edge 3, and the tiles at edge 4. With ``test_mode`` high
+every one of these edges comes two edges earlier (the handshake registers are in reset from
+edge 0, for example).
 
 While reset is asserted the clock gates of the core and of the result chain are held
 open, so that every register is reset even when the engine was stopped by back-pressure.
 Reset clears the sequencer, the pointers, the loop counters, the active and pending
 registers, the staging rows, the queues, the result chain, the merger and
 ``bank_conflict``, and sets each tile's FMA and CMP result rows to +0. It does not clear the
-banks, the control store or the register files.
+banks, the control store, the register files or the feeder input registers, so source FEED
+is undefined until the tile's first feeder read after reset.
 
-``m_axis_tuser`` and ``m_axis_tlast`` are 0 from edge 3 on and then change only when a row
+``m_axis_tuser`` and ``m_axis_tlast`` are 0 from edge 2 on and then change only when a row
 is presented, so they are never unknown. ``m_axis_tdata`` is undefined until the first row.
 Inside the engine the same holds for each tile's feeder request fields and result-chain
 tag, which are 0 after reset, while the data fields beside them are not reset.

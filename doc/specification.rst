@@ -5,19 +5,23 @@ Design
 ------
 
 Floydada-NR is the FP16 denoising engine of one camera pipe in the ISP. It takes groups of
-sixteen 8x8 blocks from the line buffer on a 128-bit AXI4-Stream at its west edge, computes
-the distance of each block to the group's reference block, runs the 3D Haar transform, hard
-threshold and inverse transform of the group, and sends the filtered rows and the distance
-rows east to the aggregation block on a second 128-bit stream. Eight identical tiles do the
+sixteen 8x8 blocks from the line buffer on a 128-bit AXI4-Stream at its west edge, computes the
+distance of each block to the group's reference block, runs the 3D Haar transform, hard
+threshold and inverse transform of the group, and sends the filtered rows and the distance rows
+east to the aggregation block on a second 128-bit stream. Eight identical tiles do the
 arithmetic. Each tile works on its own group in its own scratchpad bank, and all eight run one
 statically scheduled program of 128-bit control words that the top's sequencer issues one a
-cycle. The engine is built on ASAP7 at 800 MHz (1,250 ps at SS, 0.63 V, 100 C) and finishes
-eight groups every 2,000 cycles. The ports, the control word, the arithmetic and the registers
-that software sees are given in the interface specification (Floydada-NR interface). This
-document is the plan that we build from.
+cycle. The engine is built on ASAP7 at 800 MHz (1,250 ps at SS, 0.63 V, 100 C) and must finish
+eight groups every 2,000 cycles (the shipped program takes 2,717, see Throughput). The ports,
+the control word, the arithmetic and the registers that software sees are given in the
+interface specification (Floydada-NR interface). This document is the plan that we build from.
 
 Figures marked "(plan)" are plan estimates. Where a run has measured a figure, the text gives
-the measured value beside it and names the run record in ``runs/``.
+the measured value beside it and names the run by its number in the project's run table. Tile
+figures come from runs 6 and 12 (the tile built twice, with equal figures), top figures from
+run 14 (routed, with a whole sign-off run), and a few from run 16, which reached global
+routing only. A figure that rests on the SRAMs' typical-only timing view, on the tile's
+timing abstract or on a parasitic estimate before extraction is marked as an estimate.
 
 Levels and names
 ----------------
@@ -43,8 +47,9 @@ There is one clock domain. The SDC must create the clock as ``clk`` in both mode
 modes ``func`` and ``shift``, because the sign-off limits are written against these names.
 
 The interface fixes a row at eight FP16 values. With ``LANES`` below 8 a tile would need two
-issues for each row, and that mapping is not defined yet. We hold ``LANES`` at 8 until trial
-synthesis reports the tile's area.
+issues for each row, and that mapping is not defined. The first synthesis (run 1) reported the
+tile's area, and ``LANES`` stays at 8, because the program already misses the cycle limit at
+eight lanes and four would double the miss.
 
 Units
 -----
@@ -81,19 +86,22 @@ engine  total                         eight tiles and the top                   
 The top's units add up to 16,500 with the lower feeder figure. A count of the feeders' bus
 registers, 8:1 selects and staging rows gives 24,000 to 30,000, and the planned 16,000 is
 probably low. The first synthesis counted 26,505 cells for the top, or 22,985 without
-buffers and ties (run 2 in ``runs/``), most of it the two crossbars between feeders and banks
-(about 10,000 cells) and 6,489 flops. The planned size of the top is therefore about 27,000
-cells, and the engine about 8 x 35,651 + 26,505 = 311,700 cells before repair, with no
-function cut and nothing added to reach a size.
+buffers and ties (run 2), most of it the two crossbars between feeders and banks (about
+10,000 cells) and 6,489 flops. The planned size of the top is therefore about 27,000 cells,
+with no function cut and nothing added to reach a size. On the frozen RTL, synthesis gives
+35,930 cells for the tile (run 6) and 26,626 for the top (run 14), so the engine comes to
+8 x 35,930 + 26,626 = 314,066 cells before repair. After routing the tile holds 38,557 cells
+in 5,485 um² (run 6) and the top 40,173 cells in 6,831 um² (run 14), macros not counted.
 
-Memories are nine ``fakeram_256x128`` macros of the ASAP7 platform (16.72 x 84 um, every pin
-on the west edge on M4, typical timing view only): eight scratchpad banks and the control
-store. Each macro sits behind one wrapper module. The kit's Verilog model ORs a write into the
-old word and drives X after an edge with ``ce_in`` low, which would not match the reference
-model for in-place transforms. We therefore write our own behavioural model (a write
-overwrites, a read during a write returns the old data, an edge without enable gives X) and name
-it as the macro's model. Apart from the register files, the output queues, the staging rows and
-the merger FIFO, no memory is built from flip-flops.
+Memories are nine ``fakeram_256x128`` macros of the ASAP7 platform (16.72 x 84 um, every pin on
+the west edge on M4, typical timing view only): eight scratchpad banks and the control store.
+Each macro sits behind one wrapper module. The kit's Verilog model ORs a write into the old
+word and drives X after an edge with ``ce_in`` low, which would not match the reference model
+for in-place transforms. We therefore write our own behavioural model (a write overwrites, a
+read during a write returns the old data, an edge without enable gives X) and name it as the
+macro's model. The platform ships no layout for the macro, so its cell is empty in the top's
+GDS. Apart from the register files, the output queues, the staging rows and the merger FIFO, no
+memory is built from flip-flops.
 
 Data flow
 ---------
@@ -318,17 +326,18 @@ remaining work. If the program instead pushed only after the inverse across the 
 1,168 issues in), the pass would take about 1,168 + 1,024 = 2,192 cycles. The margin of about 20
 cycles is the main schedule risk, and the sustained workload is the run that decides it.
 
-The first programs measure well above this plan (bench record in ``runs/``). The current one
-issues 1,579 FMA operations and 1,367 feeder accesses a group in 2,692 cycles of words and
-drain, and the sustained workload measures 2,717 cycles a pass, so the limit of 2,000 is
-missed by 36%. Two causes were found. The register file has one write port, and every lane
-exchange and every row that waits for its partner needs a register write, so the loops run
-at 1.1 to 1.4 register writes per FMA issue and their initiation intervals follow the write
-port, not the FMA. And with the across-block inverse as the last step, the first pixel row is
-final only after about 1,088 FMA issues, which with 992 cycles of port time gives about
-2,100 cycles even for a perfect schedule.
+The programs measure well above this plan. The first took 3,576 cycles a pass (bench on commit
+18ef7fa). The current one issues 1,579 FMA operations and 1,367 feeder accesses a group in
+2,692 cycles of words and drain, and the sustained workload measures 2,717 cycles a pass
+(recorded by the whole sign-off run of run 14), so the limit of 2,000 is missed by 36%. Two
+causes were found. The register file has one write port, and every lane exchange and every row
+that waits for its partner needs a register write, so the loops run at 1.1 to 1.4 register
+writes per FMA issue and their initiation intervals follow the write port, not the FMA. And
+with the across-block inverse as the last step, the first pixel row is final only after about
+1,088 FMA issues, which with 992 cycles of port time gives about 2,100 cycles even for a
+perfect schedule.
 
-A second program in the model (record ``runs/cube_order.rst``) filters the group as four
+A second program in the model (the cube-order study, commit d86b0aa) filters the group as four
 independent cubes of 32 rows, which keeps the push order and brings the first pixel row
 forward from cycle 1,606 to 739. It takes 2,434 cycles a pass with the one write port, and
 2,357 with a second one. Its loops are bounded by ports, not by the FMA: the push loop needs
@@ -336,7 +345,9 @@ forward from cycle 1,606 to 739. It takes 2,434 cycles a pass with the one write
 words for every 16 feeder accesses. These bounds alone come to about 2,014 cycles, so neither
 the transform order nor a second write port reaches 2,000 with this structure. Fusing the
 across-block forward and inverse into one loop and parking some rows would bound it near 1,970
-(a counting estimate), but that program does not fit the 256-word control store.
+(a counting estimate), but that program does not fit the 256-word control store. The
+throughput limit therefore stays open at 2,717 cycles a pass, and a change of structure is
+being studied in the model.
 
 Clocks
 ------
@@ -352,7 +363,8 @@ clock tree synthesis:
 The top branch is delayed to match the tile's own tree. All registers of the engine, in the
 tiles and at the top, then share one arrival.
 
-As built, the tree has four parts.
+As built, the tree has the parts below. The two items marked "run 16" came after run 14, so
+run 14 was routed without them.
 
 * The tile's own tree is made by the flow's clock tree builder from the tile's ``clk`` pin,
   with BUFx12 buffers and the clock wires estimated on M5 (19 ohm/um, where the platform
@@ -364,7 +376,9 @@ As built, the tree has four parts.
 * The top's registers get the builder's tree, with the tiles' clock pins taken off the net
   first (``flow/nr_engine/pre_cts.tcl``). The run gate is cut into eight copies, each for an
   eighth of its 2,650 flops from west to east, and the RAM clock gates are ICGx4, since an
-  ICGx1 took 204 ps to drive a RAM's clock pin.
+  ICGx1 took 204 ps to drive a RAM's clock pin. A leaf drives at most 16 sinks within 25 um
+  (run 16). The builder's own choice of up to 30 sinks in 50 um gave leaves beside the
+  RAMs' pin edges 123.5 ps of clock slew at TT in run 14.
 * Delay buffers then go in at the root of whichever side is early, until the tiles' flops
   (trunk plus the tile's own tree) and the top's flops meet at SS.
 * The merger's part of the builder's tree is cut where it enters the merger's column, east of
@@ -372,39 +386,72 @@ As built, the tree has four parts.
   (``flow/nr_engine/merger_clock.tcl``). Delay buffers at the line's root bring the merger's
   flops to the other top flops' mean. The builder had fed the column over a 340 um wire,
   which clocked the merger's stream registers about 90 ps late once routed.
+* Every group of the top's flops on one driver that arrives more than 20 ps before the mean
+  of the top's flops gets a leaf buffer of its own, with delay buffers ahead of it until it
+  is within 20 ps of that mean (``flow/nr_engine/leaf_balance.tcl``, run 16). The tiles'
+  side is then delayed again to meet the top's new mean.
 * The nine RAM clock gates hang on a spine of their own (``flow/nr_engine/ram_clock.tcl``):
   a repeater line north through the middle channel from the root of the top's tree, and from
   its end a repeater line to each gate. Delay buffers, first common and then on each gate's
-  line, bring every RAM's clock pin to between 50 and 80 ps ahead of the top's flops.
+  line, bring every RAM's clock pin to between 50 and 80 ps ahead of the top's flops at SS.
+  From run 16 no delay goes in where a RAM's lead at FF would fall under 62 ps.
 * Any register or clock gate left more than 100 um from its driver after the tree stage's
   repair gets a repeater line of its own, since sign-off allows 60 ps of clock slew at TT.
 
 The repeater lines use BUFx12 at most 70 um apart, and each stands where the script puts it
 before legalization.
 
-Measured so far (records ``runs/tile_routed.rst`` and ``runs/engine_routed.rst``, run 8), the
-tile's own tree reaches its flops at 279 ps at SS with 41 ps of skew, against the plan's 200
-and 30. Flat over both levels with the extracted parasitics of both, the tiles' flops sit at
-499 to 544 ps and the top's at 432 to 632 ps, so insertion (632 ps) and skew (200 ps among
-flops) miss their limits, and the RAM pins lead the registers' mean by 69 ps. The builder's
-tree for the top is the cause: it balances 43 gated branches spread over the whole die by
-padding the shallow ones, and it feeds the merger's column over a 340 um wire. A trial of
-our own roots for each place (run 10, ``runs/engine_clock_tree.rst``) put the band's gates
-too deep. The merger's line and the RAM spine came after run 8 and are measured in runs 13 and 14.
-The builder's tree for the rest of the top's registers is still deeper than the plan's
-300 ps (about 575 ps at SS on the tree stage's estimate, which includes about 110 ps of
-delay buffers that the builder adds to balance its gated and ungated branches).
+The tile's own tree reaches its flops at 279 ps at SS with 41 ps of skew (sign-off, runs 6
+and 12), against the plan's 200 and 30. Its flops' mean arrival is 273.4 ps at SS and 163.4 ps
+at FF (run 6), and these are the figures that the top's build takes from the tile.
 
-=======================================  =====================  ==================================
-Item                                     Specification's limit  Plan
-=======================================  =====================  ==================================
-insertion, ``clk`` pin to any register   595 ps                 about 500 ps (300 at the top and
-                                                                200 in the tile)
-tile's own tree                                                 about 200 ps, 30 ps skew
-skew among all registers, tiles and top  100 ps                 40 ps (500 ps, plus or minus 20)
-SRAM clock pins                                                 about 440 ps, 60 ps early
-skew with the SRAM clock pins included   100 ps                 about 90 ps (430 to 520 ps)
-=======================================  =====================  ==================================
+At the top, run 14 is the latest routed tree. Its figures are flat over both levels with the
+extracted parasitics of both, except the port registers, which are sign-off's reading of the
+top, and those of the tree stage, which are estimates on placement parasitics. Run 16 has the two changes marked above and had reached global routing
+when these figures were written.
+
+==========================================  ====================  =====================  =====================
+Figure at SS                                Run 14, routed        Run 14, tree stage     Run 16, tree stage
+                                                                  (estimate)             (estimate)
+==========================================  ====================  =====================  =====================
+insertion, ``clk`` pin to latest register   626.9 ps              not read               not read
+top's flops                                 408.5 to 626.9 ps     453 to 631 ps          536 to 615 ps
+top's port registers                        merger's ``m_axis``   453 to 623 ps          540 to 604 ps
+                                            registers at 383 ps,
+                                            mean of the top's
+                                            registers 507 ps
+tiles' clock pins                           264 to 310 ps         not read               not read
+flops within one tile                       44.5 ps               not read               not read
+skew, all registers and RAM pins            218.3 ps (147.3 ps    not read               not read
+                                            at FF)
+RAM clock pins                              73.7 ps ahead of the  57.9 to 77.3 ps ahead  not read
+                                            flops' mean
+==========================================  ====================  =====================  =====================
+
+Insertion and skew miss their limits. The latest flops are the decoder's, behind six delay
+buffers that the builder put into its tree of the free registers, and the builder balances
+its gated branches against the free ones only coarsely, which left the top's flops spread
+over 178 ps at the tree stage and the merger's stream registers 124 ps before the mean once
+routed. The tiles' trunk has no repeater on its 155 um top-level wires, and once routed it
+puts the tiles' clock pins 46 ps apart. Run 16's group balancing narrows the top's flops to
+79 ps at its tree stage. Whether that holds once routed, and the trunk's wires, are open.
+Earlier attempts are in the run table: the builder's tree alone gave 632 ps of insertion and
+200 ps of skew among flops in run 8, and a trial with a root of our own for each place put
+the feeder band's gates too deep (run 10).
+
+=======================================  =====================  ==========================  ==============================
+Item                                     Specification's limit  Plan                        Measured at SS
+=======================================  =====================  ==========================  ==============================
+insertion, ``clk`` pin to any register   595 ps                 about 500 ps (300 at the    626.9 ps (run 14)
+                                                                top and 200 in the tile)
+tile's own tree                                                 about 200 ps, 30 ps skew    279 ps, 41 ps skew (run 6)
+skew among all registers, tiles and top  100 ps                 40 ps (500 ps, plus or      about 218 ps, the top's flops
+                                                                minus 20)                   408.5 to 626.9 ps (run 14)
+SRAM clock pins                                                 about 440 ps, 60 ps early   73.7 ps ahead of the flops'
+                                                                                            mean (run 14)
+skew with the SRAM clock pins included   100 ps                 about 90 ps (430 to 520     218.3 ps, 147.3 ps at FF
+                                                                ps)                         (run 14)
+=======================================  =====================  ==========================  ==============================
 
 The macros' view gives 50 ps of setup and hold on each of their 138 inputs and 218 ps from clock
 to output. It is a typical view only, and these figures are estimates. With the SRAM clocks at
@@ -416,6 +463,16 @@ ps, which leaves 17 ps. At the edges of the two arrival windows, the few picosec
 come from the route out of the bank's logic column or one buffer. The cost is 60 ps of setup on
 the request and write paths into the macros, which have about 300 ps to spare (plan), and the
 read path from E0 to E1 gains the same 60 ps.
+
+As measured, hold buffers take 5.8% of the top's cell area (run 14) and 5.2% of the tile's
+(run 6). The lead holds at SS but shrinks at FF where a RAM's clock line has more wire than
+the builder's tree. For the control store it falls to about 8 ps at FF once routed, and its
+write data comes from a leaf that the builder clocked 70 ps before the decoder's mean, so
+hold into the control store misses by 40.3 ps at FF and 11.3 ps at SS (116 endpoints, run 14,
+estimates on the RAM's typical view). The global route's estimate had put that leaf 70 ps
+later than routed, so hold repair there read +27.6 ps on the same path. Run 16 keeps 40 ps of
+hold uncertainty at the nine RAM and eight tile clock pins during its repair on the global
+route and ends at +15.0 ps on that estimate. It has not been routed.
 
 Reset
 -----
@@ -458,8 +515,14 @@ the east end of the 16 chains before its ``scan_out`` pins. The clock gates are 
 behind a wrapper with SE on ``scan_en``, which opens all gated clocks during shift. Scan flops
 are swapped in and stitched by our own odb script, because ``scan_replace`` fails on ASAP7.
 
-We expect about 5,000 flip-flops a tile and 6,000 at the top, about 46,000 in all (plan). A
-chain is then about 2,900 flip-flops long, and one load takes about 29 us at 100 MHz.
+We expected about 5,000 flip-flops a tile and 6,000 at the top, about 46,000 in all, and
+chains of about 2,900 (plan). Synthesis gives 4,760 flops a tile (run 1) and 6,489 at the top
+(run 2). The tile's chains hold 297 or 298 flops (runs 1 and 6), and the top's chains 2,780
+to 2,792, with 404 to 408 of the top's own flops on each (gate-level scan check of run 5, and
+again on run 8's placed netlist with the routed tile). One load takes about 28 us at 100 MHz.
+A pattern shifts through all 16 chains of the routed tile (run 6) and of the routed top with
+its tiles (run 14). Capture has no mode of its own in the constraints, and the gate-level
+scan check shifts only.
 
 Floorplan
 ---------
@@ -483,9 +546,11 @@ height 2W, 430 rows of 0.27 um          about 116 um
 ======================================  ===============
 
 When synthesis gives the cell area ``A``, the width becomes ``sqrt(A / (2 x 0.58))`` and the
-height twice that, snapped to the row. The first synthesis gave 35,651 cells and 4,727 um², and the swap to
-scan flip-flops adds 347 um², so the tile is 67.5 x 135 um at 58.5% (run 1 in ``runs/``).
-The FMA lanes took about 2,400 cells each rather than the planned 1,750.
+height twice that, snapped to the row. The first synthesis gave 35,651 cells and 4,727 um², and
+the swap to scan flip-flops adds 347 um², so the tile came to 67.5 x 135 um at 58.5% (run 1).
+The FMA lanes took about 2,400 cells each rather than the planned 1,750. The reset fix of the
+frozen RTL added a few flops, and the routed tile is 68.04 x 136.08 um (runs 6 and 12), a die
+of 9,258.9 um² against the 9,300 um² set at the RTL freeze.
 
 The lanes are horizontal slices stacked north to south, so each lane's result-chain bits run
 straight from the west pins to the east pins. Control decode sits near the west edge, the
@@ -513,10 +578,13 @@ Ports                                                                   Dir  Wid
 ======================================================================  ===  ==========  =====  =====
 
 Each east pin sits at the offset and layer of its west pin, and each channel net is then a
-straight M4 run. The west edge carries 279 pins on 116 um (one every 0.42 um, about nine M4
-tracks), and the north edge 270 pins on 58 um (one every 0.21 um, about four M5 tracks).
-``tile_id`` is tied at the top. The tile's supply pins are its M6 straps. The pin order file
-that the floorplan script writes is delivered with the tile.
+straight M4 run. On the routed tile all 279 west and east pairs match in offset and layer
+(runs 6 and 14). The west edge carries 279 pins on 116 um (one every 0.42 um, about nine M4
+tracks), and the north edge 270 pins on 58 um (one every 0.21 um, about four M5 tracks), in the
+plan. The routed tile's edges are 136.08 and 68.04 um long, which spreads the pins a little
+further. ``tile_id`` is tied at the top. The tile's supply pins are its M6 straps. The pin order
+file (``flow/nr_tile/pin_order.tcl``, written by ``pin_order.py`` beside it) is delivered with
+the tile.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -548,14 +616,24 @@ more than 45 ps between neighbours, the west minimum becomes ``15 - s`` and the 
 The north and south inputs come from the top's registers, and any hold repair on them is made at
 the top, where those nets have room.
 
+In run 14 the flops of each tile span 44.5 ps, the tiles' clock pins lie 46 ps apart (264 to
+310 ps at SS), and every tile-to-tile hop meets hold by at least 52.7 ps at FF and setup by at
+least 438 ps at SS, flat with extracted parasitics, so the west minimum stands. The north
+inputs do not yet meet hold. Flat, 42 endpoints into tile 4's feeder inputs miss by 26.3 ps at
+SS (run 14), where the tile's timing view reads them about 25 ps better, so the top's repair
+did not see the miss. Run 16 repairs hold with 40 ps of uncertainty at the tiles' clock pins
+for this reason, and is not yet routed.
+
 Top outline
 ~~~~~~~~~~~
 
-The top is about 640 x 320 um (plan). From south to north it has a strip for the clock trunk,
-reset, run and scan routing, the tile row, the feeder band with one feeder above each tile, and
-the SRAM row. Each bank sits in R0 above its own tile with its logic column to its west (the
-macro's pins face west), and the control store is at the west end above the decoder. The
-decoder and sequencer take a column west of tile 0, and the merger a column east of tile 7.
+The top is about 640 x 320 um (plan), and 696.82 x 336.96 um as built for the 68.04 um tile
+(die area 234,799 um² in run 14, against the 235,000 um² set at the RTL freeze). From south to
+north it has a strip for the clock trunk, reset, run and scan routing, the tile row, the feeder
+band with one feeder above each tile, and the SRAM row. Each bank sits in R0 above its own tile
+with its logic column to its west (the macro's pins face west), and the control store is at the
+west end above the decoder. The decoder and sequencer take a column west of tile 0, and the
+merger a column east of tile 7.
 
 ============================  ===  =====================  ===
 Across, west to east          um   Up, south to north     um
@@ -602,13 +680,18 @@ less the router's 25% layer adjustment           about 3,400
 The buses take about 2,300 of 3,400 usable tracks, or 67%. A 60 um band would give about 3,200
 tracks after the straps and 2,400 usable, a use of 96%, which is why the band is 100 um. The
 band also holds the feeders' cells and their local wiring. The top's global route and its
-congestion map must confirm this figure before anything else at the top is tuned.
+congestion map must confirm this figure before anything else at the top is tuned. The first
+global route did (run 2: no overflow, M2 the fullest layer at 17%), and run 14 routed with overflow
+0 on 10.7% of the resources and finished its detailed route with no violation after 1 h 48 min
+on 12 threads. The placer still gathers the feeder and bank-port logic above the middle
+channel, and most of the detailed route's time goes there.
 
 Layers
 ~~~~~~
 
-The tile routes signals on M1 to M6. The top routes signals on M1 to M7, and M8 and M9 carry
-power only. Over the tiles only M7 is free for the top, and it runs vertically in ASAP7. The
+The tile routes signals on M2 to M6. The top routes signals on M2 to M7, and M8 and M9 carry
+power only. Clock nets start at M4 at both levels, and M1 carries only the cells' own pins and
+the followpins. Over the tiles only M7 is free for the top, and it runs vertically in ASAP7. The
 east-west buses therefore stay in the feeder band (M4 and M6) and over the macros (M6). The
 clock trunk runs in the south strip, and the branch north to the spine uses the middle channel.
 
@@ -621,40 +704,70 @@ only. The tile's M6 straps are its supply pins, and the top's M7 straps drop ont
 macros' supply rails are on M4 and connect to M5 straps over the macro. The mesh is fed at a
 regular bump array, which sign-off takes as the power sources.
 
+As built, the tile has M5 and M6 straps every 5.4 um. The top has M5 every 5.4 um, M6 every
+10.8 um (twice the kit's pitch, since the feeder band's buses need M6 tracks) and M7 every
+10.8 um. M8 and M9 carry 1.6 um straps, VDD and VSS alternating every 20 um, and each rail
+has a bump at every crossing of its own M8 and M9 straps, 40 um apart, the two rails in a
+checkerboard (``flow/nr_engine/bumps.py``).
+
 The specification allows 3% static IR drop per rail, about 19 mV at 0.63 V. A cell in a tile
 sees the top's drop from the bumps to the tile's M6 pins plus the tile's own drop from those
 pins to the cell, because the two grids are in series and their drops add. The limit is
 therefore split into 1% (about 6 mV) inside the tile and 2% (about 13 mV) at the top, and each
 level is signed off against its own share. The tile gets the smaller share because its current
 travels a short way from M6 pins that lie over every row, while the top's grid carries the
-current of eight tiles and nine macros (3 mW each for this analysis) from the bumps. The strap
-pitches start from the kit's grid (M5 and M6 every 5.4 um) and are set by the IR-drop runs.
+current of eight tiles and nine macros (3 mW each for this analysis) from the bumps.
+
+Sign-off reads 0.29% (2.1 mV) in the tile (run 6) and 1.16% on VDD and 1.04% on VSS at the top
+(run 14), both with the activity of the bench's sustained workload. The top's figure is an
+estimate, since each RAM draws the assumed 3 mW. Our own script, with vectorless activity that
+puts 32.1 mW into a tile against the workload's 10.5 mW, reads 3.16% and 3.41% in the tile and
+3.32% and 3.62% at the top, 6.48% and 7.03% summed (run 14). It is pessimistic, but its sum
+misses the 3% and stays open until it is run with the workload's activity.
 
 Budgets
 -------
 
 Clock, latency, floorplan and schedule figures are derived in the sections above. The remaining
-limits are:
+limits, and what the runs measure against them, are:
 
-==============================  ========================================================
-Item                            Budget
-==============================  ========================================================
-setup                           1,250 ps at SS, 0.63 V, 100 C, with 35 ps uncertainty
-                                and 5% OCV
-hold                            8 ps uncertainty, at the slow and fast corners
-west stream                     560 ps input delay on data, valid, user and last, 500 ps
-                                output delay on ``s_axis_tready``
-east stream                     500 ps output delay on data, valid, user and last, 625
-                                ps input delay on ``m_axis_tready``
-other engine ports, both modes  40% of the period in and out, BUFx4 RVT driver, 5 fF
-                                load
-cells                           tile 27,000, top 16,000, 232,000 in all (the top is
-                                corrected after its first synthesis)
-Vt mix                          SLVT on at most 32% of cells, LVT and RVT free
-hold buffers                    under 8% of cell area
-neighbour timing                setup and hold met on every tile-to-tile path in flat
-                                analysis of all eight instances
-==============================  ========================================================
+==============================  ====================================  ============================================
+Item                            Budget                                Measured
+==============================  ====================================  ============================================
+setup                           1,250 ps at SS, 0.63 V, 100 C, with   tile +147.1 ps (run 6). Top +99.5 ps (run
+                                35 ps uncertainty and 5% OCV          14), an estimate through the tiles' timing
+                                                                      view and the RAMs' typical view. Flat over
+                                                                      both levels +75.6 ps (run 14)
+hold                            8 ps uncertainty, at the slow and     tile +1.5 ps at FF (run 6). Top -40.3 ps at
+                                fast corners                          FF and -11.3 ps at SS into the control store
+                                                                      (run 14, estimates). Flat -26.3 ps at SS
+                                                                      into tile 4's feeder inputs (run 14). Missed
+west stream                     560 ps input delay on data, valid,    setup met (run 14). The 116 hold misses at
+                                user and last, 500 ps output delay    FF all lie inside the block
+                                on ``s_axis_tready``
+east stream                     500 ps output delay on data, valid,   as the west stream. Port-register skew 123.9
+                                user and last, 625 ps input delay on  ps at SS against sign-off's 62.5 (run 14),
+                                ``m_axis_tready``                     missed
+other engine ports, both modes  40% of the period in and out, BUFx4   as the west stream
+                                RVT driver, 5 fF load
+cells                           tile 27,000, top 16,000, 232,000 in   tile 35,930 and top 26,626 after synthesis
+                                all (the top is corrected after its   (runs 6 and 14), 314,066 in all
+                                first synthesis)
+Vt mix                          SLVT on at most 32% of cells, LVT     SLVT tile 18.1%, top 19.0%, engine 18.2%
+                                and RVT free                          (runs 6 and 14)
+hold buffers                    under 8% of cell area                 tile 5.2%, top 5.8%, engine 5.3% (runs 6 and
+                                                                      14)
+neighbour timing                setup and hold met on every           met, setup at least +438 ps at SS and hold
+                                tile-to-tile path in flat analysis    at least +52.7 ps at FF (run 14)
+                                of all eight instances
+slew                            320 ps on every pin (the cell         tile met (run 6). Top 453 pins over at SS,
+                                library's, set in the SDC)            worst 411 ps (run 14), missed
+==============================  ====================================  ============================================
+
+Run 16 had reached global routing when these figures were written. On the global route's
+parasitics it ends its repair with setup +1.5 ps in ``func`` (the two endpoints left lie on a
+bound that only the flow's SDC holds) and hold +15.0 ps, with overflow 0. These are estimates,
+and none of its figures is routed or signed off.
 
 Every stream port is registered at the boundary, and ``m_axis_tready`` and ``s_axis_tready`` each
 reach only a skid register and its control. With 625 ps of input delay, ``m_axis_tready`` has
