@@ -147,10 +147,17 @@ while {[llength $level] > 1} {
   incr depth
 }
 
-# A node whose loads are a single tile pin gets no buffer: its parent drives the pin.
+# A node whose loads are a single tile pin gets no buffer: its parent drives the pin. The
+# branches from the root to the two halves are 155 um long, and unbuffered they routed with
+# the tiles' clock pins 46 ps apart (run 14), so a branch over 100 um gets a repeater at
+# its middle.
 set ::trunk_buffers 0
-proc build_trunk {node input_net name master y} {
+proc build_trunk {node input_net name master y parent_x} {
   lassign $node x loads
+  if {abs($x - $parent_x) > 100.0} {
+    set input_net [new_buffer ${name}_repeater $master [expr {($x + $parent_x) / 2.0}] $y $input_net]
+    incr ::trunk_buffers
+  }
   set output [new_buffer $name $master $x $y $input_net]
   incr ::trunk_buffers
   set index 0
@@ -159,12 +166,12 @@ proc build_trunk {node input_net name master y} {
     if {[llength $load_loads] == 1} {
       [lindex $load_loads 0] connect $output
     } else {
-      build_trunk $load $output ${name}_$index $master $y
+      build_trunk $load $output ${name}_$index $master $y $x
     }
     incr index
   }
 }
-build_trunk [lindex $level 0] $port_net tile_trunk $buffer_master $strip_y
+build_trunk [lindex $level 0] $port_net tile_trunk $buffer_master $strip_y [lindex $level 0 0]
 utl::info FLW 952 "Tile trunk: $::trunk_buffers buffers, $depth levels, at y $strip_y um."
 
 # Top registers against the tiles
