@@ -34,8 +34,12 @@ model-check:
 
 # Sign-off
 
+# The mutants repeat every bench run many times, so they get cores of their own
+BENCH_CORES ?= 6
+
 bench:
-	signoff run signoff/nr_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run signoff/nr_engine.toml --only lock,design,bench,mutants,coverage -j $(BENCH_CORES) \
+		--out build/signoff/bench
 
 early: early-tile early-engine
 
