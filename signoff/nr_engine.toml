@@ -45,3 +45,23 @@ name = "nr_tile"
 lef = "build/nr_engine/views/nr_tile.lef"
 gds = "build/nr_tile/results/asap7/nr_tile/base/6_final.gds"
 lib = { slow = "build/nr_engine/views/nr_tile_slow.lib", typical = "build/nr_engine/views/nr_tile_typical.lib", fast = "build/nr_engine/views/nr_tile_fast.lib" }
+
+# Resets in traffic on both streams, each followed by a beat offered on the first edge that can
+# take it. design.json already lists the twelve runs that a bench may have.
+[[extra_bench]]
+top = "nr_engine_tb"
+files = ["tb/nr_engine_tb.sv"]
+plusargs = ["+test=reset_traffic +seed=3"]
+
+# Committed views against those that make handoff has just built
+[[rebuilt]]
+committed = "views/nr_engine.lef"
+built = "build/handoff/nr_engine/nr_engine.lef"
+
+[[rebuilt]]
+committed = "views/nr_engine_slow.lib"
+built = "build/handoff/nr_engine/nr_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/nr_engine_fast.lib"
+built = "build/handoff/nr_engine/nr_engine_fast.lib"

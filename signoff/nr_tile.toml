@@ -34,3 +34,16 @@ reason = "scan flops are swapped and stitched by our own layout script after flo
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's south pins carry test_mode like every column's; the tile's clock gates take scan_en and it has no reset synchronizer to bypass, so nothing inside reads it"
+
+# Committed views against those that make handoff has just built
+[[rebuilt]]
+committed = "views/nr_tile.lef"
+built = "build/handoff/nr_tile/nr_tile.lef"
+
+[[rebuilt]]
+committed = "views/nr_tile_slow.lib"
+built = "build/handoff/nr_tile/nr_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/nr_tile_fast.lib"
+built = "build/handoff/nr_tile/nr_tile_fast.lib"
