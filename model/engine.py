@@ -10,7 +10,7 @@ push order, since the order between tiles on the east port is free.
 from dataclasses import dataclass, field
 
 from fp16 import compare_row, fma_row
-from isa import LOOP_END, LOOP_NONE, STORE_WORDS, decode, issue
+from isa import LOOP_END, LOOP_NONE, PREVIOUS_FIELDS, STORE_WORDS, decode, issue
 
 TILES = 8
 LANES = 8
@@ -19,6 +19,8 @@ HALF_ROWS = 128
 PASS_BEATS = 1024
 DRAIN_CYCLES = 16
 QUEUE_ROWS = 8
+MERGER_ROWS = 8
+FAIR_CHAIN = False
 
 ZERO_ROW = (0,) * LANES
 
@@ -72,10 +74,19 @@ def expand(store, loop_counts, immediates, current_half, limit=100000):
     jump = None
     ending = False
     words = []
+
+    # Last pass of the inner and the outer loop. A flag is set by the jump into the last
+    # pass and cleared by the loop end that does not jump, each from the word after the
+    # delay slot, so a loop of one pass never sets it.
+    final = [False, False]
+    final_next = None
     while True:
         stored = store[address]
-        fields = issue(stored, pointers, current_half, immediates)
+        fields = issue(stored, pointers, current_half, immediates, final=all(final))
         words.append(fields)
+        if final_next is not None:
+            final = final_next
+            final_next = None
         if len(words) > limit:
             raise RuntimeError("program does not end")
 
@@ -95,14 +106,22 @@ def expand(store, loop_counts, immediates, current_half, limit=100000):
         if loop in (1, 2):
             counter = loop - 1
             limit_count = loop_counts[fields["count_sel"]] - 1
+            final_next = list(final)
             if counters[counter] < limit_count:
                 counters[counter] += 1
                 jump = fields["target"]
+                final_next[counter] = counters[counter] == limit_count
             else:
                 counters[counter] = 0
+                final_next[counter] = False
         elif loop == LOOP_END:
             ending = True
         address = following
+
+
+def exchanged(row, word):
+    distance = EXCHANGE_DISTANCE[word["exchange"]]
+    return tuple(row[lane ^ distance] for lane in range(LANES))
 
 
 class Tile:
@@ -112,22 +131,38 @@ class Tile:
         self.fma_result = ZERO_ROW
         self.cmp_result = ZERO_ROW
         self.feed = ZERO_ROW
+        self.fma_previous = ZERO_ROW
+        self.cmp_previous = ZERO_ROW
+        self.feed_previous = ZERO_ROW
         self.pushes = []
 
-    def source(self, code, word, ports):
+    def source(self, code, word, ports, previous=0):
         if code <= 2:
             return ports[code]
         if code == 3:
-            distance = EXCHANGE_DISTANCE[word["exchange"]]
-            row = ports[0]
-            return tuple(row[lane ^ distance] for lane in range(LANES))
+            return exchanged(ports[0], word)
         if code == 4:
-            return self.fma_result
+            return self.fma_previous if previous else self.fma_result
         if code == 5:
-            return self.cmp_result
+            return self.cmp_previous if previous else self.cmp_result
         if code == 6:
-            return self.feed
+            return self.feed_previous if previous else self.feed
         return (word["imm"],) * LANES
+
+    def operand(self, name, word, ports):
+        return self.source(word[name], word, ports, word[PREVIOUS_FIELDS[name]])
+
+    def take_fma(self, row):
+        self.fma_previous = self.fma_result
+        self.fma_result = row
+
+    def take_cmp(self, row):
+        self.cmp_previous = self.cmp_result
+        self.cmp_result = row
+
+    def take_feed(self, row):
+        self.feed_previous = self.feed
+        self.feed = row
 
 
 class Engine:
@@ -150,6 +185,8 @@ class Engine:
         for tile in self.tiles:
             tile.fma_result = ZERO_ROW
             tile.cmp_result = ZERO_ROW
+            tile.fma_previous = ZERO_ROW
+            tile.cmp_previous = ZERO_ROW
 
     def run_pass(self, groups, store, registers):
         """Run one pass. groups[k] holds the 128 rows of tile k's group."""
@@ -186,10 +223,13 @@ class Engine:
                 )
                 number = tile.number
                 if word["fma_en"]:
+                    operand_a = tile.operand("fma_a", word, ports)
+                    if word["fma_a_exchange"]:
+                        operand_a = exchanged(operand_a, word)
                     result = fma_row(
-                        tile.source(word["fma_a"], word, ports),
-                        tile.source(word["fma_b"], word, ports),
-                        tile.source(word["fma_c"], word, ports),
+                        operand_a,
+                        tile.operand("fma_b", word, ports),
+                        tile.operand("fma_c", word, ports),
                         negate_product=word["fma_neg_prod"],
                         negate_addend=word["fma_neg_c"],
                         b_one=word["fma_b_one"],
@@ -201,24 +241,24 @@ class Engine:
                 if word["cmp_en"]:
                     result = compare_row(
                         word["cmp_op"],
-                        tile.source(word["cmp_a"], word, ports),
-                        tile.source(word["cmp_b"], word, ports),
+                        tile.operand("cmp_a", word, ports),
+                        tile.operand("cmp_b", word, ports),
                         word["lane_mask"],
                     )
                     cmp_pending[number][cycle + 1] = result
                 if word["fd_en"]:
                     bank = number if word["fd_home"] else word["fd_bank"]
-                    data = tile.source(word["fd_write_src"], word, ports) if word["fd_write"] else None
+                    data = tile.operand("fd_write_src", word, ports) if word["fd_write"] else None
                     accesses.setdefault(cycle + 2, []).append(
                         (number, bank, word["fd_row"], bool(word["fd_write"]), data)
                     )
                     if number == 0:
                         feeder_accesses += 1
                 if word["push_en"]:
-                    row = tile.source(word["push_src"], word, ports)
+                    row = tile.operand("push_src", word, ports)
                     pushes[number].append((cycle, row, word["push_kind"], word["push_last"]))
                 if word["rf_write_en"]:
-                    writes.append((tile, word["rf_write_addr"], tile.source(word["rf_write_src"], word, ports)))
+                    writes.append((tile, word["rf_write_addr"], tile.operand("rf_write_src", word, ports)))
 
             # Banks at the end of the cycle, lowest tile first
             by_bank = {}
@@ -244,11 +284,11 @@ class Engine:
             for tile in self.tiles:
                 number = tile.number
                 if cycle in fma_pending[number]:
-                    tile.fma_result = fma_pending[number].pop(cycle)
+                    tile.take_fma(fma_pending[number].pop(cycle))
                 if cycle in cmp_pending[number]:
-                    tile.cmp_result = cmp_pending[number].pop(cycle)
+                    tile.take_cmp(cmp_pending[number].pop(cycle))
                 if cycle in feed_pending[number]:
-                    tile.feed = feed_pending[number].pop(cycle)
+                    tile.take_feed(feed_pending[number].pop(cycle))
 
         self.pass_count += 1
         record = PassRecord(
@@ -315,7 +355,7 @@ class EastRecord:
     rows: int
 
 
-def simulate_east(records):
+def simulate_east(records, queue_rows=QUEUE_ROWS, fair=FAIR_CHAIN):
     """Step the output queues, the result chain, the merger and the core stop edge by edge,
     with m_axis_tready held high.
 
@@ -325,6 +365,10 @@ def simulate_east(records):
     registers the OR of the flags into run and each tile registers run again, so three more
     running edges can push after a queue reaches five. A chain slot that arrives empty takes
     its tile's queue head, and the merger drops chain_run while its FIFO could overflow.
+
+    With fair set, every chain slot carries an owner, tile (n mod 8) for the slot that
+    passes tile 0 on chain edge n, and a tile takes an empty slot only if its owner is the
+    tile itself or lies west of it. Each tile thus gets at least one slot in eight.
     """
     pushes = {}
     ends = []
@@ -338,6 +382,8 @@ def simulate_east(records):
 
     queues = [0] * TILES
     chain = [False] * TILES
+    owners = [0] * TILES
+    chain_edges = 0
     nearly_full = [False] * TILES
     run = run_tile = True
     chain_run = chain_run_local = chain_run_tile = True
@@ -361,12 +407,17 @@ def simulate_east(records):
 
         # Chain edge, from the values before this edge
         new_chain = list(chain)
+        new_owners = list(owners)
         pops = [False] * TILES
         if chain_run_tile:
             for tile in range(TILES):
                 incoming = chain[tile - 1] if tile else False
-                pops[tile] = not incoming and queues[tile] > 0
-                new_chain[tile] = incoming or queues[tile] > 0
+                owner = owners[tile - 1] if tile else chain_edges % TILES
+                allowed = owner <= tile if fair else True
+                pops[tile] = not incoming and queues[tile] > 0 and allowed
+                new_chain[tile] = incoming or pops[tile]
+                new_owners[tile] = owner
+            chain_edges += 1
 
         # Merger FIFO and the east output register
         write = chain_run_local and chain[TILES - 1]
@@ -375,11 +426,11 @@ def simulate_east(records):
             left += 1
         output = read
         new_fifo = fifo + int(write) - int(read)
-        if new_fifo > QUEUE_ROWS:
+        if new_fifo > MERGER_ROWS:
             raise RuntimeError("merger FIFO overflow")
 
         # Registers that sample the state before this edge
-        new_nearly_full = [count >= 5 for count in queues]
+        new_nearly_full = [count >= queue_rows - 3 for count in queues]
         new_run = not any(nearly_full)
         new_run_tile = run
         new_chain_run = new_fifo <= 6
@@ -387,11 +438,12 @@ def simulate_east(records):
         for tile in range(TILES):
             queues[tile] -= int(pops[tile])
         for tile in landing:
-            if queues[tile] >= QUEUE_ROWS:
+            if queues[tile] >= queue_rows:
                 raise RuntimeError(f"tile {tile} pushed into a full queue")
             queues[tile] += 1
 
         chain = new_chain
+        owners = new_owners
         fifo = new_fifo
         nearly_full = new_nearly_full
         chain_run_local, chain_run_tile, chain_run = chain_run, chain_run, new_chain_run
@@ -406,6 +458,6 @@ def simulate_east(records):
     return EastRecord(wall=wall_per_pass, stopped=stops_per_pass, rows=left)
 
 
-def east_port_cycles(record, passes=4):
+def east_port_cycles(record, passes=4, **structure):
     """Wall cycles of one pass in steady state: the same pass run back to back."""
-    return simulate_east([record] * passes).wall[-1]
+    return simulate_east([record] * passes, **structure).wall[-1]

@@ -13,6 +13,22 @@ SOURCES = {
     "IMM": 7,
 }
 
+# Previous results of the three units. A source of this kind is the unit's code with the
+# consumer's prev bit set.
+PREVIOUS_SOURCES = {"FMA1": "FMA", "CMP1": "CMP", "FEED1": "FEED"}
+
+# Prev bit of each source field
+PREVIOUS_FIELDS = {
+    "fma_a": "fma_a_prev",
+    "fma_b": "fma_b_prev",
+    "fma_c": "fma_c_prev",
+    "cmp_a": "cmp_a_prev",
+    "cmp_b": "cmp_b_prev",
+    "rf_write_src": "rf_write_prev",
+    "fd_write_src": "fd_write_prev",
+    "push_src": "push_prev",
+}
+
 LOOP_NONE = 0
 LOOP_INNER = 1
 LOOP_OUTER = 2
@@ -51,6 +67,13 @@ STORED_FIELDS = (
     ("push_en", 70, 1),
     ("push_kind", 71, 1),
     ("push_last", 72, 1),
+    ("fma_a_prev", 73, 1),
+    ("fma_b_prev", 74, 1),
+    ("fma_c_prev", 75, 1),
+    ("cmp_a_prev", 76, 1),
+    ("cmp_b_prev", 77, 1),
+    ("rf_write_prev", 78, 1),
+    ("fd_write_prev", 79, 1),
     ("imm", 80, 16),
     ("ptr_sel", 96, 2),
     ("imm_sel", 98, 2),
@@ -60,13 +83,17 @@ STORED_FIELDS = (
     ("step_sel", 112, 2),
     ("step", 114, 7),
     ("clear", 121, 4),
+    ("push_prev", 125, 1),
+    ("fma_a_exchange", 126, 1),
+    ("push_last_final", 127, 1),
 )
 
-# Issued word: bits 79:0 as stored except the bank row in 63:56, and the immediate
+# Issued word: bits 79:0 as stored except the bank row in 63:56, the immediate, and stored
+# bits 126:125 in 97:96. The sequencer folds push_last_final into push_last.
 ISSUED_FIELDS = tuple(
     field for field in STORED_FIELDS
     if field[1] < 80 and field[0] not in ("fd_offset", "fd_other_half")
-) + (("fd_row", 56, 8), ("imm", 80, 16))
+) + (("fd_row", 56, 8), ("imm", 80, 16), ("push_prev", 96, 1), ("fma_a_exchange", 97, 1))
 
 FIELD_NAMES = frozenset(name for name, _, _ in STORED_FIELDS)
 SOURCE_FIELDS = frozenset(
@@ -88,10 +115,11 @@ def decode(word, layout=STORED_FIELDS):
     return {name: (word >> lsb) & ((1 << width) - 1) for name, lsb, width in layout}
 
 
-def issue(stored, pointers, current_half, immediates):
+def issue(stored, pointers, current_half, immediates, final=False):
     """Fill in the bank row and the immediate of a stored word, as the sequencer does.
 
-    immediates holds THR0, THR1 and THR2.
+    immediates holds THR0, THR1 and THR2. final tells that the word issues in the last pass
+    of both the inner and the outer loop.
     """
     if isinstance(stored, dict):
         fields = {name: stored.get(name, 0) for name, _, _ in STORED_FIELDS}
@@ -102,6 +130,8 @@ def issue(stored, pointers, current_half, immediates):
     fields["fd_row"] = row
     if fields["imm_sel"]:
         fields["imm"] = immediates[fields["imm_sel"] - 1]
+    if fields["push_last_final"] and final:
+        fields["push_last"] = 1
     return fields
 
 
@@ -131,6 +161,9 @@ class Assembler:
             if name not in FIELD_NAMES:
                 raise ValueError(f"unknown field {name}")
             if name in SOURCE_FIELDS and isinstance(value, str):
+                if value in PREVIOUS_SOURCES:
+                    self.set(index, **{PREVIOUS_FIELDS[name]: 1})
+                    value = PREVIOUS_SOURCES[value]
                 value = SOURCES[value]
             if isinstance(value, bool):
                 value = int(value)
