@@ -82,7 +82,8 @@ def expand(store, loop_counts, immediates, current_half, limit=100000):
     final_next = None
     while True:
         stored = store[address]
-        fields = issue(stored, pointers, current_half, immediates, final=all(final))
+        fields = issue(stored, pointers, current_half, immediates, final=all(final),
+                       last_pass=final[0])
         words.append(fields)
         if final_next is not None:
             final = final_next

@@ -86,6 +86,7 @@ STORED_FIELDS = (
     ("push_prev", 125, 1),
     ("fma_a_exchange", 126, 1),
     ("push_last_final", 127, 1),
+    ("fd_skip_final", 128, 1),
 )
 
 # Issued word: bits 79:0 as stored except the bank row in 63:56, the immediate, and stored
@@ -115,11 +116,12 @@ def decode(word, layout=STORED_FIELDS):
     return {name: (word >> lsb) & ((1 << width) - 1) for name, lsb, width in layout}
 
 
-def issue(stored, pointers, current_half, immediates, final=False):
+def issue(stored, pointers, current_half, immediates, final=False, last_pass=False):
     """Fill in the bank row and the immediate of a stored word, as the sequencer does.
 
     immediates holds THR0, THR1 and THR2. final tells that the word issues in the last pass
-    of both the inner and the outer loop.
+    of both the inner and the outer loop, last_pass that it issues in the last pass of the
+    inner loop.
     """
     if isinstance(stored, dict):
         fields = {name: stored.get(name, 0) for name, _, _ in STORED_FIELDS}
@@ -132,6 +134,8 @@ def issue(stored, pointers, current_half, immediates, final=False):
         fields["imm"] = immediates[fields["imm_sel"] - 1]
     if fields["push_last_final"] and final:
         fields["push_last"] = 1
+    if fields["fd_skip_final"] and last_pass:
+        fields["fd_en"] = 0
     return fields
 
 

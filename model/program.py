@@ -36,12 +36,13 @@ that the build is fixed.
 """
 
 from fp16 import CMP_PASS, CMP_SELECT, CMP_THRESHOLD, from_float
-from isa import SOURCES, Assembler, LOOP_END, LOOP_INNER
+from isa import PREVIOUS_FIELDS, SOURCES, Assembler, LOOP_END, LOOP_INNER
 from schedule import (
     MINUS_ZERO,
     NATIVE_SOURCE,
     ONE,
     Graph,
+    ScheduleError,
     constant,
     immediate,
     schedule,
@@ -273,14 +274,15 @@ def emit_parked(assembler, pointer, start, count):
 
 
 class Phase:
-    def __init__(self, graph, settings, registers, constants, pointers, iterations, count_sel):
+    def __init__(self, graph, settings, registers, constants, pointers, iterations, count_sel,
+                 **options):
         ii, seed, slack, hold = settings
         self.graph = graph
         self.iterations = iterations
         self.count_sel = count_sel
         self.pointers = pointers
         self.schedule = schedule(graph, ii, registers, constants, seed=seed, slack=slack,
-                                 hold=hold)
+                                 hold=hold, **options)
         self.ii = self.schedule.ii
         self.length = self.schedule.length
         self.prologue = max(0, self.length - self.ii)
@@ -296,7 +298,7 @@ class Emitter:
     def _emit(self, fields):
         return self.assembler.emit(**fields)
 
-    def _word(self, sched, phase, entries, pointer_values):
+    def _word(self, sched, phase, entries, pointer_values, kernel=False):
         """Fields of one word from (op, iteration) entries and moved values."""
         fields = {}
         keys = {}
@@ -322,9 +324,24 @@ class Emitter:
             code = max(keys[exchanged[0]])
             fields["exchange"] = code
 
-        def source(route):
+        def native(unit, produced, used, iteration, field):
+            """Source code of a value read from its unit, with the prev bit when a newer
+            result has arrived since."""
+            newer = sched.previous(unit, produced, used)
+            if kernel and sched.previous(unit, produced, used, iteration) != newer:
+                raise ScheduleError(f"{phase.graph.name}: the first kernel pass misses a "
+                                    f"result that a previous-result read counts on")
+            if not kernel:
+                newer = sched.previous(unit, produced, used, iteration)
+            if newer > 1:
+                raise ScheduleError(f"{phase.graph.name}: value overwritten before its use")
+            if newer:
+                set_field(fields, PREVIOUS_FIELDS[field], 1)
+            return {"fma": SOURCES["FMA"], "cmp": SOURCES["CMP"], "feed": SOURCES["FEED"]}[unit]
+
+        def source(route, field=None, used=None, iteration=None):
             if route[0] == "native":
-                return {"fma": SOURCES["FMA"], "cmp": SOURCES["CMP"], "feed": SOURCES["FEED"]}[route[1]]
+                return native(route[1], route[2], used, iteration, field)
             if route[0] == "register":
                 return SOURCES["RF0X"] if route[2] else ports[route[1]]
             if route[0] == "imm":
@@ -338,24 +355,28 @@ class Emitter:
 
         for op, iteration in ops:
             routes = op.routes
+            used = (op.time, iteration)
             if op.kind == "fma":
                 fields["fma_en"] = 1
-                fields["fma_a"] = source(routes["a"])
+                fields["fma_a"] = source(routes["a"], "fma_a", *used)
+                if "exchange_a" in routes:
+                    fields["fma_a_exchange"] = 1
+                    set_field(fields, "exchange", routes["exchange_a"][1])
                 if routes["b"][0] == "one":
                     fields["fma_b_one"] = 1
                 else:
-                    fields["fma_b"] = source(routes["b"])
+                    fields["fma_b"] = source(routes["b"], "fma_b", *used)
                 if routes["c"][0] == "zero":
                     fields["fma_c_zero"] = 1
                 else:
-                    fields["fma_c"] = source(routes["c"])
+                    fields["fma_c"] = source(routes["c"], "fma_c", *used)
                 fields["fma_neg_prod"] = int(op.attributes["negate_product"])
                 fields["fma_neg_c"] = int(op.attributes["negate_addend"])
             elif op.kind == "cmp":
                 fields["cmp_en"] = 1
                 fields["cmp_op"] = op.attributes["operation"]
-                fields["cmp_a"] = source(routes["a"])
-                fields["cmp_b"] = source(routes["b"])
+                fields["cmp_a"] = source(routes["a"], "cmp_a", *used)
+                fields["cmp_b"] = source(routes["b"], "cmp_b", *used)
                 if op.attributes["operation"] == CMP_SELECT:
                     fields["lane_mask"] = op.attributes["mask"]
             elif op.kind in ("read", "write"):
@@ -368,16 +389,19 @@ class Emitter:
                 fields["fd_offset"] = (row - pointer_values[hardware]) % 128
                 if op.kind == "write":
                     fields["fd_write"] = 1
-                    fields["fd_write_src"] = source(routes["source"])
+                    if kernel and op.time < phase.prologue:
+                        fields["fd_skip_final"] = 1
+                    fields["fd_write_src"] = source(routes["source"], "fd_write_src", *used)
             elif op.kind == "push":
                 fields["push_en"] = 1
-                fields["push_src"] = source(routes["source"])
+                fields["push_src"] = source(routes["source"], "push_src", *used)
                 fields["push_kind"] = op.attributes["kind"]
                 fields["push_last"] = op.attributes["last"]
-        for state, _ in moves:
+        for state, iteration in moves:
             fields["rf_write_en"] = 1
             fields["rf_write_addr"] = state.register
-            fields["rf_write_src"] = NATIVE_SOURCE[state.op.kind]
+            fields["rf_write_src"] = native(state.unit, state.native, state.move, iteration,
+                                            "rf_write_src")
         return fields
 
     def phase(self, phase, name):
@@ -418,7 +442,7 @@ class Emitter:
             for hardware, step in stepping:
                 if word > step_word[hardware]:
                     values[hardware] = (values[hardware] + step) % 128
-            fields = self._word(sched, phase, entries(start + word), values)
+            fields = self._word(sched, phase, entries(start + word), values, kernel=True)
             if word == ii - 2:
                 fields.update(loop=LOOP_INNER, target=name, count_sel=phase.count_sel)
             for hardware, step in stepping:

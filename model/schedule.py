@@ -6,6 +6,11 @@ no newer result of that unit has arrived, and is copied into the register file w
 later or lane-exchanged use needs it. The scheduler places the operations one by one at the
 earliest slot where every unit, port and field of the word is free modulo the initiation
 interval, then colours the register file.
+
+Two options model a tile with more holding registers. With history, each unit also keeps
+its previous result (FMA1, CMP1, FEED1), so a value can be read until the second newer
+result of its unit arrives. With exchange_a, FMA operand a takes the lane exchange from
+any source, so a butterfly needs no register copy of its row.
 """
 
 from dataclasses import dataclass, field
@@ -13,6 +18,7 @@ from dataclasses import dataclass, field
 from isa import SOURCES
 
 LATENCY = {"fma": 5, "cmp": 2, "read": 6}
+UNIT_OF_KIND = {"fma": "fma", "cmp": "cmp", "read": "feed"}
 RESULT_UNIT = {"fma": "fma", "cmp": "cmp", "read": "feed"}
 NATIVE_SOURCE = {"fma": SOURCES["FMA"], "cmp": SOURCES["CMP"], "read": SOURCES["FEED"]}
 EXCHANGE_CODE = {0: 0, 1: 1, 2: 2, 4: 3}
@@ -172,8 +178,14 @@ class ModuloSchedule:
     """Places one graph at initiation interval ii with the given register budget."""
 
     def __init__(self, graph, ii, registers, constants, hold=4, harmful_floor=0,
-                 forced_moves=(), search=None, slack=2, seed=None):
+                 forced_moves=(), search=None, slack=2, seed=None, history=False,
+                 exchange_a=False):
         self.graph = graph
+        self.history = history
+        self.exchange_a = exchange_a
+        self.windows = {}
+        self.window_count = 0
+        self.exchange = [0] * ii
         self.ii = ii
         self.registers = list(registers)
         self.constants = dict(constants)
@@ -254,6 +266,62 @@ class ModuloSchedule:
             self._set(self.blocked[state.unit], slot, self.blocked[state.unit][slot] + 1)
         return True
 
+    def _arrivals(self, unit, start, end):
+        """Results of unit that arrive in (start, end], modulo the interval."""
+        length = end - start
+        count = 0
+        for op in self.graph.ops:
+            if op.time is None or UNIT_OF_KIND.get(op.kind) != unit:
+                continue
+            if (op.time + LATENCY[op.kind] - start - 1) % self.ii < length:
+                count += 1
+        return count
+
+    def previous(self, unit, start, end, iteration=None):
+        """Number of results of unit that arrive in (start, end] in steady state, or, with
+        iteration given, counting only instances of iteration 0 on for a use of that
+        iteration."""
+        count = 0
+        for op in self.graph.ops:
+            if op.time is None or UNIT_OF_KIND.get(op.kind) != unit:
+                continue
+            arrival = op.time + LATENCY[op.kind]
+            for k in range(-4, 5):
+                if start < arrival + k * self.ii <= end:
+                    if iteration is None or k >= -iteration:
+                        count += 1
+        return count
+
+    def _window(self, state, until):
+        """Keep a value in its unit's result or previous-result register up to until."""
+        if until - state.native >= self.ii:
+            return False
+        if self._arrivals(state.unit, state.native, until) > 1:
+            return False
+        self.window_count += 1
+        self._entry(self.windows, self.window_count, (state.unit, state.native, until))
+        return True
+
+    def _window_allows(self, unit, arrival):
+        """The results now placed, this one included, leave every window of unit at most
+        one newer result."""
+        for window_unit, start, end in self.windows.values():
+            if window_unit != unit or (arrival - start - 1) % self.ii >= end - start:
+                continue
+            if self._arrivals(unit, start, end) > 1:
+                return False
+        return True
+
+    def _keep(self, state, until):
+        if until <= state.native:
+            return True
+        if self.history:
+            mark = self._mark()
+            if self._window(state, until):
+                return True
+            self._undo(mark)
+        return self._hold(state, until)
+
     def _occupy(self, start, end):
         for time in range(start, end + 1):
             slot = self._slot(time)
@@ -275,7 +343,7 @@ class ModuloSchedule:
     def _new_move(self, state, before):
         for move in range(state.native, min(before, state.native + self.hold + 1)):
             mark = self._mark()
-            if (self.rf_write[self._slot(move)] is None and self._hold(state, move)
+            if (self.rf_write[self._slot(move)] is None and self._keep(state, move)
                     and (state.pinned or self._occupy(move + 1, move + 1))):
                 self._set(self.rf_write, self._slot(move), state.op.name)
                 self._attr(state, "move", move)
@@ -296,7 +364,7 @@ class ModuloSchedule:
         key = ("value", item.value.name)
         if item.exchange == 0:
             if time == state.native:
-                return ("native", state.unit)
+                return ("native", state.unit, state.native)
             if state.move is not None and state.move < time:
                 if self._use_register(state, time):
                     slot_reads.append((key, 0))
@@ -304,8 +372,8 @@ class ModuloSchedule:
                 self._why("pressure")
                 return None
             mark = self._mark()
-            if self._hold(state, time):
-                return ("native", state.unit)
+            if self._keep(state, time):
+                return ("native", state.unit, state.native)
             self._undo(mark)
         if state.move is None and not self._new_move(state, time):
             self.failure = item.value.name
@@ -320,18 +388,22 @@ class ModuloSchedule:
         slot_reads.append((key, item.exchange))
         return ("register", key, item.exchange)
 
-    def _check_reads(self, slot, new_reads):
+    def _check_reads(self, slot, new_reads, exchange=0):
         reads = {key: set(codes) for key, codes in self.reads[slot].items()}
-        for key, exchange in new_reads:
-            reads.setdefault(key, set()).add(exchange)
+        for key, code in new_reads:
+            reads.setdefault(key, set()).add(code)
         if len(reads) > 3:
             return False
         exchanged = [key for key, codes in reads.items() if any(codes)]
         if len(exchanged) > 1:
             return False
-        if exchanged and len({code for code in reads[exchanged[0]] if code}) > 1:
+        codes = {code for key in exchanged for code in reads[key] if code}
+        codes |= {code for code in (exchange, self.exchange[slot]) if code}
+        if len(codes) > 1:
             return False
         self._set(self.reads, slot, reads)
+        if exchange:
+            self._set(self.exchange, slot, exchange)
         return True
 
     def _why(self, reason):
@@ -359,7 +431,12 @@ class ModuloSchedule:
 
         slot_reads = []
         routes = {}
+        exchange = 0
         for role, item in op.operands.items():
+            if (self.exchange_a and op.kind == "fma" and role == "a" and item.kind == "value"
+                    and item.exchange):
+                exchange = item.exchange
+                item = Operand(item.kind, item.value, 0, item.data)
             route = self._route(item, time, slot_reads)
             if route is None:
                 self._undo(mark)
@@ -375,17 +452,25 @@ class ModuloSchedule:
                 self._undo(mark)
                 return False
             self._set(self.mask, slot, op.attributes["mask"])
-        if not self._check_reads(slot, slot_reads):
+        if not self._check_reads(slot, slot_reads, exchange):
             self._undo(mark)
             return self._why("ports")
+        if exchange:
+            routes["exchange_a"] = ("exchange", exchange)
 
         self._attr(op, "time", time)
         self._attr(op, "routes", routes)
+        unit = UNIT_OF_KIND.get(op.kind)
+        if self.history and unit and not self._window_allows(unit, time + LATENCY[op.kind]):
+            self._undo(mark)
+            return self._why("history")
         for role, item in op.operands.items():
             if item.kind != "value" or routes[role][0] != "native":
                 continue
             state = self.values[item.value.name]
             if state.move is not None:
+                continue
+            if self.history:
                 continue
             if any(other.time is None for other in self.consumers[item.value.name] if other is not op):
                 self._new_move(state, time + 1)
@@ -394,7 +479,9 @@ class ModuloSchedule:
             self._entry(self.values, op.name, state)
             exchanged_use = any(
                 item.kind == "value" and item.value.name == op.name and item.exchange
-                for consumer in self.consumers[op.name] for item in consumer.operands.values()
+                and not (self.exchange_a and consumer.kind == "fma" and role == "a")
+                for consumer in self.consumers[op.name]
+                for role, item in consumer.operands.items()
             )
             if op.name in self.forced_moves or exchanged_use or state.pinned:
                 if not self._new_move(state, time + 10 ** 6):
@@ -619,11 +706,13 @@ class ModuloSchedule:
             raise ScheduleError(f"{self.graph.name}: register colouring fails at II {self.ii}")
 
 
-def attempt(graph, ii, registers, constants, hold=4, attempts=30, slack=2, seed=None):
+def attempt(graph, ii, registers, constants, hold=4, attempts=30, slack=2, seed=None,
+            skip_final=False, **options):
     """One schedule at exactly ii, or None. Learns which values need early register copies.
 
     Writes and pushes are kept in the last II of the iteration, so that the extra partial
-    iteration run at the end of the loop does no harm.
+    iteration run at the end of the loop does no harm. With skip_final, the sequencer drops
+    the feeder access of marked words in the last pass, and writes may come earlier.
     """
     forced = set()
     floor = 0
@@ -631,7 +720,7 @@ def attempt(graph, ii, registers, constants, hold=4, attempts=30, slack=2, seed=
         try:
             result = ModuloSchedule(graph, ii, registers, constants, hold=hold,
                                     harmful_floor=floor, forced_moves=forced,
-                                    slack=slack, seed=seed).run()
+                                    slack=slack, seed=seed, **options).run()
         except ScheduleError as error:
             new = (getattr(error, "values", set()) | {getattr(error, "value", None)}) - forced - {None}
             if not new:
@@ -639,24 +728,27 @@ def attempt(graph, ii, registers, constants, hold=4, attempts=30, slack=2, seed=
             forced |= new
             continue
         start = max(0, result.length - ii)
-        harmful = [op for op in graph.ops if op.kind in ("write", "push") and op.time < start]
+        kinds = ("push",) if skip_final else ("write", "push")
+        harmful = [op for op in graph.ops if op.kind in kinds and op.time < start]
         if not harmful:
             return result
         floor = start
     return None
 
 
-def search(graph, first, last, registers, constants, seeds=200, hold=4):
+def search(graph, first, last, registers, constants, seeds=200, hold=4, slack=2, **options):
     """Smallest II in [first, last] that some seed reaches, as (ii, seed)."""
     for ii in range(first, last + 1):
         for seed in [None] + list(range(seeds)):
-            if attempt(graph, ii, registers, constants, hold=hold, seed=seed) is not None:
+            if attempt(graph, ii, registers, constants, hold=hold, seed=seed, slack=slack,
+                       **options) is not None:
                 return ii, seed
     return None
 
 
-def schedule(graph, ii, registers, constants, seed=None, slack=2, hold=4):
-    result = attempt(graph, ii, registers, constants, hold=hold, seed=seed, slack=slack)
+def schedule(graph, ii, registers, constants, seed=None, slack=2, hold=4, **options):
+    result = attempt(graph, ii, registers, constants, hold=hold, seed=seed, slack=slack,
+                     **options)
     if result is None:
         raise ScheduleError(f"{graph.name}: no schedule at II {ii} with seed {seed}")
     return result
