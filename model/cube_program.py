@@ -34,15 +34,20 @@ POSITIONS = 4
 # Interval, seed, slack and hold of each loop, from searches over seeds
 SETTINGS = {
     "distances": (18, 0, 2, 2),
-    "first": (18, None, 2, 2),
-    "across_forward": (18, 1, 2, 2),
-    "across_inverse": (18, None, 2, 2),
-    "inverse_forward": (26, 16, 2, 2),
+    "forward_pair": (36, 3, 4, 2),
+    "across_mid": (16, 28, 2, 2),
+    "pair": (71, 0, 2, 2),
+    "inverse_pair": (37, 8, 2, 2),
 }
 
-# LOOP0 blocks of a cube, LOOP1 positions, LOOP2 distances, LOOP3 cubes
-LOOP_COUNTS = {4: BLOCKS_IN_CUBE, 5: POSITIONS, 6: 15, 7: CUBES}
-COUNT_BLOCKS = 0
+OPTIONS = {}
+
+PAIRS = BLOCKS_IN_CUBE // 2
+LAYOUT = "three"
+
+# LOOP0 pairs of a cube, LOOP1 positions, LOOP2 distances, LOOP3 cubes
+LOOP_COUNTS = {4: PAIRS, 5: POSITIONS, 6: 15, 7: CUBES}
+COUNT_PAIRS = 0
 COUNT_POSITIONS = 1
 COUNT_DISTANCES = 2
 COUNT_CUBES = 3
@@ -203,6 +208,111 @@ def add_across(graph, prefix, position, spilled):
         graph.write(f"{prefix}write{j}", "position", position + 8 * j, upper[j], after=after)
 
 
+# Loop bodies on pairs of blocks
+
+def add_forward_pair(graph, prefix, offset):
+    """Forward of blocks 2j and 2j + 1 of a cube and level one across them. The sum of each
+    position goes to the back row of block 2j, the kept difference to the back row of block
+    2j + 1, and the back rows move to the front."""
+    coefficients = []
+    backs = []
+    for half, name in enumerate("ab"):
+        base = offset + 8 * half
+        front = [graph.read(f"{prefix}{name}x{r}", "block", base + r) for r in range(4)]
+        back = [graph.read(f"{prefix}{name}y{r}", "block", base + 4 + r) for r in range(4)]
+        s1 = [graph.fma(f"{prefix}{name}s1_{k}", front[2 * k], ONE, front[2 * k + 1])
+              for k in range(2)]
+        t1 = [graph.fma(f"{prefix}{name}t1_{k}", front[2 * k], ONE, front[2 * k + 1],
+                        negate_product=True) for k in range(2)]
+        s2 = graph.fma(f"{prefix}{name}s2", s1[0], ONE, s1[1])
+        t2 = graph.fma(f"{prefix}{name}t2", s1[0], ONE, s1[1], negate_product=True)
+        coefficients.append(forward_lanes(graph, f"{prefix}{name}lanes", [s2, t2, t1[0], t1[1]]))
+        for r in range(4):
+            graph.write(f"{prefix}{name}moved{r}", "block", base + r, back[r], after=[front[r]])
+        backs.append(back)
+    for p in range(4):
+        low, high = coefficients[0][p], coefficients[1][p]
+        total = graph.fma(f"{prefix}s1_{p}", low, ONE, high)
+        difference = graph.fma(f"{prefix}d1_{p}", low, ONE, high, negate_product=True)
+        kept = graph.cmp(f"{prefix}keep1_{p}", CMP_THRESHOLD, difference, threshold(0))
+        graph.write(f"{prefix}sum{p}", "block", offset + 4 + p, total, after=[backs[0][p]])
+        graph.write(f"{prefix}kept{p}", "block", offset + 12 + p, kept, after=[backs[1][p]])
+
+
+def add_inverse_pair(graph, prefix, offset):
+    """Level one of the inverse across blocks 2j and 2j + 1, then the inverse along the rows
+    and lanes of each, with its pushes."""
+    sums = [graph.read(f"{prefix}u{p}", "block", offset + p) for p in range(4)]
+    kept = [graph.read(f"{prefix}k{p}", "block", offset + 8 + p) for p in range(4)]
+    scale = imm(2.0 ** -3)
+    blocks = [[graph.fma(f"{prefix}low{p}", kept[p], scale, sums[p], negate_product=True)
+               for p in range(4)],
+              [graph.fma(f"{prefix}high{p}", kept[p], scale, sums[p]) for p in range(4)]]
+    previous = None
+    for half, name in enumerate("ab"):
+        s2, t2, t1_0, t1_1 = inverse_lanes(graph, f"{prefix}{name}lanes", blocks[half])
+        s1 = [graph.fma(f"{prefix}{name}s1_0", s2, ONE, t2, negate_addend=True),
+              graph.fma(f"{prefix}{name}s1_1", s2, ONE, t2)]
+        pixels = []
+        for k, t1 in enumerate((t1_0, t1_1)):
+            pixels.append(graph.fma(f"{prefix}{name}x{2 * k}", s1[k], imm(0.5), t1,
+                                    negate_addend=True))
+            pixels.append(graph.fma(f"{prefix}{name}x{2 * k + 1}", s1[k], imm(0.5), t1))
+        for r in range(4):
+            name_r = f"{prefix}{name}push{r}"
+            graph.push(name_r, pixels[r], kind=0, after=[previous] if previous else [])
+            previous = name_r
+
+
+def forward_pair():
+    graph = Graph("forward_pair")
+    add_forward_pair(graph, "", 0)
+    return graph
+
+
+def inverse_pair():
+    graph = Graph("inverse_pair")
+    add_inverse_pair(graph, "", 4)
+    return graph
+
+
+def pair():
+    """Inverse of blocks 2j and 2j + 1 of this cube, then the forward of the same blocks of
+    the next cube, 64 rows on. The two halves are scheduled one after the other."""
+    graph = Graph("pair")
+    add_inverse_pair(graph, "i", 4)
+    count = len(graph.ops)
+    add_forward_pair(graph, "f", 64)
+    for op in graph.ops[count:]:
+        op.attributes["group"] = 1
+    return graph
+
+
+def across_mid():
+    """Levels two and three across the eight blocks at one position, the threshold and
+    their inverse. The sums of level one lie in the rows of blocks 0, 2, 4 and 6 and are
+    replaced by the rebuilt sums."""
+    graph = Graph("across_mid")
+    s1 = [graph.read(f"s1_{j}", "position", 16 * j) for j in range(4)]
+    s2 = [graph.fma(f"s2_{j}", s1[2 * j], ONE, s1[2 * j + 1]) for j in range(2)]
+    d2 = [graph.fma(f"d2_{j}", s1[2 * j], ONE, s1[2 * j + 1], negate_product=True)
+          for j in range(2)]
+    kept = [graph.cmp(f"keep2_{j}", CMP_THRESHOLD, d2[j], threshold(0)) for j in range(2)]
+    s3 = graph.fma("s3", s2[0], ONE, s2[1])
+    d3 = graph.fma("d3", s2[0], ONE, s2[1], negate_product=True)
+    kept3 = graph.cmp("keep3", CMP_THRESHOLD, d3, threshold(0))
+    root = graph.cmp("keep_root", CMP_THRESHOLD, s3, threshold(0))
+    scaled = graph.fma("scaled_root", root, imm(2.0 ** -5), MINUS_ZERO)
+    upper = [graph.fma("r3_0", kept3, imm(2.0 ** -5), scaled, negate_product=True),
+             graph.fma("r3_1", kept3, imm(2.0 ** -5), scaled)]
+    for j in range(2):
+        low = graph.fma(f"r2_{2 * j}", kept[j], imm(2.0 ** -4), upper[j], negate_product=True)
+        high = graph.fma(f"r2_{2 * j + 1}", kept[j], imm(2.0 ** -4), upper[j])
+        graph.write(f"write{2 * j}", "position", 32 * j, low, after=[s1[2 * j]])
+        graph.write(f"write{2 * j + 1}", "position", 32 * j + 16, high, after=[s1[2 * j + 1]])
+    return graph
+
+
 # Program
 
 def phases(settings=None):
@@ -210,19 +320,28 @@ def phases(settings=None):
 
     def phase(name, graph, registers, constants, pointers, iterations, count):
         return Phase(graph, settings[name], registers, constants, pointers, iterations, count,
-                     **STRUCTURE)
+                     **STRUCTURE, **OPTIONS.get(name, {}))
 
     return {
         "distances": phase("distances", distances(), WORKING, {},
                            {"block": (0, 8, 8), "reference": (1, 0, 0)}, 15, COUNT_DISTANCES),
-        "first": phase("first", first_forward(), WORKING, SIGN_REGISTERS,
-                       {"block": (2, 0, 8)}, BLOCKS_IN_CUBE, COUNT_BLOCKS),
-        "across_forward": phase("across_forward", across_forward(), WORKING, {},
-                                {"position": (1, 4, 1)}, POSITIONS, COUNT_POSITIONS),
-        "across_inverse": phase("across_inverse", across_inverse(), WORKING, {},
-                                {"position": (3, 4, 1)}, POSITIONS, COUNT_POSITIONS),
-        "inverse_forward": phase("inverse_forward", inverse_forward(), WORKING, SIGN_REGISTERS,
-                                 {"block": (0, 0, 8)}, BLOCKS_IN_CUBE, COUNT_BLOCKS),
+        "forward_pair": phase("forward_pair", forward_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (2, 0, 16)}, PAIRS, COUNT_PAIRS),
+        "across_mid": phase("across_mid", across_mid(), ALL_REGISTERS, {},
+                            {"position": (1, 4, 1)}, POSITIONS, COUNT_POSITIONS),
+        "pair": phase("pair", pair(), WORKING, SIGN_REGISTERS,
+                      {"block": (0, 0, 16)}, PAIRS, COUNT_PAIRS),
+        "inverse_pair": phase("inverse_pair", inverse_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (2, 0, 16)}, PAIRS, COUNT_PAIRS),
+    } if LAYOUT == "pair" else {
+        "distances": phase("distances", distances(), WORKING, {},
+                           {"block": (0, 8, 8), "reference": (1, 0, 0)}, 15, COUNT_DISTANCES),
+        "forward_pair": phase("forward_pair", forward_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (0, 0, 16)}, PAIRS, COUNT_PAIRS),
+        "across_mid": phase("across_mid", across_mid(), ALL_REGISTERS, {},
+                            {"position": (1, 4, 1)}, POSITIONS, COUNT_POSITIONS),
+        "inverse_pair": phase("inverse_pair", inverse_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (2, 0, 16)}, PAIRS, COUNT_PAIRS),
     }
 
 
@@ -241,22 +360,26 @@ def build(settings=None):
         assembler.emit(rf_write_en=1, rf_write_addr=register, rf_write_src="CMP")
 
     emitter.phase(built["distances"], "distances")
-    emitter.phase(built["first"], "first")
+    if LAYOUT == "pair":
+        emitter.phase(built["forward_pair"], "forward_pair")
 
     # One cube a pass round the outer loop. The position pointer steps 4 in the across loop
     # and 60 here, so every pointer of the body moves 64 rows a cube.
     assembler.label("cube")
-    emitter.phase(built["across_forward"], "across_forward")
-    emitter.phase(built["across_inverse"], "across_inverse")
-    start = emitter.phase(built["inverse_forward"], "inverse_forward")
+    if LAYOUT == "pair":
+        emitter.phase(built["across_mid"], "across_mid")
+        start = emitter.phase(built["pair"], "pair")
+    else:
+        emitter.phase(built["forward_pair"], "forward_pair")
+        emitter.phase(built["across_mid"], "across_mid")
+        start = emitter.phase(built["inverse_pair"], "inverse_pair")
     for index in range(start, len(assembler)):
-        word = assembler.words[index]
-        if word.get("push_en") and word.get("push_src") is not None:
+        if assembler.words[index].get("push_en"):
             last_push = index
     assembler.set(last_push, push_last_final=1)
     end = assembler.emit(step_sel=1, step=60)
     assembler.loop_end(end, LOOP_OUTER, "cube", count_sel=COUNT_CUBES)
-    assembler.emit(step_sel=3, step=60)
+    assembler.emit()
 
     last = assembler.emit()
     assembler.loop_end(last, LOOP_END, 0)

@@ -179,8 +179,9 @@ class ModuloSchedule:
 
     def __init__(self, graph, ii, registers, constants, hold=4, harmful_floor=0,
                  forced_moves=(), search=None, slack=2, seed=None, history=False,
-                 exchange_a=False):
+                 exchange_a=False, push_spacing=1):
         self.graph = graph
+        self.push_spacing = push_spacing
         self.history = history
         self.exchange_a = exchange_a
         self.windows = {}
@@ -508,7 +509,8 @@ class ModuloSchedule:
             other = self.ops[name]
             if other.time is None:
                 return None
-            earliest = max(earliest, other.time + 1)
+            gap = self.push_spacing if op.kind == other.kind == "push" else 1
+            earliest = max(earliest, other.time + gap)
         if op.kind in ("write", "push"):
             earliest = max(earliest, self.harmful_floor)
         return earliest
