@@ -34,7 +34,7 @@ POSITIONS = 4
 # Interval, seed, slack and hold of each loop, from searches over seeds
 SETTINGS = {
     "distances": (18, 0, 2, 2),
-    "forward_pair": (36, 3, 4, 2),
+    "forward_pair": (35, 3, 2, 2),
     "across_mid": (16, 28, 2, 2),
     "pair": (71, 0, 2, 2),
     "inverse_pair": (37, 8, 2, 2),
@@ -43,10 +43,11 @@ SETTINGS = {
 OPTIONS = {}
 
 PAIRS = BLOCKS_IN_CUBE // 2
-LAYOUT = "three"
+LAYOUT = "nested"
 
-# LOOP0 pairs of a cube, LOOP1 positions, LOOP2 distances, LOOP3 cubes
-LOOP_COUNTS = {4: PAIRS, 5: POSITIONS, 6: 15, 7: CUBES}
+# LOOP0 pairs of a cube, LOOP1 positions, LOOP2 distances, LOOP3 cubes or halves
+LOOP_COUNTS = {4: PAIRS, 5: POSITIONS, 6: 15, 7: 2 if LAYOUT == "nested" else CUBES}
+COUNT_HALVES = 3
 COUNT_PAIRS = 0
 COUNT_POSITIONS = 1
 COUNT_DISTANCES = 2
@@ -56,7 +57,7 @@ WORKING = (0, 1, 2, 3, 4, 5)
 ALL_REGISTERS = (0, 1, 2, 3, 4, 5, 6, 7)
 SIGN_REGISTERS = {"sign1": 6, "sign2": 7}
 
-STRUCTURE = {"history": True, "exchange_a": True, "skip_final": True}
+STRUCTURE = {"history": True, "exchange_a": True}
 
 
 # Loop bodies
@@ -210,7 +211,7 @@ def add_across(graph, prefix, position, spilled):
 
 # Loop bodies on pairs of blocks
 
-def add_forward_pair(graph, prefix, offset):
+def add_forward_pair(graph, prefix, offset, moves=True):
     """Forward of blocks 2j and 2j + 1 of a cube and level one across them. The sum of each
     position goes to the back row of block 2j, the kept difference to the back row of block
     2j + 1, and the back rows move to the front."""
@@ -219,7 +220,12 @@ def add_forward_pair(graph, prefix, offset):
     for half, name in enumerate("ab"):
         base = offset + 8 * half
         front = [graph.read(f"{prefix}{name}x{r}", "block", base + r) for r in range(4)]
-        back = [graph.read(f"{prefix}{name}y{r}", "block", base + 4 + r) for r in range(4)]
+        if not moves:
+            backs.append(front)
+            back = None
+        else:
+            back = [graph.read(f"{prefix}{name}y{r}", "block", base + 4 + r) for r in range(4)]
+            backs.append(back)
         s1 = [graph.fma(f"{prefix}{name}s1_{k}", front[2 * k], ONE, front[2 * k + 1])
               for k in range(2)]
         t1 = [graph.fma(f"{prefix}{name}t1_{k}", front[2 * k], ONE, front[2 * k + 1],
@@ -227,16 +233,19 @@ def add_forward_pair(graph, prefix, offset):
         s2 = graph.fma(f"{prefix}{name}s2", s1[0], ONE, s1[1])
         t2 = graph.fma(f"{prefix}{name}t2", s1[0], ONE, s1[1], negate_product=True)
         coefficients.append(forward_lanes(graph, f"{prefix}{name}lanes", [s2, t2, t1[0], t1[1]]))
-        for r in range(4):
-            graph.write(f"{prefix}{name}moved{r}", "block", base + r, back[r], after=[front[r]])
-        backs.append(back)
+        if moves:
+            for r in range(4):
+                graph.write(f"{prefix}{name}moved{r}", "block", base + r, back[r],
+                            after=[front[r]])
     for p in range(4):
         low, high = coefficients[0][p], coefficients[1][p]
         total = graph.fma(f"{prefix}s1_{p}", low, ONE, high)
         difference = graph.fma(f"{prefix}d1_{p}", low, ONE, high, negate_product=True)
         kept = graph.cmp(f"{prefix}keep1_{p}", CMP_THRESHOLD, difference, threshold(0))
-        graph.write(f"{prefix}sum{p}", "block", offset + 4 + p, total, after=[backs[0][p]])
-        graph.write(f"{prefix}kept{p}", "block", offset + 12 + p, kept, after=[backs[1][p]])
+        where = 4 if moves else 0
+        graph.write(f"{prefix}sum{p}", "block", offset + where + p, total, after=[backs[0][p]])
+        graph.write(f"{prefix}kept{p}", "block", offset + 8 + where + p, kept,
+                    after=[backs[1][p]])
 
 
 def add_inverse_pair(graph, prefix, offset):
@@ -266,13 +275,13 @@ def add_inverse_pair(graph, prefix, offset):
 
 def forward_pair():
     graph = Graph("forward_pair")
-    add_forward_pair(graph, "", 0)
+    add_forward_pair(graph, "", 0, moves=LAYOUT != "nested")
     return graph
 
 
 def inverse_pair():
     graph = Graph("inverse_pair")
-    add_inverse_pair(graph, "", 4)
+    add_inverse_pair(graph, "", 0 if LAYOUT == "nested" else 4)
     return graph
 
 
@@ -339,6 +348,15 @@ def phases(settings=None):
         "forward_pair": phase("forward_pair", forward_pair(), WORKING, SIGN_REGISTERS,
                               {"block": (0, 0, 16)}, PAIRS, COUNT_PAIRS),
         "across_mid": phase("across_mid", across_mid(), ALL_REGISTERS, {},
+                            {"position": (1, 0, 1)}, POSITIONS, COUNT_POSITIONS),
+        "inverse_pair": phase("inverse_pair", inverse_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (2, 0, 16)}, PAIRS, COUNT_PAIRS),
+    } if LAYOUT == "nested" else {
+        "distances": phase("distances", distances(), WORKING, {},
+                           {"block": (0, 8, 8), "reference": (1, 0, 0)}, 15, COUNT_DISTANCES),
+        "forward_pair": phase("forward_pair", forward_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (0, 0, 16)}, PAIRS, COUNT_PAIRS),
+        "across_mid": phase("across_mid", across_mid(), ALL_REGISTERS, {},
                             {"position": (1, 4, 1)}, POSITIONS, COUNT_POSITIONS),
         "inverse_pair": phase("inverse_pair", inverse_pair(), WORKING, SIGN_REGISTERS,
                               {"block": (2, 0, 16)}, PAIRS, COUNT_PAIRS),
@@ -373,6 +391,26 @@ def build(settings=None):
         emitter.phase(built["forward_pair"], "forward_pair")
         emitter.phase(built["across_mid"], "across_mid")
         start = emitter.phase(built["inverse_pair"], "inverse_pair")
+    if LAYOUT == "nested":
+        for index in range(start, len(assembler)):
+            if assembler.words[index].get("push_en"):
+                last_push = index
+        assembler.set(last_push, push_last_final=1, loop_third=1)
+
+        # Block halves in the outer loop, row halves in the third. Every pointer moves 64
+        # rows a block half and 4 rows more a row half.
+        end = assembler.emit(step_sel=1, step=60)
+        assembler.loop_end(end, LOOP_OUTER, "cube", count_sel=COUNT_HALVES)
+        assembler.emit()
+        assembler.emit(step_sel=0, step=4)
+        end = assembler.emit(step_sel=2, step=4)
+        assembler.loop_end(end, LOOP_OUTER, "cube", count_sel=COUNT_HALVES)
+        assembler.set(end, loop_third=1)
+        assembler.emit(step_sel=1, step=4)
+        last = assembler.emit()
+        assembler.loop_end(last, LOOP_END, 0)
+        assembler.emit()
+        return assembler, built
     for index in range(start, len(assembler)):
         if assembler.words[index].get("push_en"):
             last_push = index

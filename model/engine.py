@@ -66,24 +66,31 @@ def row_to_int(row):
     return value
 
 
+def stored_field(stored, name):
+    if isinstance(stored, dict):
+        return stored.get(name, 0)
+    return decode(stored)[name]
+
+
 def expand(store, loop_counts, immediates, current_half, limit=100000):
     """Issued words of one pass in order, as the sequencer sends them to tile 0."""
     pointers = [0, 0, 0, 0]
-    counters = [0, 0]
+    counters = [0, 0, 0]
     address = 0
     jump = None
     ending = False
     words = []
 
-    # Last pass of the inner and the outer loop. A flag is set by the jump into the last
+    # Last pass of the inner, outer and third loop. A flag is set by the jump into the last
     # pass and cleared by the loop end that does not jump, each from the word after the
-    # delay slot, so a loop of one pass never sets it.
-    final = [False, False]
+    # delay slot, so a loop of one pass never sets it. A push_last_final word needs the
+    # inner and outer flags, and the third with loop_third set.
+    final = [False, False, False]
     final_next = None
     while True:
         stored = store[address]
-        fields = issue(stored, pointers, current_half, immediates, final=all(final),
-                       last_pass=final[0])
+        levels = 3 if stored_field(stored, "loop_third") else 2
+        fields = issue(stored, pointers, current_half, immediates, final=all(final[:levels]))
         words.append(fields)
         if final_next is not None:
             final = final_next
@@ -105,7 +112,7 @@ def expand(store, loop_counts, immediates, current_half, limit=100000):
             jump = None
         loop = fields["loop"]
         if loop in (1, 2):
-            counter = loop - 1
+            counter = 2 if loop == 2 and fields["loop_third"] else loop - 1
             limit_count = loop_counts[fields["count_sel"]] - 1
             final_next = list(final)
             if counters[counter] < limit_count:
@@ -151,7 +158,8 @@ class Tile:
         return (word["imm"],) * LANES
 
     def operand(self, name, word, ports):
-        return self.source(word[name], word, ports, word[PREVIOUS_FIELDS[name]])
+        previous = word[PREVIOUS_FIELDS[name]] if name in PREVIOUS_FIELDS else 0
+        return self.source(word[name], word, ports, previous)
 
     def take_fma(self, row):
         self.fma_previous = self.fma_result

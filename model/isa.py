@@ -26,7 +26,6 @@ PREVIOUS_FIELDS = {
     "cmp_b": "cmp_b_prev",
     "rf_write_src": "rf_write_prev",
     "fd_write_src": "fd_write_prev",
-    "push_src": "push_prev",
 }
 
 LOOP_NONE = 0
@@ -83,18 +82,17 @@ STORED_FIELDS = (
     ("step_sel", 112, 2),
     ("step", 114, 7),
     ("clear", 121, 4),
-    ("push_prev", 125, 1),
+    ("loop_third", 125, 1),
     ("fma_a_exchange", 126, 1),
     ("push_last_final", 127, 1),
-    ("fd_skip_final", 128, 1),
 )
 
 # Issued word: bits 79:0 as stored except the bank row in 63:56, the immediate, and stored
-# bits 126:125 in 97:96. The sequencer folds push_last_final into push_last.
+# bit 126 in bit 96. The sequencer folds push_last_final into push_last.
 ISSUED_FIELDS = tuple(
     field for field in STORED_FIELDS
     if field[1] < 80 and field[0] not in ("fd_offset", "fd_other_half")
-) + (("fd_row", 56, 8), ("imm", 80, 16), ("push_prev", 96, 1), ("fma_a_exchange", 97, 1))
+) + (("fd_row", 56, 8), ("imm", 80, 16), ("fma_a_exchange", 96, 1))
 
 FIELD_NAMES = frozenset(name for name, _, _ in STORED_FIELDS)
 SOURCE_FIELDS = frozenset(
@@ -116,12 +114,11 @@ def decode(word, layout=STORED_FIELDS):
     return {name: (word >> lsb) & ((1 << width) - 1) for name, lsb, width in layout}
 
 
-def issue(stored, pointers, current_half, immediates, final=False, last_pass=False):
+def issue(stored, pointers, current_half, immediates, final=False):
     """Fill in the bank row and the immediate of a stored word, as the sequencer does.
 
     immediates holds THR0, THR1 and THR2. final tells that the word issues in the last pass
-    of both the inner and the outer loop, last_pass that it issues in the last pass of the
-    inner loop.
+    of every loop level.
     """
     if isinstance(stored, dict):
         fields = {name: stored.get(name, 0) for name, _, _ in STORED_FIELDS}
@@ -134,8 +131,6 @@ def issue(stored, pointers, current_half, immediates, final=False, last_pass=Fal
         fields["imm"] = immediates[fields["imm_sel"] - 1]
     if fields["push_last_final"] and final:
         fields["push_last"] = 1
-    if fields["fd_skip_final"] and last_pass:
-        fields["fd_en"] = 0
     return fields
 
 

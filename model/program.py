@@ -389,8 +389,6 @@ class Emitter:
                 fields["fd_offset"] = (row - pointer_values[hardware]) % 128
                 if op.kind == "write":
                     fields["fd_write"] = 1
-                    if kernel and op.time < phase.prologue:
-                        fields["fd_skip_final"] = 1
                     fields["fd_write_src"] = source(routes["source"], "fd_write_src", *used)
             elif op.kind == "push":
                 fields["push_en"] = 1

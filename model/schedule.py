@@ -182,6 +182,7 @@ class ModuloSchedule:
                  exchange_a=False, push_spacing=1):
         self.graph = graph
         self.push_spacing = push_spacing
+        self.history_here = True
         self.history = history
         self.exchange_a = exchange_a
         self.windows = {}
@@ -316,7 +317,7 @@ class ModuloSchedule:
     def _keep(self, state, until):
         if until <= state.native:
             return True
-        if self.history:
+        if self.history and self.history_here:
             mark = self._mark()
             if self._window(state, until):
                 return True
@@ -433,6 +434,7 @@ class ModuloSchedule:
         slot_reads = []
         routes = {}
         exchange = 0
+        self.history_here = op.kind != "push"
         for role, item in op.operands.items():
             if (self.exchange_a and op.kind == "fma" and role == "a" and item.kind == "value"
                     and item.exchange):
@@ -709,12 +711,11 @@ class ModuloSchedule:
 
 
 def attempt(graph, ii, registers, constants, hold=4, attempts=30, slack=2, seed=None,
-            skip_final=False, **options):
+            **options):
     """One schedule at exactly ii, or None. Learns which values need early register copies.
 
     Writes and pushes are kept in the last II of the iteration, so that the extra partial
-    iteration run at the end of the loop does no harm. With skip_final, the sequencer drops
-    the feeder access of marked words in the last pass, and writes may come earlier.
+    iteration run at the end of the loop does no harm.
     """
     forced = set()
     floor = 0
@@ -730,8 +731,7 @@ def attempt(graph, ii, registers, constants, hold=4, attempts=30, slack=2, seed=
             forced |= new
             continue
         start = max(0, result.length - ii)
-        kinds = ("push",) if skip_final else ("write", "push")
-        harmful = [op for op in graph.ops if op.kind in kinds and op.time < start]
+        harmful = [op for op in graph.ops if op.kind in ("write", "push") and op.time < start]
         if not harmful:
             return result
         floor = start
