@@ -35,7 +35,7 @@ POSITIONS = 4
 SETTINGS = {
     "distances": (18, 0, 2, 2),
     "forward_pair": (35, 3, 2, 2),
-    "across_mid": (16, 28, 2, 2),
+    "across_mid": (35, 1, 8, 2),
     "pair": (71, 0, 2, 2),
     "inverse_pair": (37, 8, 2, 2),
 }
@@ -44,9 +44,11 @@ OPTIONS = {}
 
 PAIRS = BLOCKS_IN_CUBE // 2
 LAYOUT = "nested"
+MID_POSITIONS = 2
 
 # LOOP0 pairs of a cube, LOOP1 positions, LOOP2 distances, LOOP3 cubes or halves
-LOOP_COUNTS = {4: PAIRS, 5: POSITIONS, 6: 15, 7: 2 if LAYOUT == "nested" else CUBES}
+LOOP_COUNTS = {4: 2 * PAIRS if LAYOUT == "halves" else PAIRS, 5: POSITIONS, 6: 15,
+               7: 2 if LAYOUT in ("nested", "halves") else CUBES}
 COUNT_HALVES = 3
 COUNT_PAIRS = 0
 COUNT_POSITIONS = 1
@@ -275,13 +277,13 @@ def add_inverse_pair(graph, prefix, offset):
 
 def forward_pair():
     graph = Graph("forward_pair")
-    add_forward_pair(graph, "", 0, moves=LAYOUT != "nested")
+    add_forward_pair(graph, "", 0, moves=LAYOUT not in ("nested", "halves"))
     return graph
 
 
 def inverse_pair():
     graph = Graph("inverse_pair")
-    add_inverse_pair(graph, "", 0 if LAYOUT == "nested" else 4)
+    add_inverse_pair(graph, "", 0 if LAYOUT in ("nested", "halves") else 4)
     return graph
 
 
@@ -297,29 +299,38 @@ def pair():
     return graph
 
 
-def across_mid():
+def across_mid(halves=1, positions=1):
     """Levels two and three across the eight blocks at one position, the threshold and
     their inverse. The sums of level one lie in the rows of blocks 0, 2, 4 and 6 and are
     replaced by the rebuilt sums."""
     graph = Graph("across_mid")
-    s1 = [graph.read(f"s1_{j}", "position", 16 * j) for j in range(4)]
-    s2 = [graph.fma(f"s2_{j}", s1[2 * j], ONE, s1[2 * j + 1]) for j in range(2)]
-    d2 = [graph.fma(f"d2_{j}", s1[2 * j], ONE, s1[2 * j + 1], negate_product=True)
-          for j in range(2)]
-    kept = [graph.cmp(f"keep2_{j}", CMP_THRESHOLD, d2[j], threshold(0)) for j in range(2)]
-    s3 = graph.fma("s3", s2[0], ONE, s2[1])
-    d3 = graph.fma("d3", s2[0], ONE, s2[1], negate_product=True)
-    kept3 = graph.cmp("keep3", CMP_THRESHOLD, d3, threshold(0))
-    root = graph.cmp("keep_root", CMP_THRESHOLD, s3, threshold(0))
-    scaled = graph.fma("scaled_root", root, imm(2.0 ** -5), MINUS_ZERO)
-    upper = [graph.fma("r3_0", kept3, imm(2.0 ** -5), scaled, negate_product=True),
-             graph.fma("r3_1", kept3, imm(2.0 ** -5), scaled)]
-    for j in range(2):
-        low = graph.fma(f"r2_{2 * j}", kept[j], imm(2.0 ** -4), upper[j], negate_product=True)
-        high = graph.fma(f"r2_{2 * j + 1}", kept[j], imm(2.0 ** -4), upper[j])
-        graph.write(f"write{2 * j}", "position", 32 * j, low, after=[s1[2 * j]])
-        graph.write(f"write{2 * j + 1}", "position", 32 * j + 16, high, after=[s1[2 * j + 1]])
+    for half in range(halves):
+        for position in range(positions):
+            add_across_mid(graph, f"h{half}p{position}_", 64 * half + position)
     return graph
+
+
+def add_across_mid(graph, prefix, base):
+    def name(text):
+        return prefix + text
+
+    s1 = [graph.read(name(f"s1_{j}"), "position", base + 16 * j) for j in range(4)]
+    s2 = [graph.fma(name(f"s2_{j}"), s1[2 * j], ONE, s1[2 * j + 1]) for j in range(2)]
+    d2 = [graph.fma(name(f"d2_{j}"), s1[2 * j], ONE, s1[2 * j + 1], negate_product=True)
+          for j in range(2)]
+    kept = [graph.cmp(name(f"keep2_{j}"), CMP_THRESHOLD, d2[j], threshold(0)) for j in range(2)]
+    s3 = graph.fma(name("s3"), s2[0], ONE, s2[1])
+    d3 = graph.fma(name("d3"), s2[0], ONE, s2[1], negate_product=True)
+    kept3 = graph.cmp(name("keep3"), CMP_THRESHOLD, d3, threshold(0))
+    root = graph.cmp(name("keep_root"), CMP_THRESHOLD, s3, threshold(0))
+    scaled = graph.fma(name("scaled_root"), root, imm(2.0 ** -5), MINUS_ZERO)
+    upper = [graph.fma(name("r3_0"), kept3, imm(2.0 ** -5), scaled, negate_product=True),
+             graph.fma(name("r3_1"), kept3, imm(2.0 ** -5), scaled)]
+    for j in range(2):
+        low = graph.fma(name(f"r2_{2 * j}"), kept[j], imm(2.0 ** -4), upper[j], negate_product=True)
+        high = graph.fma(name(f"r2_{2 * j + 1}"), kept[j], imm(2.0 ** -4), upper[j])
+        graph.write(name(f"write{2 * j}"), "position", base + 32 * j, low, after=[s1[2 * j]])
+        graph.write(name(f"write{2 * j + 1}"), "position", base + 32 * j + 16, high, after=[s1[2 * j + 1]])
 
 
 # Program
@@ -329,7 +340,7 @@ def phases(settings=None):
 
     def phase(name, graph, registers, constants, pointers, iterations, count):
         return Phase(graph, settings[name], registers, constants, pointers, iterations, count,
-                     **STRUCTURE, **OPTIONS.get(name, {}))
+                     **dict(STRUCTURE, **OPTIONS.get(name, {})))
 
     return {
         "distances": phase("distances", distances(), WORKING, {},
@@ -347,11 +358,22 @@ def phases(settings=None):
                            {"block": (0, 8, 8), "reference": (1, 0, 0)}, 15, COUNT_DISTANCES),
         "forward_pair": phase("forward_pair", forward_pair(), WORKING, SIGN_REGISTERS,
                               {"block": (0, 0, 16)}, PAIRS, COUNT_PAIRS),
-        "across_mid": phase("across_mid", across_mid(), ALL_REGISTERS, {},
-                            {"position": (1, 0, 1)}, POSITIONS, COUNT_POSITIONS),
+        "across_mid": phase("across_mid", across_mid(positions=MID_POSITIONS), WORKING,
+                            {}, {"position": (1, 0, MID_POSITIONS)},
+                            POSITIONS // MID_POSITIONS,
+                            COUNT_HALVES if MID_POSITIONS == 2 else COUNT_POSITIONS),
         "inverse_pair": phase("inverse_pair", inverse_pair(), WORKING, SIGN_REGISTERS,
                               {"block": (2, 0, 16)}, PAIRS, COUNT_PAIRS),
     } if LAYOUT == "nested" else {
+        "distances": phase("distances", distances(), WORKING, {},
+                           {"block": (0, 8, 8), "reference": (1, 0, 0)}, 15, COUNT_DISTANCES),
+        "forward_pair": phase("forward_pair", forward_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (0, 0, 16)}, 2 * PAIRS, COUNT_PAIRS),
+        "across_mid": phase("across_mid", across_mid(2), ALL_REGISTERS, {},
+                            {"position": (1, 0, 1)}, POSITIONS, COUNT_POSITIONS),
+        "inverse_pair": phase("inverse_pair", inverse_pair(), WORKING, SIGN_REGISTERS,
+                              {"block": (2, 0, 16)}, 2 * PAIRS, COUNT_PAIRS),
+    } if LAYOUT == "halves" else {
         "distances": phase("distances", distances(), WORKING, {},
                            {"block": (0, 8, 8), "reference": (1, 0, 0)}, 15, COUNT_DISTANCES),
         "forward_pair": phase("forward_pair", forward_pair(), WORKING, SIGN_REGISTERS,
@@ -391,6 +413,21 @@ def build(settings=None):
         emitter.phase(built["forward_pair"], "forward_pair")
         emitter.phase(built["across_mid"], "across_mid")
         start = emitter.phase(built["inverse_pair"], "inverse_pair")
+    if LAYOUT == "halves":
+        for index in range(start, len(assembler)):
+            if assembler.words[index].get("push_en"):
+                last_push = index
+        assembler.set(last_push, push_last_final=1)
+
+        # One row half a pass round the outer loop. The position pointer has moved 4 rows in
+        # the across loop, the others 128.
+        end = assembler.emit(step_sel=0, step=4)
+        assembler.loop_end(end, LOOP_OUTER, "cube", count_sel=COUNT_HALVES)
+        assembler.emit(step_sel=2, step=4)
+        last = assembler.emit()
+        assembler.loop_end(last, LOOP_END, 0)
+        assembler.emit()
+        return assembler, built
     if LAYOUT == "nested":
         for index in range(start, len(assembler)):
             if assembler.words[index].get("push_en"):
