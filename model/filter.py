@@ -3,7 +3,9 @@
 A group is sixteen blocks of eight rows, each row eight binary16 patterns. The functions
 below apply exactly the FP16 operations of the program in model/program.py, in the same
 order and with the same operands, but as plain Python over the array. Running this file
-checks the engine model running that program against them on random groups.
+checks the engine model against them on random groups, running that program and the
+cube-order program of model/cube_program.py, which does the same operations in another
+order of loops.
 """
 
 import random
@@ -222,13 +224,21 @@ def round_trip_error(group):
     return worst
 
 
-def check_engine(groups_count=8, seed=1, threshold=0.2):
+def check_engine(groups_count=8, seed=1, threshold=0.2, cube=False):
     from engine import Beat, Engine, row_to_int
-    from make_cases import program_beats, config_beats, data_beats
+    from make_cases import program_beats, config_beats, data_beats, packet
 
     generator = random.Random(seed)
     groups = [random_group(generator) for _ in range(groups_count)]
-    beats = program_beats() + config_beats({0: from_float(threshold)}) + data_beats(groups)
+    if cube:
+        import cube_program
+
+        registers = dict(cube_program.LOOP_COUNTS)
+        registers[0] = from_float(threshold)
+        config = [(value << 16) | number for number, value in sorted(registers.items())]
+        beats = program_beats(cube_program.words()) + packet(config, 2) + data_beats(groups)
+    else:
+        beats = program_beats() + config_beats({0: from_float(threshold)}) + data_beats(groups)
     result = Engine().run_stream(beats)
     failures = 0
     for index, group in enumerate(groups):
@@ -252,4 +262,7 @@ if __name__ == "__main__":
     count = int(sys.argv[1]) if len(sys.argv) > 1 else 8
     failures, result = check_engine(count)
     print(f"engine against the direct filter: {count} groups, {failures} failing")
-    sys.exit(1 if failures else 0)
+    cube_failures, result = check_engine(count, cube=True)
+    print(f"engine with the cube program against the direct filter: {count} groups, "
+          f"{cube_failures} failing")
+    sys.exit(1 if failures or cube_failures else 0)
