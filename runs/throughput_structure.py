@@ -27,6 +27,15 @@ THRESHOLD = 0.2
 PASSES = 4
 QUEUE_DEPTHS = (8, 12, 16, 20, 24)
 
+# The same loops scheduled for the present tile, without previous-result registers or the
+# exchange on FMA operand a (interval, seed, slack and hold from searches over seeds)
+PRESENT_TILE = {
+    "distances": (19, None, 2, 2),
+    "forward_pair": (44, 0, 4, 4),
+    "across_mid": (41, 4, 8, 4),
+    "inverse_pair": (48, 2, 2, 4),
+}
+
 
 def workload_groups():
     generator = random.Random(11)
@@ -106,8 +115,22 @@ def main():
         print(f"  {name:15s} {phase.ii:8d}  {phase.length:9d}  {phase.iterations:10d}  "
               f"{fma:3d}  {feeder:6d}  {writes:6d}")
 
+    structure = dict(cube_program.STRUCTURE)
+    cube_program.STRUCTURE.update(history=False, exchange_a=False)
+    try:
+        present, _ = cube_program.build(PRESENT_TILE)
+    finally:
+        cube_program.STRUCTURE.update(structure)
+    present_result = run(present.assemble(), cube_program.LOOP_COUNTS, groups)
+    present_failing = failing_groups(present_result, groups)
+    print(f"cube program without previous results or exchange on operand a: "
+          f"{present_result.passes[0].cycles} cycles of words and drain, "
+          f"{steady(present_result, queue_rows=24, fair=True)} with 24-row queues and fair "
+          f"slots, {present_failing} groups differing")
+
     complete = len(figures) == 2 * len(QUEUE_DEPTHS) and all(figures.values())
-    return 1 if failing or result.bank_conflict or not complete else 0
+    bad = failing or present_failing or result.bank_conflict or present_result.bank_conflict
+    return 1 if bad or not complete else 0
 
 
 if __name__ == "__main__":
