@@ -69,5 +69,7 @@ Records:
 * ``engine_signoff.rst``: the top's whole sign-off run on run 14, and run 16.
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
+* ``throughput_structure.rst``: a study in the model of a tile with previous-result registers,
+  24-row queues and fair chain slots, whose cube program takes 1,949 cycles a pass.
 
 The RTL is frozen at commit bfd0828.
