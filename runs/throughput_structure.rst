@@ -237,10 +237,11 @@ Module                      Change
                             write and the feeder write (the push stays 8-way); a one-hot
                             exchange select for operand a
 ``nr_fma_lane``             a previous-result register beside each lane's result, loaded from
-                            the result register on the same enable (``fma_previous``)
+                            the result register on the same enable (``fma_previous``) and
+                            reset to +0 with it
 ``nr_compare_lane``         likewise (``compare_previous``)
-``nr_tile``                 ``feed_previous`` beside ``feed`` on the feeder gate's enable; the
-                            new sources into the transport; queue parameter 24
+``nr_tile``                 ``feed_previous`` beside ``feed`` on the feeder gate's enable, not
+                            reset; the new sources into the transport; queue parameter 24
 ``nr_transport``            sources 8 to 10 (FMA1, CMP1, FEED1) for seven consumers; the lane
                             exchange on the ``fma_a`` output, before the lane input register
 ``nr_output_queue``         ``ENTRIES`` 24, a 5-bit entry index wrapping at 24 with a wrap bit
@@ -253,7 +254,9 @@ Module                      Change
 ``nr_output_merger``        none (8-row FIFO); ``chain_run`` is unchanged
 ==========================  ===================================================================
 
-No port of the tile or the top changes. The exchange on operand a adds a 4-way lane select
+No port of the tile or the top changes. The interface specification's stored and issued
+word tables (Control words) get the new fields, and its issued word no longer has bits
+127:96 all zero. The exchange on operand a adds a 4-way lane select
 between the transport and the lane input register, on the path from the register file to
 E4, and the transport's sources grow from 8 to 11. Neither path has been timed.
 
