@@ -32,10 +32,11 @@ POSITIONS = 4
 ACROSS_POSITIONS = 2
 HALVES = 2
 
-# Interval, seed, slack and hold of each loop, from searches over seeds
+# Interval, seed, slack and hold of each loop, from searches over seeds, and the spread of
+# the seeded priority jitter where it is not the scheduler's default
 SETTINGS = {
     "distances": (18, 0, 2, 2),
-    "forward_pair": (35, 3, 2, 2),
+    "forward_pair": (33, 38, 4, 2),
     "across_mid": (33, 114, 6, 2),
     "inverse_pair": (36, 72, 2, 2),
 }
@@ -48,6 +49,8 @@ COUNT_HALVES = 3
 
 WORKING = (0, 1, 2, 3, 4, 5)
 SIGN_REGISTERS = {"sign1": 6, "sign2": 7}
+
+JITTER = {"forward_pair": 10}
 
 # Tile options the loops are scheduled for
 STRUCTURE = {"history": True, "exchange_a": True}
@@ -171,8 +174,11 @@ def phases(settings=None):
     settings = dict(SETTINGS, **(settings or {}))
 
     def phase(name, graph, constants, pointers, iterations, count):
+        options = dict(STRUCTURE)
+        if name in JITTER:
+            options["jitter"] = JITTER[name]
         return Phase(graph, settings[name], WORKING, constants, pointers, iterations, count,
-                     **STRUCTURE)
+                     **options)
 
     return {
         "distances": phase("distances", distances(), {},

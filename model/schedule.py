@@ -179,8 +179,9 @@ class ModuloSchedule:
 
     def __init__(self, graph, ii, registers, constants, hold=4, harmful_floor=0,
                  forced_moves=(), search=None, slack=2, seed=None, history=False,
-                 exchange_a=False, push_spacing=1):
+                 exchange_a=False, push_spacing=1, jitter=3):
         self.graph = graph
+        self.jitter = jitter
         self.push_spacing = push_spacing
         self.history_here = True
         self.history = history
@@ -620,7 +621,7 @@ class ModuloSchedule:
                 import random
                 generator = random.Random(self.seed)
                 slack = {op.name: generator.randrange(0, 2 * self.slack + 2) for op in ops}
-                jitter = {op.name: generator.random() * 3 for op in ops}
+                jitter = {op.name: generator.random() * self.jitter for op in ops}
             else:
                 slack = {op.name: self.slack for op in ops}
                 jitter = {op.name: 0 for op in ops}

@@ -28,7 +28,8 @@ PASSES = 4
 QUEUE_DEPTHS = (8, 12, 16, 20, 24)
 
 # The same loops scheduled for the present tile, without previous-result registers or the
-# exchange on FMA operand a (interval, seed, slack and hold from searches over seeds)
+# exchange on FMA operand a (interval, seed, slack and hold from searches over seeds, with
+# the scheduler's default jitter)
 PRESENT_TILE = {
     "distances": (19, None, 2, 2),
     "forward_pair": (44, 0, 4, 4),
@@ -116,11 +117,14 @@ def main():
               f"{fma:3d}  {feeder:6d}  {writes:6d}")
 
     structure = dict(cube_program.STRUCTURE)
+    jitter = dict(cube_program.JITTER)
     cube_program.STRUCTURE.update(history=False, exchange_a=False)
+    cube_program.JITTER.clear()
     try:
         present, _ = cube_program.build(PRESENT_TILE)
     finally:
         cube_program.STRUCTURE.update(structure)
+        cube_program.JITTER.update(jitter)
     present_result = run(present.assemble(), cube_program.LOOP_COUNTS, groups)
     present_failing = failing_groups(present_result, groups)
     print(f"cube program without previous results or exchange on operand a: "
