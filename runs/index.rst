@@ -70,6 +70,6 @@ Records:
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 * ``throughput_structure.rst``: a study in the model of a tile with previous-result registers,
-  24-row queues and fair chain slots, whose cube program takes 1,949 cycles a pass.
+  24-row queues and fair chain slots, whose cube program takes 1,921 cycles a pass.
 
 The RTL is frozen at commit bfd0828.

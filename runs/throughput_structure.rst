@@ -11,10 +11,10 @@ with three loops a cube, does the same FP16 operations as the direct statement i
 ``model/filter.py`` and pushes the same rows in the same order.
 
 On the sustained workload's groups (four passes, seed 11, THR0 0.2) the engine model gives
-1,949 cycles a pass, against 2,716 for the shipped program and structure. That is 2.6%
-under the limit of 2,000 and 49 cycles over the aim of 1,900. With 20-row queues the pass
-takes 1,992 cycles. Every figure here comes from the model (``python3
-runs/throughput_structure.py`` on commit ae14f88 for the final ones). Nothing was built,
+1,921 cycles a pass, against 2,716 for the shipped program and structure. That is 3.9%
+under the limit of 2,000 and 21 cycles over the aim of 1,900. With 20-row queues the pass
+takes 1,962 cycles. Every figure here comes from the model (``python3
+runs/throughput_structure.py`` on commit b6e190f for the final ones). Nothing was built,
 simulated in RTL or placed, and the cell counts are estimates.
 
 The structure
@@ -95,7 +95,7 @@ two levels and the transform across the blocks three, so rows 0 to 3 and 4 to 7 
 Loop              Interval   Iteration   Iterations  Runs a pass   FMA  Feeder  Writes  Work of one iteration
 ================  =========  ==========  ==========  ============  ===  ======  ======  ==========================================
 distances         18         47 words    15          1             17   16      6       one distance row, pushed
-forward           35         53 words    4           4             32   16      16      rows and lanes of blocks 2j and 2j + 1,
+forward           33         52 words    4           4             32   16      15      rows and lanes of blocks 2j and 2j + 1,
                                                                                         level one across the pair, in place
 across            33         52 words    2           4             26   16      20      levels two and three across the eight
                                                                                         blocks at two positions, threshold, inverse
@@ -104,7 +104,7 @@ inverse           36         52 words    4           4             36   8       
 ================  =========  ==========  ==========  ============  ===  ======  ======  ==========================================
 
 FMA, feeder and writes count the FMA issues, feeder accesses and register writes in one
-pass of the loop's kernel. The program has 217 of the store's 256 words and needs LOOP0 = 4,
+pass of the loop's kernel. The program has 216 of the store's 256 words and needs LOOP0 = 4,
 LOOP2 = 15, LOOP3 = 2 and THR0. A pass issues 1,667 FMA operations and 870 feeder accesses.
 
 Moving level one across the blocks into the loops on pairs of blocks is what removed the
@@ -117,8 +117,8 @@ Results
 -------
 
 Each step below was measured on the sustained workload's groups in the model, with the
-commit named. Steps 0 to 2 and 7 are printed by ``runs/throughput_structure.py`` on commit
-ae14f88.
+commit named. Steps 0 to 2 and 8 are printed by ``runs/throughput_structure.py`` on commit
+b6e190f.
 
 ====  ======================================================  =========  ============  ======  ======
 Step  Change                                                  Commit     Queue, chain  Pass    Gain
@@ -133,6 +133,7 @@ Step  Change                                                  Commit     Queue, 
 5     third loop level, no row moves                          e3b1847    24, fair      1,989   10
 6     across loop on two positions, in registers 0 to 5       918f0ec    24, fair      1,969   20
 7     scheduling seeds (across at 33, inverse at 36)          43b31b6    24, fair      1,949   20
+8     wider priority jitter, forward at 33                    b6e190f    24, fair      1,921   28
 ====  ======================================================  =========  ============  ======  ======
 
 Step 3 takes 2,314 cycles with 8-row queues and fair slots. From step 4 on the queues have 24
@@ -142,17 +143,17 @@ the port drains. What each part of the structure is worth on the final program:
 =======================================================  =====
 Final program                                            Pass
 =======================================================  =====
-as built, 24-row queues, fair slots                      1,949
-20-row queues                                            1,992
-16-row queues                                            2,120
-12-row queues                                            2,248
-8-row queues                                             2,416
-24-row queues, first empty slot                          2,313
+as built, 24-row queues, fair slots                      1,921
+20-row queues                                            1,962
+16-row queues                                            2,092
+12-row queues                                            2,220
+8-row queues                                             2,408
+24-row queues, first empty slot                          2,285
 without FMA1, CMP1, FEED1 and the exchange on operand a  2,338
 =======================================================  =====
 
 Without the new registers and routes, the same loops schedule at intervals 19, 44, 41 and
-48 in place of 18, 35, 33 and 36.
+48 in place of 18, 33, 33 and 36.
 
 The rows of all 32 groups equal the direct statement bit for bit, the last flags included,
 and no feeder meets another on a bank. ``python3 model/filter.py`` now runs both programs
@@ -162,29 +163,29 @@ to 3/8 and with the last-flag bit taken out of the program.
 Bounds that hold the schedule
 -----------------------------
 
-Words and drain come to 6 (sign rows) + 299 (distances) + 4 x 403 (cubes) + 16 (loop ends)
-+ 16 (drain) = 1,949, and the east port adds nothing with 24-row queues. The remaining 49
+Words and drain come to 6 (sign rows) + 299 (distances) + 4 x 396 (cubes) + 16 (loop ends)
++ 16 (drain) = 1,921, and the east port adds nothing with 24-row queues. The remaining 21
 cycles to 1,900 are in these bounds:
 
-* FMA. The inverse loop runs at its bound of 36. The forward loop runs at 35 against 32, and
+* FMA. The inverse loop runs at its bound of 36. The forward loop runs at 33 against 32, and
   the across loop at 33 against 26, where six working registers (the sign rows take the
   other two) and our list scheduler hold them. At their FMA bounds the two loops would save
-  104 cycles a pass, so a better scheduler is the lever left for 1,900, if the registers
+  72 cycles a pass, so a better scheduler is the lever left for 1,900, if the registers
   allow those intervals at all.
 * Loop fills. Each loop run costs its iteration length less its interval: 29 for the
-  distances and 18, 19 and 16 for the loops of a cube, 241 cycles a pass in all. Overlapping
+  distances and 19, 19 and 16 for the loops of a cube, 245 cycles a pass in all. Overlapping
   one loop's last pass with the next loop's first words saves little, because a feeder-bound
   tail meets a read-heavy start, and an explicit last pass would not fit the store.
 * East port. The inverse loop of a cube pushes 32 rows a tile in about 160 cycles, and the
   port gives a tile 32 rows in 256. The backlog of about 12 rows, plus the bursts of eight,
   drains during the next cube's forward and across loops and, after the last cube, during
   the next pass's distances. Below 20 rows the queues fill and stop the core. Spacing the
-  pushes three words apart did not help (16 rows: 2,118).
+  pushes three words apart did not help (step 7's program with 16 rows: 2,118).
 * Feeders. Only the distances loop is feeder-bound (16 accesses, 18 words with the
-  feeder-free word in every 16). The others use 16 of 35, 16 of 33 and 8 of 36 words.
-* Write port. It is no longer a bound: 6 of 18, 16 of 35, 20 of 33 and 19 of 36 words
+  feeder-free word in every 16). The others use 16 of 33, 16 of 33 and 8 of 36 words.
+* Write port. It is no longer a bound: 6 of 18, 15 of 33, 20 of 33 and 19 of 36 words
   write the register file.
-* Store. 217 of 256 words. A layout that fuses the inverse of one cube with the forward of
+* Store. 216 of 256 words. A layout that fuses the inverse of one cube with the forward of
   the next paces the port with 12-row queues, but it then runs a forward for a fifth cube.
   It took 2,089 cycles in a trial between steps 3 and 4 that was not committed, and giving
   the last cube its own inverse loop would need about 300 words.
@@ -220,7 +221,7 @@ third loop counter, last-pass flags     13           about 100    top, sequencer
 At 0.36 um2 a scan flip-flop and about 0.095 um2 for other cells, the tile gains about
 1,160 um2. Its routed cell area is 5,484 um2 in a core of 8,823 um2 (62%,
 ``runs/signoff.csv``), which would become about 75% in the same outline. With 20-row queues
-the tile gains about 960 um2 (73%) for 1,992 cycles. The queue is most of the cost, and
+the tile gains about 960 um2 (73%) for 1,962 cycles. The queue is most of the cost, and
 whether the locked outline of 9,300 um2 still routes at that density is the main risk of
 this structure.
 
@@ -267,11 +268,11 @@ What was not checked
   bench and ``FIGURE group_cycles`` are unchanged, and ``tests/cases`` was not rebuilt for
   the new program.
 * The west stream is not modelled. The program leaves a feeder-free word in every 16, and a
-  pass has about 1,060 words without a feeder access against the 128 rows that each bank's
+  pass has about 1,030 words without a feeder access against the 128 rows that each bank's
   stream writer needs.
-* The scheduler is a heuristic. It gave no schedule for the forward loop under 34 or the
-  across loop under 32 in searches of up to 120 seeds, and neither figure is a proof of a
-  bound.
+* The scheduler is a heuristic. It gave no schedule for the forward loop under 33 or the
+  across loop under 31 in searches of up to 120 seeds (the across loop at 31 was longer and
+  no faster), and neither figure is a proof of a bound.
 * The across loop once had the sign registers 6 and 7 in its colouring. The bit-exact check
   caught it on two positions, and every loop now gets registers 0 to 5, but the emitter does
   not check that a loop leaves the registers of later loops alone.
