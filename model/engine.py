@@ -370,10 +370,11 @@ def simulate_east(records, queue_rows=QUEUE_ROWS, fair=FAIR_CHAIN):
 
     Passes run back to back, each from the running cycle after the previous one ends, so
     rows left in the queues at the end of a pass drain into the next. The rules are those of
-    the RTL: a queue's nearly_full register samples an occupancy of five or more, the top
-    registers the OR of the flags into run and each tile registers run again, so three more
-    running edges can push after a queue reaches five. A chain slot that arrives empty takes
-    its tile's queue head, and the merger drops chain_run while its FIFO could overflow.
+    the RTL: a queue's nearly_full register samples an occupancy of queue_rows - 3 or more
+    (five in the RTL's eight-row queue), the top registers the OR of the flags into run and
+    each tile registers run again, so three more running edges can push after a queue
+    reaches that count. A chain slot that arrives empty takes its tile's queue head, and the
+    merger drops chain_run while its FIFO could overflow.
 
     With fair set, every chain slot carries an owner, tile (n mod 8) for the slot that
     passes tile 0 on chain edge n, and a tile takes an empty slot only if its owner is the
