@@ -40,9 +40,8 @@ Cases                      Status      Evidence
 =========================  ==========  ===================================================================
 
 Case 13, the first case of the second reading, stays open with the present figure of 2,717
-cycles a pass. A structural change is being studied in the model, because the cube-order
-program there reaches 2,434 cycles (2,357 with a second register write port) and its port
-bounds alone come to about 2,014. Case 9's hold miss is carried by the top's pending items,
+cycles a pass. A structural change in the model takes 1,921 cycles a pass (the throughput
+structure study), and its review gave cases 19 to 21 below. It is not yet in the RTL. Case 9's hold miss is carried by the top's pending items,
 with run 16's changes not yet routed.
 
 Cases
@@ -178,7 +177,8 @@ Cases
        register-file write port bounds the loops, and with the across-block inverse last the
        first pixel row is final only after about 1,088 FMA issues. A cube order in the model
        takes 2,434 (2,357 with a second write port), and its port bounds alone come to about
-       2,014, so a structural change is needed and is being studied in the model.
+       2,014, so a structural change is needed. The change studied in the model takes 1,921
+       cycles a pass (cases 19 to 21), and is not yet in the RTL.
      - Sustained workload (``FIGURE group_cycles``), 2,717 in run 14's sign-off (first
        measured on commit 5809776).
    * - 14
@@ -220,3 +220,64 @@ Cases
        tile's last row, the order is specified within a tile only, and the testbench compares
        tile by tile.
      - Every bench run.
+
+Review of the throughput change
+-------------------------------
+
+Case 13 calls for a structural change. The change studied in the model adds a
+previous-result register behind each unit (FMA1, CMP1 and FEED1), a lane exchange on FMA
+operand a, 24-row output queues with ``queue_full`` at 21, fair result-chain slots, and a
+third loop level with a last-pass flag in the sequencer. Its cube program takes 1,921 cycles
+a pass in the model. It was reviewed like the plan, against the targets and the changed plan
+alone, and cases 19 to 21 came out of that review. None of them is in the RTL yet, because
+the RTL still has the present structure.
+
+The review also worked through these cases and found them sound in the model: the queue
+threshold of 21 of 24 under 40 patterns of ``m_axis_tready`` stalls (the queues reach 24 rows
+and never overflow), fair slots from every phase of the slot count at a pass start (no tile
+starves and the pass stays at 1,921), the result chain at 9 edges from tile 0 to the east
+port, no read of a holding register before enough results have reached it in a pass, and the
+west stream loading 1,024 beats within 1,094 cycles. It found that 22 rows are enough for
+1,921 cycles (21 rows give 1,925), and that a group's last row leaves the east port 2,037 to
+2,044 cycles after its pass starts, so the group cycle figure must be taken as the spacing of
+passes, as the bench does today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - 19
+     - The change adds about 1,160 um2 of cells to a tile whose locked outline has a core of
+       8,823 um2, so the starting utilization becomes about 71% against the specification's
+       58% (62% even without the deeper queues). At 58% the tile needs a core of about
+       10,820 um2 (a die near 75.7 x 149.3 um), and the top a die near 265,500 um2, against
+       the locked 9,300 and 235,000 um2.
+     - high
+     - Open. A trial synthesis of the changed tile fixes its area, the outline is derived
+       again at 58%, and the two outline goals go to the pending list with their new
+       figures. The queue depth is cut to 22 rows, which the model shows is enough.
+     - Trial synthesis and placement of the changed tile (not run).
+   * - 20
+     - The interface specification still describes 8-row queues that stop at 5, the first
+       empty chain slot, no previous-result registers or exchange on operand a, two loop
+       levels, and no reset of the new registers, so a testbench written from it would expect
+       the present behaviour.
+     - medium
+     - Open. The queue, east stream, sources, execution timing, sequencer and reset sections
+       change with the RTL, and the document states that RF0X with ``fma_a_exchange`` gives no
+       exchange.
+     - Bench runs written from the changed interface (not written).
+   * - 21
+     - The last-pass flags have no reset and no clear at a pass start. After a reset during
+       cube 3's inverse loop, the first pass sets ``push_last`` on word 208 of cube 0 and
+       marks the group's 47th row as its last. A loop count of 0 or 1 around the marked push
+       never sets the flag, and the group gets no ``tlast``.
+     - low
+     - Open. The flags and the third loop counter clear at reset and at every pass start, and
+       the interface states that the loops around the marked push run at least two passes.
+     - A reset run during the last cube, and a run with a loop count of 1 (not written).
