@@ -86,7 +86,7 @@ signoff-tile:
 signoff-engine:
 	signoff run signoff/nr_engine.toml -j $(SIGNOFF_CORES) --record
 
-signoff-checks: gate-scan gate-reset pin-alignment checks
+signoff-checks: gate-scan gate-reset gate-bench pin-alignment checks
 
 gate-scan:
 	$(PYTHON) tests/gate/scan_shift.py $(NR_TILE_FINAL) $(NR_ENGINE_FINAL) --work build/gate/scan

@@ -17,6 +17,9 @@ module nr_engine_tb;
   // Three edges is the shortest reset whose edge 2 comes before the release, so the beat
   // offered with the release is never one that the reset discards.
   localparam int ShortResetEdges = 3;
+  localparam int TrafficResetRows = 64;
+  // A reset leaves the stream logic at edge 3, so edge 4 is the first that can take a beat.
+  localparam int FirstTakeEdge = 4;
 
   // ports
   logic clk = 1'b0;
@@ -96,6 +99,7 @@ module nr_engine_tb;
   int still_cycles = 0;
   int progress_edge = 0;
   int first_take_edge = -1;
+  bit first_take_checked = 1'b0;
   int tlast_edges [TlastCapacity];
   int tlast_total = 0;
   bit measure_tlast = 1'b0;
@@ -106,6 +110,11 @@ module nr_engine_tb;
   logic previous_last = 1'b0;
   logic previous_conflict = 1'b0;
   bit previous_rules = 1'b0;
+
+  // transfers on edges 0 to 2 of the last reset, bit n for edge n
+  logic [2:0] reset_west_taken = '0;
+  logic [2:0] reset_east_taken = '0;
+  logic [2:0] reset_east_held = '0;
 
   // error reporting
   int errors = 0;
@@ -324,6 +333,13 @@ module nr_engine_tb;
       report_error("bank_conflict not cleared by reset");
     end
 
+    // transfers while the handshakes fall
+    if (release_edge < 0 && edge_index >= assert_edge && edge_index <= assert_edge + 2) begin
+      reset_west_taken[edge_index - assert_edge] = west_fire;
+      reset_east_taken[edge_index - assert_edge] = east_fire;
+      reset_east_held[edge_index - assert_edge] = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
+    end
+
     // west stream
     if (west_fire || east_fire) begin
       progress_edge = edge_index;
@@ -395,6 +411,8 @@ module nr_engine_tb;
   west_mode_t west_mode = WestFull;
   bit west_enabled = 1'b0;
   int west_end = 0;
+  int west_start_edge = -1;
+  int offer_delay = 0;
   int burst_left = 0;
   int gap_left = 0;
 
@@ -414,7 +432,7 @@ module nr_engine_tb;
   endfunction
 
   function automatic void drive_west();
-    if (!west_enabled || west_index >= west_end) begin
+    if (!west_enabled || west_index >= west_end || edge_index < west_start_edge) begin
       s_axis_tvalid = 1'b0;
       return;
     end
@@ -564,11 +582,12 @@ module nr_engine_tb;
     ticks(cycles - 3);
   endtask
 
-  // Raise rst_n and offer the set's first beat in the same cycle.
+  // Raise rst_n and offer the set's first beat in the same cycle, or offer_delay edges later.
   task automatic release_reset(input int set);
     tick();
     rst_n = 1'b1;
     release_edge = edge_index + 1;
+    west_start_edge = release_edge + offer_delay - 1;
     check_set = set;
     for (int tile = 0; tile < Tiles; tile++) begin
       rows_seen[tile] = 0;
@@ -577,6 +596,7 @@ module nr_engine_tb;
     rows_total = 0;
     conflict_reported = 1'b0;
     first_take_edge = -1;
+    first_take_checked = 1'b0;
     progress_edge = edge_index;
     west_index = beat_base[set];
     west_end = beat_base[set] + beat_count[set];
@@ -589,13 +609,27 @@ module nr_engine_tb;
     drive_east_ready();
   endtask
 
+  // Nothing holds s_axis_tready low once reset is over, so a beat offered by edge 4 moves on it.
+  function automatic void check_first_take(input int set);
+    if (first_take_checked) begin
+      return;
+    end
+    first_take_checked = 1'b1;
+    $display("INFO first beat of %s taken at edge %0d after the release", set_name[set],
+             first_take_edge - release_edge);
+    if (first_take_edge - release_edge != FirstTakeEdge) begin
+      report_error($sformatf("first beat of %s offered from edge %0d after the release, taken at edge %0d, expected %0d",
+                             set_name[set], west_start_edge + 1 - release_edge,
+                             first_take_edge - release_edge, FirstTakeEdge));
+    end
+  endfunction
+
   task automatic run_set(input int set);
     begin_stage({"case ", set_name[set]}, watchdog_cycles(set));
     while (!(rows_complete() && west_index >= west_end)) begin
       tick();
     end
-    $display("INFO first beat of %s taken at edge %0d after the release", set_name[set],
-             first_take_edge - release_edge);
+    check_first_take(set);
   endtask
 
   // Keep the east side open for a while to catch extra rows, then compare bank_conflict.
@@ -755,6 +789,89 @@ module nr_engine_tb;
     finish_set(1);
   endtask
 
+  function automatic string edge_list(input logic [2:0] edges);
+    string text;
+
+    text = "";
+    for (int i = 0; i < 3; i++) begin
+      if (edges[i]) begin
+        text = {text, $sformatf(" %0d", i)};
+      end
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  // Wait for a cycle in which a west beat and an east row are both offered, with m_axis_tready
+  // at the given level, and drop rst_n so that the edge ending that cycle is edge 0 of the reset.
+  task automatic reset_in_traffic(input int set, input logic east_ready);
+    begin_stage({set_name[set], " up to the reset in traffic"}, watchdog_cycles(set));
+    while (!(rows_total >= TrafficResetRows && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 &&
+             m_axis_tvalid === 1'b1 && m_axis_tready === east_ready)) begin
+      tick();
+    end
+    report_progress();
+    if (east_ready) begin
+      $display("INFO reset in traffic at cycle %0d, east row taken on edge 0", edge_index + 1);
+    end
+    else begin
+      $display("INFO reset in traffic at cycle %0d, east row held on edge 0", edge_index + 1);
+    end
+    assert_reset(random_range(5, 12));
+    $display("INFO edges 0 to 2 of the reset: west beats taken on%s, east rows taken on%s, held on%s",
+             edge_list(reset_west_taken), edge_list(reset_east_taken), edge_list(reset_east_held));
+  endtask
+
+  // Release with m_axis_tready high and the first beat offered from the given edge on, and
+  // go back to random back-pressure once that beat is taken.
+  task automatic release_with_offer(input int set, input int delay);
+    ready_mode = ReadyHigh;
+    offer_delay = delay;
+    release_reset(set);
+    offer_delay = 0;
+    begin_stage({"first access of ", set_name[set]}, FirstTakeEdge + 4);
+    while (first_take_edge < 0) begin
+      tick();
+    end
+    check_first_take(set);
+    ready_mode = ReadyRandom;
+  endtask
+
+  // Resets in traffic on both streams. The first cuts reset_a with an east row held by
+  // back-pressure, the second cuts reset_b in its second pass with a row taken on edge 0.
+  // After the first release the first beat is offered from edge 4 on, after the second
+  // from edge 3 on.
+  task automatic run_traffic_reset_test();
+    logic [2:0] west_taken;
+
+    load_case(0, "reset_a");
+    load_case(1, "reset_b");
+    begin_stage("first reset", 20);
+    ticks(10);
+
+    release_reset(0);
+    ready_mode = ReadyRandom;
+    reset_in_traffic(0, 1'b0);
+    if (reset_east_held[0] !== 1'b1) begin
+      report_error("no east row held by back-pressure on edge 0 of the first reset");
+    end
+    west_taken = reset_west_taken;
+
+    release_with_offer(1, FirstTakeEdge);
+    reset_in_traffic(1, 1'b1);
+    if (reset_east_taken[0] !== 1'b1) begin
+      report_error("no east row taken on edge 0 of the second reset");
+    end
+    west_taken |= reset_west_taken;
+    if (west_taken[2] !== 1'b1) begin
+      report_error("neither reset took a west beat on its edge 2, so none was seen discarded");
+    end
+
+    release_with_offer(1, FirstTakeEdge - 1);
+    run_set(1);
+    report_progress();
+    finish_set(1);
+  endtask
+
   // watchdog of last resort
   initial begin
     #1;
@@ -799,6 +916,9 @@ module nr_engine_tb;
       end
       "short_reset": begin
         run_short_reset_test();
+      end
+      "reset_traffic": begin
+        run_traffic_reset_test();
       end
       default: begin
         fail_now($sformatf("ERROR unknown test '%s'", test_name));
