@@ -54,7 +54,7 @@ Check                       Result                                           Tim
 scan shift (Verilator)      16 chains, 297 and 298 flops, pattern out of     69 s
                             every ``scan_out`` after the traced length
 four-state reset (Icarus)   every control output defined from edge 1, with   42 s
-                            ``run`` and ``chain_run`` high and with both low
+                            ``run`` and ``chain_run`` high, and both low
 pin alignment               279 of 279 west/east pairs at the same offset    10 s
                             and layer, signals on M2 to M6, 16 chains
 ==========================  ===============================================  =======
@@ -79,13 +79,38 @@ ended::
 Every recorded figure equals run 6's, so ``runs/signoff.csv`` did not change. Gate simulation
 passed 24 of 24 runs, and pin alignment (``make pin-alignment``) passed 279 of 279 pairs.
 
+Run 17: from an empty build folder again, and the release run
+-------------------------------------------------------------
+
+Run 17 is ``make nr_tile-final`` on commit 599312e, whose tile RTL and flow are run 12's, from
+an empty build folder on a new machine with 8 threads. Synthesis to GDS took 56 minutes, of
+which detailed routing took 40 (run 12: 1 h 54 min and 79 minutes with other work beside
+it). ``signoff run signoff/nr_tile.toml -j 4 --record`` then passed every check but
+``rebuilt``, whose committed views did not yet exist, and left ``runs/signoff.csv`` as it
+was, since every recorded figure equals runs 6 and 12. Once ``make handoff`` and ``make
+views`` had written the views (commit f49d909), ``signoff run signoff/nr_tile.toml --release
+-j 4`` ended::
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1034 s
+   figures: ... cell_area_um2=5484.5 ... power_mw=10.502 period_ns=1.25 setup_slack_ns=0.14707 hold_slack_ns=0.001498
+   SIGNOFF PASS nr_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+The mutants were 30 of 30 and 20 of 20 caught, gate simulation passed 24 of 24 runs, and the
+DRC deck read 36 of the die's 98 windows, as it draws them. On the final netlist our own
+scripts passed scan shift through 16 of 16 chains, the four-state reset check (running,
+stopped and in traffic), and the netlist bench of the workload and reset runs, whose group
+cycles (2,717) equal the RTL's. The view check passed the LEF (838 signal pins against the
+database, 279 of 279 pairs aligned) and failed the Liberty views: each output has one
+clock-to-output arc, taken from the late path, so the views put the outputs 7.4 to 37.5 ps
+later at SS and 3.1 to 19.0 ps later at FF than flat early analysis does. That is listed as
+``views_liberty`` in the pending items.
+
 Open
 ----
 
-* Two mutants of the tile's draw survived, although the draw passed (26 of 30 and 14 of 20
-  are needed): a transport select stuck at 0 for one source and consumer
-  (``nr_transport.sv`` line 79), which the filter program never selects, and the reset value
-  of a compare lane's ``input_valid`` inverted (``nr_compare_lane.sv`` line 28). Both need a
-  better test, not yet written.
+* The two mutants of the tile's draw that survived in run 6, a transport select that the
+  filter program never uses and a compare lane's reset value, are caught since the bench's
+  ``routes`` and ``short_reset`` runs (commit 78b217d).
 * The three hold misses of the flow's report are not in sign-off's reading; an ECO on the
   routed database would clear them if they return.
