@@ -24,6 +24,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 14     ``nr_engine``    7940042    sign-off [12]_   +99.5 [8]_   0           -40.3 [8]_    0           0 [12]_    6,831 (40,173 cells)
 15     ``nr_engine``    7940042    global route     not read     not read    not read      0           not run    run 14's, layer trial
 16     ``nr_engine``    aa9aae0    global route     +1.5 [10]_   0 [10]_     +15.0 [10]_   0           not run    not read
+17     ``nr_tile``      599312e    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
+18     ``nr_engine``    2cf8bfc    detailed route   +1.0 [10]_   0 [10]_     +15.0 [10]_   0           running    7,404 with taps [14]_
+19     ``nr_engine``    2cf8bfc    placement [15]_  -235 [13]_   -2,623.2    not read      not run     not run    trial, see record
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -52,6 +55,12 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    (fill, extraction and GDS) had not ended when the records were written.
 .. [12] A whole sign-off run: SIGNOFF FAIL, with DRC, LVS and routing passing and hold,
    slew and clock misses (``engine_signoff.rst``).
+.. [13] In sign-off's ``func`` mode at SS on placement parasitics, ideal clocks. Run 18 read
+   +105.6 ps and 0 at the same point.
+.. [14] Standard-cell area of the global route's database with its tap cells, 63,897
+   instances. The hold repair added 1,103 buffers (run 16: 1,122).
+.. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
+   registers at their column. The hook was not kept (``engine_column_placement.rst``).
 
 Records:
 
@@ -67,6 +76,8 @@ Records:
 * ``engine_clock_lines.rst``: the top built again, with the merger's clock line, the RAM
   clock spine and repair on the global route (runs 13 to 15).
 * ``engine_signoff.rst``: the top's whole sign-off run on run 14, and run 16.
+* ``engine_column_placement.rst``: the top placed by column, a trial that was not kept (runs
+  18 and 19).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 * ``throughput_structure.rst``: a study in the model of a tile with previous-result registers,

@@ -8,17 +8,18 @@ eight FP16 FMA lanes each) run one statically scheduled program under a top leve
 (`nr_engine`) that holds the stream decoder, the sequencer, nine 256x128 SRAMs, the feeders
 and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C).
 
-![The routed tile, 68 x 136 um: the FMA lanes in the middle rows, feeder ports on the north edge](runs/nr_tile_routed.png)
-
-**Status: not signed off.** The tile is routed, has a GDS and signs off (`SIGNOFF PASS
-nr_tile`, runs 6 and 12, the second from an empty build folder with the same figures). The
-top (run 14, commit 7940042) is routed with no router violation, has a GDS, and has had a
-whole sign-off run (`SIGNOFF FAIL nr_engine`, figures in `runs/signoff.csv`). DRC, LVS,
-routing, IR drop, gate simulation and setup pass there. It misses on hold into the control
-store (-40.3 ps at FF), slew at 453 tile input pins, port-register skew and clock slew at
-TT, each listed in `signoff/pending` with its cause, and the throughput misses its limit
-(below). Run 16 (commit aa9aae0) changes the top's clock tree for these misses and had
-reached detailed routing when these figures were written.
+**Status: not signed off.** The tile is routed, has a GDS and signs off: `SIGNOFF PASS
+nr_tile` in runs 6, 12 and 17, the last from an empty build folder on a new machine, with
+every recorded figure equal, and again in a `--release` run (29 checks, with the committed
+LEF and Liberty views rebuilt). The top's latest whole sign-off run is run 14 (commit
+7940042): `SIGNOFF FAIL nr_engine`, with DRC, LVS, routing, IR drop, gate simulation and
+setup passing, and misses on hold into the control store (-40.3 ps at FF), slew at 453
+tile input pins, port-register skew and clock slew at TT, each listed in `signoff/pending`
+with its cause. Run 18 (commit 2cf8bfc) builds the top again with run 16's clock changes and
+repeaters on the tile trunk, and was in detailed routing when these figures were written.
+The throughput misses its limit on the RTL (2,717 cycles a pass against 2,000). A change of
+the tile's structure takes 1,921 cycles in the model, but it needs more area than the locked
+outline holds at 58% and is not in the RTL.
 
 ![The routed top, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
@@ -34,10 +35,10 @@ coverage with every bench run.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs) | bench, 78b217d |
-| Cycles per group pass of one tile | at most 2,000 | **2,717, missed** | bench workload, bfd0828 |
+| Cycles per group pass of one tile | at most 2,000 | **2,717, missed** on the RTL; 1,921 in the model with a changed tile structure (not in the RTL) | bench workload, bfd0828; model, c2c3a25 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | tile sign-off 65a36eb, bench 78b217d |
 | Coverage, lines and branches | 90% | 99.8% and 99.1% | bench, bfd0828 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (again on 65a36eb with the new bench runs, and in run 12 from an empty build folder, every figure equal) | runs 6 and 12, da91526 and 431bc63 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 6 and 12, and run 17 from an empty build folder, every figure equal); `--release` run with the committed views, 29 checks | runs 6, 12 and 17; release run on f49d909 |
 | Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, da91526 |
 | Tile DRC, LVS, routing | as specified | pass (LVS traces metal to pins; the kit has no LVS deck) | run 6, da91526 |
 | Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
@@ -50,6 +51,8 @@ coverage with every bench run.
 | Tile outline | 1:2 at 58% | 68.04 x 136.08 um | run 6, bfd0828 |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
 | Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 6 and 14 |
+| Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.05 ps, **clock-to-output 7.4 to 37.5 ps late at SS** (one late arc an output) | run 17, f49d909 |
+| Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile netlist: netlist bench 4 of 4 runs, group cycles 2,717 as RTL; four-state reset in traffic passes; top netlist not run | run 17, 7768867 |
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
 | Hold buffers | under 8% of cell area | tile 5.2%, top 5.8%, engine 5.3% (routed) | runs 6 and 14 |
 | SLVT share | at most 32% | tile 18.1%, top 19.0%, engine 18.2% (routed) | runs 6 and 14 |
@@ -68,30 +71,36 @@ are estimates.
 ## What is open
 
 - Throughput. The filter program takes 2,717 cycles a pass. The register file's single write
-  port bounds the loops, and the first pixel row is final only after about 1,088 FMA issues,
-  so even a perfect schedule of this transform order needs about 2,100 cycles. A second
-  program in the model, in cube order, takes 2,434 (2,357 with a second write port), and the
-  east port and feeder bounds of its loops alone come to about 2,014 (`runs/cube_order.rst`).
-  This is listed in `signoff/pending`.
+  port bounds the loops, and no program for the present tile gets under about 2,014
+  (`runs/cube_order.rst`). A previous-result register behind each unit, a lane exchange on
+  FMA operand a, 22 to 24-row output queues, fair result-chain slots and a third loop level
+  take a cube-order program to 1,921 cycles a pass in the model
+  (`runs/throughput_structure.rst`). Its review found that the tile then needs about 21%
+  more cell area, so the locked outline no longer holds it at 58% starting utilization
+  (design review case 19), and two smaller faults (cases 20 and 21). The RTL does not have
+  it yet.
 - The top's hold into the control store, slew at the tiles' inputs, port-register skew and
-  clock slew at TT (run 14, `runs/engine_signoff.rst`). Run 16 (aa9aae0) balances every
-  group of top flops that arrives more than 20 ps early, limits the RAM delays by their lead
-  at FF, builds smaller leaves, runs design repair again after the timing repairs, and
-  repairs hold on the global route with 40 ps of uncertainty at the RAM and tile clock pins.
-  At its tree stage the top's flops spread over 79 ps (run 14: 178) and the port registers
-  from 540 to 604 ps; its global route had overflow 0, hold +15.0 ps and setup met on the
-  estimate. It had not finished detailed routing when these figures were written.
-- The clock tree, flat: insertion 626.9 ps and skew 218.3 ps at SS (run 14). The latest
-  flops sit behind six delay buffers that the builder put into its tree, and the tile
-  trunk's unbuffered 155 um wires put the tiles' clock pins 46 ps apart once routed.
+  clock slew at TT (run 14, `runs/engine_signoff.rst`). Run 18 (2cf8bfc) has run 16's
+  changes for them (early register groups balanced, RAM delays limited by their lead at FF,
+  smaller leaves, design repair again after the timing repairs, hold repair with 40 ps of
+  uncertainty at the RAM and tile clock pins) and a repeater in each of the tile trunk's two
+  155 um branches. At its global route it had overflow 0, setup met on the estimate and hold
+  at +15.0 ps after 1,103 buffers. It was in detailed routing when these figures were written.
+- The clock tree, flat: insertion 626.9 ps and skew 218.3 ps at SS (run 14). At run 18's
+  tree stage the top's flops reach 558.5 ps and the tiles' 562.0 ps on the estimate, so the
+  builder's tree of the top's registers sets the insertion.
+- The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
+  the top's flow reads hold from a tile's outputs up to 37.5 ps better than flat timing does
+  (`views_liberty` in `signoff/pending`). The top's views are not committed until a routed
+  top is built from this flow.
 - Our own IR script, with vectorless activity (the tile at 32 mW against the workload's
   10.5 mW), reads both levels summed at 6.5% and 7.0% (run 14); sign-off, with the bench's
   activity, reads the top at 1.16% and 1.04%.
-- The ECO stage (`make nr_engine-eco`) broke down in its detailed route (run 11), and the
-  stray `set_max_delay -from rst_n` in run 14's written SDC is removed at the head (70d67ff)
-  but was not in a routed run. Sign-off reads the committed SDC and never saw it.
-- The top's detailed route takes 1 h 48 min on 12 threads (run 14), most of it above the
-  middle channel where the placer gathers the feeder and bank-port logic.
+- The ECO stage (`make nr_engine-eco`) broke down in its detailed route (run 11), and has not
+  run since.
+- Placing each column's feeder and bank logic at its own column was tried and not kept: it
+  made 50% more wire and missed setup by 235 ps after placement (run 19,
+  `runs/engine_column_placement.rst`).
 
 ## Building
 
@@ -107,7 +116,8 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make nr_engine-final` | the routed tile's views, then the top to GDS |
 | `make nr_engine-eco` | slew, setup and hold repair on the routed top's extracted parasitics; its detailed route of the changed nets does not yet work (run 11) |
 | `make signoff` | both levels to GDS, `signoff run` on each with `--record`, and our own checks |
-| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
+| `make views` | copies the LEF and Liberty views from `build/handoff/` into `views/`, which sign-off compares with the rebuilt ones |
 | `make nr_tile-gate floorplan-check` | our own checks of the placed tile |
 | `make early` | sign-off's early checks on both levels |
 
@@ -116,16 +126,19 @@ Our own checks, which `make signoff` runs after the sign-off command:
 | Target | Check |
 |---|---|
 | `gate-scan` | a pattern shifted through all 16 chains of the tile and of the top (Verilator) |
-| `gate-reset` | no control output unknown after reset, tile and top netlists (Icarus, four-state) |
+| `gate-reset` | no control output unknown after reset, at rest and in traffic, tile and top netlists (Icarus, four-state) |
+| `gate-bench` | the workload and reset runs on the final netlists, with group cycles equal to the RTL's |
 | `pin-alignment` | every west/east pin pair of the routed tile at the same offset and layer |
 | `checks-timing` | flat setup and hold of the top with all eight tiles, SS and FF, both modes, and every tile-to-tile hop |
 | `checks-clock` | flat clock insertion and skew over every register of both levels |
 | `checks-cells` | hold-buffer area and SLVT share, per level and for the engine |
 | `checks-ir` | static IR drop of the tile and the top, and their sum against 3% |
+| `checks-views` | each level's LEF against its routed database, and its Liberty port timing against flat timing at SS and FF |
 
-The test command, which CI runs on every landing, is `bash .ci/run`. From a clean checkout it
-took 22 to 38 minutes on this machine and ended with `7 passed, 0 failed` (27 minutes at
-commit 0e42135).
+The test command, which CI runs on every landing, is `bash .ci/run`. It runs the bench with
+its mutants and coverage beside the tile's flow, and the tile's early sign-off beside the
+top's synthesis. From a clean checkout of commit d6cf24e it ended with `7 passed, 0 failed`
+in about 21 minutes, with two of the top's flow runs beside it.
 
 ## Layout of the repository
 
