@@ -137,8 +137,8 @@ Our own checks, which `make signoff` runs after the sign-off command:
 
 The test command, which CI runs on every landing, is `bash .ci/run`. It runs the bench with
 its mutants and coverage beside the tile's flow, and the tile's early sign-off beside the
-top's synthesis. From a clean checkout of commit d6cf24e it ended with `7 passed, 0 failed`
-in about 21 minutes, with two of the top's flow runs beside it.
+top's synthesis. From a clean checkout of commit 8ed7f6c it ended with `7 passed, 0 failed`
+in 13 minutes with one of the top's flow runs beside it (21 minutes at d6cf24e with two).
 
 ## Layout of the repository
 
