@@ -245,47 +245,45 @@ Views and how to build them
 ``make handoff`` collects the views of both levels in ``build/handoff/nr_engine/`` and
 ``build/handoff/nr_tile/``. It needs the routed databases of both levels and builds them first
 if they are missing (``make nr_engine-final``, which takes the tile and then the top to GDS).
-From an empty build folder that is several hours: the tile took 1 h 54 min (run 12), and the
-top took 58 minutes to its tree, 47 minutes of global routing and 1 h 48 min of detailed routing
-on 12 threads (run 14). The chip team places ``nr_engine``, and the tile's views come along so
-that the top can be rebuilt and timed flat.
+From an empty build folder the tile takes about an hour (56 minutes in run 17), and the top
+about 40 minutes to its tree and 45 minutes of global routing with its repairs (run 18), and
+1 h 48 min of detailed routing on 12 threads (run 14). ``make views`` then copies the LEF
+and Liberty views into ``views/``, where they are committed, and sign-off checks that a new
+build gives the same views. The chip team places ``nr_engine``, and the tile's views come
+along so that the top can be rebuilt and timed flat.
 
-===============  =============================  ==========================  ==============================
-View             ``nr_engine``                  ``nr_tile``                 How it is made
-===============  =============================  ==========================  ==============================
-GDS              ``6_final.gds``                ``6_final.gds``             the flow's last stage, the
-                                                                            tile's GDS merged into the top
-LEF              ``nr_engine.lef``              ``nr_tile.lef``             written from the routed
-                                                                            database
-Liberty, SS      ``nr_engine_slow.lib``         ``nr_tile_slow.lib``        written from the routed
-and FF           ``nr_engine_fast.lib``         ``nr_tile_fast.lib``        database, one corner a
-                                                                            session, from an SDC without
-                                                                            ``set_driving_cell``
-netlist          ``6_final.v``, the tiles as    ``6_final.v``               the flow's last stage
-                 ``nr_tile`` instances
-SPEF             ``6_final.spef``               ``6_final.spef``            the flow's one extraction
-                                                                            with the platform's rules
-SDC              ``6_final.sdc``                ``6_final.sdc``             the constraints that the flow
-                                                                            wrote
-tile pin order                                  ``pin_order.tcl``           side, layer and slot of every
-                                                                            tile pin, written by
-                                                                            ``flow/nr_tile/pin_order.py``
-===============  =============================  ==========================  ==============================
+================  ==================================  ===============================  =========================================
+View              ``nr_engine``                       ``nr_tile``                      How it is made
+================  ==================================  ===============================  =========================================
+GDS               ``nr_engine.gds``                   ``nr_tile.gds``                  the flow's last stage, the tile's GDS
+                                                                                       merged into the top
+LEF               ``nr_engine.lef``                   ``nr_tile.lef``                  written from the routed database, with
+                                                                                       the supply pins on M9 (top) or M6 (tile)
+                                                                                       and obstructions on every layer used
+Liberty, SS       ``nr_engine_slow.lib``              ``nr_tile_slow.lib``             written from the routed database and its
+and FF            ``nr_engine_fast.lib``              ``nr_tile_fast.lib``             SPEF, one corner a session, from an SDC
+                                                                                       without ``set_driving_cell``
+netlist           ``nr_engine.v``, the tiles as       ``nr_tile.v``                    the flow's last stage
+                  ``nr_tile`` instances
+SPEF, SS and FF   ``nr_engine_slow.spef``,            ``nr_tile_slow.spef``,           the flow's extraction with the platform's
+                  ``nr_engine_fast.spef``             ``nr_tile_fast.spef``            one set of rules, so the two are the same
+SDC, by mode      ``nr_engine_func.sdc``,             ``nr_tile_func.sdc``,            the level's constraints read as sign-off
+                  ``nr_engine_shift.sdc``             ``nr_tile_shift.sdc``            reads each mode
+tile pin order                                        ``pin_order.tcl``                side, layer and slot of every tile pin,
+                                                                                       written by ``flow/nr_tile/pin_order.py``
+                                                                                       and compared with the committed copy
+================  ==================================  ===============================  =========================================
 
-Three of these differ from what chip timing needs, and are open:
-
-* The SPEF is one extraction of each level, with the platform's rules, and it serves both
-  corners, in our flat checks as well. No SPEF is written for SS and FF apart.
-* The SDC that the flow writes times at the ``func`` period with ``scan_en`` and ``test_mode``
-  left free, which is neither mode. Run 14's copy also holds the stray ``set_max_delay`` from
-  ``rst_n``, which the flow drops since commit 70d67ff (not yet in a routed run). The ``func`` and
-  ``shift`` constraints are ``flow/nr_engine/constraints.sdc`` and ``flow/nr_tile/constraints.sdc``,
-  read with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. They take the mean clock arrival, from
-  which the port budgets count, from the sign-off installation's ``sdc.tcl``, so a chip tool
-  needs that file or the arrival above in its place.
-* No run record covers ``make handoff`` on run 14's database, so the top's LEF and Liberty have
-  not been written from it on record, and sign-off does not judge a Liberty view against its
-  layout.
+Our view check (``make checks-views``) compares every LEF pin of a level with its routed
+database (name, side, layer and offset, so the west and east pairs of the tile stay
+aligned) and the Liberty's port timing with flat timing of the routed netlist at SS and FF.
+On the tile of run 17 the LEF passed (838 signal pins, 279 of 279 pairs aligned), and input
+setup and hold agreed within 0.05 ps. The clock-to-output figures did not: each output has
+one arc, taken from the late path, so the views put the outputs 7.4 to 37.5 ps later at SS
+and 3.1 to 19.0 ps later at FF than flat early analysis. A tool that reads hold from the
+tile's view therefore reads it up to 37.5 ps better than it is. The top's views have not
+been written from a routed top of this flow, and its Liberty figures through a tile or a RAM
+are estimates, since they rest on the tile's view and the RAM's typical-only view.
 
 The RAM (``fakeram_256x128``) is the platform's abstract. The platform ships no layout for it, so
 its nine cells are empty in the top's GDS, and its timing view is typical only, derated by 10%
@@ -315,17 +313,17 @@ clock slew                             123.5 ps at TT against 60 on 30 pins (run
 clock insertion and skew, flat         626.9 ps against 595 and 218.3 ps against 100 at SS (run 14)
 IR drop, own vectorless script         6.48% and 7.03% summed against 3% (run 14), while sign-off's
                                        reading passes
-run 16                                 at its tree stage the top's flops spread over 79 ps and the port
-                                       registers lie at 540 to 604 ps. Its global route has overflow 0,
-                                       and repair there ends at hold +15.0 ps with setup met (+1.5 ps),
-                                       all estimates. It has not been routed or signed off, and the
-                                       tile trunk's 155 um wires still have no repeater.
+run 18                                 run 16's clock changes with a repeater in each 155 um branch of
+                                       the tile trunk. Its global route has overflow 0, and repair there
+                                       ends at hold +15.0 ps with setup met (+1.0 ps), all estimates.
+                                       It had not finished detailed routing when this was written.
 ECO stage                              ``make nr_engine-eco`` broke down in its detailed route (run 11)
                                        and is not part of ``nr_engine-final``
 stray ``rst_n`` bound                  in run 14's written SDC, removed at commit 70d67ff and not yet in
                                        a routed run. Sign-off reads the committed SDC and never saw it.
-hand-off views                         no SPEF for each corner, the flow's SDC in place of ``func`` and
-                                       ``shift``, no recorded ``make handoff`` of run 14 (see Views)
+hand-off views                         the tile's Liberty views read clock-to-output from the late path
+                                       only (up to 37.5 ps late at SS), and the top's views wait for a
+                                       routed top of this flow (see Views)
 RAM                                    typical-only timing view and no layout (see Views)
 scan capture                           no mode of its own in the constraints, and the gate-level scan
                                        check shifts only (run 5 record)
