@@ -237,11 +237,20 @@ def build(settings=None):
 _BUILT = {}
 
 
-def words():
+def _built():
     if not _BUILT:
-        assembler, built = build()
+        assembler, _ = build()
         _BUILT["words"] = assembler.assemble()
-    return list(_BUILT["words"])
+        _BUILT["labels"] = dict(assembler.labels)
+    return _BUILT
+
+
+def words():
+    return list(_built()["words"])
+
+
+def kernel_start(name):
+    return _built()["labels"][name]
 
 
 if __name__ == "__main__":

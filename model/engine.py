@@ -18,9 +18,9 @@ BANK_ROWS = 256
 HALF_ROWS = 128
 PASS_BEATS = 1024
 DRAIN_CYCLES = 16
-QUEUE_ROWS = 8
+QUEUE_ROWS = 22
 MERGER_ROWS = 8
-FAIR_CHAIN = False
+FAIR_CHAIN = True
 
 ZERO_ROW = (0,) * LANES
 
@@ -371,7 +371,7 @@ def simulate_east(records, queue_rows=QUEUE_ROWS, fair=FAIR_CHAIN):
     Passes run back to back, each from the running cycle after the previous one ends, so
     rows left in the queues at the end of a pass drain into the next. The rules are those of
     the RTL: a queue's nearly_full register samples an occupancy of queue_rows - 3 or more
-    (five in the RTL's eight-row queue), the top registers the OR of the flags into run and
+    (19 in the RTL's 22-row queue), the top registers the OR of the flags into run and
     each tile registers run again, so three more running edges can push after a queue
     reaches that count. A chain slot that arrives empty takes its tile's queue head, and the
     merger drops chain_run while its FIFO could overflow.

@@ -3,9 +3,9 @@
 A group is sixteen blocks of eight rows, each row eight binary16 patterns. The functions
 below apply exactly the FP16 operations of the program in model/program.py, in the same
 order and with the same operands, but as plain Python over the array. Running this file
-checks the engine model against them on random groups, running that program and the
-cube-order program of model/cube_program.py, which does the same operations in another
-order of loops.
+checks the engine model against them on random groups, running the shipped cube-order
+program of model/cube_program.py, which does the same operations in another order of loops,
+and the direct-order program of model/program.py.
 """
 
 import random
@@ -224,19 +224,19 @@ def round_trip_error(group):
     return worst
 
 
-def check_engine(groups_count=8, seed=1, threshold=0.2, cube=False):
-    from engine import Beat, Engine, row_to_int
+def check_engine(groups_count=8, seed=1, threshold=0.2, direct_order=False):
+    from engine import Engine
     from make_cases import program_beats, config_beats, data_beats, packet
 
     generator = random.Random(seed)
     groups = [random_group(generator) for _ in range(groups_count)]
-    if cube:
-        import cube_program
+    if direct_order:
+        import program
 
-        registers = dict(cube_program.LOOP_COUNTS)
+        registers = dict(program.LOOP_COUNTS)
         registers[0] = from_float(threshold)
         config = [(value << 16) | number for number, value in sorted(registers.items())]
-        beats = program_beats(cube_program.words()) + packet(config, 2) + data_beats(groups)
+        beats = program_beats(program.words()) + packet(config, 2) + data_beats(groups)
     else:
         beats = program_beats() + config_beats({0: from_float(threshold)}) + data_beats(groups)
     result = Engine().run_stream(beats)
@@ -261,8 +261,9 @@ if __name__ == "__main__":
     print(f"round trip without threshold: largest error {worst:.6f}")
     count = int(sys.argv[1]) if len(sys.argv) > 1 else 8
     failures, result = check_engine(count)
-    print(f"engine against the direct filter: {count} groups, {failures} failing")
-    cube_failures, result = check_engine(count, cube=True)
-    print(f"engine with the cube program against the direct filter: {count} groups, "
-          f"{cube_failures} failing")
-    sys.exit(1 if failures or cube_failures else 0)
+    print(f"engine with the shipped cube program against the direct filter: {count} groups, "
+          f"{failures} failing")
+    direct_failures, result = check_engine(count, direct_order=True)
+    print(f"engine with the direct-order program against the direct filter: {count} groups, "
+          f"{direct_failures} failing")
+    sys.exit(1 if failures or direct_failures else 0)

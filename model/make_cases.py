@@ -11,7 +11,7 @@ from engine import HALF_ROWS, LANES, TILES, Beat, Engine, row_to_int, simulate_e
 from filter import random_group
 from fp16 import CMP_MIN, CMP_PASS, CMP_SELECT, CMP_THRESHOLD, ONE, from_float
 from isa import LOOP_END, LOOP_INNER, LOOP_OUTER, Assembler
-import program
+import cube_program
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -23,12 +23,13 @@ def packet(words, kind):
 
 
 def program_beats(words=None):
-    return packet(words if words is not None else program.words(), 1)
+    """Control-word packet of a program, by default the shipped cube program."""
+    return packet(words if words is not None else cube_program.words(), 1)
 
 
 def config_beats(registers):
     """One configuration packet. registers maps register number to value."""
-    merged = {number + 0: value for number, value in program.LOOP_COUNTS.items()}
+    merged = dict(cube_program.LOOP_COUNTS)
     merged.update(registers)
     words = [(value << 16) | number for number, value in sorted(merged.items())]
     return packet(words, 2)
@@ -100,9 +101,9 @@ def configuration(seed=12):
 
 def changed_program():
     """The filter with one word changed: the first 1/2 of the row inverse becomes 3/8."""
-    words = list(program.words())
+    words = cube_program.words()
     half = from_float(0.5)
-    start = program.kernel_start("inverse")
+    start = cube_program.kernel_start("inverse_pair")
     for index in range(start, len(words)):
         if (words[index] >> 80) & 0xFFFF == half and not (words[index] >> 98) & 3:
             words[index] = (words[index] & ~(0xFFFF << 80)) | (from_float(0.375) << 80)
@@ -539,11 +540,128 @@ def routes_program(immediates):
     return assembler.assemble()
 
 
+# Previous results and the exchange on FMA operand a. The seven consumers with a prev bit
+# take FMA1, CMP1 and FEED1, and FMA operand a takes every source with fma_a_exchange set.
+# RF0X is exchanged twice there, so it arrives unexchanged.
+HISTORY_SOURCES = ("FMA1", "CMP1", "FEED1")
+ALL_SOURCES = ROUTE_SOURCES + HISTORY_SOURCES
+HISTORY_ROUTE_COUNT = 7 * len(HISTORY_SOURCES) + len(ALL_SOURCES)
+
+
+def history_routes_program(immediates):
+    """Per set, loads registers 0 to 3 from the set's rows (register 3 through FEED1), gives
+    FMA1, FMA, CMP1 and CMP values that differ from each other and from the registers, and
+    then routes the previous results to every consumer but the push and every source to FMA
+    operand a with lanes exchanged. Each result is pushed."""
+    assembler = Assembler()
+
+    for route_set in range(ROUTE_SETS):
+        base = ROUTE_SET_ROWS * route_set
+        flip = 0xFFFF if route_set else 0
+        numbers = iter(range(len(immediates)))
+
+        def source_fields(source):
+            return route_fields(source, next(numbers), flip, immediates)
+
+        # Registers, FEED1 and FEED
+        for row in range(ROUTE_LOADS):
+            assembler.emit(fd_en=1, fd_home=1, fd_offset=base + row)
+        assembler.emit(rf_write_en=1, rf_write_addr=ROUTE_ONE, rf_write_src="IMM", imm=ONE)
+        for register in range(3):
+            assembler.emit(rf_write_en=1, rf_write_addr=register, rf_write_src="FEED")
+        assembler.emit(rf_write_en=1, rf_write_addr=ROUTE_ZERO, rf_write_src="IMM", imm=0)
+        assembler.emit(rf_write_en=1, rf_write_addr=3, rf_write_src="FEED1")
+
+        # FMA1 and FMA from registers 1 and 2 negated, CMP1 a lane mix of registers 0 and 2,
+        # CMP register 3 exchanged
+        assembler.emit(fma_en=1, fma_a="RF0", fma_b_one=1, fma_c_zero=1, fma_neg_prod=1,
+                       rf_read0=1, rf_read1=0, rf_read2=2, cmp_en=1, cmp_op=CMP_SELECT,
+                       cmp_a="RF1", cmp_b="RF2", lane_mask=0x5A)
+        assembler.emit(fma_en=1, fma_a="RF0", fma_b_one=1, fma_c_zero=1, fma_neg_prod=1,
+                       rf_read0=2)
+        assembler.emit(cmp_en=1, cmp_op=CMP_PASS, cmp_a="RF0X", rf_read0=3, exchange=3)
+        for _ in range(3):
+            assembler.emit()
+
+        # Register write, pushed by the next word
+        for source in HISTORY_SOURCES:
+            fields, _ = source_fields(source)
+            assembler.emit(rf_write_en=1, rf_write_addr=ROUTE_SCRATCH, rf_write_src=source, **fields)
+            assembler.emit(push_en=1, push_src="RF0", rf_read0=ROUTE_SCRATCH)
+
+        # FMA operands a, b and c, then operand a exchanged, each result pushed five words later
+        routes = [(operand, source, False) for operand in ("a", "b", "c")
+                  for source in HISTORY_SOURCES]
+        routes += [("a", source, True) for source in ALL_SOURCES]
+        word = len(assembler)
+        for _ in range(len(routes) + 5):
+            assembler.emit()
+        for operand, source, exchange in routes:
+            fields, free = source_fields(source)
+            fields.update(fma_en=1)
+            fields["fma_" + operand] = source
+            if exchange:
+                distance = fields.setdefault("exchange", word % 3 + 1)
+                fields.update(fma_a_exchange=1, exchange=distance)
+            if operand == "a":
+                fields.update(fma_b_one=1, fma_c_zero=1)
+            elif operand == "b":
+                fields.update(fma_a=free, fma_c_zero=1, **constant_read(free, ROUTE_ONE))
+            else:
+                fields.update(fma_a=free, fma_b_one=1, **constant_read(free, ROUTE_ZERO))
+            assembler.set(word, **fields)
+            assembler.set(word + 5, push_en=1, push_src="FMA")
+            word += 1
+
+        # Compare operands a (pass) and b (select in every lane), pushed two words later
+        word = len(assembler)
+        for _ in range(2 * len(HISTORY_SOURCES) + 2):
+            assembler.emit()
+        for operand in ("a", "b"):
+            for source in HISTORY_SOURCES:
+                fields, free = source_fields(source)
+                fields.update(cmp_en=1)
+                if operand == "a":
+                    fields.update(cmp_op=CMP_PASS, cmp_a=source)
+                else:
+                    fields.update(cmp_op=CMP_SELECT, lane_mask=0xFF, cmp_a=free, cmp_b=source,
+                                  **constant_read(free, ROUTE_ONE))
+                assembler.set(word, **fields)
+                assembler.set(word + 2, push_en=1, push_src="CMP", push_kind=1)
+                word += 1
+
+        # Feeder write into the tile's own bank, read back and pushed six words later
+        written = ROUTE_WRITTEN_ROWS + base
+        for offset, source in enumerate(HISTORY_SOURCES):
+            fields, _ = source_fields(source)
+            assembler.emit(fd_en=1, fd_write=1, fd_home=1, fd_offset=written + offset,
+                           fd_write_src=source, **fields)
+        word = len(assembler)
+        for _ in range(len(HISTORY_SOURCES) + 6):
+            assembler.emit()
+        for offset in range(len(HISTORY_SOURCES)):
+            assembler.set(word + offset, fd_en=1, fd_home=1, fd_offset=written + offset)
+            assembler.set(word + offset + 6, push_en=1, push_src="FEED")
+
+    assembler.set(len(assembler) - 1, push_last=1)
+    end = assembler.emit()
+    assembler.loop_end(end, LOOP_END, 0)
+    assembler.emit()
+    return assembler.assemble()
+
+
 def routes(seed=15):
+    """Two passes: every source to every consumer, then the previous results and the
+    exchange on FMA operand a."""
     generator = random.Random(seed)
     groups = [route_rows(generator) for _ in range(TILES)]
     immediates = [normal_value(generator) for _ in range(ROUTE_COUNT)]
-    return program_beats(routes_program(immediates)) + data_beats(groups)
+    beats = program_beats(routes_program(immediates)) + data_beats(groups)
+    beats[-1].last = True
+    groups = [route_rows(generator) for _ in range(TILES)]
+    immediates = [normal_value(generator) for _ in range(HISTORY_ROUTE_COUNT)]
+    beats += program_beats(history_routes_program(immediates)) + data_beats(groups)
+    return beats
 
 
 # Short reset in a running pass

@@ -18,7 +18,7 @@ sys.path.insert(0, os.path.join(ROOT, "runs"))
 import cube_order
 import cube_program
 import filter as direct
-import make_cases
+import program
 from engine import TILES, Engine, simulate_east
 from fp16 import from_float
 from make_cases import data_beats, packet
@@ -82,15 +82,15 @@ def kernel_counts(assembler, built):
 def main():
     groups = workload_groups()
 
-    shipped = Engine().run_stream(make_cases.workload())
+    shipped = run(program.words(), program.LOOP_COUNTS, groups)
     print(f"shipped program: {shipped.passes[0].cycles} cycles of words and drain")
-    print(f"  8-row queues, first empty slot: {steady(shipped)}")
-    print(f"  8-row queues, fair slots: {steady(shipped, fair=True)}")
+    print(f"  8-row queues, first empty slot: {steady(shipped, queue_rows=8, fair=False)}")
+    print(f"  8-row queues, fair slots: {steady(shipped, queue_rows=8, fair=True)}")
 
     study, _ = cube_order.build()
     study_result = run(study.assemble(), cube_order.LOOP_COUNTS, groups)
     print(f"cube-order study program: {study_result.passes[0].cycles} cycles of words and "
-          f"drain, {steady(study_result)} with 8-row queues")
+          f"drain, {steady(study_result, queue_rows=8, fair=False)} with 8-row queues")
 
     assembler, built = cube_program.build()
     words = assembler.assemble()
