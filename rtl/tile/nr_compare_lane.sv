@@ -1,4 +1,5 @@
-// FP16 compare and select lane working on bit patterns, with one stage after its input register.
+// FP16 compare and select lane working on bit patterns, with one stage after its input register
+// and a previous-result register behind the result.
 module nr_compare_lane (
   input  logic        clk,
   input  logic        reset,
@@ -7,7 +8,8 @@ module nr_compare_lane (
   input  logic        select_b,
   input  logic [15:0] operand_a,
   input  logic [15:0] operand_b,
-  output logic [15:0] result
+  output logic [15:0] result,
+  output logic [15:0] previous
 );
 
   localparam logic [2:0] OPERATION_ABS = 3'd1;
@@ -89,6 +91,13 @@ module nr_compare_lane (
       result <= 16'h0000;
     else if (input_valid)
       result <= operation_result;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      previous <= 16'h0000;
+    else if (input_valid)
+      previous <= result;
   end
 
 endmodule

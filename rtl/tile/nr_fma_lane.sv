@@ -2,7 +2,7 @@
 // Subnormal operands and results are flushed to zero, and every NaN result is 16'h7E00.
 // The product and the aligned addend meet in a 35-bit window, so the sum is exact apart from
 // a sticky bit, and is then normalized and rounded. A result loads four edges after the lane
-// input register and is held until the next one.
+// input register and is held until the next one, when it moves to the previous-result register.
 module nr_fma_lane (
   input  logic        clk,
   input  logic        reset,
@@ -14,7 +14,8 @@ module nr_fma_lane (
   input  logic        negate_addend,
   input  logic        multiplier_one,
   input  logic        addend_zero,
-  output logic [15:0] result
+  output logic [15:0] result,
+  output logic [15:0] previous
 );
 
   // Lane input register
@@ -344,6 +345,13 @@ module nr_fma_lane (
       result <= 16'h0000;
     else if (normalize_valid)
       result <= packed_result;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      previous <= 16'h0000;
+    else if (normalize_valid)
+      previous <= result;
   end
 
 endmodule

@@ -1,10 +1,12 @@
-// Output queue of a tile, eight rows pushed on the core clock and popped on the chain clock
+// Output queue of a tile, rows pushed on the core clock and popped on the chain clock
 //
-// Both pointers carry one wrap bit beside the entry index. Each entry has its own clock
-// gate, opened on a core edge that pushes into it. A push into a full queue is dropped.
+// Each pointer is an entry index that wraps at ENTRIES with a wrap bit beside it. Each entry
+// has its own clock gate, opened on a core edge that pushes into it. A push into a full queue
+// is dropped.
 
 module nr_output_queue #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int ENTRIES = 22
 ) (
   input  logic                clk,
   input  logic                core_clk,
@@ -25,7 +27,11 @@ module nr_output_queue #(
 );
 
   localparam int ROW = 16 * LANES;
-  localparam int ENTRIES = 8;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = INDEX_BITS + 1;
+  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(ENTRIES - 1);
+  localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(ENTRIES);
+  localparam logic [COUNT_BITS-1:0] STOP_COUNT = COUNT_BITS'(ENTRIES - 3);
 
   typedef struct packed {
     logic [ROW-1:0] data;
@@ -33,24 +39,37 @@ module nr_output_queue #(
     logic           last;
   } entry_t;
 
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [3:0] occupancy;
-  logic       full;
-  logic       accept;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic                  write_wrap;
+  logic                  read_wrap;
+  logic [COUNT_BITS-1:0] occupancy;
+  logic                  full;
+  logic                  accept;
 
-  assign occupancy = write_pointer - read_pointer;
-  assign full = occupancy[3];
-  assign empty = write_pointer == read_pointer;
+  always_comb begin
+    if (write_wrap == read_wrap)
+      occupancy = COUNT_BITS'(write_index) - COUNT_BITS'(read_index);
+    else
+      occupancy = FULL_COUNT + COUNT_BITS'(write_index) - COUNT_BITS'(read_index);
+  end
+
+  assign full = write_wrap != read_wrap && write_index == read_index;
+  assign empty = write_wrap == read_wrap && write_index == read_index;
   assign accept = push && !full;
 
   // Write side
 
   always_ff @(posedge core_clk) begin
-    if (reset)
-      write_pointer <= '0;
-    else if (accept)
-      write_pointer <= write_pointer + 4'd1;
+    if (reset) begin
+      write_index <= '0;
+      write_wrap <= 1'b0;
+    end else if (accept && write_index == LAST_INDEX) begin
+      write_index <= '0;
+      write_wrap <= !write_wrap;
+    end else if (accept) begin
+      write_index <= write_index + 1'b1;
+    end
   end
 
   // queue_full stops the core three pushes before the queue can fill, so no push finds it full.
@@ -73,7 +92,7 @@ module nr_output_queue #(
 
     nr_clock_gate gate (
       .clk         (clk),
-      .enable      (core_enable && accept && write_pointer[2:0] == 3'(entry)),
+      .enable      (core_enable && accept && write_index == INDEX_BITS'(entry)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -88,10 +107,15 @@ module nr_output_queue #(
   // Read side
 
   always_ff @(posedge chain_clk) begin
-    if (reset)
-      read_pointer <= '0;
-    else if (pop)
-      read_pointer <= read_pointer + 4'd1;
+    if (reset) begin
+      read_index <= '0;
+      read_wrap <= 1'b0;
+    end else if (pop && read_index == LAST_INDEX) begin
+      read_index <= '0;
+      read_wrap <= !read_wrap;
+    end else if (pop) begin
+      read_index <= read_index + 1'b1;
+    end
   end
 
   entry_t head;
@@ -99,7 +123,7 @@ module nr_output_queue #(
   always_comb begin
     head = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      head |= entries[entry] & {(ROW + 2){read_pointer[2:0] == 3'(entry)}};
+      head |= entries[entry] & {(ROW + 2){read_index == INDEX_BITS'(entry)}};
     end
   end
 
@@ -107,12 +131,13 @@ module nr_output_queue #(
   assign head_kind = head.kind;
   assign head_last = head.last;
 
-  // Set at five since three more pushes can land while this passes the top's run register and ours
+  // Set at ENTRIES - 3 since three more pushes can land while this passes the top's run
+  // register and ours
   always_ff @(posedge clk) begin
     if (reset)
       nearly_full <= 1'b0;
     else
-      nearly_full <= occupancy >= 4'd5;
+      nearly_full <= occupancy >= STOP_COUNT;
   end
 
 endmodule

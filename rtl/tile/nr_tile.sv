@@ -48,6 +48,7 @@ module nr_tile #(
 );
 
   localparam int ROW = 16 * LANES;
+  localparam int QUEUE_ROWS = 22;
 
   assign scan_out = '0;
 
@@ -95,13 +96,14 @@ module nr_tile #(
   logic [7:0]                read_select1;
   logic [7:0]                read_select2;
   logic [3:0]                distance;
-  logic [7:0]                fma_a_select;
-  logic [7:0]                fma_b_select;
-  logic [7:0]                fma_c_select;
-  logic [7:0]                compare_a_select;
-  logic [7:0]                compare_b_select;
-  logic [7:0]                register_select;
-  logic [7:0]                feeder_select;
+  logic [3:0]                fma_a_distance;
+  logic [10:0]               fma_a_select;
+  logic [10:0]               fma_b_select;
+  logic [10:0]               fma_c_select;
+  logic [10:0]               compare_a_select;
+  logic [10:0]               compare_b_select;
+  logic [10:0]               register_select;
+  logic [10:0]               feeder_select;
   logic [7:0]                push_select;
   logic                      fma_issue;
   logic                      compare_issue;
@@ -127,6 +129,7 @@ module nr_tile #(
     .read_select1      (read_select1),
     .read_select2      (read_select2),
     .distance          (distance),
+    .fma_a_distance    (fma_a_distance),
     .fma_a_select      (fma_a_select),
     .fma_b_select      (fma_b_select),
     .fma_c_select      (fma_c_select),
@@ -149,10 +152,11 @@ module nr_tile #(
   assign cw_out = word;
   assign cw_valid_out = word_valid;
 
-  // Feeder input register
+  // Feeder input and previous-row registers
 
   logic           feed_clk;
   logic [ROW-1:0] feed;
+  logic [ROW-1:0] feed_previous;
 
   nr_clock_gate feed_gate (
     .clk         (clk),
@@ -163,6 +167,7 @@ module nr_tile #(
 
   always_ff @(posedge feed_clk) begin
     feed <= fd_rdata;
+    feed_previous <= feed;
   end
 
   // Register file
@@ -193,6 +198,8 @@ module nr_tile #(
 
   logic [ROW-1:0] fma_result;
   logic [ROW-1:0] compare_result;
+  logic [ROW-1:0] fma_previous;
+  logic [ROW-1:0] compare_previous;
   logic [ROW-1:0] fma_a;
   logic [ROW-1:0] fma_b;
   logic [ROW-1:0] fma_c;
@@ -207,9 +214,13 @@ module nr_tile #(
     .read_data1       (read_data1),
     .read_data2       (read_data2),
     .distance         (distance),
+    .fma_a_distance   (fma_a_distance),
     .fma_result       (fma_result),
     .compare_result   (compare_result),
     .feed             (feed),
+    .fma_previous     (fma_previous),
+    .compare_previous (compare_previous),
+    .feed_previous    (feed_previous),
     .immediate        (word.imm),
     .fma_a_select     (fma_a_select),
     .fma_b_select     (fma_b_select),
@@ -243,7 +254,8 @@ module nr_tile #(
       .negate_addend  (word.fma_neg_c),
       .multiplier_one (word.fma_b_one),
       .addend_zero    (word.fma_c_zero),
-      .result         (fma_result[16*lane +: 16])
+      .result         (fma_result[16*lane +: 16]),
+      .previous       (fma_previous[16*lane +: 16])
     );
 
     nr_compare_lane compare (
@@ -254,7 +266,8 @@ module nr_tile #(
       .select_b  (word.lane_mask[lane]),
       .operand_a (compare_a[16*lane +: 16]),
       .operand_b (compare_b[16*lane +: 16]),
-      .result    (compare_result[16*lane +: 16])
+      .result    (compare_result[16*lane +: 16]),
+      .previous  (compare_previous[16*lane +: 16])
     );
   end
 
@@ -267,7 +280,8 @@ module nr_tile #(
   logic           pop;
 
   nr_output_queue #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .ENTRIES (QUEUE_ROWS)
   ) output_queue (
     .clk         (clk),
     .core_clk    (core_clk),

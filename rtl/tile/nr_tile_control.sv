@@ -2,7 +2,8 @@
 //
 // The word register takes each issued word on a core edge and passes it on to the next tile.
 // Beside it we keep the source selects, read addresses and exchange distance as one-hot
-// registers decoded from the incoming word, so that the operand paths start at a flop. A
+// registers decoded from the incoming word, so that the operand paths start at a flop. The
+// seven consumers with a prev bit have eleven sources, and operand a has its own exchange. A
 // valid word issues its register write, push, lane operations and feeder access on the
 // following core edge, and the feeder access leaves through a one-cycle request register.
 
@@ -24,13 +25,14 @@ module nr_tile_control #(
   output logic [7:0]                read_select1,
   output logic [7:0]                read_select2,
   output logic [3:0]                distance,
-  output logic [7:0]                fma_a_select,
-  output logic [7:0]                fma_b_select,
-  output logic [7:0]                fma_c_select,
-  output logic [7:0]                compare_a_select,
-  output logic [7:0]                compare_b_select,
-  output logic [7:0]                register_select,
-  output logic [7:0]                feeder_select,
+  output logic [3:0]                fma_a_distance,
+  output logic [10:0]               fma_a_select,
+  output logic [10:0]               fma_b_select,
+  output logic [10:0]               fma_c_select,
+  output logic [10:0]               compare_a_select,
+  output logic [10:0]               compare_b_select,
+  output logic [10:0]               register_select,
+  output logic [10:0]               feeder_select,
   output logic [7:0]                push_select,
   output logic                      fma_issue,
   output logic                      compare_issue,
@@ -69,13 +71,14 @@ module nr_tile_control #(
     read_select1 <= one_hot(incoming.rf_read1);
     read_select2 <= one_hot(incoming.rf_read2);
     distance <= 4'd1 << incoming.exchange;
-    fma_a_select <= one_hot(incoming.fma_a);
-    fma_b_select <= one_hot(incoming.fma_b);
-    fma_c_select <= one_hot(incoming.fma_c);
-    compare_a_select <= one_hot(incoming.cmp_a);
-    compare_b_select <= one_hot(incoming.cmp_b);
-    register_select <= one_hot(incoming.rf_write_src);
-    feeder_select <= one_hot(incoming.fd_write_src);
+    fma_a_distance <= incoming.fma_a_exchange ? 4'd1 << incoming.exchange : 4'd1;
+    fma_a_select <= one_hot_previous(incoming.fma_a, incoming.fma_a_prev);
+    fma_b_select <= one_hot_previous(incoming.fma_b, incoming.fma_b_prev);
+    fma_c_select <= one_hot_previous(incoming.fma_c, incoming.fma_c_prev);
+    compare_a_select <= one_hot_previous(incoming.cmp_a, incoming.cmp_a_prev);
+    compare_b_select <= one_hot_previous(incoming.cmp_b, incoming.cmp_b_prev);
+    register_select <= one_hot_previous(incoming.rf_write_src, incoming.rf_write_prev);
+    feeder_select <= one_hot_previous(incoming.fd_write_src, incoming.fd_write_prev);
     push_select <= one_hot(incoming.push_src);
   end
 

@@ -3,9 +3,16 @@
 package nr_tile_pkg;
 
   typedef struct packed {
-    logic [31:0] zero;
+    logic [30:0] zero;
+    logic        fma_a_exchange;
     logic [15:0] imm;
-    logic [6:0]  reserved;
+    logic        fd_write_prev;
+    logic        rf_write_prev;
+    logic        cmp_b_prev;
+    logic        cmp_a_prev;
+    logic        fma_c_prev;
+    logic        fma_b_prev;
+    logic        fma_a_prev;
     logic        push_last;
     logic        push_kind;
     logic        push_en;
@@ -40,6 +47,13 @@ package nr_tile_pkg;
 
   function automatic logic [7:0] one_hot(logic [2:0] code);
     one_hot = 8'd1 << code;
+  endfunction
+
+  // Codes 4 to 6 with the prev bit set select FMA1, CMP1 and FEED1 in bits 8 to 10.
+  function automatic logic [10:0] one_hot_previous(logic [2:0] code, logic previous);
+    logic history;
+    history = previous && code >= 3'd4 && code <= 3'd6;
+    one_hot_previous = history ? 11'd1 << ({1'b0, code} + 4'd4) : {3'd0, one_hot(code)};
   endfunction
 
 endpackage

@@ -105,10 +105,7 @@ module nr_engine (
 
   logic         store_read;
   logic [7:0]   fetch_address;
-  // Bits 127:125 of a stored word are reserved
-  // verilator lint_off UNUSEDSIGNAL
   logic [127:0] store_data;
-  // verilator lint_on UNUSEDSIGNAL
   logic [127:0] issue_word;
   logic         issue_valid;
 
@@ -120,7 +117,7 @@ module nr_engine (
     .control_busy      (control_busy),
     .pending_threshold (pending_threshold),
     .pending_loop      (pending_loop),
-    .store_data        (store_data[124:0]),
+    .store_data        (store_data),
     .store_read        (store_read),
     .store_address     (fetch_address),
     .issue_word        (issue_word),

@@ -2,6 +2,8 @@
 // bank row and the immediate, and issues the word to tile 0. The fetch address register holds
 // the address of the word at the store output while the store latches the next address, so a
 // loop end decided from the issue register still lets the fetched word issue before its target.
+// Three loop levels have their own counters and last-pass flags, and the flags can set the
+// last flag of a marked push in the last pass of its loops.
 
 module nr_sequencer (
   input  logic                  clk,
@@ -11,7 +13,7 @@ module nr_sequencer (
   input  logic                  control_busy,
   input  logic [2:0][15:0]      pending_threshold,
   input  logic [3:0][7:0]       pending_loop,
-  input  logic [124:0]          store_data,
+  input  logic [127:0]          store_data,
   output logic                  store_read,
   output logic [7:0]            store_address,
   output logic [127:0]          issue_word,
@@ -39,6 +41,9 @@ module nr_sequencer (
   logic [1:0]  word_step_select;
   logic [6:0]  word_step;
   logic [3:0]  word_clear;
+  logic        word_third;
+  logic        word_fma_a_exchange;
+  logic        word_push_last_final;
 
   assign word_offset = store_data[62:56];
   assign word_other_half = store_data[63];
@@ -51,6 +56,9 @@ module nr_sequencer (
   assign word_step_select = store_data[113:112];
   assign word_step = store_data[120:114];
   assign word_clear = store_data[124:121];
+  assign word_third = store_data[125];
+  assign word_fma_a_exchange = store_data[126];
+  assign word_push_last_final = store_data[127];
 
   // Pass state
 
@@ -61,6 +69,7 @@ module nr_sequencer (
   logic [1:0] issue_loop;
   logic [1:0] issue_count_select;
   logic [7:0] issue_target;
+  logic       issue_third;
   logic       loop_word;
   logic       program_end;
   logic       taken;
@@ -68,6 +77,10 @@ module nr_sequencer (
   logic [3:0][6:0]  pointer;
   logic [7:0]       inner_count;
   logic [7:0]       outer_count;
+  logic [7:0]       third_count;
+  logic             inner_final;
+  logic             outer_final;
+  logic             third_final;
   logic [2:0][15:0] active_threshold;
   logic [3:0][7:0]  loop_limit;
 
@@ -76,17 +89,28 @@ module nr_sequencer (
   // Loop decision on the issued word
 
   logic [7:0] limit;
+  logic       inner_loop;
+  logic       outer_loop;
+  logic       third_loop;
 
   assign loop_word = issue_valid && fetch_valid;
   assign program_end = loop_word && issue_loop == LOOP_END;
   assign limit = loop_limit[issue_count_select];
 
+  // A word with loop 2 and loop_third ends the third loop
+  assign inner_loop = loop_word && issue_loop == LOOP_INNER;
+  assign outer_loop = loop_word && issue_loop == LOOP_OUTER && !issue_third;
+  assign third_loop = loop_word && issue_loop == LOOP_OUTER && issue_third;
+
   always_comb begin
-    case (issue_loop)
-      LOOP_INNER: taken = loop_word && inner_count < limit;
-      LOOP_OUTER: taken = loop_word && outer_count < limit;
-      default:    taken = 1'b0;
-    endcase
+    if (inner_loop)
+      taken = inner_count < limit;
+    else if (outer_loop)
+      taken = outer_count < limit;
+    else if (third_loop)
+      taken = third_count < limit;
+    else
+      taken = 1'b0;
   end
 
   assign store_read = pass_start || (fetch_valid && !program_end);
@@ -155,11 +179,34 @@ module nr_sequencer (
     if (reset || pass_start) begin
       inner_count <= '0;
       outer_count <= '0;
+      third_count <= '0;
     end else begin
-      if (loop_word && issue_loop == LOOP_INNER)
+      if (inner_loop)
         inner_count <= taken ? inner_count + 8'd1 : 8'd0;
-      if (loop_word && issue_loop == LOOP_OUTER)
+      if (outer_loop)
         outer_count <= taken ? outer_count + 8'd1 : 8'd0;
+      if (third_loop)
+        third_count <= taken ? third_count + 8'd1 : 8'd0;
+    end
+  end
+
+  // Last-pass flags
+
+  // A flag is set by the jump into its loop's last pass and cleared by the loop end that does
+  // not jump. It changes on the edge that fills the delay slot, so the word after the slot is
+  // the first to see it, and a loop of one pass never sets it.
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      inner_final <= 1'b0;
+      outer_final <= 1'b0;
+      third_final <= 1'b0;
+    end else begin
+      if (inner_loop)
+        inner_final <= taken && inner_count + 8'd1 == limit;
+      if (outer_loop)
+        outer_final <= taken && outer_count + 8'd1 == limit;
+      if (third_loop)
+        third_final <= taken && third_count + 8'd1 == limit;
     end
   end
 
@@ -186,7 +233,10 @@ module nr_sequencer (
 
   logic [7:0]  row;
   logic [15:0] immediate;
+  logic        final_pass;
+  logic        push_last;
   logic [95:0] issue_register;
+  logic        issue_fma_a_exchange;
 
   assign row = {current_half ^ word_other_half, pointer[word_pointer_select] + word_offset};
 
@@ -199,13 +249,18 @@ module nr_sequencer (
     endcase
   end
 
+  assign final_pass = inner_final && outer_final && (third_final || !word_third);
+  assign push_last = store_data[72] || (word_push_last_final && final_pass);
+
   always_ff @(posedge clk) begin
-    issue_register <= {immediate, store_data[79:64], row, store_data[55:0]};
+    issue_register <= {immediate, store_data[79:73], push_last, store_data[71:64], row, store_data[55:0]};
+    issue_fma_a_exchange <= word_fma_a_exchange;
     issue_loop <= word_loop;
     issue_count_select <= word_count_select;
     issue_target <= word_target;
+    issue_third <= word_third;
   end
 
-  assign issue_word = {32'd0, issue_register};
+  assign issue_word = {31'd0, issue_fma_a_exchange, issue_register};
 
 endmodule
