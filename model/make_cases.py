@@ -12,6 +12,7 @@ from filter import random_group
 from fp16 import CMP_MIN, CMP_PASS, CMP_SELECT, CMP_THRESHOLD, ONE, from_float
 from isa import LOOP_END, LOOP_INNER, LOOP_OUTER, Assembler
 import cube_program
+import program
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -84,11 +85,19 @@ def workload(passes=4, seed=11):
 
 
 def configuration(seed=12):
-    """Thresholds and a program change that reach their passes by the stream rules."""
+    """Thresholds, loop counts and program changes that reach their passes by the stream
+    rules. The fifth pass runs the direct-order program, whose loops and pointer steps differ
+    from the cube program's."""
     generator = random.Random(seed)
-    groups = [random_group(generator) for _ in range(TILES * 4)]
-    passes = [data_beats(groups[TILES * n:TILES * (n + 1)]) for n in range(4)]
+    groups = [random_group(generator) for _ in range(TILES * 5)]
+    passes = [data_beats(groups[TILES * n:TILES * (n + 1)]) for n in range(5)]
     changed = changed_program()
+
+    # A data packet must end on the beat before each packet of another kind, or that packet's
+    # beats would count as data.
+    for beat in (passes[1][299], passes[1][-1], passes[2][-1], passes[3][-1]):
+        beat.last = True
+
     beats = program_beats() + config_beats({0: from_float(0.1)})
     beats += passes[0]
     beats += passes[1][:300] + threshold_beats(0.3) + passes[1][300:]
@@ -96,6 +105,9 @@ def configuration(seed=12):
     beats += passes[2]
     beats += threshold_beats(0.05)
     beats += passes[3]
+    beats += program_beats(program.words())
+    beats += packet([(value << 16) | number for number, value in sorted(program.LOOP_COUNTS.items())], 2)
+    beats += passes[4]
     return beats
 
 
