@@ -122,7 +122,8 @@ gives the tile (and so the group), ``m_axis_tuser[3]`` the kind that the pushing
 (0 for a filtered pixel row, 1 for a distance row), and ``m_axis_tlast`` the word's last
 flag. The rows of one tile leave in the order in which that tile pushed them. The order
 between rows of different tiles is not specified: it depends on back-pressure, because
-a tile's queue head takes the first empty slot of the result chain that passes it.
+a tile's queue head takes an empty slot of the result chain that passes it (see Output queues
+and the result chain).
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is
 high and ``m_axis_tready`` low.
 
@@ -176,7 +177,13 @@ Bits       Field                Meaning
 70         ``push_en``          push one row
 71         ``push_kind``        kind tag of the row, 1 = distance
 72         ``push_last``        last flag of the row
-79:73      reserved             written as 0
+73         ``fma_a_prev``       FMA operand a from a previous-result register (see Sources)
+74         ``fma_b_prev``       likewise for ``fma_b``
+75         ``fma_c_prev``       likewise for ``fma_c``
+76         ``cmp_a_prev``       likewise for ``cmp_a``
+77         ``cmp_b_prev``       likewise for ``cmp_b``
+78         ``rf_write_prev``    likewise for ``rf_write_src``
+79         ``fd_write_prev``    likewise for ``fd_write_src``
 95:80      ``imm``              literal immediate
 97:96      ``ptr_sel``          pointer added to ``fd_offset``
 99:98      ``imm_sel``          0 literal ``imm``, 1 THR0, 2 THR1, 3 THR2
@@ -186,7 +193,11 @@ Bits       Field                Meaning
 113:112    ``step_sel``         pointer stepped after this word
 120:114    ``step``             added to that pointer, modulo 128
 124:121    ``clear``            mask of pointers cleared after this word
-127:125    reserved             written as 0
+125        ``loop_third``       with ``loop`` 2, the end of the third loop instead of the outer
+                                one; with ``push_last_final``, the third loop must be in its last
+                                pass too
+126        ``fma_a_exchange``   exchange the lanes of FMA operand a by the ``exchange`` distance
+127        ``push_last_final``  set the last flag in the last pass of the loops (see Sequencer)
 =========  ===================  ===============================================================
 
 Issued word
@@ -194,29 +205,43 @@ Issued word
 
 The word that the tiles receive has bits 79:0 as stored, except bits 63:56, which hold the
 bank row: ``row[6:0] = (pointer[ptr_sel] + fd_offset) mod 128`` and
-``row[7] = current_half xor fd_other_half``. Bits 95:80 hold the immediate chosen by
-``imm_sel``. Bits 127:96 are zero.
+``row[7] = current_half xor fd_other_half``, and bit 72, which is the stored ``push_last``
+or 1 when ``push_last_final`` is set and the loops are in their last pass (see Sequencer).
+Bits 95:80 hold the immediate chosen by ``imm_sel``, bit 96 holds the stored
+``fma_a_exchange`` (bit 126), and bits 127:97 are zero.
 
 Sources
 ~~~~~~~
 
-Every operand, write and push field selects one of eight sources. The values are those
-that the tile holds in the cycle in which it executes the word.
+Every operand, write and push field selects one of eight sources by its code. The three
+FMA operands, the two compare operands, the register write and the feeder write each have a
+prev bit as well, which turns codes 4 to 6 into the unit's previous result. The values are
+those that the tile holds in the cycle in which it executes the word.
 
-====  ===========  ===========================================================================
-Code  Name         Value
-====  ===========  ===========================================================================
-0     RF0          register file read port 0 (``rf_read0``)
-1     RF1          read port 1 (``rf_read1``)
-2     RF2          read port 2 (``rf_read2``)
-3     RF0X         read port 0 with lanes exchanged: lane ``i`` takes lane ``i xor d``
-4     FMA          the FMA result register
-5     CMP          the compare result register
-6     FEED         the feeder input register
-7     IMM          the issued immediate in every lane
-====  ===========  ===========================================================================
+====  ====  ===========  =====================================================================
+Code  Prev  Name         Value
+====  ====  ===========  =====================================================================
+0           RF0          register file read port 0 (``rf_read0``)
+1           RF1          read port 1 (``rf_read1``)
+2           RF2          read port 2 (``rf_read2``)
+3           RF0X         read port 0 with lanes exchanged: lane ``i`` takes lane ``i xor d``
+4     0     FMA          the FMA result register
+5     0     CMP          the compare result register
+6     0     FEED         the feeder input register
+7           IMM          the issued immediate in every lane
+4     1     FMA1         the FMA result before the present one
+5     1     CMP1         the compare result before the present one
+6     1     FEED1        the feeder row before the present one
+====  ====  ===========  =====================================================================
 
-With ``exchange`` 0, RF0X equals RF0.
+The prev bit has no effect with codes 0 to 3 and 7, and the push has no prev bit, so it
+cannot read FMA1, CMP1 or FEED1. With ``exchange`` 0, RF0X equals RF0.
+
+With ``fma_a_exchange`` set, FMA operand a is exchanged after its source is selected: lane
+``i`` takes lane ``i xor d`` of the source, with ``d`` from ``exchange`` as for RF0X. This
+works with every source. RF0X is then exchanged twice by the same distance, so RF0X with
+``fma_a_exchange`` gives no exchange and equals RF0. The other consumers never see this
+exchange.
 
 Execution timing
 ~~~~~~~~~~~~~~~~
@@ -243,8 +268,14 @@ feeder write                   the bank row is written at the end of ``t+2`` wit
 =============================  ===============================================================
 
 The FMA and compare result registers and the feeder input register hold their values
-until the next result arrives. Operand fetch therefore takes four cycles from the bank
-read (end of ``t+2``) to the lane input register (end of ``t+6``).
+until the next result arrives. On the edge that loads a new result, the old one moves to the
+unit's previous-result register (FMA1, CMP1 or FEED1), which holds it until the result after
+that. For example, if words ``w`` and ``w+3`` each issue an FMA and no other FMA issues
+in between, words ``w+5`` to ``w+7`` read the result of ``w`` through FMA, and words ``w+8``
+and later read it through FMA1 and the result of ``w+3`` through FMA, until the next FMA
+result arrives. Every feeder read of the tile loads FEED and FEED1, a dropped read of a bank
+conflict included. Operand fetch takes four cycles from the bank read (end of ``t+2``) to the
+lane input register (end of ``t+6``), whichever register the row is read from.
 
 A read by word ``w+1`` of a row written by word ``w`` of the same tile returns the new data.
 The bank edge of an access, for ordering between tiles, is given under Banks and feeders.
@@ -294,16 +325,27 @@ Sequencer
 The sequencer is idle after reset. A pass starts when the sequencer is idle, the previous
 pass has ended, all eight next halves hold their 128 rows, and no control-word packet is
 being written. At the start the halves swap, the pending registers become active, the
-pointers and loop counters clear, and the sequencer begins at address 0. It then issues one
-word each running cycle.
+pointers, the loop counters and their last-pass flags clear, and the sequencer begins at
+address 0. It then issues one word each running cycle.
 
 A loop-end field acts one word late: the word after the marked word always issues, so it
-belongs to the loop body. When a word with ``loop`` 1 or 2 issues, its counter (inner or
-outer) is compared with ``LOOPn - 1``, where ``n`` is ``count_sel``. While it is smaller,
-the counter increments and the word after next is the one at ``target``. Otherwise the
-counter clears and the sequence goes on. A count of 0 or 1 runs the body once. A word with
-``loop`` 3 ends the program after the word that follows it. The pass ends 16 running
-cycles after that last word issues.
+belongs to the loop body. The sequencer has three loop levels, each with its own counter:
+``loop`` 1 ends the inner loop, ``loop`` 2 the outer loop, and ``loop`` 2 with
+``loop_third`` the third loop. When such a word issues, its level's counter is compared with
+``LOOPn - 1``, where ``n`` is ``count_sel``. While it is smaller, the counter increments and
+the word after next is the one at ``target``. Otherwise the counter clears and the sequence
+goes on. A count of 0 or 1 runs the body once. A word with ``loop`` 3 ends the program after
+the word that follows it. The pass ends 16 running cycles after that last word issues.
+
+Each level also has a last-pass flag. The jump into the level's last pass (the counter
+reaching ``LOOPn - 1``) sets it, and the level's loop end that does not jump clears it. Both
+take effect from the word after the delay slot. A word with ``push_last_final`` issues with
+``push_last`` set when the inner and outer flags are set, and the third flag as well if the
+word has ``loop_third``. For example, the shipped program marks the last push of its inverse
+loop with both bits, and that push carries the last flag only in the last block-pair pass of
+the last row half of the last block half, which is the group's last row. A level that runs
+one pass never sets its flag, so the loops around a marked push must run at least two passes
+each, or the group gets no ``m_axis_tlast``.
 
 After each word, pointer ``step_sel`` adds ``step``, and then the pointers in ``clear`` are
 set to 0. The row of a word is computed with the pointer values from before its own step.
@@ -336,11 +378,17 @@ stream. That order is not specified.
 Output queues and the result chain
 ----------------------------------
 
-Each tile has an eight-row output queue. When no row from the west fills the tile's
-result-chain slot, the queue head takes it, so a row from the west always keeps its slot. A
-tile whose queue holds five rows or more stops every core register of the engine
+Each tile has a 22-row output queue. A row from the west always keeps its result-chain
+slot. Every slot has an owner: the slot that passes tile 0 on chain edge ``n``, counting the
+edges of the chain clock from reset, belongs to tile ``n mod 8``. An empty slot that reaches
+tile ``k`` takes the head of its queue only if the slot's owner is tile ``k`` or a tile west
+of it, so a tile gets at least one slot in eight however busy the tiles west of it are.
+Tile 0 takes only its own slots, and tile 7 any empty slot. For example, slot ``n = 10``
+belongs to tile 2: tiles 0 and 1 pass it by, and tile 2 or any tile east of it may fill it.
+
+A tile whose queue holds 19 rows or more stops every core register of the engine
 (sequencer, control store, tiles, feeders, banks) until it has room. Up to three more pushes
-can land after the count of five, so no push finds a queue full (a push into a full queue
+can land after the count of 19, so no push finds a queue full (a push into a full queue
 would be dropped), no row is lost and every latency above is kept in running cycles. When
 the east stream stalls, the result chain stops too, and the queues fill.
 
@@ -359,11 +407,12 @@ edge 0, for example).
 
 While reset is asserted the clock gates of the core and of the result chain are held
 open, so that every register is reset even when the engine was stopped by back-pressure.
-Reset clears the sequencer, the pointers, the loop counters, the active and pending
-registers, the staging rows, the queues, the result chain, the merger and
-``bank_conflict``, and sets each tile's FMA and CMP result rows to +0. It does not clear the
-banks, the control store, the register files or the feeder input registers, so source FEED
-is undefined until the tile's first feeder read after reset.
+Reset clears the sequencer, the pointers, the three loop counters and their last-pass
+flags, the active and pending registers, the staging rows, the queues, the result chain and
+its edge count, the merger and ``bank_conflict``, and sets each tile's FMA, FMA1, CMP and
+CMP1 rows to +0. It does not clear the banks, the control store, the register files or the
+feeder input and previous-row registers, so source FEED is undefined until the tile's first
+feeder read after reset, and FEED1 until its second.
 
 ``m_axis_tuser`` and ``m_axis_tlast`` are 0 from edge 2 on and then change only when a row
 is presented, so they are never unknown. ``m_axis_tdata`` is undefined until the first row.

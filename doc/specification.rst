@@ -12,7 +12,7 @@ east to the aggregation block on a second 128-bit stream. Eight identical tiles 
 arithmetic. Each tile works on its own group in its own scratchpad bank, and all eight run one
 statically scheduled program of 128-bit control words that the top's sequencer issues one a
 cycle. The engine is built on ASAP7 at 800 MHz (1,250 ps at SS, 0.63 V, 100 C) and must finish
-eight groups every 2,000 cycles (the shipped program takes 2,717, see Throughput). The ports,
+eight groups every 2,000 cycles (the shipped program measures 1,928, see Throughput). The ports,
 the control word, the arithmetic and the registers that software sees are given in the
 interface specification (Floydada-NR interface). This document is the plan that we build from.
 
@@ -58,22 +58,25 @@ Units
 Level   Unit                          Function                                              Cells (plan)
 ======  ============================  ====================================================  ================
 tile    FMA                           eight FP16 fused multiply-add lanes, four pipeline    14,000
-                                      stages
+                                      stages, result and previous-result registers
 tile    compare/select                eight lanes of pass, abs, min, threshold and select,  1,500
-                                      one stage
+                                      one stage, result and previous-result registers
 tile    register file                 8 x 128 bits, three read ports and one write port,    4,000
                                       one clock gate per entry
-tile    transport                     operand muxes from the eight sources into every unit  3,500
-                                      input, lane exchange on source RF0X
-tile    output queue                  eight rows waiting for a free result-chain slot       2,500
+tile    transport                     operand muxes from the eleven sources into every      3,500
+                                      unit input, lane exchanges on source RF0X and on
+                                      FMA operand a
+tile    output queue                  22 rows waiting for a result-chain slot that the      2,500
+                                      tile may take
 tile    control                       word decode, word and chain feedthrough, feeder       1,500
                                       request and write registers
 tile    total                                                                               27,000
 top     packet decoder and stream     parses the west stream, stages one row per bank,      2,500
         writer                        writes the banks, the pending registers and the
                                       control store
-top     sequencer                     steps the control store with loop counters and        1,500
-                                      pointers, fills each word's bank row and immediate
+top     sequencer                     steps the control store with three loop levels and    1,500
+                                      pointers, fills each word's bank row, immediate and
+                                      last flag
 top     feeders and bank ports        eight feeders, eight bank ports with arbitration,     10,000 to 20,000
                                       read and write buses across the row
 top     output merger                 8-row FIFO, framing, east skid register               2,000
@@ -143,13 +146,17 @@ crosses the row the other way.
 Result chain
 ~~~~~~~~~~~~
 
-A push puts one row (a filtered pixel row or a distance row) into the tile's 8-row output
+A push puts one row (a filtered pixel row or a distance row) into the tile's 22-row output
 queue. The result chain is one register per tile carrying 128 data bits, a valid bit and a
-5-bit tag (tile number, kind, last). A row that arrives from the west keeps its slot. An empty
-slot takes the head of the tile's queue, tagged with the tile's number. The eight tiles thus
-share the chain without a static slot plan, and the order between tiles depends on
-back-pressure. Only the order within one tile is specified, and the testbench compares the
-east stream tile by tile.
+5-bit tag (tile number, kind, last). A row that arrives from the west keeps its slot. Each slot
+has an owner, tile ``n mod 8`` for the slot that leaves tile 0 on chain edge ``n``, and an
+empty slot takes the head of a tile's queue, tagged with the tile's number, only if its owner
+is that tile or a tile west of it. Every tile counts the chain edges from reset, so no owner
+travels with the slot. With the first empty slot instead, tile 0 took every slot it could and
+tile 7's queue filled while the port served the others (2,285 cycles a pass in the model with
+24-row queues, against 1,921 with owners, in the throughput structure study). The order between
+tiles depends on back-pressure. Only the order within one tile is specified, and the testbench
+compares the east stream tile by tile.
 
 =================================  ==========================
 Edges after the row enters tile 0  Register
@@ -182,9 +189,9 @@ Enable         Moves                                     Falls when
 
 While ``run`` is low every core register holds, as if the edge had not happened. Every latency
 of the schedule is counted in running cycles. A stop at any point therefore changes the timing
-at the ports but not a result. A tile raises ``queue_full`` at five of its eight rows. The top
+at the ports but not a result. A tile raises ``queue_full`` at 19 of its 22 rows. The top
 ORs the eight flags into a register and each tile registers ``run`` again, so up to three more
-pushes can land after the count of five is seen. The merger FIFO drops ``chain_run`` by the same
+pushes can land after the count of 19 is seen. The merger FIFO drops ``chain_run`` by the same
 rule, with room left for the rows still on their way.
 
 The packet decoder, the staging rows, the merger's read side and skid register, and the reset
@@ -200,7 +207,7 @@ handshake registers           top    ``s_axis_tready``, ``m_axis_tvalid`` and th
                                      registers
 ``run``, ``chain_run``        top    OR of the ``queue_full`` flags, merger FIFO level
 run, chain and reset copies   tile   enables of the tile's core and chain clock gates
-``queue_full``                tile   output queue at five rows or more
+``queue_full``                tile   output queue at 19 rows or more
 ============================  =====  ====================================================
 
 SRAM clock gates
@@ -251,8 +258,8 @@ Filter program
 --------------
 
 The filter is a program in the control store, so the hardware fixes only its arithmetic. The
-program that we ship (``model/program.py``, 256 words) works as follows on a group in its
-tile's bank.
+program that we ship (``model/cube_program.py``, 216 of the 256 words) works as follows on a
+group in its tile's bank.
 
 Each Haar level replaces a pair (p, q) by the sum p + q and the difference q - p, with no
 scaling. Along the rows of a block there are two levels (rows 2k and 2k+1, then the sums in
@@ -268,12 +275,35 @@ threshold it gives back the input up to the rounding of the intermediate sums (w
 Lane i of the distance row of block b (1 to 15) is the sum of (x - x0)^2 over the block's
 eight rows, where x0 is the same pixel of block 0. The receiver adds the eight lanes. A tile
 pushes its 15 distance rows first, then rows 0 to 3 of blocks 0 to 15, then rows 4 to 7 of
-blocks 0 to 15, the last with the last flag. The program needs LOOP0 = 16, LOOP1 = 8,
-LOOP2 = 15 and LOOP3 = 63, and THR0 set to the threshold.
+blocks 0 to 15, the last with the last flag.
+
+Because the row transform has two levels and the transform across the blocks three, the
+group falls apart into four cubes of 32 rows (rows 0 to 3 or 4 to 7 of blocks 0 to 7 or 8 to
+15) that never meet. After a loop of 15 distance rows, the program filters the cubes in the
+order of the pushes, each with three software-pipelined loops:
+
+* forward, on a pair of blocks an iteration: the rows and lanes of both blocks and level one
+  across the pair, written back in place,
+* across, on two row positions an iteration: levels two and three across the cube's eight
+  blocks, the threshold and their inverse,
+* inverse, on a pair of blocks an iteration: level one of the inverse across the pair, the
+  inverse along the rows and lanes of both blocks, and the eight pushes.
+
+Block halves run in the outer loop and row halves in the third loop, so every pointer moves
+64 rows a block half and 4 rows a row half. The sequencer sets the last flag of the group's
+last row itself (``push_last_final``). The loops lean on the previous-result registers and
+the exchange on FMA operand a, which keep short-lived rows off the register file's one write
+port. The program needs LOOP0 = 4, LOOP2 = 15 and LOOP3 = 2, and THR0 set to the threshold.
+LOOP1 is not used.
+
+The program shipped before the structure change (``model/program.py``, 256 words) runs the
+same operations in five loops over the whole group (the distances, the forward transform
+along the blocks, the forward and inverse transform across them, and the inverse along the
+blocks), and needs LOOP0 = 16, LOOP1 = 8, LOOP2 = 15 and LOOP3 = 63.
 
 ``model/filter.py`` states the same filter directly over an 8 x 8 x 16 array, with the same
-sequence of FP16 operations, and checks that the engine model running the program gives the
-same rows bit for bit.
+sequence of FP16 operations, and checks that the engine model running either program gives
+the same rows bit for bit.
 
 Throughput
 ----------
@@ -346,8 +376,43 @@ words for every 16 feeder accesses. These bounds alone come to about 2,014 cycle
 the transform order nor a second write port reaches 2,000 with this structure. Fusing the
 across-block forward and inverse into one loop and parking some rows would bound it near 1,970
 (a counting estimate), but that program does not fit the 256-word control store. The
-throughput limit therefore stays open at 2,717 cycles a pass, and a change of structure is
-being studied in the model.
+limit therefore needed a change of structure, which the throughput structure study worked
+out in the model and which the RTL now has:
+
+* FMA1, CMP1 and FEED1, a previous-result register behind each unit result, read through
+  the unit's source code with the consumer's prev bit,
+* a lane exchange on FMA operand a from any source, so that a lane butterfly takes its row
+  straight from a unit register,
+* output queues of 22 rows that stop the core at 19,
+* fair result-chain slots, each with an owning tile,
+* a third loop level and last-pass flags in the sequencer.
+
+A value that a loop needs for a few more cycles then stays in a unit register instead of
+taking the write port, and the cube program (see Filter program) schedules its loops at
+intervals of 18, 33, 33 and 36 words. Without the new registers and the exchange the same
+loops schedule at 19, 44, 41 and 48, and the pass takes 2,338 cycles in the model. A pass
+issues 1,667 FMA operations and 870 feeder accesses a group.
+
+=======================================  ==========================  =======================
+Figure                                   Value                       Source
+=======================================  ==========================  =======================
+pass, words and drain                    6 + 299 + 4 x 396 + 16 +    model, throughput study
+                                         16 = 1,921 cycles
+pass with the east port, 22-row queues   1,921 cycles                model, throughput study
+same, 20 and 16 rows                     1,962 and 2,092 cycles      model, throughput study
+sustained workload, ``group_cycles``     1,928 cycles                bench, commit e5b3639
+spacing of tile 0's last rows            1,920, 1,920 and 1,928      bench, commit e5b3639
+=======================================  ==========================  =======================
+
+The terms of the first row are the sign rows, the distance loop, the four cubes, the loop ends
+and the drain. The bench measures ``group_cycles`` as the spacing of tile 0's last two
+``m_axis_tlast`` rows. Tile 0 takes only the chain slots that it owns, one in eight, so that
+spacing moves by up to 8 cycles with the phase of the slot count against the pass, while the
+pass itself stays at 1,921. The model gives the bench's 1,920, 1,920 and 1,928 when its slot
+count starts at 3, and 1,920 three times when it starts at 0, 1, 2, 6 or 7. The limit of 2,000
+is met with 72 cycles to spare. The queue depth is the price of this. Below 20 rows the queues
+fill during the inverse loops and stop the core, because the inverse loop of a cube pushes 32
+rows a tile in about 160 cycles, and the port gives a tile 32 rows in 256.
 
 Clocks
 ------
@@ -551,6 +616,29 @@ the swap to scan flip-flops adds 347 um², so the tile came to 67.5 x 135 um at 
 The FMA lanes took about 2,400 cells each rather than the planned 1,750. The reset fix of the
 frozen RTL added a few flops, and the routed tile is 68.04 x 136.08 um (runs 6 and 12), a die
 of 9,258.9 um² against the 9,300 um² set at the RTL freeze.
+
+The throughput structure makes the tile larger. A trial synthesis of the changed tile (commit
+e5b3639, synthesis only) gives 42,237 cells and 5,853.2 um², against 35,930 cells and
+4,732.1 um² for the frozen RTL (run 17's synthesis), so 6,307 cells (18%) and 1,121 um²
+(24%) more.
+
+=====================================  ==========  ========  =========  ===========
+Cells                                  Frozen RTL  Changed   Change     Area change
+=====================================  ==========  ========  =========  ===========
+flip-flops                             4,760       6,996     +2,236     +650 um²
+clock gates                            20          34        +14
+AND-OR cells (OA22, OA211, OA222)      7,220       10,411    +3,191     +463 um²
+all cells                              35,930      42,237    +6,307     +1,121 um²
+=====================================  ==========  ========  =========  ===========
+
+Nearly all the new flops are the 14 extra queue rows of 130 bits and FMA1, CMP1 and FEED1
+(384 bits). The netlist is flat, so how the new AND-OR cells split between the queue's
+wider read select and the transport's three new sources was not measured. With the scan
+swap at 347 um² for 4,760 flops (run 1), the cell area comes to about 6,360 um² (estimate).
+That fills the present core of 8,822.6 um² to about 72% at the start, against the 58% of the
+plan. At 58% the core would be about 10,970 um², a tile of about 74.1 x 148.1 um before
+snapping to the row (estimate), and the locked outline of 9,300 um² no longer holds. The
+changed tile was not placed or routed.
 
 The lanes are horizontal slices stacked north to south, so each lane's result-chain bits run
 straight from the west pins to the east pins. Control decode sits near the west edge, the
