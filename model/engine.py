@@ -364,9 +364,9 @@ class EastRecord:
     rows: int
 
 
-def simulate_east(records, queue_rows=QUEUE_ROWS, fair=FAIR_CHAIN):
+def simulate_east(records, queue_rows=QUEUE_ROWS, fair=FAIR_CHAIN, stop=None, ready=None):
     """Step the output queues, the result chain, the merger and the core stop edge by edge,
-    with m_axis_tready held high.
+    with m_axis_tready held high unless ready gives it.
 
     Passes run back to back, each from the running cycle after the previous one ends, so
     rows left in the queues at the end of a pass drain into the next. The rules are those of
@@ -379,7 +379,13 @@ def simulate_east(records, queue_rows=QUEUE_ROWS, fair=FAIR_CHAIN):
     With fair set, every chain slot carries an owner, tile (n mod 8) for the slot that
     passes tile 0 on chain edge n, and a tile takes an empty slot only if its owner is the
     tile itself or lies west of it. Each tile thus gets at least one slot in eight.
+
+    stop replaces the occupancy of queue_rows - 3 at which nearly_full rises. ready, if
+    given, returns m_axis_tready for a wall cycle, and the east output register holds its
+    row while it is low.
     """
+    if stop is None:
+        stop = queue_rows - 3
     pushes = {}
     ends = []
     offset = 0
@@ -431,16 +437,19 @@ def simulate_east(records, queue_rows=QUEUE_ROWS, fair=FAIR_CHAIN):
 
         # Merger FIFO and the east output register
         write = chain_run_local and chain[TILES - 1]
-        read = fifo > 0
-        if output:
+        east_ready = ready(wall) if ready else True
+        read = fifo > 0 and (not output or east_ready)
+        if output and east_ready:
             left += 1
-        output = read
+            output = False
+        if read:
+            output = True
         new_fifo = fifo + int(write) - int(read)
         if new_fifo > MERGER_ROWS:
             raise RuntimeError("merger FIFO overflow")
 
         # Registers that sample the state before this edge
-        new_nearly_full = [count >= queue_rows - 3 for count in queues]
+        new_nearly_full = [count >= stop for count in queues]
         new_run = not any(nearly_full)
         new_run_tile = run
         new_chain_run = new_fifo <= 6
