@@ -87,15 +87,16 @@ def workload(passes=4, seed=11):
 def configuration(seed=12):
     """Thresholds, loop counts and program changes that reach their passes by the stream
     rules. The fifth pass runs the direct-order program, whose loops and pointer steps differ
-    from the cube program's."""
+    from the cube program's. The sixth runs the cube program with LOOP3 = 1, so the outer and
+    third loops run once, only the first cube is filtered, and no row gets the last flag."""
     generator = random.Random(seed)
-    groups = [random_group(generator) for _ in range(TILES * 5)]
-    passes = [data_beats(groups[TILES * n:TILES * (n + 1)]) for n in range(5)]
+    groups = [random_group(generator) for _ in range(TILES * 6)]
+    passes = [data_beats(groups[TILES * n:TILES * (n + 1)]) for n in range(6)]
     changed = changed_program()
 
     # A data packet must end on the beat before each packet of another kind, or that packet's
     # beats would count as data.
-    for beat in (passes[1][299], passes[1][-1], passes[2][-1], passes[3][-1]):
+    for beat in (passes[1][299], passes[1][-1], passes[2][-1], passes[3][-1], passes[4][-1]):
         beat.last = True
 
     beats = program_beats() + config_beats({0: from_float(0.1)})
@@ -108,6 +109,9 @@ def configuration(seed=12):
     beats += program_beats(program.words())
     beats += packet([(value << 16) | number for number, value in sorted(program.LOOP_COUNTS.items())], 2)
     beats += passes[4]
+    beats += program_beats()
+    beats += config_beats({7: 1})
+    beats += passes[5]
     return beats
 
 
