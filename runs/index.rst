@@ -71,5 +71,7 @@ Records:
   2,000 cycles a pass.
 * ``throughput_structure.rst``: a study in the model of a tile with previous-result registers,
   24-row queues and fair chain slots, whose cube program takes 1,921 cycles a pass.
+* ``throughput_rtl.rst``: that structure in the RTL with 22-row queues, the bench at 1,928
+  cycles a pass, mutants, coverage and the changed tile's trial synthesis.
 
 The RTL is frozen at commit bfd0828.
