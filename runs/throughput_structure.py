@@ -2,7 +2,8 @@
 
 Run from the repository root as python3 runs/throughput_structure.py. It runs the
 sustained workload's groups (four passes, seed 11, THR0 0.2) through the engine model with
-the shipped program, the cube-order study program and model/cube_program.py, checks every
+the direct-order program of model/program.py (shipped before the structure change), the
+cube-order study program and model/cube_program.py, checks every
 row of the last against the direct statement, and prints the cycles of a pass for each
 queue depth and chain rule. It exits non-zero if a row differs or a figure is missing.
 """
@@ -83,7 +84,7 @@ def main():
     groups = workload_groups()
 
     shipped = run(program.words(), program.LOOP_COUNTS, groups)
-    print(f"shipped program: {shipped.passes[0].cycles} cycles of words and drain")
+    print(f"direct-order program: {shipped.passes[0].cycles} cycles of words and drain")
     print(f"  8-row queues, first empty slot: {steady(shipped, queue_rows=8, fair=False)}")
     print(f"  8-row queues, fair slots: {steady(shipped, queue_rows=8, fair=True)}")
 
