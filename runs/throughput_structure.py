@@ -2,7 +2,8 @@
 
 Run from the repository root as python3 runs/throughput_structure.py. It runs the
 sustained workload's groups (four passes, seed 11, THR0 0.2) through the engine model with
-the shipped program, the cube-order study program and model/cube_program.py, checks every
+the direct-order program of model/program.py (shipped before the structure change), the
+cube-order study program and model/cube_program.py, checks every
 row of the last against the direct statement, and prints the cycles of a pass for each
 queue depth and chain rule. It exits non-zero if a row differs or a figure is missing.
 """
@@ -18,7 +19,7 @@ sys.path.insert(0, os.path.join(ROOT, "runs"))
 import cube_order
 import cube_program
 import filter as direct
-import make_cases
+import program
 from engine import TILES, Engine, simulate_east
 from fp16 import from_float
 from make_cases import data_beats, packet
@@ -82,15 +83,15 @@ def kernel_counts(assembler, built):
 def main():
     groups = workload_groups()
 
-    shipped = Engine().run_stream(make_cases.workload())
-    print(f"shipped program: {shipped.passes[0].cycles} cycles of words and drain")
-    print(f"  8-row queues, first empty slot: {steady(shipped)}")
-    print(f"  8-row queues, fair slots: {steady(shipped, fair=True)}")
+    shipped = run(program.words(), program.LOOP_COUNTS, groups)
+    print(f"direct-order program: {shipped.passes[0].cycles} cycles of words and drain")
+    print(f"  8-row queues, first empty slot: {steady(shipped, queue_rows=8, fair=False)}")
+    print(f"  8-row queues, fair slots: {steady(shipped, queue_rows=8, fair=True)}")
 
     study, _ = cube_order.build()
     study_result = run(study.assemble(), cube_order.LOOP_COUNTS, groups)
     print(f"cube-order study program: {study_result.passes[0].cycles} cycles of words and "
-          f"drain, {steady(study_result)} with 8-row queues")
+          f"drain, {steady(study_result, queue_rows=8, fair=False)} with 8-row queues")
 
     assembler, built = cube_program.build()
     words = assembler.assemble()
