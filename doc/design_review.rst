@@ -35,14 +35,15 @@ Cases                      Status      Evidence
 9                          partly      Hold buffers are 5.2% of the tile's area (run 6) and 5.8% of the
                            open        top's (run 14), under the 8% limit. Hold into the control store
                                        still misses at FF (run 14).
-13                         open        2,717 cycles a pass against 2,000 (run 14's sign-off).
+13                         fixed       1,928 cycles a pass on the RTL since commit 4e3fc4c (was 2,717);
+                                       the changed tile is not yet built (case 19).
 17                         no test     The state cannot be reached from the ports.
 =========================  ==========  ===================================================================
 
-Case 13, the first case of the second reading, stays open with the present figure of 2,717
-cycles a pass. A structural change in the model takes 1,921 cycles a pass (the throughput
-structure study), and its review gave cases 19 to 21 below. It is not yet in the RTL. Case 9's hold miss is carried by the top's pending items,
-with run 16's changes not yet routed.
+Case 13, the first case of the second reading, is fixed in the RTL by a change of the tile's
+structure: the sustained workload measures 1,928 cycles a pass (commit 4e3fc4c), where it
+measured 2,717. The change was reviewed like the plan and gave cases 19 to 21 below. Case 9's
+hold miss is carried by the top's pending items.
 
 Cases
 -----
@@ -177,8 +178,8 @@ Cases
        register-file write port bounds the loops, and with the across-block inverse last the
        first pixel row is final only after about 1,088 FMA issues. A cube order in the model
        takes 2,434 (2,357 with a second write port), and its port bounds alone come to about
-       2,014, so a structural change is needed. The change studied in the model takes 1,921
-       cycles a pass (cases 19 to 21), and is not yet in the RTL.
+       2,014, so the tile's structure changed (cases 19 to 21). The model takes 1,921 cycles
+       a pass and the RTL 1,928 since commit 4e3fc4c.
      - Sustained workload (``FIGURE group_cycles``), 2,717 in run 14's sign-off (first
        measured on commit 5809776).
    * - 14
@@ -229,8 +230,8 @@ previous-result register behind each unit (FMA1, CMP1 and FEED1), a lane exchang
 operand a, 24-row output queues with ``queue_full`` at 21, fair result-chain slots, and a
 third loop level with a last-pass flag in the sequencer. Its cube program takes 1,921 cycles
 a pass in the model. It was reviewed like the plan, against the targets and the changed plan
-alone, and cases 19 to 21 came out of that review. None of them is in the RTL yet, because
-the RTL still has the present structure.
+alone, and cases 19 to 21 came out of that review. The RTL took the change with 22-row
+queues stopping at 19 rows (commit 4e3fc4c).
 
 The review also worked through these cases and found them sound in the model: the queue
 threshold of 21 of 24 under 40 patterns of ``m_axis_tready`` stalls (the queues reach 24 rows
@@ -258,26 +259,27 @@ passes, as the bench does today.
        10,820 um2 (a die near 75.7 x 149.3 um), and the top a die near 265,500 um2, against
        the locked 9,300 and 235,000 um2.
      - high
-     - Open. A trial synthesis of the changed tile fixes its area, the outline is derived
-       again at 58%, and the two outline goals go to the pending list with their new
-       figures. The queue depth is cut to 22 rows, which the model shows is enough.
-     - Trial synthesis and placement of the changed tile (not run).
+     - Open. The queue depth is cut to 22 rows, which the model shows is enough. The changed
+       tile synthesizes to 5,853.2 um2 (was 4,732.1), and at 58% its outline is 75.6 x 151.2
+       um (11,430.7 um2), which is in the pending list against the locked 9,300.
+     - Trial synthesis and floorplan of the changed tile (commit 4e3fc4c); not yet routed.
    * - 20
      - The interface specification still describes 8-row queues that stop at 5, the first
        empty chain slot, no previous-result registers or exchange on operand a, two loop
        levels, and no reset of the new registers, so a testbench written from it would expect
        the present behaviour.
      - medium
-     - Open. The queue, east stream, sources, execution timing, sequencer and reset sections
-       change with the RTL, and the document states that RF0X with ``fma_a_exchange`` gives no
-       exchange.
-     - Bench runs written from the changed interface (not written).
+     - Fixed. The queue, east stream, sources, execution timing, sequencer and reset sections
+       changed with the RTL, and the document states that RF0X with ``fma_a_exchange`` gives
+       no exchange.
+     - Every bench run, on vectors from the changed model (15 of 15 on commit 2effccb).
    * - 21
      - The last-pass flags have no reset and no clear at a pass start. After a reset during
        cube 3's inverse loop, the first pass sets ``push_last`` on word 208 of cube 0 and
        marks the group's 47th row as its last. A loop count of 0 or 1 around the marked push
        never sets the flag, and the group gets no ``tlast``.
      - low
-     - Open. The flags and the third loop counter clear at reset and at every pass start, and
+     - Fixed. The flags and the third loop counter clear at reset and at every pass start, and
        the interface states that the loops around the marked push run at least two passes.
-     - A reset run during the last cube, and a run with a loop count of 1 (not written).
+     - The config run's pass with LOOP3 = 1. A mutant that drops only the reset clear is
+       equivalent, since the pass-start clear always comes first, so no run can catch it.

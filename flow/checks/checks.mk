@@ -1,6 +1,7 @@
 # Flat and cross-level checks of the engine
 #
 #   make -f flow/checks/checks.mk checks-estimate checks-timing checks-clock checks-cells checks-ir
+#   make -f flow/checks/checks.mk checks-views
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -21,10 +22,11 @@ CHECKS_TILE_ODB ?= $(firstword $(wildcard $(addprefix $(CHECKS_TILE_RESULTS)/,6_
 CHECKS_CLOCKS ?= propagated
 export CHECK_CLOCKS = $(CHECKS_CLOCKS)
 
-# The top is fed at its bump array (flow/nr_engine/bumps.py, 40 um a rail); a tile is fed
-# where the top's M7 straps cross its M6 supply pins, every 10.8 um.
+# The top is fed at its bump array (flow/nr_engine/bumps.py, 40 um a rail). A tile is fed
+# where the top's M7 straps cross its M6 supply pins, every 10.8 um along each of its M6
+# straps, and those come every 5.4 um on each rail.
 CHECKS_BUMP_PITCH ?= 40
-CHECKS_TILE_FEED_PITCH ?= 10.8
+CHECKS_TILE_FEED_PITCH ?= 10.8 5.4
 
 # A log for each run, whose last lines are shown, and the run's own exit status
 checks_run = mkdir -p $(CHECKS_WORK)/logs; \
@@ -32,9 +34,9 @@ checks_run = mkdir -p $(CHECKS_WORK)/logs; \
 	grep -E '^(PASS|FAIL|note)' $(CHECKS_WORK)/logs/$(1).log; \
 	echo "$(1): exit $$status, log $(CHECKS_WORK)/logs/$(1).log"; exit $$status
 
-.PHONY: checks checks-estimate checks-timing checks-clock checks-cells checks-ir
+.PHONY: checks checks-estimate checks-timing checks-clock checks-cells checks-ir checks-views
 
-checks: checks-cells checks-timing checks-clock checks-ir
+checks: checks-cells checks-timing checks-clock checks-ir checks-views
 
 # Netlists and estimated SPEF of both levels, before the final extraction
 checks-estimate:
@@ -65,11 +67,67 @@ checks-cells:
 	$(call checks_run,cells,timeout $(CHECKS_TIMEOUT) \
 		python3 $(CHECKS_FLOW)/cell_mix.py $(CHECKS_TOP_ODB) $(CHECKS_TILE_ODB))
 
-# The tile first, since the top adds the tile's drop and takes its power
-checks-ir:
-	$(call checks_run,ir_tile,CHECK_ODB=$(CHECKS_TILE_ODB) CHECK_BUMP_PITCH=$(CHECKS_TILE_FEED_PITCH) \
-		CHECK_OUT=$(CHECKS_WORK)/ir timeout $(CHECKS_TIMEOUT) \
+# The bench's workload gives each level's activity on its own netlist, and the tile runs
+# first, since the top adds the tile's drop and takes its power.
+CHECKS_IR_WORK := $(CHECKS_WORK)/ir
+CHECKS_TILE_SPEF ?= $(if $(filter %6_final.odb,$(CHECKS_TILE_ODB)),$(wildcard $(CHECKS_TILE_RESULTS)/6_final.spef))
+CHECKS_TOP_SPEF ?= $(if $(filter %6_final.odb,$(CHECKS_TOP_ODB)),$(wildcard $(CHECKS_TOP_RESULTS)/6_final.spef))
+
+.PHONY: checks-ir-tile checks-ir-top
+
+checks-ir: checks-ir-tile checks-ir-top
+
+checks-ir-tile:
+	$(call checks_run,activity_tile,timeout $(CHECKS_TIMEOUT) python3 $(CHECKS_FLOW)/ir_activity.py \
+		nr_tile $(CHECKS_TILE_ODB) --saif $(CHECKS_IR_WORK)/nr_tile.saif --work $(CHECKS_IR_WORK)/activity \
+		--threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT))
+	$(call checks_run,ir_tile,CHECK_ODB=$(CHECKS_TILE_ODB) CHECK_SPEF=$(CHECKS_TILE_SPEF) \
+		CHECK_ACTIVITY=$(CHECKS_IR_WORK)/nr_tile.saif CHECK_BUMP_PITCH="$(CHECKS_TILE_FEED_PITCH)" \
+		CHECK_OUT=$(CHECKS_IR_WORK) timeout $(CHECKS_TIMEOUT) \
 		openroad -exit -no_init -threads $(CHECKS_THREADS) $(CHECKS_FLOW)/ir_drop.tcl)
-	$(call checks_run,ir_top,CHECK_ODB=$(CHECKS_TOP_ODB) CHECK_BUMP_PITCH=$(CHECKS_BUMP_PITCH) \
-		CHECK_OUT=$(CHECKS_WORK)/ir timeout $(CHECKS_TIMEOUT) \
+
+checks-ir-top:
+	$(call checks_run,activity_top,timeout $(CHECKS_TIMEOUT) python3 $(CHECKS_FLOW)/ir_activity.py \
+		nr_engine $(CHECKS_TOP_ODB) --saif $(CHECKS_IR_WORK)/nr_engine.saif --work $(CHECKS_IR_WORK)/activity \
+		--threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT))
+	$(call checks_run,ir_top,CHECK_ODB=$(CHECKS_TOP_ODB) CHECK_SPEF=$(CHECKS_TOP_SPEF) \
+		CHECK_ACTIVITY=$(CHECKS_IR_WORK)/nr_engine.saif CHECK_BUMP_PITCH="$(CHECKS_BUMP_PITCH)" \
+		CHECK_OUT=$(CHECKS_IR_WORK) timeout $(CHECKS_TIMEOUT) \
 		openroad -exit -no_init -threads $(CHECKS_THREADS) $(CHECKS_FLOW)/ir_drop.tcl)
+
+# Hand-off views of each level against its routed database and netlist
+CHECKS_VIEWS_WORK ?= build/checks_views
+CHECKS_HANDOFF    ?= build/handoff
+CHECKS_TILE_VIEWS ?= build/nr_engine/views
+CHECKS_RAM_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: checks-views-tile checks-views-engine
+
+checks-views: checks-views-tile checks-views-engine
+checks-views-tile: checks-views-tile-lef checks-views-tile-slow checks-views-tile-fast
+checks-views-engine: checks-views-engine-lef checks-views-engine-slow checks-views-engine-fast
+
+checks-views%: CHECKS_WORK = $(CHECKS_VIEWS_WORK)
+
+checks-views-tile-lef:
+	$(call checks_run,lef_tile,timeout $(CHECKS_TIMEOUT) python3 $(CHECKS_FLOW)/views_lef.py \
+		$(CHECKS_HANDOFF)/nr_tile/nr_tile.lef $(CHECKS_TILE_RESULTS)/6_final.odb --supply-layer M6 \
+		--pin-order $(CHECKS_HANDOFF)/nr_tile/pin_order.tcl)
+
+checks-views-tile-%:
+	$(call checks_run,liberty_tile_$*,python3 $(CHECKS_FLOW)/views_liberty.py nr_tile $* \
+		$(CHECKS_HANDOFF)/nr_tile/nr_tile_$*.lib $(CHECKS_TILE_RESULTS)/6_final.v $(CHECKS_TILE_RESULTS)/6_final.spef \
+		--work $(CHECKS_WORK)/liberty --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT))
+
+checks-views-engine-lef:
+	$(call checks_run,lef_engine,timeout $(CHECKS_TIMEOUT) python3 $(CHECKS_FLOW)/views_lef.py \
+		$(CHECKS_HANDOFF)/nr_engine/nr_engine.lef $(CHECKS_TOP_RESULTS)/6_final.odb --supply-layer M9)
+
+# The top is timed with the tile's Liberty view and the RAM's typical-only view, so every
+# figure through either is an estimate.
+checks-views-engine-%:
+	$(call checks_run,liberty_engine_$*,python3 $(CHECKS_FLOW)/views_liberty.py nr_engine $* \
+		$(CHECKS_HANDOFF)/nr_engine/nr_engine_$*.lib $(CHECKS_TOP_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/6_final.spef \
+		--macro-lib $(CHECKS_TILE_VIEWS)/nr_tile_$*.lib --macro-lib $(CHECKS_RAM_LIB) \
+		--estimate-cell nr_tile --estimate-cell fakeram_256x128 \
+		--work $(CHECKS_WORK)/liberty --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT))

@@ -1,6 +1,7 @@
-# Static IR drop of one level fed from a regular bump array, and the sum of both levels
+# Static IR drop of one level at the workload's activity, and the sum of both levels
 #
-#   CHECK_ODB=... [CHECK_BUMP_PITCH=50] openroad -exit -no_init -threads 4 flow/checks/ir_drop.tcl
+#   CHECK_ODB=... CHECK_ACTIVITY=....saif [CHECK_BUMP_PITCH=50] \
+#     openroad -exit -no_init -threads 2 flow/checks/ir_drop.tcl
 
 set started [clock seconds]
 
@@ -22,18 +23,32 @@ proc setting {name {default ""}} {
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set out_dir [setting CHECK_OUT $root/build/checks/ir]
 set odb_file [setting CHECK_ODB]
+set activity_file [setting CHECK_ACTIVITY]
 set corner [setting CHECK_CORNER slow]
 set pitch [setting CHECK_BUMP_PITCH 50]
 set ram_mw [setting CHECK_RAM_MW 3.0]
-if {![file readable $odb_file]} {
-  fail "CHECK_ODB: $odb_file can't be read"
+set annotated_limit [setting CHECK_ANNOTATED_PCT 95]
+foreach input [list $odb_file $activity_file] {
+  if {![file readable $input]} {
+    fail "$input can't be read"
+  }
 }
 if {$corner ni {slow typical fast}} {
   fail "CHECK_CORNER is slow, typical or fast, not $corner"
 }
-if {![string is double -strict $pitch] || $pitch <= 0} {
-  fail "CHECK_BUMP_PITCH must be a positive number of um, not $pitch"
+# One pitch for a square array, or the pitches across and up the die
+if {[llength $pitch] == 1} {
+  lappend pitch [lindex $pitch 0]
 }
+if {[llength $pitch] != 2} {
+  fail "CHECK_BUMP_PITCH is one or two numbers of um, not $pitch"
+}
+foreach value $pitch {
+  if {![string is double -strict $value] || $value <= 0} {
+    fail "CHECK_BUMP_PITCH must be positive numbers of um, not $pitch"
+  }
+}
+lassign $pitch pitch_x pitch_y
 file mkdir $out_dir
 
 # Libraries
@@ -85,7 +100,7 @@ if {$spef ne "none"} {
 # The RAMs and, at the top, the tiles have no power in their views, so each instance
 # gets a fixed figure.
 set ram_count 0
-set tile_count 0
+set tile_insts {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "fakeram_256x128"} {
@@ -93,13 +108,12 @@ foreach inst [$block getInsts] {
     incr ram_count
   } elseif {$master eq "nr_tile"} {
     lappend tile_insts [$inst getName]
-    incr tile_count
   }
 }
 set tile_record $out_dir/nr_tile.ir
 if {$design eq "nr_engine"} {
-  if {$ram_count != 9 || $tile_count != 8} {
-    fail "the top holds $ram_count RAMs and $tile_count tiles, not 9 and 8"
+  if {$ram_count != 9 || [llength $tile_insts] != 8} {
+    fail "the top holds $ram_count RAMs and [llength $tile_insts] tiles, not 9 and 8"
   }
   if {![file readable $tile_record]} {
     fail "$tile_record is missing; run the tile first"
@@ -107,24 +121,19 @@ if {$design eq "nr_engine"} {
   set handle [open $tile_record]
   set tile_result [read $handle]
   close $handle
-  if {![dict exists $tile_result power_mw] || ![dict exists $tile_result drop_mv]} {
-    fail "$tile_record has no power_mw or drop_mv"
+  foreach case {workload vectorless} {
+    foreach key {power_mw drop_mv} {
+      if {[catch {dict get $tile_result $case $key}]} {
+        fail "$tile_record has no $case $key; run the tile again"
+      }
+    }
   }
-  set tile_mw [setting CHECK_TILE_MW [dict get $tile_result power_mw]]
-  foreach name $tile_insts {
-    set_pdnsim_inst_power -inst $name -power [expr {$tile_mw * 1e-3}]
+  foreach {key value} [list corner $corner clocks $clocks] {
+    if {![dict exists $tile_result $key] || [dict get $tile_result $key] ne $value} {
+      fail "$tile_record was not written with $key $value"
+    }
   }
-  puts "tile power $tile_mw mW, RAM power $ram_mw mW, per instance"
 }
-
-tee -quiet -variable power_report report_power
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total]
-    || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> macro]} {
-  fail "unparsed power report"
-}
-set cell_mw [expr {($total - $macro) * 1e3}]
-set level_mw [expr {$cell_mw + $ram_count * $ram_mw + ($design eq "nr_engine" ? $tile_count * $tile_mw : 0)}]
-puts [format "%s power at %s: cells %.2f mW, level with macros %.2f mW" $design $corner $cell_mw $level_mw]
 
 # Bump array
 
@@ -178,8 +187,8 @@ foreach rail {VDD VSS} {
   lassign $die_box x_min y_min x_max y_max
   set sources {}
   set farthest 0.0
-  for {set x [expr {$x_min + $pitch / 2.0}]} {$x < $x_max} {set x [expr {$x + $pitch}]} {
-    for {set y [expr {$y_min + $pitch / 2.0}]} {$y < $y_max} {set y [expr {$y + $pitch}]} {
+  for {set x [expr {$x_min + $pitch_x / 2.0}]} {$x < $x_max} {set x [expr {$x + $pitch_x}]} {
+    for {set y [expr {$y_min + $pitch_y / 2.0}]} {$y < $y_max} {set y [expr {$y + $pitch_y}]} {
       set best ""
       set best_distance Inf
       foreach via $vias {
@@ -204,65 +213,168 @@ foreach rail {VDD VSS} {
     $rail [dict size $sources] $top_layer $farthest]
 }
 
-# Supply rails
-
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-set drops {}
-foreach rail {VDD VSS} {
-  tee -variable report [list analyze_power_grid -net $rail -vsrc $out_dir/$design.$rail.vsrc \
-    -voltage_file $out_dir/$design.$rail.voltage.csv -error_file $out_dir/$design.$rail.error.rpt]
-  if {![regexp -line {^Worstcase IR drop\s*:\s*(\S+)\s*V} $report -> drop]} {
-    fail "no worst-case IR drop for $rail in the report"
+# Power and drop of one activity case
+
+# Each case gets its own power report and its own solve of both rails, and the top's tiles
+# draw the tile's power of the same case.
+proc level_drop {case} {
+  global block design out_dir ram_count ram_mw tile_insts tile_result supply
+  set tile_mw 0.0
+  if {$design eq "nr_engine"} {
+    set tile_mw [dict get $tile_result $case power_mw]
+    foreach name $tile_insts {
+      set_pdnsim_inst_power -inst $name -power [expr {$tile_mw * 1e-3}]
+    }
   }
-  dict set drops $rail [expr {$drop * 1e3}]
+
+  tee -quiet -variable power_report report_power
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total]
+      || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> macro]
+      || ![string is double -strict $total] || ![string is double -strict $macro]} {
+    fail "unparsed power report with $case activity"
+  }
+  set cell_mw [expr {($total - $macro) * 1e3}]
+  set level_mw [expr {$cell_mw + $ram_count * $ram_mw + [llength $tile_insts] * $tile_mw}]
+  set line [format "%s, %s activity: cells %.2f mW, level %.2f mW" $design $case $cell_mw $level_mw]
+  if {$design eq "nr_engine"} {
+    append line [format " with %.1f mW a RAM and %.2f mW a tile" $ram_mw $tile_mw]
+  }
+  puts $line
+
+  set result [dict create power_mw $level_mw cell_mw $cell_mw]
+  foreach rail {VDD VSS} {
+    set voltages $out_dir/$design.$case.$rail.voltage.csv
+    file delete $voltages
+    tee -quiet -variable report [list analyze_power_grid -net $rail -vsrc $out_dir/$design.$rail.vsrc \
+      -voltage_file $voltages -error_file $out_dir/$design.$case.$rail.error.rpt]
+    if {![regexp -line {^Worstcase IR drop\s*:\s*(\S+)\s*V} $report -> drop]
+        || ![string is double -strict $drop]} {
+      fail "no worst-case IR drop for $rail with $case activity in the report"
+    }
+    dict set result drop_mv $rail [expr {$drop * 1e3}]
+    dict set result worst $rail [worst_instance $voltages $rail $supply]
+  }
+  return $result
 }
+
+# The instance with the worst drop, from the solver's voltage file
+proc worst_instance {voltages rail supply} {
+  if {![file readable $voltages]} {
+    fail "the solver wrote no $voltages"
+  }
+  set handle [open $voltages]
+  set header [gets $handle]
+  if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+    fail "unknown header in $voltages: $header"
+  }
+  set worst {}
+  set worst_drop -1.0
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] name terminal layer x y volts
+    if {![string is double -strict $volts]} {
+      fail "unparsed line in $voltages: $line"
+    }
+    set drop [expr {$rail eq "VDD" ? $supply - $volts : $volts}]
+    if {$drop > $worst_drop} {
+      set worst_drop $drop
+      set worst [list $name $x $y]
+    }
+  }
+  close $handle
+  if {$worst eq ""} {
+    fail "$voltages lists no instance"
+  }
+  return $worst
+}
+
+# Vectorless stress case
+
+# OpenSTA's default activity, which gave the tile three times the workload's power on
+# run 14, is reported as a stress case and judges nothing.
+set results [dict create vectorless [level_drop vectorless]]
+
+# Workload activity
+
+set scope [setting CHECK_ACTIVITY_SCOPE \
+  [dict get {nr_tile ir_activity/bench/dut/column[0]/tile nr_engine ir_activity/bench/dut} $design]]
+if {[catch {read_saif -scope $scope $activity_file} message]} {
+  fail "read_saif could not read $activity_file: $message"
+}
+tee -quiet -variable annotation report_activity_annotation
+set origins [dict create]
+foreach {-> origin count} [regexp -all -line -inline {^\s*(\w+)\s+(\d+)\s*$} $annotation] {
+  dict set origins $origin $count
+}
+if {![dict exists $origins unannotated]} {
+  fail "unparsed activity annotation report: $annotation"
+}
+set pin_count [tcl::mathop::+ {*}[dict values $origins]]
+set annotated_pct [expr {$pin_count > 0 && [dict exists $origins saif] ? 100.0 * [dict get $origins saif] / $pin_count : 0.0}]
+puts [format "activity of %.2f%% of %d pins from %s under %s" $annotated_pct $pin_count $activity_file $scope]
+if {$annotated_pct < $annotated_limit} {
+  fail [format "%s gives the activity of %.2f%% of the pins under %s, under %s%%" \
+    $activity_file $annotated_pct $scope $annotated_limit]
+}
+dict set results workload [level_drop workload]
 
 # Verdict
 
+# Only the workload's figures judge. The two grids are in series, so a tile's cell sees the
+# top's drop plus its own.
 set failures {}
 set percent [expr {100.0 / $supply / 1e3}]
 puts ""
-puts [format "%-10s %-5s %10s %8s %8s" level rail "drop mV" "drop %" "limit %"]
-foreach rail {VDD VSS} {
-  set drop [dict get $drops $rail]
-  puts [format "%-10s %-5s %10.2f %8.3f %8.1f" $design $rail $drop [expr {$drop * $percent}] $limit]
-  if {$drop * $percent > $limit} {
-    lappend failures [format "%s %s drops %.2f mV, %.3f%% of %.2f V" $design $rail $drop [expr {$drop * $percent}] $supply]
+puts [format "%-10s %-5s %-11s %9s %8s %8s  %s" level rail activity "drop mV" "drop %" "limit %" "worst instance (x, y um)"]
+foreach case {workload vectorless} {
+  foreach rail {VDD VSS} {
+    set drop [dict get $results $case drop_mv $rail]
+    set share [expr {$drop * $percent}]
+    lassign [dict get $results $case worst $rail] name x y
+    puts [format "%-10s %-5s %-11s %9.2f %8.3f %8s  %s (%s, %s)" $design $rail $case $drop $share \
+      [expr {$case eq "workload" ? $limit : "stress"}] $name $x $y]
+    if {$case eq "workload" && $share > $limit} {
+      lappend failures [format "%s %s drops %.2f mV, %.3f%% of %.2f V, at the workload's activity" \
+        $design $rail $drop $share $supply]
+    }
+  }
+  if {$design eq "nr_engine"} {
+    foreach rail {VDD VSS} {
+      set sum [expr {[dict get $tile_result $case drop_mv $rail] + [dict get $results $case drop_mv $rail]}]
+      puts [format "%-10s %-5s %-11s %9.2f %8.3f %8s" sum $rail $case $sum [expr {$sum * $percent}] \
+        [expr {$case eq "workload" ? 3.0 : "stress"}]]
+      if {$case eq "workload" && $sum * $percent > 3.0} {
+        lappend failures [format "tile and top together drop %.2f mV on %s, %.3f%%, at the workload's activity" \
+          $sum $rail [expr {$sum * $percent}]]
+      }
+    }
   }
 }
 
-# The two grids are in series, so a tile's cell sees the top's drop plus its own.
 if {$design eq "nr_tile"} {
   set handle [open $tile_record w]
-  puts $handle [list power_mw $level_mw drop_mv $drops corner $corner pitch_um $pitch clocks $clocks \
-    odb [file normalize $odb_file]]
+  puts $handle [list {*}$results corner $corner pitch_um $pitch clocks $clocks \
+    odb [file normalize $odb_file] activity [file normalize $activity_file]]
   close $handle
 } else {
-  foreach {key value} [list corner $corner clocks $clocks] {
-    if {![dict exists $tile_result $key] || [dict get $tile_result $key] ne $value} {
-      fail "$tile_record was not written with $key $value"
-    }
-  }
-  foreach rail {VDD VSS} {
-    set tile_drop [dict get $tile_result drop_mv $rail]
-    set sum [expr {$tile_drop + [dict get $drops $rail]}]
-    puts [format "%-10s %-5s %10.2f %8.3f %8.1f" "sum" $rail $sum [expr {$sum * $percent}] 3.0]
-    if {$sum * $percent > 3.0} {
-      lappend failures [format "tile and top together drop %.2f mV on %s, %.3f%%" $sum $rail [expr {$sum * $percent}]]
-    }
-  }
-  puts "tile figures from $tile_record ([dict get $tile_result odb], bumps at [dict get $tile_result pitch_um] um)"
+  puts "tile figures from $tile_record ([dict get $tile_result odb], bumps at [dict get $tile_result pitch_um] um,\
+    activity [dict get $tile_result activity])"
 }
 
 puts ""
-puts "bumps at $pitch um on each rail ([dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS), supply $supply V at $corner"
+puts "bumps at $pitch_x by $pitch_y um on each rail ([dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS),\
+  supply $supply V at $corner"
+puts "workload activity from $activity_file"
 if {$spef eq "none"} {
   puts "note: cell power from placement-estimated parasitics"
 }
 if {$clocks eq "ideal"} {
   puts "note: cell power with ideal clocks"
+}
+if {$ram_count > 0} {
+  puts "note: the RAMs draw a fixed $ram_mw mW each, an estimate, since their view has no power"
 }
 puts "run time [expr {[clock seconds] - $started}] s"
 foreach failure $failures {
