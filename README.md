@@ -17,9 +17,12 @@ setup passing, and misses on hold into the control store (-40.3 ps at FF), slew 
 tile input pins, port-register skew and clock slew at TT, each listed in `signoff/pending`
 with its cause. Run 18 (commit 2cf8bfc) builds the top again with run 16's clock changes and
 repeaters on the tile trunk, and was in detailed routing when these figures were written.
-The throughput misses its limit on the RTL (2,717 cycles a pass against 2,000). A change of
-the tile's structure takes 1,921 cycles in the model, but it needs more area than the locked
-outline holds at 58% and is not in the RTL.
+Since commit 4e3fc4c the tile has a new structure (previous-result registers, an exchange on
+FMA operand a, 22-row output queues, fair chain slots) and the sustained workload takes 1,928
+cycles a pass against the limit of 2,000 (2,717 before). That tile needs 24% more cell area,
+so at 58% its outline grows to 75.6 x 151.2 um against the locked 9,300 um2, and it has not
+been placed and routed yet. Runs 17 and 18 and every physical figure below are of the tile
+before the change (commit 8c3cac1 and earlier).
 
 ![The routed top, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
@@ -28,16 +31,17 @@ outline holds at 58% and is not in the RTL.
 The RTL is frozen at commit bfd0828 (the reset of the feeder request fields, the chain tag
 and the east framing bits, which the four-state reset check called for). From here on an RTL
 change needs a reason from a report, a review finding or a failing test, and CI measures
-coverage with every bench run.
+coverage with every bench run. The tile's structure changed since, at commit 4e3fc4c, for
+the throughput goal (2,717 cycles a pass against 2,000).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs) | bench, 78b217d |
-| Cycles per group pass of one tile | at most 2,000 | **2,717, missed** on the RTL; 1,921 in the model with a changed tile structure (not in the RTL) | bench workload, bfd0828; model, c2c3a25 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | tile sign-off 65a36eb, bench 78b217d |
-| Coverage, lines and branches | 90% | 99.8% and 99.1% | bench, bfd0828 |
+| Cycles per group pass of one tile | at most 2,000 | 1,928 on the RTL (2,717 before the structure change) | bench workload, 4e3fc4c |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 and 20 of 20 (run 17); top 29 of 30 and 19 of 20 with the new structure | tile release run on f49d909, bench 2effccb |
+| Coverage, lines and branches | 90% | 99.8% and 99.2% | bench, 2effccb |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 6 and 12, and run 17 from an empty build folder, every figure equal); `--release` run with the committed views, 29 checks | runs 6, 12 and 17; release run on f49d909 |
 | Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, da91526 |
 | Tile DRC, LVS, routing | as specified | pass (LVS traces metal to pins; the kit has no LVS deck) | run 6, da91526 |
@@ -46,9 +50,9 @@ coverage with every bench run.
 | Tile power, bench workload | none | 10.5 mW | run 6, da91526 |
 | Top setup and hold slack, sign-off, extracted | at least 0 | setup +99.5 ps; **hold -11.3 ps SS, -40.3 ps FF** (116 endpoints into the control store) | run 14, 7940042 |
 | Top routing, DRC, LVS | as specified | overflow 0, 0 router violations after 1 h 48 min on 12 threads; sign-off's routing, DRC (476 windows) and LVS pass | run 14, 7940042 |
-| Tile cells, synthesized | 27,000 planned | 35,930 | run 6, bfd0828 |
+| Tile cells, synthesized | 27,000 planned | 35,930 (run 6, bfd0828); 42,237 with the new structure | trial synthesis of 4e3fc4c |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
-| Tile outline | 1:2 at 58% | 68.04 x 136.08 um | run 6, bfd0828 |
+| Tile outline | 1:2 at 58% | 68.04 x 136.08 um (run 6, bfd0828); **75.6 x 151.2 um for the new structure, over the locked 9,300 um2** | floorplan of 4e3fc4c |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
 | Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 6 and 14 |
 | Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.05 ps, **clock-to-output 7.4 to 37.5 ps late at SS** (one late arc an output) | run 17, f49d909 |
@@ -70,15 +74,11 @@ are estimates.
 
 ## What is open
 
-- Throughput. The filter program takes 2,717 cycles a pass. The register file's single write
-  port bounds the loops, and no program for the present tile gets under about 2,014
-  (`runs/cube_order.rst`). A previous-result register behind each unit, a lane exchange on
-  FMA operand a, 22 to 24-row output queues, fair result-chain slots and a third loop level
-  take a cube-order program to 1,921 cycles a pass in the model
-  (`runs/throughput_structure.rst`). Its review found that the tile then needs about 21%
-  more cell area, so the locked outline no longer holds it at 58% starting utilization
-  (design review case 19), and two smaller faults (cases 20 and 21). The RTL does not have
-  it yet.
+- The tile's new structure (commit 4e3fc4c) meets the throughput on the RTL (1,928 cycles a
+  pass, `runs/throughput_rtl.rst`) but needs a larger outline at 58% (75.6 x 151.2 um,
+  against the locked 9,300 um2), and neither level has been built with it. Its new paths
+  (11 transport sources, the exchange on FMA operand a) are not yet timed. Two mutants of the
+  change survive, which the record argues cannot be seen at the ports.
 - The top's hold into the control store, slew at the tiles' inputs, port-register skew and
   clock slew at TT (run 14, `runs/engine_signoff.rst`). Run 18 (2cf8bfc) has run 16's
   changes for them (early register groups balanced, RAM delays limited by their lead at FF,
