@@ -205,9 +205,9 @@ top's setup slack is +99.5 ps at SS (run 14, an estimate through the tiles' timi
 RAMs' typical view).
 
 A pass takes 1,024 west data beats and sends 1,144 east beats (143 rows from each tile). The
-bench's sustained workload measures 2,717 cycles a pass (run 14), a pass of eight groups every
-3.4 us, so on average the west stream carries 0.38 data beats a cycle and the east stream 0.42.
-At the specification's 2,000 cycles they would carry 0.51 and 0.57. A program load adds up to
+bench's sustained workload measures 1,928 cycles a pass on the RTL of commit 4e3fc4c, a pass
+of eight groups every 2.4 us, so on average the west stream carries 0.53 data beats a cycle and
+the east stream 0.59. Before the tile's structure change it measured 2,717 cycles (run 14). A program load adds up to
 256 control-word beats and each configuration register one beat. An east stall stops the
 block's core once its output queues fill, and a long one then also holds ``s_axis_tready`` low.
 
@@ -296,10 +296,11 @@ Open items
 =====================================  ==================================================================
 Item                                   State
 =====================================  ==================================================================
-throughput                             2,717 cycles a pass against 2,000 (run 14). The register file's
-                                       single write port bounds the loops and the first pixel row is
-                                       final late. The cube-order program in the model reaches 2,434,
-                                       and a change of structure is studied there.
+tile outline                           the structure change that brings a pass to 1,928 cycles (commit
+                                       4e3fc4c) grows the tile to 75.6 x 151.2 um at 58%, against the
+                                       locked 9,300 um2, and the top with it. Neither level has been
+                                       built with it, so every physical figure here is of the tile
+                                       before the change.
 hold into the control store            -40.3 ps at FF, -30.4 ps at TT and -11.3 ps at SS, 116 of 17,384
                                        endpoints at FF, all into the control store's write data (run
                                        14, an estimate on the RAM's typical view)
