@@ -24,7 +24,7 @@ so at 58% its outline grows to 75.6 x 151.2 um against the locked 9,300 um2, and
 been placed and routed yet. Runs 17 and 18 and every physical figure below are of the tile
 before the change (commit 8c3cac1 and earlier).
 
-![The routed top, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
+![The routed top of run 18, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
 ## RTL freeze
 
