@@ -8,6 +8,8 @@ eight FP16 FMA lanes each) run one statically scheduled program under a top leve
 (`nr_engine`) that holds the stream decoder, the sequencer, nine 256x128 SRAMs, the feeders
 and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C).
 
+![The routed top of run 18, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
+
 **Status: not signed off.** The tile is routed, has a GDS and signs off: `SIGNOFF PASS
 nr_tile` in runs 6, 12 and 17, the last from an empty build folder on a new machine, with
 every recorded figure equal, and again in a `--release` run (29 checks, with the committed
@@ -23,8 +25,6 @@ cycles a pass against the limit of 2,000 (2,717 before). That tile needs 24% mor
 so at 58% its outline grows to 75.6 x 151.2 um against the locked 9,300 um2, and it has not
 been placed and routed yet. Runs 17 and 18 and every physical figure below are of the tile
 before the change (commit 8c3cac1 and earlier).
-
-![The routed top of run 18, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
 ## RTL freeze
 
