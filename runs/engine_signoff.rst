@@ -74,3 +74,56 @@ in func ended at +1.5 ps, and hold repair added 1,122 buffers to reach +15.0 ps,
 minutes. Its detailed route was in its first pass when this record was written, so none of
 its figures is routed or signed off. Not done: the tile trunk's 155 um top-level wires have
 no repeater, and the routed tiles' clock pins came out 46 ps apart (264 to 310 ps at SS).
+
+Run 18: run 16's flow with trunk repeaters, routed and signed off
+-----------------------------------------------------------------
+
+Run 18 (commit 2cf8bfc) is run 16's flow with a repeater at the middle of each of the tile
+trunk's two 155 um branches, built from the routed tile of run 17 on a new machine. At the
+tree stage the tiles' flops came to 562.0 ps and the top's to 558.5 ps at SS (estimates), with
+two delay buffers on the trunk. The global route had overflow 0, and its repairs ended at
+setup +1.0 ps in ``func`` and hold +15.0 ps after 1,103 hold buffers, in 40 minutes. The
+detailed route ended with no violation after 43 minutes on 12 threads (peak 28.2 GB, 1.45 M um
+of wire), where run 14 took 1 h 48 min::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:41:08, elapsed time = 00:43:22, memory = 23952.57 (MB), peak = 28150.27 (MB)
+
+The whole sign-off run (``signoff run signoff/nr_engine.toml -j 9 --record``, 52 minutes, from
+a checkout of commit 8c3cac1, whose RTL and flow are run 18's) ended::
+
+   SIGNOFF OPEN nr_engine (not signed off): 24 passed; open: slack, clocks, electrical, rebuilt, goals
+
+DRC, LVS, routing, IR drop, gate simulation (24 of 24), levels and setup pass. The tile's
+whole run beside it passed (``SIGNOFF PASS nr_tile``, 27 checks), and ``make handoff`` then
+wrote the top's views, which were committed (the run's ``rebuilt`` item had read them before
+they existed). ``goals`` is the throughput of this RTL, 2,717 cycles a pass; the RTL has since
+changed to 1,928 (``throughput_rtl.rst``).
+
+=========================  =====================================  ======================================
+Check                      Run 14 (7940042)                       Run 18 (2cf8bfc)
+=========================  =====================================  ======================================
+setup, SS                  +99.5 ps                               +65.9 ps
+hold, FF                   -40.3 ps, 116 endpoints                -14.1 ps, 45 endpoints
+hold, SS and TT            -11.3 ps and -30.4 ps                  -5.6 ps and -3.7 ps, one endpoint each
+port-register skew, SS     123.9 ps                               35.7 ps (pass)
+clock slew at TT           123.5 ps on 30 pins                    187 ps on 36 pins
+slew over 320 ps at SS     453 pins, worst 411 ps                 494 pins, worst 431.5 ps
+detailed route             1 h 48 min, 0 violations               43 min, 0 violations
+=========================  =====================================  ======================================
+
+The port-register skew is met, as run 16's balancing of early register groups intended. The
+hold misses at FF moved from the control store to the tiles' ``fd_wdata`` outputs into the
+feeders' request registers, each already behind one hold buffer::
+
+   fail hold/func/FF: -0.014118 ns, column[2].tile/fd_wdata[17] to
+        column[2].feeder.request_data[17]$_DFF_P_/D; 45 of 17384 endpoints miss
+   fail slew/func/TT: 187 ps (at most 60), column[6].bank.read_data[74]$_DFF_P_/CLK
+   fail slew/func/SS: 494 pins over; worst column[6].tile/fd_rdata[68] 0.4315 ns
+
+The global route's estimate read these paths at +15 ps, so the routed wires take up to 29 ps
+from them. The clock slew is on the bank read registers of column 6 behind their read clock
+gate, and the input slew at the far tiles' ``fd_rdata`` pins, both on wires that the global
+route's estimate reads shorter than routed. Each of these is the kind of last miss that the
+ECO stage is for, and that stage does not yet complete its detailed route (run 11). It was
+not run on run 18.

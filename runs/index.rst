@@ -25,7 +25,7 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 15     ``nr_engine``    7940042    global route     not read     not read    not read      0           not run    run 14's, layer trial
 16     ``nr_engine``    aa9aae0    global route     +1.5 [10]_   0 [10]_     +15.0 [10]_   0           not run    not read
 17     ``nr_tile``      599312e    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
-18     ``nr_engine``    2cf8bfc    detailed route   +1.0 [10]_   0 [10]_     +15.0 [10]_   0           running    7,404 with taps [14]_
+18     ``nr_engine``    2cf8bfc    sign-off [16]_   +65.9 [8]_   0           -14.1 [8]_    0           0 [16]_    6,874 [14]_
 19     ``nr_engine``    2cf8bfc    placement [15]_  -235 [13]_   -2,623.2    not read      not run     not run    trial, see record
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
@@ -57,8 +57,11 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    slew and clock misses (``engine_signoff.rst``).
 .. [13] In sign-off's ``func`` mode at SS on placement parasitics, ideal clocks. Run 18 read
    +105.6 ps and 0 at the same point.
-.. [14] Standard-cell area of the global route's database with its tap cells, 63,897
-   instances. The hold repair added 1,103 buffers (run 16: 1,122).
+.. [14] Sign-off's cell area. At global route the repairs ended at setup +1.0 ps and hold
+   +15.0 ps on the estimate, with 1,103 hold buffers (run 16: 1,122).
+.. [16] A whole sign-off run: SIGNOFF OPEN, with DRC, LVS, routing and setup passing and hold,
+   slew, clock slew and throughput open (``engine_signoff.rst``). Detailed routing took 43
+   minutes on 12 threads.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
    registers at their column. The hook was not kept (``engine_column_placement.rst``).
 
@@ -75,7 +78,7 @@ Records:
   its first sign-off run (runs 7, 8, 9 and 11).
 * ``engine_clock_lines.rst``: the top built again, with the merger's clock line, the RAM
   clock spine and repair on the global route (runs 13 to 15).
-* ``engine_signoff.rst``: the top's whole sign-off run on run 14, and run 16.
+* ``engine_signoff.rst``: the top's whole sign-off runs on runs 14 and 18, and run 16.
 * ``engine_column_placement.rst``: the top placed by column, a trial that was not kept (runs
   18 and 19).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
