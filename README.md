@@ -13,12 +13,11 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 **Status: not signed off.** The tile is routed, has a GDS and signs off: `SIGNOFF PASS
 nr_tile` in runs 6, 12 and 17, the last from an empty build folder on a new machine, with
 every recorded figure equal, and again in a `--release` run (29 checks, with the committed
-LEF and Liberty views rebuilt). The top's latest whole sign-off run is run 14 (commit
-7940042): `SIGNOFF FAIL nr_engine`, with DRC, LVS, routing, IR drop, gate simulation and
-setup passing, and misses on hold into the control store (-40.3 ps at FF), slew at 453
-tile input pins, port-register skew and clock slew at TT, each listed in `signoff/pending`
-with its cause. Run 18 (commit 2cf8bfc) builds the top again with run 16's clock changes and
-repeaters on the tile trunk, and was in detailed routing when these figures were written.
+LEF and Liberty views rebuilt). The top's latest whole sign-off run is run 18 (commit
+2cf8bfc, routed in 43 minutes): `SIGNOFF OPEN nr_engine`, with DRC, LVS, routing, IR drop,
+gate simulation, setup and port-register skew passing, and misses on hold (-14.1 ps at FF on
+45 endpoints), slew at 494 tile input pins and clock slew at TT, each listed in
+`signoff/pending` with its cause.
 Since commit 4e3fc4c the tile has a new structure (previous-result registers, an exchange on
 FMA operand a, 22-row output queues, fair chain slots) and the sustained workload takes 1,928
 cycles a pass against the limit of 2,000 (2,717 before). That tile needs 24% more cell area,
@@ -48,8 +47,8 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 279 ps at SS, 41 ps skew | run 6, da91526 |
 | Tile power, bench workload | none | 10.5 mW | run 6, da91526 |
-| Top setup and hold slack, sign-off, extracted | at least 0 | setup +99.5 ps; **hold -11.3 ps SS, -40.3 ps FF** (116 endpoints into the control store) | run 14, 7940042 |
-| Top routing, DRC, LVS | as specified | overflow 0, 0 router violations after 1 h 48 min on 12 threads; sign-off's routing, DRC (476 windows) and LVS pass | run 14, 7940042 |
+| Top setup and hold slack, sign-off, extracted | at least 0 | setup +65.9 ps; **hold -14.1 ps at FF** (45 endpoints, tile fd_wdata into the feeders), -5.6 ps SS, -3.7 ps TT (one endpoint each); port-register skew 35.7 ps (met); **clock slew 187 ps at TT, 494 pins over 320 ps at SS** | run 18, 2cf8bfc (run 14: hold -40.3 ps) |
+| Top routing, DRC, LVS | as specified | overflow 0, 0 router violations after 43 min on 12 threads; sign-off's routing, DRC (476 windows) and LVS pass; whole run SIGNOFF OPEN (24 passed) | run 18, 2cf8bfc |
 | Tile cells, synthesized | 27,000 planned | 35,930 (run 6, bfd0828); 42,237 with the new structure | trial synthesis of 4e3fc4c |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58% | 68.04 x 136.08 um (run 6, bfd0828); **75.6 x 151.2 um for the new structure, over the locked 9,300 um2** | floorplan of 4e3fc4c |
@@ -67,7 +66,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
 | Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +438 ps (SS), hold at least +52.7 ps (FF), extracted | run 14, 7940042 |
 | Flat setup and hold, both modes, SS and FF | at least 0 | setup +75.6 ps (SS); **hold -26.3 ps at SS** (tile feeder inputs) and **-40.3 ps at FF** (control store) | run 14, 7940042 |
-| Top IR drop (2% of the 3%) | as specified | sign-off 1.16% VDD, 1.04% VSS (bench activity); our vectorless script, both levels summed, **6.48% and 7.03%** | run 14, 7940042 |
+| Top IR drop (2% of the 3%) | as specified | sign-off passes (bench activity, run 14: 1.16% VDD, 1.04% VSS; run 18 passes); our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | runs 14, 17 and 18 |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
@@ -79,13 +78,11 @@ are estimates.
   against the locked 9,300 um2), and neither level has been built with it. Its new paths
   (11 transport sources, the exchange on FMA operand a) are not yet timed. Two mutants of the
   change survive, which the record argues cannot be seen at the ports.
-- The top's hold into the control store, slew at the tiles' inputs, port-register skew and
-  clock slew at TT (run 14, `runs/engine_signoff.rst`). Run 18 (2cf8bfc) has run 16's
-  changes for them (early register groups balanced, RAM delays limited by their lead at FF,
-  smaller leaves, design repair again after the timing repairs, hold repair with 40 ps of
-  uncertainty at the RAM and tile clock pins) and a repeater in each of the tile trunk's two
-  155 um branches. At its global route it had overflow 0, setup met on the estimate and hold
-  at +15.0 ps after 1,103 buffers. It was in detailed routing when these figures were written.
+- The top's last misses (run 18, `runs/engine_signoff.rst`): hold -14.1 ps at FF on 45 tile
+  fd_wdata inputs of the feeders, 494 pins over the 320 ps slew limit (the far tiles'
+  fd_rdata inputs), and 187 ps of clock slew at TT on column 6's bank read registers. The
+  ECO stage that should repair them on the routed database does not yet finish (run 11) and
+  was not run on run 18.
 - The clock tree, flat: insertion 626.9 ps and skew 218.3 ps at SS (run 14). At run 18's
   tree stage the top's flops reach 558.5 ps and the tiles' 562.0 ps on the estimate, so the
   builder's tree of the top's registers sets the insertion.
