@@ -127,3 +127,14 @@ gate, and the input slew at the far tiles' ``fd_rdata`` pins, both on wires that
 route's estimate reads shorter than routed. Each of these is the kind of last miss that the
 ECO stage is for, and that stage does not yet complete its detailed route (run 11). It was
 not run on run 18.
+
+Our own checks on run 18 (``make`` targets of commit 8c3cac1): scan shift through 16 of 16
+chains of the tile and of the top, the four-state reset check (at rest and in traffic), and
+the netlist bench (the workload and reset runs on the top's final netlist with the tiles'
+final netlists, group cycles 2,717 as on that RTL) pass, as do the hold-buffer and SLVT
+shares. Flat timing misses hold by 5.6 ps at SS and 15.8 ps at FF (162 endpoints, the same
+feeder request registers), and every tile-to-tile hop is met (hold at least +95.3 ps at FF).
+The flat clock check reads 636.1 ps of insertion and 218.4 ps of skew at SS. The repeaters
+did what they were for: the eight tiles' flop means now lie within 20.8 ps of each other,
+where run 14's tile clock pins were 46 ps apart, and the insertion is set by the top's own
+flops on the builder's tree (484.8 to 636.1 ps). The IR check was not run on the routed top.

@@ -53,19 +53,19 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58% | 68.04 x 136.08 um (run 6, bfd0828); **75.6 x 151.2 um for the new structure, over the locked 9,300 um2** | floorplan of 4e3fc4c |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
-| Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 6 and 14 |
+| Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 17 and 18 |
 | Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.05 ps, **clock-to-output 7.4 to 37.5 ps late at SS** (one late arc an output) | run 17, f49d909 |
-| Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile netlist: netlist bench 4 of 4 runs, group cycles 2,717 as RTL; four-state reset in traffic passes; top netlist not run | run 17, 7768867 |
+| Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile and top final netlists: workload and reset runs pass, group cycles 2,717 as on that RTL; four-state reset passes | runs 17 and 18, 8c3cac1 |
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
-| Hold buffers | under 8% of cell area | tile 5.2%, top 5.8%, engine 5.3% (routed) | runs 6 and 14 |
-| SLVT share | at most 32% | tile 18.1%, top 19.0%, engine 18.2% (routed) | runs 6 and 14 |
-| Clock insertion, flat, SS | at most 595 ps | **626.9 ps, missed** (top's flops 408.5 to 626.9 ps; extracted) | run 14, 7940042 |
-| Clock skew, flat, SS | at most 100 ps | **218.3 ps with the RAM pins, missed** (147.3 ps at FF); each tile 44.5 ps | run 14, 7940042 |
-| SRAM clock lead | about 60 ps | 73.7 ps ahead of the flops' mean at SS, flat; the control store about 8 ps at FF, routed | run 14, 7940042 |
+| Hold buffers | under 8% of cell area | under 8% at both levels and for the engine (own check passes) | runs 17 and 18 |
+| SLVT share | at most 32% | at most 32% at both levels and for the engine (own check passes) | runs 17 and 18 |
+| Clock insertion, flat, SS | at most 595 ps | **636.1 ps, missed** (the top's flops 484.8 to 636.1 ps, the tiles' up to 555.6 ps; extracted) | run 18, 2cf8bfc |
+| Clock skew, flat, SS | at most 100 ps | **218.4 ps with the RAM pins, missed**; tile means within 20.8 ps of each other, each tile 44.5 ps | run 18, 2cf8bfc |
+| SRAM clock lead | about 60 ps | 84.6 ps ahead of the flops' mean at SS, flat | run 18, 2cf8bfc |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
-| Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +438 ps (SS), hold at least +52.7 ps (FF), extracted | run 14, 7940042 |
-| Flat setup and hold, both modes, SS and FF | at least 0 | setup +75.6 ps (SS); **hold -26.3 ps at SS** (tile feeder inputs) and **-40.3 ps at FF** (control store) | run 14, 7940042 |
+| Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +438 ps (SS), hold at least +95.3 ps (FF), extracted | run 18, 2cf8bfc |
+| Flat setup and hold, both modes, SS and FF | at least 0 | **hold -5.6 ps at SS** (one RAM read register) and **-15.8 ps at FF** (162 feeder request registers) | run 18, 2cf8bfc |
 | Top IR drop (2% of the 3%) | as specified | sign-off passes (bench activity, run 14: 1.16% VDD, 1.04% VSS; run 18 passes); our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | runs 14, 17 and 18 |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
