@@ -78,6 +78,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The timing-driven passes stop on scan_en (RSZ-2008, 6,500 loads from one port buffer);
 # repair_design and our setup repair after placement buffer it.
 export GPL_TIMING_DRIVEN      = 0
+export PRE_GLOBAL_PLACE_TCL   = $(NR_ENGINE_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(NR_ENGINE_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(NR_ENGINE_DIR)/post_resize.tcl
 

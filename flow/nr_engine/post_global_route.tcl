@@ -4,6 +4,10 @@
 # route puts many long nets on M2 and M3, and 619 pins then broke the slew limit against
 # 50 on the estimate (the chain-run net to tile 0 saw a 2.6 ns slew). Design repair alone
 # touches a few hundred nets, where the flow's full repair here took hours.
+# The routed wires then took the feeders' fd_rdata nets to the far tiles from under the
+# 320 ps limit to up to 431.5 ps at SS (run 18, 494 pins), so design repair here aims 30%
+# below each limit.
+set ::env(SLEW_MARGIN) 30
 estimate_parasitics -global_routing
 repair_design_helper
 
@@ -39,9 +43,31 @@ if {[llength $line_clock_pins] != 17} {
   utl::error FLW 978 "Expected 17 tile and RAM clock pins, found [llength $line_clock_pins]."
 }
 set_clock_uncertainty -hold 40 $line_clock_pins
+
+# Run 18 met hold into the feeders' request_data registers by 15 ps here, and routed they
+# missed by 14.1 ps at FF (45 endpoints from the tiles' fd_wdata outputs), so 29 ps went
+# between this estimate and the routed wires. The tile's Liberty view also gives each output
+# one clock-to-output arc, taken from the late path, up to 19 ps later at FF than the
+# routed tile's early path. The top's registers that capture a tile output get 30 ps of
+# hold uncertainty for the repair, 22 over the SDC's 8.
+set tile_outputs [get_pins -of_objects [get_cells {column[*].tile}] -filter "direction == output"]
+set capture_clock_pins {}
+foreach path [find_timing_paths -from $tile_outputs -path_delay min -group_path_count 1000000 \
+                -endpoint_path_count 1] {
+  set pin [get_property $path endpoint_clock_pin]
+  if {$pin ne "" && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend capture_clock_pins $pin
+  }
+}
+if {[llength $capture_clock_pins] == 0} {
+  utl::error FLW 977 "No top register captures a tile output."
+}
+utl::info FLW 976 "[llength $capture_clock_pins] top registers capture tile outputs."
+set_clock_uncertainty -hold 30 $capture_clock_pins
 estimate_parasitics -global_routing
 repair_timing_helper -hold
 unset_clock_uncertainty -hold $line_clock_pins
+unset_clock_uncertainty -hold $capture_clock_pins
 
 # Run 14 left 498 pins over the slew limit after the two timing repairs (logic gates of x1
 # strength into the wire buffers of the first design repair, up to 612 ps), so design
