@@ -14,17 +14,17 @@ nr_engine,setup_slack_ns,0.065863
 nr_engine,synth_cells,26626
 nr_engine,timed_endpoints,35074
 nr_engine,wire_length_um,1.44611e+06
-nr_tile,bench_cycles,12167
-nr_tile,bench_group_cycles,2717
-nr_tile,cell_area_um2,5484.46
-nr_tile,core_area_um2,8822.65
-nr_tile,die_area_um2,9258.88
+nr_tile,bench_cycles,9063
+nr_tile,bench_group_cycles,1928
+nr_tile,cell_area_um2,7064.21
+nr_tile,core_area_um2,10945.5
+nr_tile,die_area_um2,11430.7
 nr_tile,excepted_endpoints,0
 nr_tile,exceptions,2
-nr_tile,hold_slack_ns,0.001498
+nr_tile,hold_slack_ns,0.005487
 nr_tile,period_ns,1.25
-nr_tile,power_mw,10.5016
-nr_tile,setup_slack_ns,0.147074
-nr_tile,synth_cells,35930
-nr_tile,timed_endpoints,19922
-nr_tile,wire_length_um,236624
+nr_tile,power_mw,12.607
+nr_tile,setup_slack_ns,0.023811
+nr_tile,synth_cells,42237
+nr_tile,timed_endpoints,28894
+nr_tile,wire_length_um,324647
