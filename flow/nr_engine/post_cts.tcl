@@ -109,6 +109,84 @@ proc remove_unloaded {nets} {
   return $removed
 }
 
+# Far leaves of the builder's tree
+
+# In the first top of the structure change (run 24), the builder hung one leaf of 14 decoder
+# registers at the west edge on a node 691 um east of it, where its other leaves stand 150 to
+# 290 um from their nodes. The clock-net repair strung five buffers along that wire, the leaf
+# came 225 ps after the other top flops at SS, and hold from the decoder's skid registers
+# into it missed by 106 ps at FF with only 77 ps of setup slack at SS to give. A leaf more
+# than 400 um from its tree node is hung instead on the input net of the nearest leaf of the
+# same tree, and the early groups' balancing below brings it to the mean if it comes early.
+set far_leaf_limit 400.0
+
+# The first builder buffer above an instance, past the clock-net repair's buffers
+proc tree_node {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set up [$driver getInst]
+    if {[string match clkbuf_* [$up getName]] || ![is_clock_buffer $up]} {
+      return $up
+    }
+    set net [[$up findITerm A] getNet]
+  }
+  return ""
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree] && [is_clock_buffer $inst]} {
+    dict lappend leaves $tree $inst
+  }
+}
+set far_leaves 0
+dict for {tree insts} $leaves {
+  set near {}
+  set far {}
+  foreach leaf $insts {
+    set node [tree_node $leaf]
+    if {$node eq ""} {
+      continue
+    }
+    if {[distance $leaf $node] > $far_leaf_limit} {
+      lappend far [list $leaf $node]
+    } else {
+      lappend near $leaf
+    }
+  }
+  foreach entry $far {
+    lassign $entry leaf node
+    set best ""
+    set best_distance 1e9
+    foreach other $near {
+      set d [distance $leaf $other]
+      if {$d < $best_distance} {
+        set best $other
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 981 [format "Leaf %s stands %.1f um from its node %s, and its tree has no other leaf." \
+        [$leaf getName] [distance $leaf $node] [$node getName]]
+      continue
+    }
+    set old_net [[$leaf findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[$best findITerm A] getNet]
+    set removed [remove_unloaded [list $old_net]]
+    utl::info FLW 982 [format "Leaf %s moved from node %s (%.1f um) beside leaf %s (%.1f um), %d buffers removed." \
+      [$leaf getName] [$node getName] [distance $leaf $node] [$best getName] $best_distance $removed]
+    incr far_leaves
+  }
+}
+utl::info FLW 983 "$far_leaves far leaves of the builder's trees moved."
+
 # Tile trunk
 
 # A balanced binary trunk along the south strip: the root at the clock pin, then buffers at
