@@ -5,9 +5,10 @@
 # 50 on the estimate (the chain-run net to tile 0 saw a 2.6 ns slew). Design repair alone
 # touches a few hundred nets, where the flow's full repair here took hours.
 # The routed wires then took the feeders' fd_rdata nets to the far tiles from under the
-# 320 ps limit to up to 431.5 ps at SS (run 18, 494 pins), so design repair here aims 30%
-# below each limit.
-set ::env(SLEW_MARGIN) 30
+# 320 ps limit to up to 431.5 ps at SS (run 18, 494 pins). A 30% margin on every net made
+# this repair five times slower (run 25, about 300 nets a minute against run 18's 3,800),
+# and OpenSTA sets no transition limit on a pin alone (STA-0100), so the repair keeps the
+# SDC's limit and those pins are left to the ECO stage.
 estimate_parasitics -global_routing
 repair_design_helper
 
