@@ -27,6 +27,11 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 17     ``nr_tile``      599312e    sign-off PASS    +147.1 [3]_  0           +1.5 [3]_     0           0 [4]_     5,485 (38,557 cells)
 18     ``nr_engine``    2cf8bfc    sign-off [16]_   +65.9 [8]_   0           -14.1 [8]_    0           0 [16]_    6,874 [14]_
 19     ``nr_engine``    2cf8bfc    placement [15]_  -235 [13]_   -2,623.2    not read      not run     not run    trial, see record
+20     ``nr_tile``      6758ef8    sign-off [17]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+21     ``nr_engine``    6758ef8    placement [18]_  -414 [13]_   -75,867.0   not read      not run     not run    trial, see record
+22     ``nr_engine``    (trial)    placement [18]_  -386 [13]_   -65,549.2   not read      not run     not run    trial, see record
+23     ``nr_engine``    (trial)    placement [18]_  -201 [13]_   -4,272.0    not read      not run     not run    trial, see record
+24     ``nr_engine``    b564080    global route     -85.6 [13]_  -695.4      -122.1 [19]_  0           not run    stopped, see record
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -62,6 +67,13 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 .. [16] A whole sign-off run: SIGNOFF OPEN, with DRC, LVS, routing and setup passing and hold,
    slew, clock slew and throughput open (``engine_signoff.rst``). Detailed routing took 43
    minutes on 12 threads.
+.. [17] The new structure (commit 4e3fc4c). Every check passes but the outline goal; the
+   run's verdict read SIGNOFF FAIL only on the stale ``rebuilt`` and ``record`` rows, which
+   were then removed (``structure_build.rst``).
+.. [18] Placed on the placed tile's views. Runs 22 and 23 held the core reset register at
+   the middle of the die and beside the sequencer (``structure_build.rst``).
+.. [19] Hold at FF after the tree stage's repair, on placement parasitics; the repair stopped
+   there. The run was stopped in its global route.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
    registers at their column. The hook was not kept (``engine_column_placement.rst``).
 
@@ -87,5 +99,8 @@ Records:
   24-row queues and fair chain slots, whose cube program takes 1,921 cycles a pass.
 * ``throughput_rtl.rst``: that structure in the RTL with 22-row queues, the bench at 1,928
   cycles a pass, mutants, coverage and the changed tile's trial synthesis.
+* ``structure_build.rst``: both levels built with that structure: the tile routed and run
+  through sign-off (run 20), the top's placement trials and the reset register (runs 21 to
+  23), and the top's tree and routing (runs 24 to 26).
 
 The RTL is frozen at commit bfd0828.

@@ -1,0 +1,111 @@
+Both levels built with the throughput structure (runs 20 to 25)
+================================================================
+
+The RTL of commit 4e3fc4c (previous-result registers, an exchange on FMA operand a, 22-row
+output queues, fair chain slots) takes a pass in 1,928 cycles, and its tile needs a larger
+outline at 58% starting utilization (``runs/throughput_rtl.rst``). These runs build both
+levels with it. Every figure below comes from the run named beside it.
+
+The tile (run 20)
+-----------------
+
+Run 20 is ``make nr_tile-final`` with the tile scripts of commit 6758ef8 (unchanged since
+599312e and in every later commit named here). Synthesis, placement, the clock tree and the
+global route ran in one session; that session stopped in detailed routing, and the next one
+ran the same ``make`` target, which took the saved global route database and routed it again
+from the start.
+
+===========================================  ==============================  ==============================
+                                             Run 17 (RTL before 4e3fc4c)     Run 20 (4e3fc4c structure)
+===========================================  ==============================  ==============================
+synthesized cells                            35,930                          42,237
+outline                                      68.04 x 136.08 um               75.6 x 151.2 um
+utilization after placement / after repair   --                              60% / 65%
+hold buffers (tree stage + global route)     2,707 (run 6)                   4,782 + 27
+detailed route                               0 violations, 40 min            0 violations, 54 min, 8 threads, 17.8 GB
+setup, sign-off, SS, extracted               +147.1 ps                       +23.8 ps
+hold, sign-off, FF, extracted                +1.5 ps                         +5.5 ps
+power, bench workload                        10.5 mW                         12.6 mW
+IR drop, VDD / VSS                           0.29%                           0.264% / 0.226%
+clock at SS, skew, port skew                 279 ps, 41 ps, --               306 ps, 55.0 ps, 29.7 ps
+wire length                                  236,624 um                      324,647 um
+cell area (sign-off)                         5,484.5 um2                     7,064.2 um2
+===========================================  ==============================  ==============================
+
+At the tree stage 4,752 endpoints were inside the 10 ps hold margin, most by a few
+picoseconds (TNS -16,203 ps, worst -74.6 ps at the scan input of a control word register),
+so hold repair put one buffer on each. Detailed routing had 3,956 violations after its first optimization pass
+and ended with none.
+
+Sign-off (``signoff run signoff/nr_tile.toml -j 8 --record``, commit 6758ef8's
+configuration with run 20's views): 25 checks passed, among them DRC (0 violations on 36 of
+the die's 128 windows, 14,017 markers in rules that stock blocks break too), LVS, routing,
+slack (30 of 30), electrical, clocks, IR, gate simulation (24 of 24), bench (15 of 15,
+group cycles 1,928) and mutants (28 of 30, one more proved equivalent, and 19 of 20).
+Two mutants survived and have no better test yet: the clock of one output queue entry's
+clock gate inverted (``nr_clock_gate.sv`` line 10, entry 8), which in zero-delay simulation
+only writes that entry half a cycle early, and bit 2 of the reset value of the result
+chain's edge count (``nr_result_chain.sv`` line 37, reset to 4 in place of 0), which no
+bench run told apart. Neither was argued further or proved.
+The outline goal stayed open as listed (11,431 um2 against 9,300). Two checks failed only
+because their pending rows were stale: ``rebuilt`` (the views had just been rebuilt and
+matched) and ``record`` (the figures had just been recorded). Both rows were removed, so the
+verdict with this configuration is SIGNOFF OPEN nr_tile, on the outline goal alone.
+
+The tile's views (``views/``) and its figures in ``runs/signoff.csv`` come from run 20.
+
+Own view check (``make checks-views-tile``): the LEF passes (838 signal pins, supplies on
+M6, six layers obstructed). The Liberty views fail as before: the model's clock-to-output
+is one arc an output, from the late path, and the flat early figures of all 842 outputs are
+up to 34.95 ps earlier at SS (run 17: 37.5 ps). The late figures agree within 2.9 ps.
+
+The top's placement (runs 21 to 23, trials)
+-------------------------------------------
+
+The top was first placed on views of the placed tile (``NR_TILE_VIEW_STAGE=3_place``) while
+the tile routed. The floorplan follows the tile: 758.6 x 352.1 um (267,085 um2, run 18:
+697 x 337 um). After placement, in sign-off's ``func`` mode at SS with ideal clocks, every
+failing endpoint started at ``reset_control.core_reset``:
+
+======  ======================================================  ==========  ==========
+Run     Core reset register                                     WNS (ps)    endpoints
+======  ======================================================  ==========  ==========
+18      placer's choice, beside the sequencer (old RTL)         +105.6      0
+21      placer's choice, at rst_n on the south edge             -413.6      302
+22      held at the middle of the die, 10 um below the RAM row  -386.1      286
+23      held east of the control store, 10 um below the RAMs    -201.2      39
+======  ======================================================  ==========  ==========
+
+Synthesis puts the register's output (the inverted core reset) straight on the eight tile
+reset pins, with one buffer to the rest of the top. The placer drew that buffer and the
+inverter after it towards the tile row, and run 23 spent 450 ps before the first gate of
+the reset's logic. In run 18 the inverter stood beside the register. Run 21's and 22's
+worst paths also crossed the die twice between the decoder's head at the west edge and its
+staging rows at the middle.
+
+The hook before global placement (``flow/nr_engine/pre_global_place.tcl``, commit b564080)
+therefore gives the tiles' reset pins a buffer of their own and holds the register east of
+the control store, 10 um below the RAM row, where run 18's placer had put it.
+
+The top (runs 24 and 25)
+------------------------
+
+Run 24 is ``make nr_engine-final`` at commit b564080, on the routed tile's views. After
+placement: ``func`` WNS -85.6 ps on 11 endpoints, all on the reset's paths to the merger,
+the decoder's control pointer and the sequencer's fetch; the flow's own SDC, which times
+shift paths at the func period, read -474.8 ps.
+
+At its tree stage the builder had hung one leaf of 14 decoder registers (the control words
+at the west edge) on a node 691 um east of it, where the tree's other leaves stand 150 to
+290 um from their nodes. The clock-net repair strung five buffers along the wire and the
+leaf came at 802.6 ps at SS against 575 ps for the other top flops. Hold from the decoder's
+skid registers (630 ps) into it missed by 105.6 ps at FF, with 77 ps of setup slack at SS,
+and hold repair stopped at -122.1 ps after 32 buffers. Run 24 was stopped in its global
+route.
+
+Commit a0ada3c hangs a builder leaf more than 400 um from its tree node beside the nearest
+leaf of its tree. Run 25 took run 24's placed database (the placement scripts of a0ada3c
+and b564080 are the same) and ran the tree stage of a0ada3c: one leaf moved (691 um, five
+buffers removed), the early groups' balancing and RAM leads as before (RAM leads 73.7 to
+95.1 ps at SS, control store 51.9 ps), and hold repair started at -79.4 ps and met its 15 ps
+margin with 3,181 buffers.

@@ -39,22 +39,22 @@ the throughput goal (2,717 cycles a pass against 2,000).
 |---|---|---|---|
 | Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs) | bench, 78b217d |
 | Cycles per group pass of one tile | at most 2,000 | 1,928 on the RTL (2,717 before the structure change) | bench workload, 4e3fc4c |
-| Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 and 20 of 20 (run 17); top 29 of 30 and 19 of 20 with the new structure | tile release run on f49d909, bench 2effccb |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 28 of 30 (one more proved equivalent) and 19 of 20 with the new structure (run 20; two survivors without a better test yet, listed in `runs/structure_build.rst`); top 29 of 30 and 19 of 20 | run 20 sign-off, bench 2effccb |
 | Coverage, lines and branches | 90% | 99.8% and 99.2% | bench, 2effccb |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 6 and 12, and run 17 from an empty build folder, every figure equal); `--release` run with the committed views, 29 checks | runs 6, 12 and 17; release run on f49d909 |
-| Tile setup and hold slack, sign-off, extracted | at least 0 | +147 ps, +1.5 ps | run 6, da91526 |
-| Tile DRC, LVS, routing | as specified | pass (LVS traces metal to pins; the kit has no LVS deck) | run 6, da91526 |
-| Tile IR drop, static | 1% | 0.29% (2.1 mV) | run 6, da91526 |
-| Tile clock tree | about 200 ps, 30 ps skew (plan) | 279 ps at SS, 41 ps skew | run 6, da91526 |
-| Tile power, bench workload | none | 10.5 mW | run 6, da91526 |
+| Tile sign-off | SIGNOFF PASS | new structure: every check passes but the outline goal, so **SIGNOFF OPEN** (run 20); before it SIGNOFF PASS in runs 6, 12 and 17 and a `--release` run | run 20, 6758ef8 |
+| Tile setup and hold slack, sign-off, extracted | at least 0 | +23.8 ps, +5.5 ps (run 6: +147 ps, +1.5 ps) | run 20, 6758ef8 |
+| Tile DRC, LVS, routing | as specified | pass (0 router violations; LVS traces metal to pins, the kit has no LVS deck) | run 20, 6758ef8 |
+| Tile IR drop, static | 1% | 0.264% VDD, 0.226% VSS (1.85 mV) | run 20, 6758ef8 |
+| Tile clock tree | about 200 ps, 30 ps skew (plan) | 306 ps at SS, 55 ps skew, port-register skew 29.7 ps | run 20, 6758ef8 |
+| Tile power, bench workload | none | 12.6 mW (run 6: 10.5 mW) | run 20, 6758ef8 |
 | Top setup and hold slack, sign-off, extracted | at least 0 | setup +65.9 ps; **hold -14.1 ps at FF** (45 endpoints, tile fd_wdata into the feeders), -5.6 ps SS, -3.7 ps TT (one endpoint each); port-register skew 35.7 ps (met); **clock slew 187 ps at TT, 494 pins over 320 ps at SS** | run 18, 2cf8bfc (run 14: hold -40.3 ps) |
 | Top routing, DRC, LVS | as specified | overflow 0, 0 router violations after 43 min on 12 threads; sign-off's routing, DRC (476 windows) and LVS pass; whole run SIGNOFF OPEN (24 passed) | run 18, 2cf8bfc |
-| Tile cells, synthesized | 27,000 planned | 35,930 (run 6, bfd0828); 42,237 with the new structure | trial synthesis of 4e3fc4c |
+| Tile cells, synthesized | 27,000 planned | 42,237 with the new structure (run 6: 35,930) | run 20 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
-| Tile outline | 1:2 at 58% | 68.04 x 136.08 um (run 6, bfd0828); **75.6 x 151.2 um for the new structure, over the locked 9,300 um2** | floorplan of 4e3fc4c |
-| Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 6, bfd0828 |
+| Tile outline | 1:2 at 58%; at most 9,300 um2 (locked) | **75.6 x 151.2 um (11,430.7 um2) for the new structure, over the limit** (run 6: 68.04 x 136.08 um) | run 20 |
+| Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 20 |
 | Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 17 and 18 |
-| Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.05 ps, **clock-to-output 7.4 to 37.5 ps late at SS** (one late arc an output) | run 17, f49d909 |
+| Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.01 ps, late clock-to-output within 3.0 ps, **early clock-to-output up to 34.95 ps late at SS, 17.74 ps at FF** (one late arc an output) | run 20 |
 | Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile and top final netlists: workload and reset runs pass, group cycles 2,717 as on that RTL; four-state reset passes | runs 17 and 18, 8c3cac1 |
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
 | Hold buffers | under 8% of cell area | under 8% at both levels and for the engine (own check passes) | runs 17 and 18 |
