@@ -337,7 +337,23 @@ source [file join [file dirname [info script]] ram_clock.tcl]
 # Placement's setup repair took out the repeaters of the reset net to the tiles (a 1.4 ns
 # wire at SS), so slew and wire length are repaired again first.
 repair_design_helper
+
+# The core reset register's clock comes about 60 ps before the sequencer's beside it at
+# FF, and hold repair in run 25 put a 149 ps delay cell (at SS) on the register's output
+# ahead of every reset path, which then missed setup by 180 ps at the global route. The
+# nets from the register to the first fork of its tree are kept from the repair, which
+# then delays each short path at its own end, and a scan input on them (the register is a
+# link of a chain) gets a buffer of its own first.
+source [file join [file dirname [info script]] reset_root.tcl]
+set reset_scan_buffers [isolate_reset_scan_loads [reset_root_nets]]
+set reset_root [reset_root_nets]
+if {[llength [get_nets -quiet $reset_root]] != [llength $reset_root]} {
+  utl::error FLW 986 "Reset nets not found by name: $reset_root."
+}
+utl::info FLW 985 "Kept from timing repair: [join $reset_root {, }]; $reset_scan_buffers scan inputs moved to buffers of their own."
+set_dont_touch [get_nets $reset_root]
 repair_timing_helper
+unset_dont_touch [get_nets $reset_root]
 
 # Long clock leaves
 

@@ -29,6 +29,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Hold on the global route
 
+source [file join [file dirname [info script]] reset_root.tcl]
+set reset_root [reset_root_nets]
+
 # The merger's scan links met hold on placement parasitics at the tree stage, but the
 # global route clocks the merger's column up to 115 ps later, and run 8 routed them with
 # 257 hold misses at FF (-82.7 ps). Hold repair alone adds a few hundred buffers.
@@ -65,8 +68,11 @@ if {[llength $capture_clock_pins] == 0} {
 }
 utl::info FLW 976 "[llength $capture_clock_pins] top registers capture tile outputs."
 set_clock_uncertainty -hold 30 $capture_clock_pins
+# The core reset register's first nets stay out of hold repair, as at the tree stage
+set_dont_touch [get_nets $reset_root]
 estimate_parasitics -global_routing
 repair_timing_helper -hold
+unset_dont_touch [get_nets $reset_root]
 unset_clock_uncertainty -hold $line_clock_pins
 unset_clock_uncertainty -hold $capture_clock_pins
 
