@@ -4,14 +4,27 @@
 # put on its output, and its own output also feeds a scan input. Hold repair must not delay
 # these nets, or every reset path takes the delay; post_cts.tcl and post_global_route.tcl
 # keep them out of it. Returns the net names from the register's output to the first net
-# with more than two loads (the tiles' reset buffer and the scan buffers below not counted).
+# with more than two loads (the buffers towards the tiles' reset pins and the scan buffers
+# below not counted).
 proc reset_root_nets {} {
   set block [ord::get_db_block]
   set buffer [$block findInst reset_control.tile_reset_buffer]
   if {$buffer eq "NULL"} {
     utl::error FLW 984 "reset_control.tile_reset_buffer is missing."
   }
+  # Up from the buffer's input through the wire buffers that design repair added, to the
+  # register's own output
+  set tile_branch [list $buffer]
   set net [[$buffer findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"
+         && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lappend tile_branch [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+    utl::error FLW 987 "The tiles' reset buffer is not fed from a register."
+  }
   set names {}
   while {1} {
     lappend names [$net getName]
@@ -22,7 +35,7 @@ proc reset_root_nets {} {
         continue
       }
       set inst [$iterm getInst]
-      if {$inst eq $buffer || [string match reset_scan_buffer_* [$inst getName]]} {
+      if {$inst in $tile_branch || [string match reset_scan_buffer_* [$inst getName]]} {
         continue
       }
       incr loads
@@ -43,7 +56,6 @@ proc reset_root_nets {} {
       return $names
     }
     set net $output
-    set buffer ""
   }
 }
 
