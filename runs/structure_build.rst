@@ -108,4 +108,28 @@ leaf of its tree. Run 25 took run 24's placed database (the placement scripts of
 and b564080 are the same) and ran the tree stage of a0ada3c: one leaf moved (691 um, five
 buffers removed), the early groups' balancing and RAM leads as before (RAM leads 73.7 to
 95.1 ps at SS, control store 51.9 ps), and hold repair started at -79.4 ps and met its 15 ps
-margin with 3,181 buffers.
+margin with 3,181 buffers (4.57% of the top's cell area, own check).
+
+Its global route ran design repair with a 30% slew margin on every net, so that the far
+tiles' ``fd_rdata`` inputs (run 18: up to 431.5 ps routed) would keep room for the routed
+wires. The repair covered about 300 nets a minute (run 18: about 3,800) and had reached
+11,000 of 45,000 after 14 minutes, so it was stopped. OpenSTA sets no transition limit on a
+pin alone (STA-0100), so a margin on the tile inputs only was not possible either; commit
+49910e3 takes the margin out.
+
+Run 26 ran the global route of 49910e3 on run 25's tree-stage database. Setup repair in
+``func`` ended at -180.0 ps on 7 endpoints (``decoder.data_count[10]`` and the reset's other
+paths). The cause was the tree stage's hold repair: the core reset register is a link of a
+scan chain, its clock comes about 60 ps before the sequencer registers beside it at FF,
+and the repair put a 149 ps (SS) delay cell, ``hold10112``, on the register's output, ahead
+of the buffer that feeds every reset path. Run 26 was stopped in its hold repair.
+
+Commits ef3b136 and 7e2bd94 keep hold repair (at the tree stage and on the global route)
+off the register's nets up to the first fork of its tree, and move the scan input on them
+to a buffer of its own. Run 27 ran the tree stage of 7e2bd94 on run 24's placement: the
+scan input moved, the two root nets kept, no delay cell on them, and hold repair met its
+margin with 3,183 buffers. The worst reset path after the tree stage (placement
+parasitics, ``func``, SS) ends at the enable of a copy of the core clock gate: -139.8 ps, of
+which 229 ps are the enable net's five wire buffers from the one gate that forms
+``run_local || core_reset`` at (234, 281) um to the copy at (439, 230) um. With the delay
+cell (run 25) the same path read -297.5 ps.

@@ -10,20 +10,25 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 
 ![The routed top of run 18, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
-**Status: not signed off.** The tile is routed, has a GDS and signs off: `SIGNOFF PASS
-nr_tile` in runs 6, 12 and 17, the last from an empty build folder on a new machine, with
-every recorded figure equal, and again in a `--release` run (29 checks, with the committed
-LEF and Liberty views rebuilt). The top's latest whole sign-off run is run 18 (commit
-2cf8bfc, routed in 43 minutes): `SIGNOFF OPEN nr_engine`, with DRC, LVS, routing, IR drop,
-gate simulation, setup and port-register skew passing, and misses on hold (-14.1 ps at FF on
-45 endpoints), slew at 494 tile input pins and clock slew at TT, each listed in
-`signoff/pending` with its cause.
-Since commit 4e3fc4c the tile has a new structure (previous-result registers, an exchange on
-FMA operand a, 22-row output queues, fair chain slots) and the sustained workload takes 1,928
-cycles a pass against the limit of 2,000 (2,717 before). That tile needs 24% more cell area,
-so at 58% its outline grows to 75.6 x 151.2 um against the locked 9,300 um2, and it has not
-been placed and routed yet. Runs 17 and 18 and every physical figure below are of the tile
-before the change (commit 8c3cac1 and earlier).
+**Status: not signed off.** Since commit 4e3fc4c the tile has a new structure
+(previous-result registers, an exchange on FMA operand a, 22-row output queues, fair chain
+slots), and the sustained workload takes 1,928 cycles a pass against the limit of 2,000
+(2,717 before). That tile needs 24% more cell area, so at 58% its outline is 75.6 x 151.2 um
+against the locked 9,300 um2, and the top's die grows to 758.6 x 352.1 um against 235,000
+um2; both outline goals are listed in `signoff/pending`.
+
+The new tile is routed (run 20, 0 violations) and its sign-off run passes every check but the
+outline goal, so it reads `SIGNOFF OPEN nr_tile`: setup +23.8 ps, hold +5.5 ps, IR 0.26%,
+12.6 mW. The committed tile views and the tile's recorded figures come from run 20. The old
+tile signed off (`SIGNOFF PASS nr_tile` in runs 6, 12 and 17, and a `--release` run).
+
+The top has not yet been routed with the new tile. Its placement and tree stage were worked
+through runs 21 to 27 (`runs/structure_build.rst`): the core reset register's paths, a far
+leaf of the clock builder's tree and a hold delay cell on the reset register's output were
+found and fixed in the flow. The top's last whole sign-off run is still run 18 (commit
+2cf8bfc, old RTL): `SIGNOFF OPEN nr_engine`, with hold -14.1 ps at FF on 45 endpoints, slew
+at 494 tile input pins and clock slew at TT open; the committed top views and the top's
+recorded figures are run 18's.
 
 ## RTL freeze
 
@@ -55,10 +60,10 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 20 |
 | Scan chains, shifted in gate simulation | every chain | tile 16 of 16, top 16 of 16 (both routed) | runs 17 and 18 |
 | Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.01 ps, late clock-to-output within 3.0 ps, **early clock-to-output up to 34.95 ps late at SS, 17.74 ps at FF** (one late arc an output) | run 20 |
-| Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile and top final netlists: workload and reset runs pass, group cycles 2,717 as on that RTL; four-state reset passes | runs 17 and 18, 8c3cac1 |
+| Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile final netlist of the new structure: workload and reset runs pass, 1,928 cycles as on RTL (run 20); tile and top of the old RTL: pass, 2,717 cycles, four-state reset passes (runs 17 and 18) | runs 17, 18 and 20 |
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
-| Hold buffers | under 8% of cell area | under 8% at both levels and for the engine (own check passes) | runs 17 and 18 |
-| SLVT share | at most 32% | at most 32% at both levels and for the engine (own check passes) | runs 17 and 18 |
+| Hold buffers | under 8% of cell area | tile 6.95% (run 20); top 4.57% at run 25's tree stage; engine 6.68% (own check passes); under 8% in runs 17 and 18 | runs 20 and 25 |
+| SLVT share | at most 32% | tile 12.4% (run 20), top 17.3% at run 25's tree stage, engine 12.9% (own check passes) | runs 20 and 25 |
 | Clock insertion, flat, SS | at most 595 ps | **636.1 ps, missed** (the top's flops 484.8 to 636.1 ps, the tiles' up to 555.6 ps; extracted) | run 18, 2cf8bfc |
 | Clock skew, flat, SS | at most 100 ps | **218.4 ps with the RAM pins, missed**; tile means within 20.8 ps of each other, each tile 44.5 ps | run 18, 2cf8bfc |
 | SRAM clock lead | about 60 ps | 84.6 ps ahead of the flops' mean at SS, flat | run 18, 2cf8bfc |
@@ -73,26 +78,25 @@ are estimates.
 
 ## What is open
 
-- The tile's new structure (commit 4e3fc4c) meets the throughput on the RTL (1,928 cycles a
-  pass, `runs/throughput_rtl.rst`) but needs a larger outline at 58% (75.6 x 151.2 um,
-  against the locked 9,300 um2), and neither level has been built with it. Its new paths
-  (11 transport sources, the exchange on FMA operand a) are not yet timed. Two mutants of the
-  change survive, which the record argues cannot be seen at the ports.
-- The top's last misses (run 18, `runs/engine_signoff.rst`): hold -14.1 ps at FF on 45 tile
-  fd_wdata inputs of the feeders, 494 pins over the 320 ps slew limit (the far tiles'
-  fd_rdata inputs), and 187 ps of clock slew at TT on column 6's bank read registers. The
-  ECO stage that should repair them on the routed database does not yet finish (run 11) and
-  was not run on run 18.
-- The clock tree, flat: insertion 626.9 ps and skew 218.3 ps at SS (run 14). At run 18's
-  tree stage the top's flops reach 558.5 ps and the tiles' 562.0 ps on the estimate, so the
-  builder's tree of the top's registers sets the insertion.
+- The outline goals: the tile at 11,430.7 um2 against 9,300 and the top at 267,085 um2
+  against 235,000, both from the throughput structure (`signoff/pending`).
+- The top with the new tile: the reset register's paths to the core clock gate's eight
+  copies miss setup after the tree stage (-139.8 ps, run 27, on placement parasitics); the
+  one gate that forms their enable stands far from most copies. Not yet routed, so no
+  sign-off run, no top views and no recorded top figures from the new RTL.
+- The top's misses of run 18 (old RTL, `runs/engine_signoff.rst`): hold -14.1 ps at FF on
+  45 tile fd_wdata inputs of the feeders, 494 pins over the 320 ps slew limit (the far
+  tiles' fd_rdata inputs), and 187 ps of clock slew at TT on column 6's bank read
+  registers. The global route's hold repair now keeps 30 ps more at the registers that
+  capture tile outputs (not yet measured routed). A slew margin on every net made the
+  global route's repair five times slower and was taken out (run 25).
+- The clock tree, flat: insertion 636.1 ps and skew 218.4 ps at SS (run 18).
 - The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
-  the top's flow reads hold from a tile's outputs up to 37.5 ps better than flat timing does
-  (`views_liberty` in `signoff/pending`). The top's views are not committed until a routed
-  top is built from this flow.
-- Our own IR script, with vectorless activity (the tile at 32 mW against the workload's
-  10.5 mW), reads both levels summed at 6.5% and 7.0% (run 14); sign-off, with the bench's
-  activity, reads the top at 1.16% and 1.04%.
+  early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
+  `views_liberty` in `signoff/pending`).
+- Two tile mutants of run 20's draw survive without a better test: an inverted clock into
+  one output queue entry's clock gate, and the reset value of the result chain's edge count
+  (`runs/structure_build.rst`).
 - The ECO stage (`make nr_engine-eco`) broke down in its detailed route (run 11), and has not
   run since.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
