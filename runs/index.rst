@@ -32,6 +32,7 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 22     ``nr_engine``    (trial)    placement [18]_  -386 [13]_   -65,549.2   not read      not run     not run    trial, see record
 23     ``nr_engine``    (trial)    placement [18]_  -201 [13]_   -4,272.0    not read      not run     not run    trial, see record
 24     ``nr_engine``    b564080    global route     -85.6 [13]_  -695.4      -122.1 [19]_  0           not run    stopped, see record
+28     ``nr_engine``    (trial)    placement [18]_  -394 [13]_   -68,595.9   not read      not run     not run    trial, see record
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -70,8 +71,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 .. [17] The new structure (commit 4e3fc4c). Every check passes but the outline goal; the
    run's verdict read SIGNOFF FAIL only on the stale ``rebuilt`` and ``record`` rows, which
    were then removed (``structure_build.rst``).
-.. [18] Placed on the placed tile's views. Runs 22 and 23 held the core reset register at
-   the middle of the die and beside the sequencer (``structure_build.rst``).
+.. [18] Runs 21 to 23 placed on the placed tile's views, run 28 on the routed tile's. Runs
+   22, 23 and 28 held the core reset register at a chosen place (``structure_build.rst``).
 .. [19] Hold at FF after the tree stage's repair, on placement parasitics; the repair stopped
    there. The run was stopped in its global route.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read

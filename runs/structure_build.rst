@@ -85,7 +85,9 @@ staging rows at the middle.
 
 The hook before global placement (``flow/nr_engine/pre_global_place.tcl``, commit b564080)
 therefore gives the tiles' reset pins a buffer of their own and holds the register east of
-the control store, 10 um below the RAM row, where run 18's placer had put it.
+the control store, 10 um below the RAM row, where run 18's placer had put it. A later trial
+(run 28) with the tiles' buffer and the register held at the middle of the die again read
+-394.0 ps after placement, so the west place stays.
 
 The top (runs 24 and 25)
 ------------------------
