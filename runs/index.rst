@@ -32,6 +32,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 22     ``nr_engine``    (trial)    placement [18]_  -386 [13]_   -65,549.2   not read      not run     not run    trial, see record
 23     ``nr_engine``    (trial)    placement [18]_  -201 [13]_   -4,272.0    not read      not run     not run    trial, see record
 24     ``nr_engine``    b564080    global route     -85.6 [13]_  -695.4      -122.1 [19]_  0           not run    stopped, see record
+25     ``nr_engine``    a0ada3c    global route     not read     not read    +15.0 [20]_   0           not run    stopped, see record
+26     ``nr_engine``    49910e3    global route     -180 [21]_   -506.0      not read      0           not run    stopped, see record
+27     ``nr_engine``    7e2bd94    global route     -53.7 [21]_  -298.1      -75.2 [22]_   0           not run    not routed
 28     ``nr_engine``    (trial)    placement [18]_  -394 [13]_   -68,595.9   not read      not run     not run    trial, see record
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
@@ -75,6 +78,12 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    22, 23 and 28 held the core reset register at a chosen place (``structure_build.rst``).
 .. [19] Hold at FF after the tree stage's repair, on placement parasitics; the repair stopped
    there. The run was stopped in its global route.
+.. [20] Run 24's placement with the tree stage of a0ada3c; hold at FF after the tree stage's
+   repair, on placement parasitics. Its global route, with a 30% slew margin, was stopped.
+.. [21] Setup in ``func`` at SS at the end of the global route's setup repair, on the global
+   route's parasitics.
+.. [22] Hold at FF during the global route's hold repair, which had not moved its worst
+   endpoint after 1,201 buffers; the run was not routed in detail.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
    registers at their column. The hook was not kept (``engine_column_placement.rst``).
 

@@ -135,3 +135,22 @@ parasitics, ``func``, SS) ends at the enable of a copy of the core clock gate: -
 which 229 ps are the enable net's five wire buffers from the one gate that forms
 ``run_local || core_reset`` at (234, 281) um to the copy at (439, 230) um. With the delay
 cell (run 25) the same path read -297.5 ps.
+
+Run 27's global route (the scripts of 7e2bd94; overflow 0 after the router's extra
+iterations, 12 minutes): design repair took 15.6 minutes (879 buffers on 425 nets), and
+setup repair in ``func`` ended at -53.7 ps on 11 endpoints (TNS -298.1 ps), the worst at
+``core_gate.gate_6/ENA``. Hold repair (2,335 registers that capture tile outputs at 30 ps of
+uncertainty, the RAM and tile clock pins at 40 ps) started at -75.2 ps, TNS -7,877 ps; after
+1,430 iterations and 1,201 buffers the worst endpoint, the scan input of
+``decoder.staging[5].data[31]``, had not moved and TNS stood at -1,435 ps. Neither setup nor
+hold was near enough to route in detail, so run 27 was not routed. Its global route was
+still in hold repair when these records were written.
+
+What this leaves for the next run, read from these paths and not yet tried:
+
+- the enable of the core clock gate's eight copies comes from one gate; a copy of that gate
+  beside each clock gate copy would take the 229 ps of wire buffers off the reset's worst
+  path;
+- the hold repair's stuck endpoint is a scan link into a staging row register of the
+  decoder, whose clock comes from a row clock gate; its path and clocks were not read.
+

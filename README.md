@@ -22,10 +22,11 @@ outline goal, so it reads `SIGNOFF OPEN nr_tile`: setup +23.8 ps, hold +5.5 ps, 
 12.6 mW. The committed tile views and the tile's recorded figures come from run 20. The old
 tile signed off (`SIGNOFF PASS nr_tile` in runs 6, 12 and 17, and a `--release` run).
 
-The top has not yet been routed with the new tile. Its placement and tree stage were worked
-through runs 21 to 27 (`runs/structure_build.rst`): the core reset register's paths, a far
-leaf of the clock builder's tree and a hold delay cell on the reset register's output were
-found and fixed in the flow. The top's last whole sign-off run is still run 18 (commit
+The top has not yet been routed with the new tile. Its placement, tree stage and global
+route were worked through runs 21 to 28 (`runs/structure_build.rst`): the core reset
+register's place, a far leaf of the clock builder's tree and a hold delay cell on the reset
+register's output were found and fixed in the flow; at the global route of run 27 setup
+stood at -53.7 ps and hold at -75.2 ps, not near enough to route. The top's last whole sign-off run is still run 18 (commit
 2cf8bfc, old RTL): `SIGNOFF OPEN nr_engine`, with hold -14.1 ps at FF on 45 endpoints, slew
 at 494 tile input pins and clock slew at TT open; the committed top views and the top's
 recorded figures are run 18's.
@@ -80,9 +81,10 @@ are estimates.
 
 - The outline goals: the tile at 11,430.7 um2 against 9,300 and the top at 267,085 um2
   against 235,000, both from the throughput structure (`signoff/pending`).
-- The top with the new tile: the reset register's paths to the core clock gate's eight
-  copies miss setup after the tree stage (-139.8 ps, run 27, on placement parasitics); the
-  one gate that forms their enable stands far from most copies. Not yet routed, so no
+- The top with the new tile reached its global route (run 27) with setup -53.7 ps on 11
+  endpoints in `func` (the reset's paths to the core clock gate's eight copies, whose one
+  enable gate stands far from most of them) and hold repair stuck at -75.2 ps on a scan
+  link into a decoder staging register. It was not routed in detail, so there is no
   sign-off run, no top views and no recorded top figures from the new RTL.
 - The top's misses of run 18 (old RTL, `runs/engine_signoff.rst`): hold -14.1 ps at FF on
   45 tile fd_wdata inputs of the feeders, 494 pins over the 320 ps slew limit (the far
