@@ -151,6 +151,10 @@ What this leaves for the next run, read from these paths and not yet tried:
 - the enable of the core clock gate's eight copies comes from one gate; a copy of that gate
   beside each clock gate copy would take the 229 ps of wire buffers off the reset's worst
   path;
-- the hold repair's stuck endpoint is a scan link into a staging row register of the
-  decoder, whose clock comes from a row clock gate; its path and clocks were not read.
+- the hold repair's stuck endpoint is a scan link from staging row 3 into staging row 5 of
+  the decoder, two registers behind different row clock gates. On run 27's tree-stage
+  database with placement parasitics it met hold by +44.3 ps at FF (launch clock 340.7 ps,
+  capture 390.5 ps) with 1,110 ps of setup to spare, so the 120 ps between the two stages
+  lie in the global route's estimate of those row clock trees; why the repair did not
+  delay it was not read.
 
