@@ -72,6 +72,63 @@ foreach part [lsort -integer [dict keys $loads]] {
 odb::dbInst_destroy $gate
 odb::dbNet_destroy $gate_net
 
+# The copies' enable, run_local || core_reset, came from one gate, and in run 27 the wire
+# buffers from it to the far copies took 229 ps of the reset's worst path (-139.8 ps after
+# the tree stage). Each copy gets its own copy of that gate beside it, fed from the same
+# nets, so that the long wires lie ahead of the gate copies, where design repair builds a
+# tree for them.
+set enable_net [[[$block findInst core_gate.gate_0] findITerm ENA] getNet]
+set enable_driver [[$enable_net getFirstOutput] getInst]
+while {[regexp {^BUF} [[$enable_driver getMaster] getName]]} {
+  set enable_driver [[[[$enable_driver findITerm A] getNet] getFirstOutput] getInst]
+}
+set enable_inputs {}
+foreach iterm [$enable_driver getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend enable_inputs [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+}
+if {[llength $enable_inputs] < 4} {
+  utl::error FLW 988 "The core gate's enable comes from [$enable_driver getName], not a gate of two inputs."
+}
+foreach part [lsort -integer [dict keys $loads]] {
+  set copy [$block findInst core_gate.gate_$part]
+  set clone [odb::dbInst_create $block [$enable_driver getMaster] core_gate.enable_$part]
+  foreach {pin net} $enable_inputs {
+    [$clone findITerm $pin] connect $net
+  }
+  set net [odb::dbNet_create $block core_enable_$part]
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  [$copy findITerm ENA] disconnect
+  [$copy findITerm ENA] connect $net
+  lassign [$copy getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+}
+set enable_name "[$enable_driver getName] ([[$enable_driver getMaster] getName])"
+set removed 0
+set net $enable_net
+while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  set inst [[$net getFirstOutput] getInst]
+  set next ""
+  if {$inst ne $enable_driver} {
+    set next [[$inst findITerm A] getNet]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$next eq ""} {
+    break
+  }
+  set net $next
+}
+utl::info FLW 989 "$enable_name copied beside each of the\
+ [dict size $loads] core gate copies; $removed unloaded cells removed."
+
 # RAM clock gates
 
 # A RAM's clock pin loads its gate with about 25 fF, which took an ICGx1 204 ps at SS.
