@@ -36,6 +36,7 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 26     ``nr_engine``    49910e3    global route     -180 [21]_   -506.0      not read      0           not run    stopped, see record
 27     ``nr_engine``    7e2bd94    global route     -53.7 [21]_  -298.1      -75.2 [22]_   0           not run    not routed
 28     ``nr_engine``    (trial)    placement [18]_  -394 [13]_   -68,595.9   not read      not run     not run    trial, see record
+29     ``nr_engine``    3f1cd20    tree             -70.1 [23]_  not read    +15.0 [23]_   not run     not run    see record
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -84,6 +85,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    route's parasitics.
 .. [22] Hold at FF during the global route's hold repair, which had not moved its worst
    endpoint after 1,201 buffers; the run was not routed in detail.
+.. [23] Run 24's placement with the tree stage of 3f1cd20: setup in ``func`` at SS on
+   placement parasitics with the clock tree built; hold at FF at the end of the tree stage's
+   repair, against its 15 ps margin. Its global route is in the record.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
    registers at their column. The hook was not kept (``engine_column_placement.rst``).
 

@@ -146,11 +146,15 @@ uncertainty, the RAM and tile clock pins at 40 ps) started at -75.2 ps, TNS -7,8
 hold was near enough to route in detail, so run 27 was not routed. Its global route was
 still in hold repair when these records were written.
 
-What this leaves for the next run, read from these paths and not yet tried:
+Run 29 (commit 3f1cd20, on run 24's placement) gives each of the core clock gate's eight
+copies its own copy of the enable gate beside it, fed from the same nets, and removes the
+unloaded original. After the tree stage (placement parasitics, ``func``, SS) the reset's
+worst path read -70.1 ps at ``core_gate.gate_7/ENA``, with five copies under zero (-70.1 to
+-0.9 ps), against run 27's -139.8 ps; hold repair met its margin with 3,183 buffers. Its
+global route was started at the end of the session; GRT_LINE
 
-- the enable of the core clock gate's eight copies comes from one gate; a copy of that gate
-  beside each clock gate copy would take the 229 ps of wire buffers off the reset's worst
-  path;
+What is left, read from these paths:
+
 - the hold repair's stuck endpoint is a scan link from staging row 3 into staging row 5 of
   the decoder, two registers behind different row clock gates. On run 27's tree-stage
   database with placement parasitics it met hold by +44.3 ps at FF (launch clock 340.7 ps,

@@ -84,8 +84,10 @@ are estimates.
 - The top with the new tile reached its global route (run 27) with setup -53.7 ps on 11
   endpoints in `func` (the reset's paths to the core clock gate's eight copies, whose one
   enable gate stands far from most of them) and hold repair stuck at -75.2 ps on a scan
-  link into a decoder staging register. It was not routed in detail, so there is no
-  sign-off run, no top views and no recorded top figures from the new RTL.
+  link into a decoder staging register. Run 29 gives each clock gate copy its own enable
+  gate, which takes the reset's worst path after the tree stage from -139.8 to -70.1 ps.
+  No top of the new RTL was routed in detail, so there is no sign-off run, no top views and
+  no recorded top figures from it.
 - The top's misses of run 18 (old RTL, `runs/engine_signoff.rst`): hold -14.1 ps at FF on
   45 tile fd_wdata inputs of the feeders, 494 pins over the 320 ps slew limit (the far
   tiles' fd_rdata inputs), and 187 ps of clock slew at TT on column 6's bank read
