@@ -151,10 +151,18 @@ copies its own copy of the enable gate beside it, fed from the same nets, and re
 unloaded original. After the tree stage (placement parasitics, ``func``, SS) the reset's
 worst path read -70.1 ps at ``core_gate.gate_7/ENA``, with five copies under zero (-70.1 to
 -0.9 ps), against run 27's -139.8 ps; hold repair met its margin with 3,183 buffers. Its
-global route was started at the end of the session; GRT_LINE
+global route (overflow 0, 1.69 M um of wire) ran design repair in 14 minutes (900 buffers
+on 444 nets), and setup repair in ``func`` ended at -34.9 ps on one endpoint,
+``decoder.data_count[10]`` (run 27: -53.7 ps on 11). Hold repair started at -201.2 ps on
+2,382 endpoints inside its margin (TNS -13,344 ps, the worst at scan links into the
+decoder's staging rows and the banks' read registers), and was at -127.3 ps after 95
+buffers when these records were written; it was stopped there, so run 29 has no hold figure
+at the end of its global route and was not routed in detail.
 
 What is left, read from these paths:
 
+- setup: the one endpoint left in run 29 is the decoder's data count, whose top bit
+  (``data_complete``) gates every kind of beat the head accepts;
 - the hold repair's stuck endpoint is a scan link from staging row 3 into staging row 5 of
   the decoder, two registers behind different row clock gates. On run 27's tree-stage
   database with placement parasitics it met hold by +44.3 ps at FF (launch clock 340.7 ps,

@@ -26,7 +26,9 @@ The top has not yet been routed with the new tile. Its placement, tree stage and
 route were worked through runs 21 to 28 (`runs/structure_build.rst`): the core reset
 register's place, a far leaf of the clock builder's tree and a hold delay cell on the reset
 register's output were found and fixed in the flow; at the global route of run 27 setup
-stood at -53.7 ps and hold at -75.2 ps, not near enough to route. The top's last whole sign-off run is still run 18 (commit
+stood at -53.7 ps and hold at -75.2 ps, not near enough to route. Run 29 (an enable gate
+beside each core clock gate copy) reached -34.9 ps of setup on one endpoint at its global
+route; its hold repair had not finished when it was stopped. The top's last whole sign-off run is still run 18 (commit
 2cf8bfc, old RTL): `SIGNOFF OPEN nr_engine`, with hold -14.1 ps at FF on 45 endpoints, slew
 at 494 tile input pins and clock slew at TT open; the committed top views and the top's
 recorded figures are run 18's.
@@ -85,7 +87,9 @@ are estimates.
   endpoints in `func` (the reset's paths to the core clock gate's eight copies, whose one
   enable gate stands far from most of them) and hold repair stuck at -75.2 ps on a scan
   link into a decoder staging register. Run 29 gives each clock gate copy its own enable
-  gate, which takes the reset's worst path after the tree stage from -139.8 to -70.1 ps.
+  gate, which takes the reset's worst path after the tree stage from -139.8 to -70.1 ps,
+  and at its global route leaves -34.9 ps on one endpoint (the decoder's data count); its
+  hold repair started at -201.2 ps and was stopped unfinished.
   No top of the new RTL was routed in detail, so there is no sign-off run, no top views and
   no recorded top figures from it.
 - The top's misses of run 18 (old RTL, `runs/engine_signoff.rst`): hold -14.1 ps at FF on
