@@ -49,8 +49,12 @@ chain's edge count (``nr_result_chain.sv`` line 37, reset to 4 in place of 0), w
 bench run told apart. Neither was argued further or proved.
 The outline goal stayed open as listed (11,431 um2 against 9,300). Two checks failed only
 because their pending rows were stale: ``rebuilt`` (the views had just been rebuilt and
-matched) and ``record`` (the figures had just been recorded). Both rows were removed, so the
-verdict with this configuration is SIGNOFF OPEN nr_tile, on the outline goal alone.
+matched) and ``record`` (the figures had just been recorded). Both rows were removed, and a
+second whole run with the committed configuration (``signoff run signoff/nr_tile.toml -j
+12``, commit 9ed90cc) read ``SIGNOFF OPEN nr_tile (not signed off): 27 passed; open:
+goals``, every recorded figure equal. Its mutant draw again caught 28 of 30 and 19 of 20,
+with one more survivor in the full set: ``input_a[11]`` of lane 5's compare stuck at 1 in
+its NaN test (``nr_compare_lane.sv`` line 52).
 
 The tile's views (``views/``) and its figures in ``runs/signoff.csv`` come from run 20.
 

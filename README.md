@@ -18,7 +18,7 @@ against the locked 9,300 um2, and the top's die grows to 758.6 x 352.1 um agains
 um2; both outline goals are listed in `signoff/pending`.
 
 The new tile is routed (run 20, 0 violations) and its sign-off run passes every check but the
-outline goal, so it reads `SIGNOFF OPEN nr_tile`: setup +23.8 ps, hold +5.5 ps, IR 0.26%,
+outline goal: `SIGNOFF OPEN nr_tile`, 27 passed (second whole run, commit 9ed90cc); setup +23.8 ps, hold +5.5 ps, IR 0.26%,
 12.6 mW. The committed tile views and the tile's recorded figures come from run 20. The old
 tile signed off (`SIGNOFF PASS nr_tile` in runs 6, 12 and 17, and a `--release` run).
 
@@ -102,9 +102,9 @@ are estimates.
 - The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
   `views_liberty` in `signoff/pending`).
-- Two tile mutants of run 20's draw survive without a better test: an inverted clock into
-  one output queue entry's clock gate, and the reset value of the result chain's edge count
-  (`runs/structure_build.rst`).
+- Tile mutants of run 20's draws that survive without a better test: an inverted clock
+  into one output queue entry's clock gate, the reset value of the result chain's edge
+  count, and one exponent bit of a compare lane's NaN test (`runs/structure_build.rst`).
 - The ECO stage (`make nr_engine-eco`) broke down in its detailed route (run 11), and has not
   run since.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
