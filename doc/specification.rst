@@ -156,7 +156,8 @@ travels with the slot. With the first empty slot instead, tile 0 took every slot
 tile 7's queue filled while the port served the others (2,285 cycles a pass in the model with
 24-row queues, against 1,921 with owners, in the throughput structure study). The order between
 tiles depends on back-pressure. Only the order within one tile is specified, and the testbench
-compares the east stream tile by tile.
+compares the east stream tile by tile. While ``m_axis_tready`` stays high from a release, it
+also checks that each row left in a slot owned by its tile or a tile west of it.
 
 =================================  ==========================
 Edges after the row enters tile 0  Register

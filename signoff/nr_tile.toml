@@ -35,6 +35,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's south pins carry test_mode like every column's; the tile's clock gates take scan_en and it has no reset synchronizer to bypass, so nothing inside reads it"
 
+# The tile's output path on its own ports, where the data of an empty chain slot and the
+# slot owners can be seen. design.json already lists the twelve runs that a bench may have.
+[[extra_bench]]
+top = "nr_tile_tb"
+files = ["tb/nr_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=3 +seed=2", "+tile=7 +seed=3"]
+
 # Committed views against those that make handoff has just built
 [[rebuilt]]
 committed = "views/nr_tile.lef"

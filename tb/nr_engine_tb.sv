@@ -20,6 +20,9 @@ module nr_engine_tb;
   localparam int TrafficResetRows = 64;
   // A reset leaves the stream logic at edge 3, so edge 4 is the first that can take a beat.
   localparam int FirstTakeEdge = 4;
+  // Chain edge 0 is edge 4 after the release. A row that enters tile 0 on chain edge n is on
+  // m_axis after edge n + 9, and the bench sees it taken on the edge after that.
+  localparam int SlotPhase = 14;
 
   // ports
   logic clk = 1'b0;
@@ -240,6 +243,11 @@ module nr_engine_tb;
   int assert_edge = 0;
   int release_edge = -1;
 
+  // slot owners, checked while the chain and the merger have moved on every edge since the release
+  int slot_origin_edge = 0;
+  bit slots_in_step = 1'b0;
+  int slot_rows_checked = 0;
+
   function automatic bit monitor_on();
     return edge_index >= 3;
   endfunction
@@ -256,6 +264,7 @@ module nr_engine_tb;
   task automatic check_row();
     int tile;
     int index;
+    int owner;
     logic [135:0] expected;
 
     tile = int'(m_axis_tuser[2:0]);
@@ -273,6 +282,17 @@ module nr_engine_tb;
                              tile, index, set_name[check_set], row_count[check_set][tile],
                              m_axis_tuser[3], m_axis_tlast, m_axis_tdata));
       return;
+    end
+
+    // With m_axis_tready high since the release, every row passes the merger in two edges,
+    // so the edge that takes it gives its slot's owner.
+    if (slots_in_step) begin
+      owner = ((edge_index - slot_origin_edge - SlotPhase) % 8 + 8) % 8;
+      slot_rows_checked++;
+      if (tile < owner) begin
+        report_error($sformatf("tile %0d row %0d of %s left in a slot of tile %0d",
+                               tile, index, set_name[check_set], owner));
+      end
     end
 
     expected = east_rows[row_base[check_set][tile] + index];
@@ -378,6 +398,10 @@ module nr_engine_tb;
         conflict_reported = 1'b1;
         report_error($sformatf("bank_conflict set, %s expects none", set_name[check_set]));
       end
+    end
+
+    if (m_axis_tready !== 1'b1) begin
+      slots_in_step = 1'b0;
     end
 
     // east rows
@@ -574,6 +598,7 @@ module nr_engine_tb;
   // Drop rst_n at this falling edge; the next rising edge is edge 0.
   task automatic assert_reset(input int cycles);
     rst_n = 1'b0;
+    slots_in_step = 1'b0;
     assert_edge = edge_index + 1;
     release_edge = -1;
     ticks(3);
@@ -587,6 +612,8 @@ module nr_engine_tb;
     tick();
     rst_n = 1'b1;
     release_edge = edge_index + 1;
+    slot_origin_edge = release_edge;
+    slots_in_step = 1'b1;
     west_start_edge = release_edge + offer_delay - 1;
     check_set = set;
     for (int tile = 0; tile < Tiles; tile++) begin
@@ -649,6 +676,7 @@ module nr_engine_tb;
 
   task automatic conclude();
     $display("INFO run took %0d cycles", edge_index);
+    $display("INFO slot owners checked on %0d rows", slot_rows_checked);
     if (errors == 0 && !failed) begin
       $display("BENCH PASS");
     end
@@ -761,6 +789,7 @@ module nr_engine_tb;
   // release it with the set's first beat offered.
   task automatic pulse_reset(input int edges, input int set);
     rst_n = 1'b0;
+    slots_in_step = 1'b0;
     assert_edge = edge_index + 1;
     release_edge = -1;
     west_enabled = 1'b0;
