@@ -335,7 +335,7 @@ LVS and DRC                            sign-off's LVS traces the GDS's metal to 
                                        98 windows (run 6).
 tile                                   the flow's own report reads three hold misses of at most -2.75 ps
                                        on ``fd_rdata`` at FF, which sign-off does not see (runs 6 and
-                                       12). Two mutants of the tile's draw survive and need better tests.
+                                       12).
 top's detailed route                   1 h 48 min on 12 threads (run 14), most of it above the middle
                                        channel, where the placer gathers the feeder and bank-port logic
 =====================================  ==================================================================

@@ -42,11 +42,11 @@ configuration with run 20's views): 25 checks passed, among them DRC (0 violatio
 the die's 128 windows, 14,017 markers in rules that stock blocks break too), LVS, routing,
 slack (30 of 30), electrical, clocks, IR, gate simulation (24 of 24), bench (15 of 15,
 group cycles 1,928) and mutants (28 of 30, one more proved equivalent, and 19 of 20).
-Two mutants survived and have no better test yet: the clock of one output queue entry's
-clock gate inverted (``nr_clock_gate.sv`` line 10, entry 8), which in zero-delay simulation
-only writes that entry half a cycle early, and bit 2 of the reset value of the result
-chain's edge count (``nr_result_chain.sv`` line 37, reset to 4 in place of 0), which no
-bench run told apart. Neither was argued further or proved.
+Two mutants survived: the clock of one output queue entry's clock gate inverted
+(``nr_clock_gate.sv`` line 10, entry 8), which in zero-delay simulation only writes that
+entry half a cycle early, and bit 2 of the reset value of the result chain's edge count
+(``nr_result_chain.sv`` line 37, reset to 4 in place of 0), which no bench run told apart.
+Both now have a test that fails on them (see below).
 The outline goal stayed open as listed (11,431 um2 against 9,300). Two checks failed only
 because their pending rows were stale: ``rebuilt`` (the views had just been rebuilt and
 matched) and ``record`` (the figures had just been recorded). Both rows were removed, and a
@@ -55,6 +55,26 @@ second whole run with the committed configuration (``signoff run signoff/nr_tile
 goals``, every recorded figure equal. Its mutant draw again caught 28 of 30 and 19 of 20,
 with one more survivor in the full set: ``input_a[11]`` of lane 5's compare stuck at 1 in
 its NaN test (``nr_compare_lane.sv`` line 52).
+
+Commit 853a14a adds a test for each of the three survivors, described in Bench vectors
+under Exponents one bit from 31, Slot owners and Output path of one tile. None is
+equivalent. The clock gate mutant changes only the data that a tile's chain register carries
+in an empty slot, for one cycle, and neither the next tile nor the merger reads an empty
+slot, so the engine's ports never show it. A new bench of one tile (``tb/nr_tile_tb.sv``,
+three runs listed as an extra bench in ``signoff/nr_tile.toml``) checks that data after every
+edge and fails on it. The engine's bench now checks the owner of each row's chain slot while
+``m_axis_tready`` has stayed high since the release, and the edge count reset to 4 fails
+there, in the workload and specials runs for example. The specials case now has operands with
+exponents 29, 27 and 23 and a fraction, and the stuck bit of the NaN test fails it. Each
+mutant was applied to a copy of the RTL that was not committed, where its new test failed,
+and the same test passed on the RTL. With commit 853a14a, ``signoff run
+signoff/nr_tile.toml --only bench`` passed 15 of 15 items and ``--only mutants`` caught 30
+of 30 (one more proved equivalent) and 20 of 20, and ``--only coverage`` gave 100% of lines
+and branches. The three were caught by the tile bench's
+``tile=0`` run, ``test=specials`` and ``test=conflict``. Without the extra bench the engine's
+bench catches 29 of 30, which is what binds at a release. The top's bench passed 15 of 15
+with the changed bench and cases, and its mutant draw caught 29 of 30 and 19 of 20, as recorded before.
+Gate simulation and the netlist bench were not run with these changes.
 
 The tile's views (``views/``) and its figures in ``runs/signoff.csv`` come from run 20.
 

@@ -47,7 +47,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 |---|---|---|---|
 | Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs) | bench, 78b217d |
 | Cycles per group pass of one tile | at most 2,000 | 1,928 on the RTL (2,717 before the structure change) | bench workload, 4e3fc4c |
-| Mutants caught | 26 of 30, and 14 of 20 in control | tile 28 of 30 (one more proved equivalent) and 19 of 20 with the new structure (run 20; two survivors without a better test yet, listed in `runs/structure_build.rst`); top 29 of 30 and 19 of 20 | run 20 sign-off, bench 2effccb |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 (one more proved equivalent) and 20 of 20, with a test for each of run 20's three survivors (29 of 30 by the engine's bench alone; run 20: 28 of 30 and 19 of 20); top 29 of 30 and 19 of 20 | mutants runs, 853a14a |
 | Coverage, lines and branches | 90% | 99.8% and 99.2% | bench, 2effccb |
 | Tile sign-off | SIGNOFF PASS | new structure: every check passes but the outline goal, so **SIGNOFF OPEN** (run 20); before it SIGNOFF PASS in runs 6, 12 and 17 and a `--release` run | run 20, 6758ef8 |
 | Tile setup and hold slack, sign-off, extracted | at least 0 | +23.8 ps, +5.5 ps (run 6: +147 ps, +1.5 ps) | run 20, 6758ef8 |
@@ -102,9 +102,6 @@ are estimates.
 - The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
   `views_liberty` in `signoff/pending`).
-- Tile mutants of run 20's draws that survive without a better test: an inverted clock
-  into one output queue entry's clock gate, the reset value of the result chain's edge
-  count, and one exponent bit of a compare lane's NaN test (`runs/structure_build.rst`).
 - The ECO stage (`make nr_engine-eco`) broke down in its detailed route (run 11), and has not
   run since.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
