@@ -187,6 +187,47 @@ dict for {tree insts} $leaves {
 }
 utl::info FLW 983 "$far_leaves far leaves of the builder's trees moved."
 
+# Long clock leaves
+
+# The builder and its clock-net repair hang a few sinks on wires of over 100 um (run_local in
+# the south strip, 164 um and 186 ps of slew at TT on the placement estimate), against
+# sign-off's 60 ps clock slew at TT. Each such register or gate gets a repeater line from its
+# driver. The lines go in before any balancing: in run 29 they came after it, and the 333
+# flops behind core_gate.gate_0 then arrived 120 ps after the other top flops at SS.
+proc long_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || [string match tile_trunk* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [is_clock_buffer [$iterm getInst]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $limit} {
+        lappend leaves [list $iterm [microns $driver_x] [microns $driver_y] [microns $x] [microns $y]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set long_leaves [long_clock_leaves 100.0]
+set index 0
+foreach leaf $long_leaves {
+  lassign $leaf iterm driver_x driver_y x y
+  set line_net [repeater_line clock_leaf_$index $buffer_master $driver_x $driver_y $x $y [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect $line_net
+  incr index
+}
+utl::info FLW 973 "[llength $long_leaves] clock pins over 100 um from their driver got a repeater line."
+
 # Tile trunk
 
 # A balanced binary trunk along the south strip: the root at the clock pin, then buffers at
@@ -326,17 +367,34 @@ while {abs($top_arrival - $tile_arrival) > 15.0 && ($top_arrival < $tile_arrival
 utl::info FLW 955 [format "Clock at SS: tile flops %.1f ps, top flops %.1f ps, %d delay buffers." \
   $tile_arrival $top_arrival $delay_buffers]
 
+# Top and tile flops at SS, after each step that can move them
+proc report_clock {label} {
+  upvar 1 register_pins register_pins merger_register_pins merger_register_pins tile_pins tile_pins \
+    tile_clock_latency_slow tile_clock_latency_slow
+  estimate_parasitics -placement
+  set top_pins [concat $register_pins $merger_register_pins]
+  set latest 0.0
+  foreach pin $top_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  utl::info FLW 990 [format "Clock at SS %s: tile flops %.1f ps, top flops %.1f ps, latest top flop %.1f ps." \
+    $label [expr {[mean_arrival $tile_pins] + $tile_clock_latency_slow}] [mean_arrival $top_pins] $latest]
+}
+
 source [file join [file dirname [info script]] merger_clock.tcl]
 
 source [file join [file dirname [info script]] leaf_balance.tcl]
+report_clock "after the groups"
 
 source [file join [file dirname [info script]] ram_clock.tcl]
+report_clock "after the RAM spine"
 
 # Timing repair
 
 # Placement's setup repair took out the repeaters of the reset net to the tiles (a 1.4 ns
 # wire at SS), so slew and wire length are repaired again first.
 repair_design_helper
+report_clock "after design repair"
 
 # The core reset register's clock comes about 60 ps before the sequencer's beside it at
 # FF, and hold repair in run 25 put a 149 ps delay cell (at SS) on the register's output
@@ -352,42 +410,31 @@ if {[llength [get_nets -quiet $reset_root]] != [llength $reset_root]} {
 }
 utl::info FLW 985 "Kept from timing repair: [join $reset_root {, }]; $reset_scan_buffers scan inputs moved to buffers of their own."
 set_dont_touch [get_nets $reset_root]
-repair_timing_helper
+
+# The registers that capture a tile output get the global route's 30 ps of hold uncertainty
+# here too (tile_capture.tcl). In run 29 only the global route gave it, and its hold repair
+# was still at -127 ps on 2,382 endpoints when it was stopped; the repair here takes minutes.
+source [file join [file dirname [info script]] tile_capture.tcl]
+set capture_clock_pins [tile_capture_clock_pins]
+set_clock_uncertainty -hold 30 $capture_clock_pins
+estimate_parasitics -placement
+
+# Setup in func alone, as on the global route: with scan_en free, run 29's repair here
+# chased 4,768 shift paths timed at the func period and ended at -542 ps.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing_helper -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing_helper -hold
+unset_clock_uncertainty -hold $capture_clock_pins
+report_clock "after timing repair"
 unset_dont_touch [get_nets $reset_root]
 
-# Long clock leaves
-
-# The builder and the wire repair above hang a few sinks on wires of over 100 um (run_local in the
-# south strip, 164 um and 186 ps of slew at TT on the placement estimate), against sign-off's
-# 60 ps clock slew at TT. Each such register or gate gets a repeater line from its driver.
-set long_leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
-      || [string match tile_trunk* [[$driver getInst] getName]]} {
-    continue
-  }
-  lassign [$driver getAvgXY] ok driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [is_clock_buffer [$iterm getInst]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok x y
-    if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 100.0} {
-      lappend long_leaves [list $iterm [microns $driver_x] [microns $driver_y] [microns $x] [microns $y]]
-    }
-  }
+# The repair must leave no new long clock leaf, since a line added now would undo the balance.
+set late_leaves [long_clock_leaves 100.0]
+if {[llength $late_leaves] > 0} {
+  utl::warn FLW 991 "[llength $late_leaves] clock pins over 100 um from their driver after timing repair."
 }
-set index 0
-foreach leaf $long_leaves {
-  lassign $leaf iterm driver_x driver_y x y
-  set line_net [repeater_line clock_leaf_$index $buffer_master $driver_x $driver_y $x $y [$iterm getNet]]
-  $iterm disconnect
-  $iterm connect $line_net
-  incr index
-}
-utl::info FLW 973 "[llength $long_leaves] clock pins over 100 um from their driver got a repeater line."
 
 detailed_placement
-estimate_parasitics -placement
+report_clock "after legalization"
 global_connect

@@ -50,23 +50,11 @@ set_clock_uncertainty -hold 40 $line_clock_pins
 
 # Run 18 met hold into the feeders' request_data registers by 15 ps here, and routed they
 # missed by 14.1 ps at FF (45 endpoints from the tiles' fd_wdata outputs), so 29 ps went
-# between this estimate and the routed wires. The tile's Liberty view also gives each output
-# one clock-to-output arc, taken from the late path, up to 19 ps later at FF than the
-# routed tile's early path. The top's registers that capture a tile output get 30 ps of
-# hold uncertainty for the repair, 22 over the SDC's 8.
-set tile_outputs [get_pins -of_objects [get_cells {column[*].tile}] -filter "direction == output"]
-set capture_clock_pins {}
-foreach path [find_timing_paths -from $tile_outputs -path_delay min -group_path_count 1000000 \
-                -endpoint_path_count 1] {
-  set pin [get_property $path endpoint_clock_pin]
-  if {$pin ne "" && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    lappend capture_clock_pins $pin
-  }
-}
-if {[llength $capture_clock_pins] == 0} {
-  utl::error FLW 977 "No top register captures a tile output."
-}
-utl::info FLW 976 "[llength $capture_clock_pins] top registers capture tile outputs."
+# between this estimate and the routed wires. With the Liberty view's late clock-to-output
+# (tile_capture.tcl), the registers that capture a tile output get 30 ps of hold uncertainty
+# for the repair, 22 over the SDC's 8, as at the tree stage.
+source [file join [file dirname [info script]] tile_capture.tcl]
+set capture_clock_pins [tile_capture_clock_pins]
 set_clock_uncertainty -hold 30 $capture_clock_pins
 # The core reset register's first nets stay out of hold repair, as at the tree stage
 set_dont_touch [get_nets $reset_root]
