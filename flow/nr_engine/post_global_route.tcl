@@ -56,10 +56,15 @@ set_clock_uncertainty -hold 40 $line_clock_pins
 source [file join [file dirname [info script]] tile_capture.tcl]
 set capture_clock_pins [tile_capture_clock_pins]
 set_clock_uncertainty -hold 30 $capture_clock_pins
-# The core reset register's first nets stay out of hold repair, as at the tree stage
+# The core reset register's first nets stay out of hold repair, as at the tree stage.
+# A few scan links into the decoder's staging rows sit behind clock nets that the global
+# route takes around the crowd of bank selects, up to 160 ps late at FF. The repair stops
+# gaining on them: run 30's held its TNS at -906 ps from its 330th iteration to its 630th,
+# adding buffers all the while (run 27: 1,430 iterations), so it is cut at 500 and those
+# endpoints go on to the routed database.
 set_dont_touch [get_nets $reset_root]
 estimate_parasitics -global_routing
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations 500
 unset_dont_touch [get_nets $reset_root]
 unset_clock_uncertainty -hold $line_clock_pins
 unset_clock_uncertainty -hold $capture_clock_pins
