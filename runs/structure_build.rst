@@ -76,6 +76,37 @@ bench catches 29 of 30, which is what binds at a release. The top's bench passed
 with the changed bench and cases, and its mutant draw caught 29 of 30 and 19 of 20, as recorded before.
 Gate simulation and the netlist bench were not run with these changes.
 
+The engine's own draw has two survivors, and no test was added for either, because no input
+in function mode tells them from the RTL at the engine's ports. The first holds bit 0 of tile
+7's slot owner at 1 (``nr_result_chain.sv`` line 42). The owner feeds nothing but the test
+``owner <= tile_id``, and with ``tile_id`` tied to 7 in the engine that test holds for any
+three-bit owner, so tile 7 takes every empty slot with or without the mutant.
+
+The second holds the full term of tile 0's queue accept at 0 (``nr_output_queue.sv`` line
+59), so that a push into a full queue is taken. ``queue_full`` rises on the edge after the
+queue reaches 19 rows, ``run`` falls on the next and the tile's copy of it on the one after.
+A push on a running core edge therefore found 18 rows or fewer four edges before, with at
+most three pushes since, and never meets a full queue. Under back-pressure tile 0's queue
+does reach 22 rows with a push waiting in its word register, but its core clock is stopped
+then, and neither the write pointer nor the entry gates move. A reset in that state opens the
+gates, and the mutant writes the waiting row into the head entry on the edge that also empties
+the queue. Every entry is written again before it is read, and only the data of tile 0's empty
+chain slots shows the change, which tile 1 does not read. With ``scan_en`` high the core runs
+on into a full queue, but the queue's own assertion then fails on the RTL as well. The mutant
+is therefore equivalent in function mode.
+
+Both were checked on copies of the RTL and the bench that were not committed. With each
+mutant applied, all thirteen bench runs passed, as they do on the RTL. A count of the edges on
+which tile 0's queue was full with a push waiting gave 844 in ``test=backpressure +seed=4``
+and 1,408 in ``test=reset_traffic +seed=3``, all with the core clock stopped. A run that reset
+the engine while tile 0's queue was full with a push waiting passed on the RTL and on the
+mutant, which wrote the head entry on the reset edge. Holding ``scan_en`` high for 40 edges of
+a stall failed the queue's assertion on both. At commit cc4f8cf, ``signoff run
+signoff/nr_engine.toml --only bench,mutants`` passed 15 of 15 bench items and caught 29 of 30
+and 19 of 20 (one more in control proved equivalent), these two surviving, and ``signoff run
+signoff/nr_tile.toml --only bench,mutants`` passed 15 of 15 and caught 30 of 30 (one more
+proved equivalent) and 20 of 20. Coverage, gate simulation and the netlist bench were not run.
+
 The tile's views (``views/``) and its figures in ``runs/signoff.csv`` come from run 20.
 
 Own view check (``make checks-views-tile``): the LEF passes (838 signal pins, supplies on
