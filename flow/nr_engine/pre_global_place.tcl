@@ -54,46 +54,84 @@ foreach iterm $tile_pins {
 }
 global_connect
 
-# The first free site eastward from 10 um east of the control store, 10 um below the RAM row
+# The first free site eastward from (x, y) in dbu, in the row that holds y
+proc hold_register {inst x y} {
+  set block [ord::get_db_block]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq ""} {
+    utl::error FLW 974 "No row at [ord::dbu_to_microns $y] um for [$inst getName]."
+  }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  while {1} {
+    set free 1
+    foreach other [$block getInsts] {
+      if {![$other isPlaced] || $other eq $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$obox xMin] < $x + $width && $x < [$obox xMax]
+          && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
+        set free 0
+        set x [expr {[$box xMin] + (([$obox xMax] - [$box xMin] + $site - 1) / $site) * $site}]
+        break
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+  return [list $x [$box yMin]]
+}
+
+# The reset register 10 um east of the control store, 10 um below the RAM row
 lassign $plan_store store_x store_y
 set store_width [[[ord::get_db] findMaster fakeram_256x128] getWidth]
 set x [expr {round(($store_x + 10.0) * $dbu) + $store_width}]
 set y [expr {round(($plan_bank_y - 10.0) * $dbu)}]
-set width [[$reset_flop getMaster] getWidth]
-set row ""
-foreach candidate [$block getRows] {
-  set box [$candidate getBBox]
-  if {[$box yMin] <= $y && $y < [$box yMax]} {
-    set row $candidate
-    break
-  }
-}
-if {$row eq ""} {
-  utl::error FLW 974 "No row at [expr {double($y) / $dbu}] um for the reset register."
-}
-set box [$row getBBox]
-set site [[$row getSite] getWidth]
-set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
-while {1} {
-  set free 1
-  foreach other [$block getInsts] {
-    if {![$other isPlaced] || $other eq $reset_flop} {
-      continue
-    }
-    set obox [$other getBBox]
-    if {[$obox xMin] < $x + $width && $x < [$obox xMax]
-        && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
-      set free 0
-      set x [expr {[$box xMin] + (([$obox xMax] - [$box xMin] + $site - 1) / $site) * $site}]
-      break
-    }
-  }
-  if {$free} {
-    break
-  }
-}
-$reset_flop setOrient [$row getOrient]
-$reset_flop setLocation $x [$box yMin]
-$reset_flop setPlacementStatus FIRM
+lassign [hold_register $reset_flop $x $y] x y
 utl::info FLW 973 "[$reset_flop getName] held at ([expr {double($x) / $dbu}],\
- [expr {double([$box yMin]) / $dbu}]), tile reset pins on [$buffer getName]."
+ [expr {double($y) / $dbu}]), tile reset pins on [$buffer getName]."
+
+# The decoder's beat count and the staging rows' valid flags at the decoder's head
+
+# Each staging row goes towards its bank's write port, and in run 30 the placer took the
+# count's low bits and all eight valid flags with them to the middle of the feeder band
+# (x = 343 to 378 um), 300 um from the count's top bit and the head at the west edge. The
+# count's path crossed the die twice in its cycle and missed setup by 164.5 ps on the global
+# route. These registers are held beside the head, five to a row, so that only the row
+# writes cross.
+set decoder_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^decoder\.(data_count|staging_valid)\\?\[} [$inst getName]]} {
+    lappend decoder_registers $inst
+  }
+}
+if {[llength $decoder_registers] != 19} {
+  utl::error FLW 960 "Expected 11 count and 8 valid registers in the decoder, found [llength $decoder_registers]."
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set start_x [expr {round(($store_x + 10.0) * $dbu) + $store_width}]
+set start_y [expr {round(($plan_bank_y + 14.0) * $dbu)}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $decoder_registers] {
+  set x [expr {$start_x + ($index % 5) * round(6.0 * $dbu)}]
+  set y [expr {$start_y + ($index / 5) * $row_height}]
+  hold_register $inst $x $y
+  incr index
+}
+utl::info FLW 961 [format "%d decoder count and valid registers held from (%.1f, %.1f) um." \
+  $index [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}]]
