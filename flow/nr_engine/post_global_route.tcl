@@ -59,12 +59,13 @@ set_clock_uncertainty -hold 30 $capture_clock_pins
 # The core reset register's first nets stay out of hold repair, as at the tree stage.
 # A few scan links into the decoder's staging rows sit behind clock nets that the global
 # route takes around the crowd of bank selects, up to 160 ps late at FF. The repair stops
-# gaining on them: run 30's held its TNS at -906 ps from its 330th iteration to its 630th,
-# adding buffers all the while (run 27: 1,430 iterations), so it is cut at 500 and those
+# gaining on them: run 30's held its TNS at -906 ps from its 330th iteration on, adding a
+# buffer an iteration all the while (run 27: 1,430 iterations), and -max_iterations does not
+# bound it. Its buffers are capped at 0.3% of the instances (about 700) instead, and those
 # endpoints go on to the routed database.
 set_dont_touch [get_nets $reset_root]
 estimate_parasitics -global_routing
-repair_timing_helper -hold -max_iterations 500
+repair_timing_helper -hold -max_buffer_percent 0.3
 unset_dont_touch [get_nets $reset_root]
 unset_clock_uncertainty -hold $line_clock_pins
 unset_clock_uncertainty -hold $capture_clock_pins
