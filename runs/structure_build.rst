@@ -225,3 +225,105 @@ What is left, read from these paths:
   lie in the global route's estimate of those row clock trees; why the repair did not
   delay it was not read.
 
+Run 30: the tree stage in order
+-------------------------------
+
+Run 29's saved tree-stage database, read again, showed two causes at the tree stage itself.
+
+The tree stage hangs a repeater line on every clock pin more than 100 um from its driver,
+and it did so after the balancing and after the hold repair. Four pins got lines in run 29,
+``core_gate.gate_0`` one of them, so its 333 flops (the sequencer's and column 1's feeder
+request registers among them) came three buffers later than the balancing had left them. Hold from tile
+1's ``fd_req_row[2]`` into ``column[1].feeder.request_row[2]`` then read -104.0 ps at FF, of
+which 75 ps are the line::
+
+   186.0 ^ tile_trunk_0_0/Y        203.3 ^ column[1].tile/clk       451.0 v column[1].tile/fd_req_row[2]
+   313.5 ^ wire9054/Y              388.0 ^ clock_leaf_0_2/Y         419.1 ^ core_gate.gate_0/GCLK
+   570.1 ^ column[1].feeder.request_row[2]$_DFF_P_/CLK             -104.0   slack (VIOLATED)
+
+The same stage ran setup and hold repair in one call with ``scan_en`` free, so the setup
+repair chased 4,768 shift paths timed at the ``func`` period and ended at -542 ps.
+
+Commit cc4f8cf puts the lines in before the trunk and the balancing, runs setup repair at the
+tree stage in ``func`` alone as the global route does, and gives the 2,335 registers that
+capture a tile output the global route's 30 ps of hold uncertainty at the tree stage too.
+Run 30 ran that tree stage on run 24's placement (5 minutes): five pins got lines, setup in
+``func`` was repaired from 36 endpoints to +3.3 ps, and hold met its margin with 4,361
+buffers (run 29: 3,183). The stage now logs the clock at SS after each step::
+
+   [INFO FLW-0990] Clock at SS after the groups: tile flops 584.1 ps, top flops 588.1 ps, latest top flop 677.1 ps.
+   [INFO FLW-0990] Clock at SS after legalization: tile flops 587.4 ps, top flops 590.9 ps, latest top flop 680.0 ps.
+
+These figures take the clock wires at M5's resistance, as the tree stage's estimate does. A
+timing session of its own on the same database, with the platform's clock wire resistance,
+reads the top flops' mean at 708.7 ps and the latest at 847.8 ps (585.9 and 673.7 ps with
+M5's). The latest top flops are the sequencer's, behind a builder buffer that drives twelve
+leaves over about 130 um. Both estimates exceed the 595 ps insertion limit, so the top's
+tree is still too deep for it; run 18's routed top read 636.1 ps.
+
+The hold repair's stuck endpoint of run 29, the scan input of
+``decoder.staging[5].data[18]``, is not a tree fault. The global route took the net of its
+leaf buffer ``clock_group_127`` (43 um between its pins) 282 um around the crowd of bank
+selects in the middle of the feeder band, and its far flop's clock came 160.6 ps late at
+FF. Thirteen clock nets were taken around that way (run 18: one). Three global routes of
+run 29's tree-stage database were tried against it, and none was kept:
+
+======================================================  ==========  ==================
+Global route                                            Overflow    Worst hold, FF
+======================================================  ==========  ==================
+the flow's settings (as run 29)                         0           -186.3 ps
+CUGR router (38 s)                                      5,703       -92.8 ps
+M2 and M3 adjustments 0.5 and 0.35 (0.6 and 0.45)       0           -168.7 ps
+detoured clock nets routed again with 31,430 signals    0           -201.2 ps
+======================================================  ==========  ==================
+
+So the global route's hold repair is left to delay those few endpoints.
+
+Run 30's first global route (commit cc4f8cf): overflow 0, 1.68 M um of wire; design repair
+took 14.7 minutes (797 buffers on 398 nets); setup repair in ``func`` ended at -164.5 ps on
+9 endpoints (TNS -584.2 ps), the worst again ``decoder.data_count[10]`` (run 29: -34.9 ps).
+Hold repair started from -203.7 ps on 752 endpoints (run 29: -201.2 ps on 2,382, since the
+tree stage now covers the registers that capture tile outputs). Its TNS came down to
+-906.4 ps by the 330th iteration and then stayed there up to the 630th, while the repair
+went on adding buffers, all on the scan input of ``decoder.staging[4].data[32]`` and its
+like, so the run was stopped and its global route started again with the hold repair cut
+at 500 iterations (commit 981d8f8). The second global route read the same figures up to its
+hold repair, which ran past the cut (``-max_iterations`` does not bound it) and was at its
+730th iteration, TNS still -906.4 ps, when run 30 was stopped for good. Commit b3dd269 bounds
+the repair by its buffer count instead (0.3% of the instances, about 700 buffers).
+
+The data count's path, read on the global route before any repair, crosses the die twice in
+its cycle. The decoder's registers stand at the west edge (x = 57 um), but the gates that
+combine the staging rows' valid flags stand among the rows of banks 4 to 7, in the middle of
+the feeder band (x = 342 to 348 um)::
+
+   decoder.data_count[0] (x 57)  ->  _22949_ OA211 (x 348)  ->  wire4395 .. wire4393  ->  _22952_ (x 57)
+   _22972_ OR5 (x 58)  ->  wire505 .. wire503  ->  _40413_ OR5 (x 344)  ->  _40416_ (x 342)
+   wire496 .. wire494  ->  _42519_ (x 57)  ->  decoder.data_count[10]/D
+
+The placer pulls each staging row toward its bank's write port, and the decoder's accept
+logic follows the rows' valid flags. Run 18's placement (old RTL, a narrower die) met this
+path; the next placement is to hold the decoder's control and the staging rows' valid flags
+at the decoder's column, so that one crossing a cycle is left (the write that clears a
+flag).
+
+Run 31: the decoder's count held at its head
+--------------------------------------------
+
+Commit 5bc54b2 holds the decoder's eleven count registers and the staging rows' eight valid
+flags beside the decoder's head (from 47.5, 279.9 um, five to a row), as the core reset
+register is held. Run 31 placed run 30's floorplan with it:
+
+======  ===============================================  ============  ==========
+Run     Decoder count and valid flags                    func WNS      endpoints
+======  ===============================================  ============  ==========
+24      placer's choice (x = 343 to 378 um but one bit)  -85.6 ps      11
+31      held beside the head                             +58.4 ps      0
+======  ===============================================  ============  ==========
+
+The worst paths after placement now end at ``decoder.packet_first`` and the decoder's
+control word pointer (+58 to +61 ps). The tree stage (cc4f8cf's order) put repeater lines on
+seven long clock leaves, repaired setup in ``func`` to -30.7 ps on one endpoint
+(``core_gate.gate_0/ENA``) and met hold with 4,732 buffers. Its clock at SS on the tree
+stage's estimate: tile flops 609.4 ps, top flops 624.1 ps, latest top flop 664.5 ps, all
+above the 595 ps insertion limit.
