@@ -61,11 +61,18 @@ set_clock_uncertainty -hold 30 $capture_clock_pins
 # route takes around the crowd of bank selects, up to 160 ps late at FF. The repair stops
 # gaining on them: run 30's held its TNS at -906 ps from its 330th iteration on, adding a
 # buffer an iteration all the while (run 27: 1,430 iterations), and -max_iterations does not
-# bound it. Its buffers are capped at 0.3% of the instances (about 700) instead, and those
-# endpoints go on to the routed database.
+# bound it. Its buffers are capped at 1% of the instances instead, and those endpoints go
+# on to the routed database. The repair ends at the cap with an error (RSZ-0060) and keeps
+# the buffers it has inserted (run 31 stopped at 0.3%, 209 buffers, -14.6 ps), so that one
+# error alone is let through.
 set_dont_touch [get_nets $reset_root]
 estimate_parasitics -global_routing
-repair_timing_helper -hold -max_buffer_percent 0.3
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  utl::warn FLW 994 "Hold repair stopped at its buffer cap: $message"
+}
 unset_dont_touch [get_nets $reset_root]
 unset_clock_uncertainty -hold $line_clock_pins
 unset_clock_uncertainty -hold $capture_clock_pins
