@@ -36,7 +36,8 @@ Cases                      Status      Evidence
                            open        top's (run 14), under the 8% limit. Hold into the control store
                                        still misses at FF (run 14).
 13                         fixed       1,928 cycles a pass on the RTL since commit 4e3fc4c (was 2,717);
-                                       the changed tile is not yet built (case 19).
+                                       the changed tile is routed and passes sign-off but for its
+                                       outline (run 20, case 19).
 17                         no test     The state cannot be reached from the ports.
 =========================  ==========  ===================================================================
 
@@ -262,7 +263,8 @@ passes, as the bench does today.
      - Open. The queue depth is cut to 22 rows, which the model shows is enough. The changed
        tile synthesizes to 5,853.2 um2 (was 4,732.1), and at 58% its outline is 75.6 x 151.2
        um (11,430.7 um2), which is in the pending list against the locked 9,300.
-     - Trial synthesis and floorplan of the changed tile (commit 4e3fc4c); not yet routed.
+     - Trial synthesis and floorplan of the changed tile (commit 4e3fc4c), and run 20, which
+       routed it at that outline and read ``SIGNOFF OPEN nr_tile``, open on the outline goal alone.
    * - 20
      - The interface specification still describes 8-row queues that stop at 5, the first
        empty chain slot, no previous-result registers or exchange on operand a, two loop

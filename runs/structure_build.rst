@@ -327,3 +327,21 @@ seven long clock leaves, repaired setup in ``func`` to -30.7 ps on one endpoint
 (``core_gate.gate_0/ENA``) and met hold with 4,732 buffers. Its clock at SS on the tree
 stage's estimate: tile flops 609.4 ps, top flops 624.1 ps, latest top flop 664.5 ps, all
 above the 595 ps insertion limit.
+
+Run 31's global route (commit 5b12a20): overflow 0, 1.66 M um of wire (run 29: 1.69 M um),
+the same crowd of bank selects in the middle of the feeder band
+(``nr_engine_congestion_run31.png``). Design repair took 12.6 minutes (688 buffers on 334
+nets). Setup repair in ``func`` ended at -15.7 ps on one endpoint,
+``decoder.staging[5].row_gate.gate/ENA`` (run 30: -164.5 ps on 9, run 29: -34.9 ps on 1).
+Hold repair started at -30.3 ps on 738 endpoints, with no scan link of the staging rows among
+the worst, and met its 15 ps margin with 624 buffers::
+
+       0 |       0 |       0 |            0 |    +0.0% | -30.306 | -1560.996 | column[1].feeder.request_data[88]$_DFF_P_/D
+   final |      80 |     624 |            0 |    +0.1% |  15.005 |   0.000 | sequencer.issue_register[33]$_DFF_P_/D
+
+Its first attempt stopped on the repair's buffer cap at 0.3% of the instances (209 buffers,
+-14.6 ps, TNS -72.7 ps), an error that ended the stage, and the cap was raised to 1% with
+that error let through (commit 5b12a20). From its 190th iteration to its 730th (buffers 105
+to 567) the TNS stayed at -72.7 ps, as in run 30, and then the repair went on to meet the
+margin. With setup 15.7
+ps short on one clock gate enable and hold met, run 31 went on to the detailed route.
