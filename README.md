@@ -22,16 +22,18 @@ outline goal: `SIGNOFF OPEN nr_tile`, 27 passed (second whole run, commit 9ed90c
 12.6 mW. The committed tile views and the tile's recorded figures come from run 20. The old
 tile signed off (`SIGNOFF PASS nr_tile` in runs 6, 12 and 17, and a `--release` run).
 
-The top has not yet been routed with the new tile. Its placement, tree stage and global
-route were worked through runs 21 to 28 (`runs/structure_build.rst`): the core reset
-register's place, a far leaf of the clock builder's tree and a hold delay cell on the reset
-register's output were found and fixed in the flow; at the global route of run 27 setup
-stood at -53.7 ps and hold at -75.2 ps, not near enough to route. Run 29 (an enable gate
-beside each core clock gate copy) reached -34.9 ps of setup on one endpoint at its global
-route; its hold repair had not finished when it was stopped. The top's last whole sign-off run is still run 18 (commit
-2cf8bfc, old RTL): `SIGNOFF OPEN nr_engine`, with hold -14.1 ps at FF on 45 endpoints, slew
-at 494 tile input pins and clock slew at TT open; the committed top views and the top's
-recorded figures are run 18's.
+The top with the new tile is being routed (run 31). Its placement, tree stage and global
+route were worked through runs 21 to 31 (`runs/structure_build.rst`), each fix from a read
+path: the core reset register's place, a far leaf of the clock builder's tree, a hold delay
+cell on the reset register's output, an enable gate beside each core clock gate copy,
+repeater lines on long clock leaves before the tree's balancing (they came after it), setup
+repair at the tree stage in `func` alone, and the decoder's beat count and valid flags held
+beside the decoder's head (the count's path had crossed the die twice, -164.5 ps at run
+30's global route). Run 31's global route has overflow 0, setup -15.7 ps on one clock gate
+enable and hold met. The top's last whole sign-off run is still run 18 (commit 2cf8bfc, old
+RTL): `SIGNOFF OPEN nr_engine`, with hold -14.1 ps at FF on 45 endpoints, slew at 494 tile
+input pins and clock slew at TT open; the committed top views and the top's recorded
+figures are run 18's.
 
 ## RTL freeze
 
@@ -47,7 +49,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 |---|---|---|---|
 | Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs) | bench, 78b217d |
 | Cycles per group pass of one tile | at most 2,000 | 1,928 on the RTL (2,717 before the structure change) | bench workload, 4e3fc4c |
-| Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 (one more proved equivalent) and 20 of 20, with a test for each of run 20's three survivors (29 of 30 by the engine's bench alone; run 20: 28 of 30 and 19 of 20); top 29 of 30 and 19 of 20 | mutants runs, 853a14a |
+| Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 (one more proved equivalent) and 20 of 20, with a test for each of run 20's three survivors (29 of 30 by the engine's bench alone; run 20: 28 of 30 and 19 of 20); top 29 of 30 and 19 of 20, its two survivors shown equivalent in `func` (`runs/structure_build.rst`) | mutants runs, 853a14a and cc4f8cf |
 | Coverage, lines and branches | 90% | 99.8% and 99.2% | bench, 2effccb |
 | Tile sign-off | SIGNOFF PASS | new structure: every check passes but the outline goal, so **SIGNOFF OPEN** (run 20); before it SIGNOFF PASS in runs 6, 12 and 17 and a `--release` run | run 20, 6758ef8 |
 | Tile setup and hold slack, sign-off, extracted | at least 0 | +23.8 ps, +5.5 ps (run 6: +147 ps, +1.5 ps) | run 20, 6758ef8 |
@@ -65,8 +67,8 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.01 ps, late clock-to-output within 3.0 ps, **early clock-to-output up to 34.95 ps late at SS, 17.74 ps at FF** (one late arc an output) | run 20 |
 | Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile final netlist of the new structure: workload and reset runs pass, 1,928 cycles as on RTL (run 20); tile and top of the old RTL: pass, 2,717 cycles, four-state reset passes (runs 17 and 18) | runs 17, 18 and 20 |
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
-| Hold buffers | under 8% of cell area | tile 6.95% (run 20); top 4.57% at run 25's tree stage; engine 6.68% (own check passes); under 8% in runs 17 and 18 | runs 20 and 25 |
-| SLVT share | at most 32% | tile 12.4% (run 20), top 17.3% at run 25's tree stage, engine 12.9% (own check passes) | runs 20 and 25 |
+| Hold buffers | under 8% of cell area | tile 6.95% (run 20); top 7.54% at run 31's global route, engine 7.02% (own check passes); under 8% in runs 17 and 18 | runs 20 and 31 |
+| SLVT share | at most 32% | tile 12.4% (run 20), top 16.0% at run 31's global route, engine 12.8% (own check passes) | runs 20 and 31 |
 | Clock insertion, flat, SS | at most 595 ps | **636.1 ps, missed** (the top's flops 484.8 to 636.1 ps, the tiles' up to 555.6 ps; extracted) | run 18, 2cf8bfc |
 | Clock skew, flat, SS | at most 100 ps | **218.4 ps with the RAM pins, missed**; tile means within 20.8 ps of each other, each tile 44.5 ps | run 18, 2cf8bfc |
 | SRAM clock lead | about 60 ps | 84.6 ps ahead of the flops' mean at SS, flat | run 18, 2cf8bfc |
@@ -98,7 +100,13 @@ are estimates.
   registers. The global route's hold repair now keeps 30 ps more at the registers that
   capture tile outputs (not yet measured routed). A slew margin on every net made the
   global route's repair five times slower and was taken out (run 25).
-- The clock tree, flat: insertion 636.1 ps and skew 218.4 ps at SS (run 18).
+- The clock tree, flat: insertion 636.1 ps and skew 218.4 ps at SS (run 18). On run 31's
+  tree-stage estimate the tiles' flops come at 609.4 ps and the top's at 624.1 ps on average
+  and 664.5 ps at the latest (the sequencer's, behind a builder buffer that drives twelve
+  leaves over about 130 um), so the top's tree is still too deep for 595 ps.
+- The global route takes a few short clock nets around the crowd of bank selects in the
+  middle of the feeder band (13 in run 29, one in run 18), and its hold repair then adds
+  buffers for hundreds of iterations without gain; it is capped at 1% of the instances.
 - The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
   `views_liberty` in `signoff/pending`).
