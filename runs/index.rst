@@ -38,7 +38,7 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 28     ``nr_engine``    (trial)    placement [18]_  -394 [13]_   -68,595.9   not read      not run     not run    trial, see record
 29     ``nr_engine``    3f1cd20    tree             -70.1 [23]_  not read    +15.0 [23]_   not run     not run    see record
 30     ``nr_engine``    981d8f8    global route     -165 [21]_   -584.2      -148.3 [24]_  0           not run    stopped, see record
-31     ``nr_engine``    5b12a20    detailed route   -15.7 [21]_  -15.7       +15.0 [25]_   0           not read   see record
+31     ``nr_engine``    5b12a20    GDS              -15.7 [21]_  -15.7       +15.0 [25]_   0           0 [26]_    7,293 (43,256 cells)
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -93,6 +93,7 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 .. [24] Hold at FF during the global route's hold repair, whose TNS stayed at -906.4 ps from its
    330th iteration to its 730th; the run was stopped there and not routed.
 .. [25] Hold at FF at the end of the global route's hold repair, against its 15 ps margin.
+.. [26] Violations left by the detailed router. Sign-off's DRC of run 31 is in its record.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
    registers at their column. The hook was not kept (``engine_column_placement.rst``).
 
@@ -120,6 +121,6 @@ Records:
   cycles a pass, mutants, coverage and the changed tile's trial synthesis.
 * ``structure_build.rst``: both levels built with that structure: the tile routed and run
   through sign-off (run 20), the top's placement trials and the reset register (runs 21 to
-  23), and the top's tree and routing (runs 24 to 26).
+  23), and the top's tree, placement fixes and routing (runs 24 to 31).
 
 The RTL is frozen at commit bfd0828.

@@ -345,3 +345,16 @@ that error let through (commit 5b12a20). From its 190th iteration to its 730th (
 to 567) the TNS stayed at -72.7 ps, as in run 30, and then the repair went on to meet the
 margin. With setup 15.7
 ps short on one clock gate enable and hold met, run 31 went on to the detailed route.
+
+Run 31's detailed route (12 threads, 42.5 minutes, 26.3 GB at its peak) ended with no
+violation, and the finish stage wrote its GDS 14 minutes later::
+
+   [INFO DRT-0199]   Number of violations = 12502.     (0th optimization iteration)
+   [INFO DRT-0199]   Number of violations = 1084.      (2nd)
+   [INFO DRT-0199]   Number of violations = 9.         (3rd)
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1543210 um.
+
+It is the first top of the new structure with a routed database: 43,256 cells and 7,293.2
+um2 at the top, hold buffers 7.54% of the top's cell area and 7.02% of the engine's, SLVT
+16.0% and 12.8% (own cell-mix check, passes). The layout picture in the README is run 31's.

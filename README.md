@@ -8,7 +8,7 @@ eight FP16 FMA lanes each) run one statically scheduled program under a top leve
 (`nr_engine`) that holds the stream decoder, the sequencer, nine 256x128 SRAMs, the feeders
 and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C).
 
-![The routed top of run 18, 697 x 337 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
+![The routed top of run 31, 758.6 x 352.1 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
 **Status: not signed off.** Since commit 4e3fc4c the tile has a new structure
 (previous-result registers, an exchange on FMA operand a, 22-row output queues, fair chain
