@@ -358,3 +358,30 @@ violation, and the finish stage wrote its GDS 14 minutes later::
 It is the first top of the new structure with a routed database: 43,256 cells and 7,293.2
 um2 at the top, hold buffers 7.54% of the top's cell area and 7.02% of the engine's, SLVT
 16.0% and 12.8% (own cell-mix check, passes). The layout picture in the README is run 31's.
+
+Run 31's sign-off (``signoff run signoff/nr_engine.toml -j 14 --record``, commit fb4dc4c) was
+stopped in its DRC, which had read 37 windows in about six minutes and would not have ended
+before landing, so the run has no verdict and recorded nothing. The checks it finished before
+that, read from its log:
+
+======================================================  ========================================================
+Check                                                   Result on run 31
+======================================================  ========================================================
+lock, size, design, structure, equiv, crossings, rtl    pass
+bench, coverage, mutants                                pass (15 of 15; 29 of 30 and 19 of 20)
+gatesim                                                 pass, 24 of 24 on the final netlist
+grid, parasitics, corners, power, placement, macros     pass
+exceptions, constrained, sdc                            pass
+slack                                                   open: setup -62.8 ps at SS in ``func`` (5 of 17,412
+                                                        endpoints, column[0]'s bank grant into its RAM's write
+                                                        data); hold -16.5 ps at FF (36 endpoints), -8.9 ps at
+                                                        TT, -2.3 ps at SS, both modes
+electrical                                              open: 914 pins over 320 ps at SS (worst 504.8 ps), 12 at
+                                                        TT, 2 at FF
+clocks                                                  open: clock slew 129.7 ps at TT on 6 of 6,502 pins
+                                                        (``decoder.staging[7]``'s row); port-register skew passes
+rebuilt                                                 open: the top's views were not built from run 31
+======================================================  ========================================================
+
+The routing, IR, LVS, levels and goals checks were then run alone (``--only``), and their
+results are below. DRC was not run on run 31.

@@ -32,8 +32,9 @@ beside the decoder's head (the count's path had crossed the die twice, -164.5 ps
 30's global route). Run 31's global route has overflow 0, setup -15.7 ps on one clock gate
 enable and hold met. The top's last whole sign-off run is still run 18 (commit 2cf8bfc, old
 RTL): `SIGNOFF OPEN nr_engine`, with hold -14.1 ps at FF on 45 endpoints, slew at 494 tile
-input pins and clock slew at TT open; the committed top views and the top's recorded
-figures are run 18's.
+input pins and clock slew at TT open; the top's recorded figures are run 18's. The
+committed top views (`views/`) were written by `make handoff` from run 31, and sign-off's
+rebuilt check passes on them.
 
 ## RTL freeze
 
