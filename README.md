@@ -58,8 +58,8 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile IR drop, static | 1% | 0.264% VDD, 0.226% VSS (1.85 mV) | run 20, 6758ef8 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 306 ps at SS, 55 ps skew, port-register skew 29.7 ps | run 20, 6758ef8 |
 | Tile power, bench workload | none | 12.6 mW (run 6: 10.5 mW) | run 20, 6758ef8 |
-| Top setup and hold slack, sign-off, extracted | at least 0 | setup +65.9 ps; **hold -14.1 ps at FF** (45 endpoints, tile fd_wdata into the feeders), -5.6 ps SS, -3.7 ps TT (one endpoint each); port-register skew 35.7 ps (met); **clock slew 187 ps at TT, 494 pins over 320 ps at SS** | run 18, 2cf8bfc (run 14: hold -40.3 ps) |
-| Top routing, DRC, LVS | as specified | overflow 0, 0 router violations after 43 min on 12 threads; sign-off's routing, DRC (476 windows) and LVS pass; whole run SIGNOFF OPEN (24 passed) | run 18, 2cf8bfc |
+| Top setup and hold slack, sign-off, extracted | at least 0 | run 31 (new structure): **setup -62.8 ps at SS** (5 endpoints, a bank grant into its RAM's write data), **hold -16.5 ps at FF** (36 endpoints, a scan link into a bank read register), -8.9 ps TT, -2.3 ps SS; port-register skew met; **clock slew 129.7 ps at TT on 6 pins, 914 pins over 320 ps at SS**; read from a sign-off run stopped in its DRC (run 18, old RTL: setup +65.9 ps, hold -14.1 ps at FF) | run 31, 5b12a20 |
+| Top routing, DRC, LVS | as specified | run 31: overflow 0, 0 router violations after 42.5 min on 12 threads; DRC not yet run on it (run 18, old RTL: routing, DRC of 476 windows and LVS pass, whole run SIGNOFF OPEN, 24 passed) | runs 31 and 18 |
 | Tile cells, synthesized | 27,000 planned | 42,237 with the new structure (run 6: 35,930) | run 20 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58%; at most 9,300 um2 (locked) | **75.6 x 151.2 um (11,430.7 um2) for the new structure, over the limit** (run 6: 68.04 x 136.08 um) | run 20 |
@@ -70,9 +70,9 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
 | Hold buffers | under 8% of cell area | tile 6.95% (run 20); top 7.54% at run 31's global route, engine 7.02% (own check passes); under 8% in runs 17 and 18 | runs 20 and 31 |
 | SLVT share | at most 32% | tile 12.4% (run 20), top 16.0% at run 31's global route, engine 12.8% (own check passes) | runs 20 and 31 |
-| Clock insertion, flat, SS | at most 595 ps | **636.1 ps, missed** (the top's flops 484.8 to 636.1 ps, the tiles' up to 555.6 ps; extracted) | run 18, 2cf8bfc |
-| Clock skew, flat, SS | at most 100 ps | **218.4 ps with the RAM pins, missed**; tile means within 20.8 ps of each other, each tile 44.5 ps | run 18, 2cf8bfc |
-| SRAM clock lead | about 60 ps | 84.6 ps ahead of the flops' mean at SS, flat | run 18, 2cf8bfc |
+| Clock insertion, flat, SS | at most 595 ps | **625.1 ps, missed** (the top's flops 509.9 to 625.1 ps, the engine's flops at a mean of 563.7 ps; extracted; run 18: 636.1 ps) | run 31, 5b12a20 |
+| Clock skew, flat, SS | at most 100 ps | **142.0 ps with the RAM pins, missed** (flops 115.1 ps; run 18: 218.4 ps) | run 31, 5b12a20 |
+| SRAM clock lead | about 60 ps | 60.2 ps ahead of the registers' mean at SS, flat | run 31, 5b12a20 |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
 | Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +438 ps (SS), hold at least +95.3 ps (FF), extracted | run 18, 2cf8bfc |
@@ -86,22 +86,15 @@ are estimates.
 
 - The outline goals: the tile at 11,430.7 um2 against 9,300 and the top at 267,085 um2
   against 235,000, both from the throughput structure (`signoff/pending`).
-- The top with the new tile reached its global route (run 27) with setup -53.7 ps on 11
-  endpoints in `func` (the reset's paths to the core clock gate's eight copies, whose one
-  enable gate stands far from most of them) and hold repair stuck at -75.2 ps on a scan
-  link into a decoder staging register. Run 29 gives each clock gate copy its own enable
-  gate, which takes the reset's worst path after the tree stage from -139.8 to -70.1 ps,
-  and at its global route leaves -34.9 ps on one endpoint (the decoder's data count); its
-  hold repair started at -201.2 ps and was stopped unfinished.
-  No top of the new RTL was routed in detail, so there is no sign-off run, no top views and
-  no recorded top figures from it.
-- The top's misses of run 18 (old RTL, `runs/engine_signoff.rst`): hold -14.1 ps at FF on
-  45 tile fd_wdata inputs of the feeders, 494 pins over the 320 ps slew limit (the far
-  tiles' fd_rdata inputs), and 187 ps of clock slew at TT on column 6's bank read
-  registers. The global route's hold repair now keeps 30 ps more at the registers that
-  capture tile outputs (not yet measured routed). A slew margin on every net made the
-  global route's repair five times slower and was taken out (run 25).
-- The clock tree, flat: insertion 636.1 ps and skew 218.4 ps at SS (run 18). On run 31's
+- The top's misses on run 31, from a sign-off run stopped in its DRC
+  (`runs/structure_build.rst`): setup -62.8 ps at SS on 5 endpoints (column 0's bank grant
+  into its RAM's write data), hold -16.5 ps at FF on 36 endpoints, 914 pins over the 320 ps
+  slew limit at SS, and 129.7 ps of clock slew at TT on one staging row. The global route's
+  estimate read setup -15.7 ps on one endpoint and hold met. Run 31 has no DRC or whole
+  sign-off verdict yet, and the ECO stage that would repair the last endpoints on the routed
+  database has not run since run 11.
+- The clock tree, flat: insertion 625.1 ps and skew 142.0 ps at SS on run 31, extracted (run
+  18: 636.1 and 218.4 ps). On run 31's
   tree-stage estimate the tiles' flops come at 609.4 ps and the top's at 624.1 ps on average
   and 664.5 ps at the latest (the sequencer's, behind a builder buffer that drives twelve
   leaves over about 130 um), so the top's tree is still too deep for 595 ps.
