@@ -383,5 +383,13 @@ clocks                                                  open: clock slew 129.7 p
 rebuilt                                                 open: the top's views were not built from run 31
 ======================================================  ========================================================
 
-The routing, IR, LVS, levels and goals checks were then run alone (``--only``), and their
-results are below. DRC was not run on run 31.
+The routing, IR, LVS, levels and goals checks were then run alone (``--only``, -j 8):
+LVS passed (7 of 7). DRC was not run on run 31.
+
+Own checks on run 31's routed engine (``flow/checks``, extracted): the flat clock at SS puts
+the top's flops at 509.9 to 625.1 ps (mean 571.3 ps) and the RAM clock pins 60.2 ps ahead of
+the registers' mean, so insertion reads 625.1 ps against 595 and skew 142.0 ps against 100
+(run 18: 636.1 and 218.4 ps). Flat hold at FF in ``func`` reads -16.5 ps, the same worst
+endpoint as sign-off's, and every tile-to-tile hop meets hold at FF, the worst +56.5 ps
+(column 3 to 4, where the tiles' clocks differ most, 81.7 ps). The SS and shift sessions of
+the flat timing check were not run.

@@ -75,7 +75,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | SRAM clock lead | about 60 ps | 60.2 ps ahead of the registers' mean at SS, flat | run 31, 5b12a20 |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
-| Neighbour timing, flat, every tile-to-tile hop | met | met: setup at least +438 ps (SS), hold at least +95.3 ps (FF), extracted | run 18, 2cf8bfc |
+| Neighbour timing, flat, every tile-to-tile hop | met | run 31: hold met at FF on every hop, at least +56.5 ps (setup not yet run on it); run 18: setup at least +438 ps (SS), hold at least +95.3 ps (FF) | runs 31 and 18 |
 | Flat setup and hold, both modes, SS and FF | at least 0 | **hold -5.6 ps at SS** (one RAM read register) and **-15.8 ps at FF** (162 feeder request registers) | run 18, 2cf8bfc |
 | Top IR drop (2% of the 3%) | as specified | sign-off passes (bench activity, run 14: 1.16% VDD, 1.04% VSS; run 18 passes); our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | runs 14, 17 and 18 |
 
