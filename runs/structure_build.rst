@@ -384,7 +384,11 @@ rebuilt                                                 open: the top's views we
 ======================================================  ========================================================
 
 The routing, IR, LVS, levels and goals checks were then run alone (``--only``, -j 8):
-LVS passed (7 of 7). DRC was not run on run 31.
+LVS passed (7 of 7) and routing passed (6 of 6). IR failed on VDD, 2.353% against the top's
+share of 2% (16.5 mV at column[7]'s RAM, at the east end of the RAM row), with VSS within.
+The goals could not be judged in a run without the bench (no group cycle figure), and
+``levels`` reads the tile's last report, which is open on its outline. DRC was not run on
+run 31.
 
 Own checks on run 31's routed engine (``flow/checks``, extracted): the flat clock at SS puts
 the top's flops at 509.9 to 625.1 ps (mean 571.3 ps) and the RAM clock pins 60.2 ps ahead of

@@ -59,7 +59,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 306 ps at SS, 55 ps skew, port-register skew 29.7 ps | run 20, 6758ef8 |
 | Tile power, bench workload | none | 12.6 mW (run 6: 10.5 mW) | run 20, 6758ef8 |
 | Top setup and hold slack, sign-off, extracted | at least 0 | run 31 (new structure): **setup -62.8 ps at SS** (5 endpoints, a bank grant into its RAM's write data), **hold -16.5 ps at FF** (36 endpoints, a scan link into a bank read register), -8.9 ps TT, -2.3 ps SS; port-register skew met; **clock slew 129.7 ps at TT on 6 pins, 914 pins over 320 ps at SS**; read from a sign-off run stopped in its DRC (run 18, old RTL: setup +65.9 ps, hold -14.1 ps at FF) | run 31, 5b12a20 |
-| Top routing, DRC, LVS | as specified | run 31: overflow 0, 0 router violations after 42.5 min on 12 threads; DRC not yet run on it (run 18, old RTL: routing, DRC of 476 windows and LVS pass, whole run SIGNOFF OPEN, 24 passed) | runs 31 and 18 |
+| Top routing, DRC, LVS | as specified | run 31: overflow 0, 0 router violations after 42.5 min on 12 threads, sign-off's routing and LVS pass, DRC not yet run on it (run 18, old RTL: routing, DRC of 476 windows and LVS pass, whole run SIGNOFF OPEN, 24 passed) | runs 31 and 18 |
 | Tile cells, synthesized | 27,000 planned | 42,237 with the new structure (run 6: 35,930) | run 20 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58%; at most 9,300 um2 (locked) | **75.6 x 151.2 um (11,430.7 um2) for the new structure, over the limit** (run 6: 68.04 x 136.08 um) | run 20 |
@@ -77,7 +77,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
 | Neighbour timing, flat, every tile-to-tile hop | met | run 31: hold met at FF on every hop, at least +56.5 ps (setup not yet run on it); run 18: setup at least +438 ps (SS), hold at least +95.3 ps (FF) | runs 31 and 18 |
 | Flat setup and hold, both modes, SS and FF | at least 0 | **hold -5.6 ps at SS** (one RAM read register) and **-15.8 ps at FF** (162 feeder request registers) | run 18, 2cf8bfc |
-| Top IR drop (2% of the 3%) | as specified | sign-off passes (bench activity, run 14: 1.16% VDD, 1.04% VSS; run 18 passes); our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | runs 14, 17 and 18 |
+| Top IR drop (2% of the 3%) | as specified | run 31: **VDD 2.353%, missed** (16.5 mV at column 7's RAM), VSS within; run 14 (old RTL): 1.16% VDD, 1.04% VSS; our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | runs 31, 14, 17 and 18 |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
