@@ -63,7 +63,8 @@ floorplan-check: nr_tile-place
 ci:
 	bash .ci/run
 
-# Full sign-off from a clean checkout: both levels to GDS, their hand-off views, the sign-off
+# Full sign-off from a clean checkout: both levels to GDS, the top built against the tile's
+# committed views while the tile is built beside it, their hand-off views, the sign-off
 # command on each, and our own gate-level, flat and cross-level checks. The views come first
 # because sign-off compares them with the committed ones. Every step runs, and the target
 # fails if any did. It takes hours and runs outside CI.
@@ -71,13 +72,12 @@ ci:
 # time with -j 6 in run 8, which would have taken about 4.5 hours in all.
 SIGNOFF_CORES ?= 12
 NR_TILE_FINAL   = $(NR_TILE_RESULTS)/6_final.odb
-NR_ENGINE_FINAL = $(NR_ENGINE_RESULTS)/6_final.odb
+NR_ENGINE_FINAL = $(NR_ENGINE_SIGNED)/6_final.odb
 
 .PHONY: signoff-tile signoff-engine gate-scan gate-reset pin-alignment pictures signoff-checks handoff
 
 signoff:
-	$(MAKE) nr_tile-final
-	$(MAKE) nr_engine-final
+	$(MAKE) -j2 nr_tile-final nr_engine-final
 	$(MAKE) -k handoff signoff-tile signoff-engine signoff-checks pictures
 
 signoff-tile:
@@ -108,8 +108,9 @@ pin-alignment:
 	$(PYTHON) flow/check_floorplan.py --routed $(NR_TILE_FINAL) $(NR_TILE_FLOW)
 
 # Hand-off views of both levels in build/handoff/LEVEL/: GDS, netlist, LEF, Liberty and SPEF
-# at SS and FF, and the SDC of each mode. The tile's LEF and Liberty are those the top was
-# built with (nr_engine-views); the top's are written the same way, one corner a session,
+# at SS and FF, and the SDC of each mode. The tile's LEF, Liberty (SS, TT, FF) and clock
+# latency are written from its routed database (nr_engine-views); make views copies them into
+# views/, which the top is built against. The top's are written the same way, one corner a session,
 # from an SDC without set_driving_cell, in a work folder of our own. ASAP7 has one set of
 # extraction rules, so the SS and FF SPEF of a level are the same extraction.
 HANDOFF        := build/handoff
@@ -144,39 +145,44 @@ handoff-tile: nr_engine-views
 	cp $(NR_TILE_RESULTS)/6_final.spef $(HANDOFF_TILE)/nr_tile_fast.spef
 	$(PYTHON) flow/handoff_lef.py $(NR_ENGINE_VIEWS)/nr_tile.lef $(NR_TILE_FINAL) $(HANDOFF_TILE)/nr_tile.lef \
 		--supply-layer M6 --obstruct M1 M2 M3 M4 M5 M6 --header "$(call handoff_note,nr_tile)"
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		$(call handoff_liberty,nr_tile,,$(NR_ENGINE_VIEWS)/nr_tile_$$corner.lib,$(HANDOFF_TILE)/nr_tile_$$corner.lib) \
 			|| exit 1; done
+	printf '# %s\n' '$(call handoff_note,nr_tile)' | cat - $(NR_ENGINE_VIEWS)/nr_tile_clock.tcl > $(HANDOFF_TILE)/nr_tile_clock.tcl
 	$(call handoff_sdc,$(NR_TILE_RESULTS),flow/nr_tile/constraints.sdc,$(HANDOFF_TILE)/nr_tile)
 	$(PYTHON) flow/nr_tile/pin_order.py $(HANDOFF_TILE)/pin_order.tcl
 	cmp $(HANDOFF_TILE)/pin_order.tcl flow/nr_tile/pin_order.tcl
 
 handoff-engine: nr_engine-final
 	mkdir -p $(HANDOFF_ENGINE) $(HANDOFF_ABSTRACT)
-	cp $(NR_ENGINE_RESULTS)/6_final.odb $(NR_ENGINE_RESULTS)/6_final.spef $(HANDOFF_ABSTRACT)/
-	grep -v '^set_driving_cell' $(NR_ENGINE_RESULTS)/6_final.sdc > $(HANDOFF_ABSTRACT)/6_final.sdc
+	cp $(NR_ENGINE_SIGNED)/6_final.odb $(NR_ENGINE_SIGNED)/6_final.spef $(HANDOFF_ABSTRACT)/
+	grep -v '^set_driving_cell' $(NR_ENGINE_SIGNED)/6_final.sdc > $(HANDOFF_ABSTRACT)/6_final.sdc
 	for corner in slow fast; do \
-		$(NR_ENGINE_ORFS_BASE) WORK_HOME=$(HANDOFF_WORK) NUM_CORES=4 NR_TILE_VIEWS=$(abspath $(NR_ENGINE_VIEWS)) \
+		$(NR_ENGINE_ORFS_BASE) WORK_HOME=$(HANDOFF_WORK) NUM_CORES=4 \
 			CORNERS=$$corner ABSTRACT_SOURCE=6_final do-generate_abstract || exit 1; \
 		$(call handoff_liberty,nr_engine, $(HANDOFF_ENGINE_ESTIMATE),$(HANDOFF_ABSTRACT)/nr_engine_$$corner.lib,\
 			$(HANDOFF_ENGINE)/nr_engine_$$corner.lib) || exit 1; done
 	$(PYTHON) flow/handoff_lef.py $(HANDOFF_ABSTRACT)/nr_engine.lef $(NR_ENGINE_FINAL) $(HANDOFF_ENGINE)/nr_engine.lef \
 		--supply-layer M9 --obstruct M1 M2 M3 M4 M5 M6 M7 M8 M9 --header "$(call handoff_note,nr_engine)"
-	cp $(NR_ENGINE_RESULTS)/6_final.gds $(HANDOFF_ENGINE)/nr_engine.gds
-	cp $(NR_ENGINE_RESULTS)/6_final.v $(HANDOFF_ENGINE)/nr_engine.v
-	cp $(NR_ENGINE_RESULTS)/6_final.spef $(HANDOFF_ENGINE)/nr_engine_slow.spef
-	cp $(NR_ENGINE_RESULTS)/6_final.spef $(HANDOFF_ENGINE)/nr_engine_fast.spef
-	$(call handoff_sdc,$(NR_ENGINE_RESULTS),flow/nr_engine/constraints.sdc,$(HANDOFF_ENGINE)/nr_engine,\
-		HANDOFF_SLOW_MACROS="$(NR_ENGINE_VIEWS)/nr_tile_slow.lib $(HANDOFF_RAM_LIB)" \
-		HANDOFF_FAST_MACROS="$(NR_ENGINE_VIEWS)/nr_tile_fast.lib $(HANDOFF_RAM_LIB)")
+	cp $(NR_ENGINE_SIGNED)/6_final.gds $(HANDOFF_ENGINE)/nr_engine.gds
+	cp $(NR_ENGINE_SIGNED)/6_final.v $(HANDOFF_ENGINE)/nr_engine.v
+	cp $(NR_ENGINE_SIGNED)/6_final.spef $(HANDOFF_ENGINE)/nr_engine_slow.spef
+	cp $(NR_ENGINE_SIGNED)/6_final.spef $(HANDOFF_ENGINE)/nr_engine_fast.spef
+	$(call handoff_sdc,$(NR_ENGINE_SIGNED),flow/nr_engine/constraints.sdc,$(HANDOFF_ENGINE)/nr_engine,\
+		HANDOFF_SLOW_MACROS="$(NR_ENGINE_TILE_VIEWS)/nr_tile_slow.lib $(HANDOFF_RAM_LIB)" \
+		HANDOFF_FAST_MACROS="$(NR_ENGINE_TILE_VIEWS)/nr_tile_fast.lib $(HANDOFF_RAM_LIB)")
 
-# Committed copies of the LEF and Liberty views, which sign-off compares with the build
+# Committed copies of the LEF and Liberty views, which sign-off compares with the build, and
+# which the top is built against. A view that has not changed keeps its date, so that the
+# top's stages are not redone.
 views: views-tile views-engine
 
 views-tile views-engine: views-%:
 	mkdir -p views
 	level=$(if $(filter tile,$*),nr_tile,nr_engine); \
-	for view in .lef _slow.lib _fast.lib; do cp $(HANDOFF)/$$level/$$level$$view views/ || exit 1; done
+	for view in .lef _slow.lib _fast.lib $(if $(filter tile,$*),_typical.lib _clock.tcl); do \
+		cmp -s $(HANDOFF)/$$level/$$level$$view views/$$level$$view || \
+		cp $(HANDOFF)/$$level/$$level$$view views/ || exit 1; done
 
 # Layout pictures of both routed levels, shrunk for runs/
 pictures:

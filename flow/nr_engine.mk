@@ -1,6 +1,7 @@
 # nr_engine through OpenROAD-flow-scripts, one target a stage
 #
-#   make nr_engine-views nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-groute
+#   make nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-cts nr_engine-groute nr_engine-route
+#   make nr_engine-eco nr_engine-final nr_engine-views
 
 NR_ENGINE_WORK    := build/nr_engine
 NR_ENGINE_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/base
@@ -19,11 +20,17 @@ NR_ENGINE_ORFS_HOLD = $(NR_ENGINE_ORFS_BASE) DONT_USE_CELLS='$(ASAP7_DONT_USE_HO
 
 # Tile views
 
-# LEF and Liberty of the routed tile, written in a work folder of our own. Each corner gets
-# a session of its own, since with several loaded every view takes the slow clock-to-output,
-# and the SDC loses set_driving_cell, which the timing model would count into every arc.
-# nr_tile_clock.tcl holds the tile's own clock latency for the top's tree. CI synthesizes
-# the top from the placed tile's views (NR_TILE_VIEW_STAGE=3_place), which have no latency.
+# The top is built against the tile's released views in views/ (LEF, Liberty at SS, TT and
+# FF, and nr_tile_clock.tcl, the tile's own clock latency for the top's tree), so that the
+# top's build does not wait for the tile's. make handoff writes them again from the routed
+# tile, and sign-off's rebuilt check on the tile holds the committed ones to them.
+NR_ENGINE_TILE_VIEWS := views
+NR_ENGINE_TILE_VIEW_FILES ?= nr_tile.lef nr_tile_slow.lib nr_tile_fast.lib nr_tile_typical.lib nr_tile_clock.tcl
+
+# The tile's views written from its routed database, in a work folder of our own, for
+# make handoff. Each corner gets a session of its own, since with several loaded every view
+# takes the slow clock-to-output, and the SDC loses set_driving_cell, which the timing model
+# would count into every arc.
 NR_TILE_VIEW_STAGE ?= 6_final
 NR_TILE_VIEW_TARGET = $(if $(filter 3_place,$(NR_TILE_VIEW_STAGE)),nr_tile-place,nr_tile-final)
 
@@ -67,18 +74,27 @@ $(NR_ENGINE_VIEWS)/nr_tile.lef: $(wildcard $(NR_ENGINE_VIEW_ODB))
 
 # Stages
 
-nr_engine-synth: nr_engine-views
+nr_engine-synth:
+	for view in $(NR_ENGINE_TILE_VIEW_FILES); do \
+		test -f $(NR_ENGINE_TILE_VIEWS)/$$view || { echo "missing tile view $(NR_ENGINE_TILE_VIEWS)/$$view"; exit 1; }; done
 	$(NR_ENGINE_ORFS) synth
 	$(NR_ENGINE_ORFS) run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/report.tcl) \
 		NR_ENGINE_STAGE=1_synth RUN_LOG_NAME_STEM=1_report
 
-# The floorplan follows the tile's LEF; a new plan redoes it.
+# The floorplan follows the tile's LEF; a new plan redoes it. Sign-off's bump list is written
+# from the floorplan's straps and committed, so a floorplan that moves the straps must come
+# with a new list (run 31's die was 60.5 um wider than the list's, with no VDD bump east of
+# x = 672 um).
 nr_engine-floorplan: nr_engine-synth
-	python3 $(NR_ENGINE_FLOW)/floorplan.py $(NR_ENGINE_WORK)/views/nr_tile.lef \
+	python3 $(NR_ENGINE_FLOW)/floorplan.py $(NR_ENGINE_TILE_VIEWS)/nr_tile.lef \
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(NR_ENGINE_WORK)/floorplan
 	if [ $(NR_ENGINE_RESULTS)/2_1_floorplan.odb -ot $(NR_ENGINE_WORK)/floorplan/plan.tcl ]; then \
 		$(NR_ENGINE_ORFS) clean_floorplan; fi
 	$(NR_ENGINE_ORFS) floorplan
+	openroad -python -exit $(NR_ENGINE_FLOW)/bumps.py $(NR_ENGINE_RESULTS)/2_floorplan.odb \
+		$(NR_ENGINE_WORK)/floorplan/power.toml
+	cmp $(NR_ENGINE_WORK)/floorplan/power.toml signoff/nr_engine.power.toml || \
+		{ echo "signoff/nr_engine.power.toml does not match the floorplan: copy $(NR_ENGINE_WORK)/floorplan/power.toml"; exit 1; }
 
 # Placed timing twice: with the flow's constraints, where scan_en and test_mode are free at
 # the func period, and as sign-off's func mode reads the SDC.
@@ -98,23 +114,30 @@ nr_engine-groute: nr_engine-cts
 		$(NR_ENGINE_RESULTS)/5_1_grt.odb $(NR_ENGINE_WORK)/nr_engine_congestion.png
 
 # Detailed routing is most of the top's run and has the machine to itself, so it takes 12
-# threads. The count is fixed so that a run repeats exactly.
-nr_engine-route: nr_engine-groute
+# threads. The count is fixed so that a run repeats exactly. It waits for the tile's build,
+# which runs beside the top's first stages (make -j2 nr_tile-final nr_engine-final), since
+# the two detailed routes would take about 44 GB together, and the top's GDS takes the
+# tile's.
+nr_engine-route: nr_engine-groute nr_tile-final
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 route
 
-nr_engine-final: nr_engine-route
-	$(NR_ENGINE_ORFS_HOLD) finish
-
-# One more round of slew, setup and hold repair on the routed database's extracted
-# parasitics (eco.tcl), with the flow's last stages run on the result as the variant eco.
-# Its detailed route of the changed nets broke down on its first run (runs/engine_routed.rst,
-# run 11), so nr_engine-final and sign-off do not use it yet.
+# The last violations are repaired on the routed database's extracted parasitics (eco.tcl),
+# in the variant eco, and the flow's last stages and sign-off take its result.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
+NR_ENGINE_SIGNED      := $(NR_ENGINE_ECO_RESULTS)
 
 nr_engine-eco: nr_engine-route
+	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/5_route.odb
+
+$(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_RESULTS)/5_route.odb $(NR_ENGINE_FLOW)/eco.tcl
 	mkdir -p $(NR_ENGINE_ECO_RESULTS)
 	cp $(NR_ENGINE_RESULTS)/5_route.odb $(NR_ENGINE_ECO_RESULTS)/eco_source.odb
 	cp $(NR_ENGINE_RESULTS)/5_route.sdc $(NR_ENGINE_ECO_RESULTS)/eco_source.sdc
-	$(NR_ENGINE_ORFS_HOLD) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
+	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
 		RUN_LOG_NAME_STEM=5_4_eco
+
+nr_engine-final: nr_engine-eco
+	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/6_final.gds
+
+$(NR_ENGINE_ECO_RESULTS)/6_final.gds: $(NR_ENGINE_ECO_RESULTS)/5_route.odb
 	$(NR_ENGINE_ORFS_HOLD) FLOW_VARIANT=eco do-finish do-gds

@@ -3,9 +3,9 @@ include = ["signoff/nr_engine.limits.toml", "signoff/nr_engine.power.toml"]
 design = "design.json"
 patience = 4
 
-# The routed database of the flow; -D variant=eco reads the ECO stage's result.
+# The ECO stage's result; -D variant=base reads the routed database before it.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/nr_engine/results/asap7/nr_engine/base/1_2_yosys.v"
@@ -39,12 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by our own layout script after floorplan"
 
-# The hardened tile, by the views written from its routed database
+# The hardened tile, by its released views, which the top is built against; the tile's
+# sign-off holds them to the views written again from its routed database
 [[macro]]
 name = "nr_tile"
-lef = "build/nr_engine/views/nr_tile.lef"
+lef = "views/nr_tile.lef"
 gds = "build/nr_tile/results/asap7/nr_tile/base/6_final.gds"
-lib = { slow = "build/nr_engine/views/nr_tile_slow.lib", typical = "build/nr_engine/views/nr_tile_typical.lib", fast = "build/nr_engine/views/nr_tile_fast.lib" }
+lib = { slow = "views/nr_tile_slow.lib", typical = "views/nr_tile_typical.lib", fast = "views/nr_tile_fast.lib" }
 
 # Resets in traffic on both streams, each followed by a beat offered on the first edge that can
 # take it. design.json already lists the twelve runs that a bench may have.

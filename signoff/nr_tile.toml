@@ -54,3 +54,12 @@ built = "build/handoff/nr_tile/nr_tile_slow.lib"
 [[rebuilt]]
 committed = "views/nr_tile_fast.lib"
 built = "build/handoff/nr_tile/nr_tile_fast.lib"
+
+[[rebuilt]]
+committed = "views/nr_tile_typical.lib"
+built = "build/handoff/nr_tile/nr_tile_typical.lib"
+
+# The tile's clock latency, which the top's tree is built to
+[[rebuilt]]
+committed = "views/nr_tile_clock.tcl"
+built = "build/handoff/nr_tile/nr_tile_clock.tcl"

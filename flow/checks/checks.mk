@@ -11,11 +11,13 @@ CHECKS_FLOW    := flow/checks
 CHECKS_TIMEOUT ?= 3600
 CHECKS_THREADS ?= 4
 
-CHECKS_TOP_RESULTS  := build/nr_engine/results/asap7/nr_engine/base
+CHECKS_TOP_RESULTS  := build/nr_engine/results/asap7/nr_engine/eco
+CHECKS_TOP_STAGES   := build/nr_engine/results/asap7/nr_engine/base
 CHECKS_TILE_RESULTS := build/nr_tile/results/asap7/nr_tile/base
 
 # The latest database of each level, unless given
-CHECKS_TOP_ODB  ?= $(firstword $(wildcard $(addprefix $(CHECKS_TOP_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
+CHECKS_TOP_ODB  ?= $(firstword $(wildcard $(CHECKS_TOP_RESULTS)/6_final.odb \
+	$(addprefix $(CHECKS_TOP_STAGES)/,5_1_grt.odb 4_cts.odb 3_place.odb)))
 CHECKS_TILE_ODB ?= $(firstword $(wildcard $(addprefix $(CHECKS_TILE_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb)) build/nr_tile/nr_tile_placed.odb)
 
 # Before clock tree synthesis, CHECKS_CLOCKS=ideal
@@ -98,7 +100,7 @@ checks-ir-top:
 # Hand-off views of each level against its routed database and netlist
 CHECKS_VIEWS_WORK ?= build/checks_views
 CHECKS_HANDOFF    ?= build/handoff
-CHECKS_TILE_VIEWS ?= build/nr_engine/views
+CHECKS_TILE_VIEWS ?= views
 CHECKS_RAM_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 .PHONY: checks-views-tile checks-views-engine

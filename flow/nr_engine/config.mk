@@ -8,9 +8,9 @@ export WORK_HOME ?= $(NR_ROOT)/build/nr_engine
 
 # Tile and RAM views
 
-# The tile's LEF and Liberty are written into our own build folder from the tile's placed
-# database (flow/nr_engine.mk, nr_engine-views), one corner a session.
-export NR_TILE_VIEWS = $(WORK_HOME)/views
+# The tile's released views (LEF, Liberty and its clock latency), committed in views/ and
+# written by make handoff from the routed tile (flow/nr_engine.mk).
+export NR_TILE_VIEWS = $(NR_ROOT)/views
 export NR_RAM_LEF    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export NR_RAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 

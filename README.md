@@ -121,11 +121,11 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make cases` | writes the bench vectors in `tests/cases/` from the model |
 | `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
-| `make nr_engine-final` | the routed tile's views, then the top to GDS |
-| `make nr_engine-eco` | slew, setup and hold repair on the routed top's extracted parasitics; its detailed route of the changed nets does not yet work (run 11) |
-| `make signoff` | both levels to GDS, `signoff run` on each with `--record`, and our own checks |
+| `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, the ECO stage, fill and GDS |
+| `make nr_engine-eco` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, then every signal net routed again, globally and in detail |
+| `make signoff` | both levels to GDS side by side (`make -j2 nr_tile-final nr_engine-final`), their views, `signoff run` on each with `--record`, and our own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
-| `make views` | copies the LEF and Liberty views from `build/handoff/` into `views/`, which sign-off compares with the rebuilt ones |
+| `make views` | copies the LEF and Liberty views (and the tile's typical Liberty and clock latency) from `build/handoff/` into `views/`, which the top is built against and sign-off compares with the rebuilt ones |
 | `make nr_tile-gate floorplan-check` | our own checks of the placed tile |
 | `make early` | sign-off's early checks on both levels |
 
