@@ -244,12 +244,13 @@ Views and how to build them
 
 ``make handoff`` collects the views of both levels in ``build/handoff/nr_engine/`` and
 ``build/handoff/nr_tile/``. It needs the routed databases of both levels and builds them first
-if they are missing (``make nr_engine-final``, which takes the tile and then the top to GDS).
-From an empty build folder the tile takes about an hour (56 minutes in run 17), and the top
-about 40 minutes to its tree and 45 minutes of global routing with its repairs (run 18), and
-1 h 48 min of detailed routing on 12 threads (run 14). ``make views`` then copies the LEF
-and Liberty views into ``views/``, where they are committed, and sign-off checks that a new
-build gives the same views. The chip team places ``nr_engine``, and the tile's views come
+if they are missing (``make nr_tile-final`` and ``make nr_engine-final``). The top is built
+against the tile's committed views in ``views/`` (LEF, Liberty at SS, TT and FF, and
+``nr_tile_clock.tcl``, the tile's mean clock arrival at its flops, which the top's tree is
+built to), so the two levels build side by side, and the top's detailed route waits for the
+tile's (``make -j2 nr_tile-final nr_engine-final``). ``make views`` copies the views of both
+levels into ``views/``, where they are committed, and sign-off checks that a new build gives
+the same views; a tile whose views change is therefore followed by a new build of the top. The chip team places ``nr_engine``, and the tile's views come
 along so that the top can be rebuilt and timed flat.
 
 ================  ==================================  ===============================  =========================================

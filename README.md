@@ -144,8 +144,9 @@ Our own checks, which `make signoff` runs after the sign-off command:
 | `checks-views` | each level's LEF against its routed database, and its Liberty port timing against flat timing at SS and FF |
 
 The test command, which CI runs on every landing, is `bash .ci/run`. It runs the bench with
-its mutants and coverage beside the tile's flow, and the tile's early sign-off beside the
-top's synthesis. From a clean checkout of commit 8ed7f6c it ended with `7 passed, 0 failed`
+its mutants and coverage, and the top's synthesis and early sign-off (against the tile's
+committed views), beside the tile's flow through placement, and the tile's early sign-off
+beside the tile's own checks. From a clean checkout of commit 8ed7f6c it ended with `7 passed, 0 failed`
 in 13 minutes with one of the top's flow runs beside it (21 minutes at d6cf24e with two).
 
 ## Layout of the repository
