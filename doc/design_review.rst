@@ -12,8 +12,9 @@ Status
 ------
 
 The status is that of run 14 (commit 7940042, the top routed and taken through a whole
-sign-off run) and of runs 6 and 12 (the tile, signed off). Run 16 (commit aa9aae0) had reached
-global routing when this was written, so none of its figures is routed.
+sign-off run) and of runs 6 and 12 (the tile, signed off), with case 9 and case 13 brought to
+the new structure: the tile of runs 20 and 33 and the routed top of runs 31 and 33 (commit
+e0718e3), which has no whole sign-off run yet.
 
 =========================  ==========  ===================================================================
 Cases                      Status      Evidence
@@ -32,9 +33,10 @@ Cases                      Status      Evidence
                                        named as the macro's model.
 2, 12                      fixed       The fixes are in the design and hold where they can be measured.
                                        The pass itself is open under case 13.
-9                          partly      Hold buffers are 5.2% of the tile's area (run 6) and 5.8% of the
-                           open        top's (run 14), under the 8% limit. Hold into the control store
-                                       still misses at FF (run 14).
+9                          partly      Hold buffers are 6.95% of the tile's area (run 20) and 7.54% of the
+                           open        top's (run 31), under the 8% limit. Hold at the top still misses
+                                       at FF: -16.5 ps on a scan link into a bank read register (runs
+                                       31 and 33).
 13                         fixed       1,928 cycles a pass on the RTL since commit 4e3fc4c (was 2,717);
                                        the changed tile is routed and passes sign-off but for its
                                        outline (run 20, case 19).

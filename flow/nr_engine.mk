@@ -121,10 +121,19 @@ nr_engine-groute: nr_engine-cts
 nr_engine-route: nr_engine-groute nr_tile-final
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 route
 
-# The last violations are repaired on the routed database's extracted parasitics (eco.tcl),
-# in the variant eco, and the flow's last stages and sign-off take its result.
+nr_engine-final: nr_engine-route
+	$(NR_ENGINE_ORFS_HOLD) finish
+
+# The ECO stage: repair on the routed database's extracted parasitics (eco.tcl), every
+# signal net routed again, and the flow's last stages, in the variant eco. It completes its
+# detailed route with no violation, but on run 33 the reroute made setup and hold worse
+# than the routed database it started from (runs/engine_eco.rst), so nr_engine-final,
+# sign-off and the hand-off take the flow's routed database (NR_ENGINE_SIGNED) until it
+# gains. Sign-off reads the ECO's result with -D variant=eco.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
-NR_ENGINE_SIGNED      := $(NR_ENGINE_ECO_RESULTS)
+NR_ENGINE_SIGNED      := $(NR_ENGINE_RESULTS)
+
+.PHONY: nr_engine-eco-final
 
 nr_engine-eco: nr_engine-route
 	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/5_route.odb
@@ -136,7 +145,7 @@ $(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_RESULTS)/5_route.odb $(NR_ENGI
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
 		RUN_LOG_NAME_STEM=5_4_eco
 
-nr_engine-final: nr_engine-eco
+nr_engine-eco-final: nr_engine-eco
 	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/6_final.gds
 
 $(NR_ENGINE_ECO_RESULTS)/6_final.gds: $(NR_ENGINE_ECO_RESULTS)/5_route.odb

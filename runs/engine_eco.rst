@@ -56,3 +56,89 @@ keeps the wires of nets without guides fixed.
 Second attempt: every signal net's wire and guides taken off after the repair, a full
 global route and the flow's detailed route (``eco.tcl`` since). It was in its global route
 when the machine was replaced, and has no figures.
+
+Run 33: both levels from an empty build folder
+----------------------------------------------
+
+The machine was replaced, and the build folder with it, so both levels were built again from
+the committed files. From commit 6b3cdce the top is built against the tile's committed views
+(``views/``) and no longer waits for the tile's build: the top's synthesis, floorplan and
+placement ran beside the tile's flow, and only its tree stage waited for the tile's clock
+latency (``views/nr_tile_clock.tcl``, written by ``make handoff-tile`` and committed in
+e0718e3).
+
+The tile (``make nr_tile-final``, 8 threads): 73 minutes in all, the detailed route 51.5
+minutes (18.2 GB at its peak) with 3,956, 2,984, 86, 4 and 0 violations after its passes, as
+in run 20. Its LEF and its SS and FF Liberty, written again by ``make handoff-tile``, are
+byte for byte the committed views of run 20, so run 33's tile is run 20's. Its clock
+latency, the mean arrival at its scan flops, is 302.6 ps at SS and 180.3 ps at FF.
+
+The top's floorplan wrote the same bump list as the committed one (the floorplan target's
+comparison passed), and its placement read +66.7 ps of setup in sign-off's ``func`` mode at
+SS on placement parasitics, the worst path from the core reset register to
+``sequencer.idle`` (run 31: +58.4 ps). Top synthesis, floorplan and placement took about 12
+minutes on 8 threads.
+
+A trial of the tree stage and global route on that placement, with a clock latency guessed
+before the tile was routed (290 ps at SS, 180 ps at FF) and not kept, took 10 and 44
+minutes. The tree stage read tile flops at 618.9 ps, top flops at 624.2 ps and the latest
+top flop at 664.6 ps at SS on its estimate, with the RAM clocks 78.6 to 95.6 ps ahead of the
+top's flops. The global route (overflow 0, 1,658,717 um) ended its setup repair in ``func``
+at -64.4 ps on 9 endpoints, the worst ``core_gate.gate_0/ENA``, and met its hold margin with
+446 buffers.
+
+The top (``make -o nr_engine-place nr_engine-final``, commit e0718e3's scripts) then ran the
+tree stage with the tile's measured latency, the global route and the detailed route, and
+came out as run 31 to the figure: at the tree stage tile flops 609.4 ps, top flops 624.1 ps
+and the latest top flop 664.5 ps on its estimate; at the global route 1,658,876 um (overflow
+0), design repair with 688 buffers on 334 nets, setup in ``func`` ending at -15.7 ps on
+``decoder.staging[5].row_gate.gate/ENA``, hold met with 624 buffers; and the detailed route
+(12 threads, 38.7 minutes, 26.4 GB) ending with 0 violations and 1,543,210 um of wire, run
+31's length. Read again with extracted parasitics at the start of the ECO stage, it has run
+31's sign-off figures: setup -62.8 ps (TNS -98.2 ps) in ``func`` at SS, hold -16.5 ps (TNS
+-98.2 ps), and nine clock pins over 60 ps at SS.
+
+The ECO stage (``eco.tcl`` of commit 6b3cdce, 12 threads) on that database:
+
+* Detoured clock nets, routed again inside their boxes: ``clknet_leaf_7_clk`` (167.0 um of
+  wire in a 54.8 um half perimeter) and the row clock of ``decoder.staging[7]`` (180.7 um
+  in 40.0 um), as in run 32.
+* The global route of every signal net: 1,676,086 um.
+* Design repair with a 10% slew margin: 651 pins, 225 cells resized and 984 buffers on 642
+  nets. Setup repair in ``func`` (10 ps margin): 2 endpoints, 3 cells swapped to a faster
+  Vt, ending at +19.6 ps. Hold repair: 188 endpoints from -16.5 ps (TNS -98.2 ps) to the
+  15 ps margin in 221 seconds. On the repair's estimate (extraction on unchanged nets, the
+  global route on changed ones): setup +19.6 ps, hold +15.0 ps, 9 clock pins still over
+  60 ps at SS.
+* Legalisation with the routed cells held passed; 2,785 nets changed in the repair.
+* The detailed route (12 threads, 37.6 minutes, 30.2 GB at its peak) ended with no
+  violation (13,343, 1,929, 1,108, 11, 1, 1 and 0 after its passes), 1,553,358 um of wire
+  and no antenna violation. The stage took 77 minutes in all (12:07 to 13:24 by its files),
+  37 of them before the detailed route.
+
+Read with the extraction of its own routes at the end of the stage, the result is worse than
+the database it started from::
+
+   == After the ECO
+   setup in func       worst slack max -306.1    tns max -654.7
+   hold in both modes  worst slack min -23.3     tns min -23.3
+   [INFO FLW-0960] After the ECO: 5 clock pins over 60 ps at SS.
+
+The worst setup path (SS, ``func``) runs from ``column[0].feeder.request_data[22]`` to the
+write data of column 7's RAM (``wd_in[22]``), across the die. Its register's QN drives 44.0
+fF at 572 ps of slew and an AND4x1 drives 43.5 fF at 490 ps, so the two cells take 466 ps;
+the next two endpoints are column 7's bank grants into the same RAM (-112.8 and -51.5 ps).
+The repair's estimate had read +19.6 ps: it takes the unchanged nets' parasitics from the
+extraction of the old routes, but the stage then routes every net again, and nets that were
+left alone came out longer. The worst hold path (FF) is a scan link from
+``decoder.staging[6].data[3]`` into ``column[3].bank.read_data[109]``, whose capture clock
+now passes ``clkbuf_leaf_7_clk`` in 47.5 ps (its neighbour leaf, 32.4 ps): the detoured leaf
+that the stage routed again inside its own box.
+
+So the stage completes, but a reroute of every net does not keep what the repair measured.
+Ways that follow from these paths, none tried yet: repair again after the stage's own
+extraction (a second pass on a database whose routes no longer move), or keep the routes of
+unchanged nets and give the changed nets guides from a global route that counts the wires
+in place. Until one of them gains, ``make nr_engine-final``, sign-off and the hand-off take
+the flow's routed database (commit after e0718e3), and ``make nr_engine-eco`` and
+``nr_engine-eco-final`` run the stage on its own.

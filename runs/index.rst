@@ -39,6 +39,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 29     ``nr_engine``    3f1cd20    tree             -70.1 [23]_  not read    +15.0 [23]_   not run     not run    see record
 30     ``nr_engine``    981d8f8    global route     -165 [21]_   -584.2      -148.3 [24]_  0           not run    stopped, see record
 31     ``nr_engine``    5b12a20    GDS              -15.7 [21]_  -15.7       +15.0 [25]_   0           0 [26]_    7,293 (43,256 cells)
+32     ``nr_engine``    (trial)    ECO (stopped)    -62.8 [27]_  -98.2       -16.5 [27]_   0           1,053,609  run 31 plus 994 buffers
+33     ``nr_tile``      e0718e3    sign-off [29]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+33     ``nr_engine``    e0718e3    ECO [28]_        -306 [28]_   -654.7      -23.3 [28]_   0           0          run 31 plus ECO
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -94,6 +97,15 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    330th iteration to its 730th; the run was stopped there and not routed.
 .. [25] Hold at FF at the end of the global route's hold repair, against its 15 ps margin.
 .. [26] Violations left by the detailed router. Sign-off's DRC of run 31 is in its record.
+.. [27] Run 31's routed database read with extracted parasitics before the ECO's repair, setup
+   in ``func`` at SS and hold at FF. The DRC figure is the detailed router's count 30% into
+   its first pass, when it was stopped (``engine_eco.rst``).
+.. [28] Run 31's flow rebuilt from an empty build folder (the same routed database, setup
+   -62.8 ps and hold -16.5 ps), then the ECO stage, which routes every net again: its result
+   read with its own extraction, setup in ``func`` at SS and hold at FF. The ECO is not used
+   (``engine_eco.rst``).
+.. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
+   byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
    registers at their column. The hook was not kept (``engine_column_placement.rst``).
 
@@ -122,5 +134,7 @@ Records:
 * ``structure_build.rst``: both levels built with that structure: the tile routed and run
   through sign-off (run 20), the top's placement trials and the reset register (runs 21 to
   23), and the top's tree, placement fixes and routing (runs 24 to 31).
+* ``engine_eco.rst``: the ECO stage on the routed top (run 32), and both levels built again
+  from an empty build folder with the top against the tile's committed views (run 33).
 
 The RTL is frozen at commit bfd0828.

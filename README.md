@@ -22,19 +22,20 @@ outline goal: `SIGNOFF OPEN nr_tile`, 27 passed (second whole run, commit 9ed90c
 12.6 mW. The committed tile views and the tile's recorded figures come from run 20. The old
 tile signed off (`SIGNOFF PASS nr_tile` in runs 6, 12 and 17, and a `--release` run).
 
-The top with the new tile is being routed (run 31). Its placement, tree stage and global
-route were worked through runs 21 to 31 (`runs/structure_build.rst`), each fix from a read
-path: the core reset register's place, a far leaf of the clock builder's tree, a hold delay
-cell on the reset register's output, an enable gate beside each core clock gate copy,
-repeater lines on long clock leaves before the tree's balancing (they came after it), setup
+The top with the new tile is routed (run 31, rebuilt to the same figures from an empty build
+folder as run 33, commit e0718e3, against the tile's committed views). Its placement, tree
+stage and global route were worked through runs 21 to 31 (`runs/structure_build.rst`), each
+fix from a read path: the core reset register's place, a far leaf of the clock builder's
+tree, a hold delay cell on the reset register's output, an enable gate beside each core
+clock gate copy, repeater lines on long clock leaves before the tree's balancing, setup
 repair at the tree stage in `func` alone, and the decoder's beat count and valid flags held
-beside the decoder's head (the count's path had crossed the die twice, -164.5 ps at run
-30's global route). Run 31's global route has overflow 0, setup -15.7 ps on one clock gate
-enable and hold met. The top's last whole sign-off run is still run 18 (commit 2cf8bfc, old
-RTL): `SIGNOFF OPEN nr_engine`, with hold -14.1 ps at FF on 45 endpoints, slew at 494 tile
-input pins and clock slew at TT open; the top's recorded figures are run 18's. The
-committed top views (`views/`) were written by `make handoff` from run 31, and sign-off's
-rebuilt check passes on them.
+beside the decoder's head. The routed top misses setup by 62.8 ps and hold by 16.5 ps on
+extracted parasitics, with slew and clock-slew misses (targets below). The ECO stage now
+completes its detailed route with no violation (run 33, `runs/engine_eco.rst`), but its
+reroute of every net made setup -306.1 ps and hold -23.3 ps, so the flow's routed database
+stays the one that sign-off and the hand-off read. The top's last whole sign-off run is still
+run 18 (commit 2cf8bfc, old RTL): `SIGNOFF OPEN nr_engine`; the top's recorded figures are
+run 18's. The committed top views (`views/`) were written by `make handoff` from run 31.
 
 ## RTL freeze
 
@@ -90,9 +91,8 @@ are estimates.
   (`runs/structure_build.rst`): setup -62.8 ps at SS on 5 endpoints (column 0's bank grant
   into its RAM's write data), hold -16.5 ps at FF on 36 endpoints, 914 pins over the 320 ps
   slew limit at SS, and 129.7 ps of clock slew at TT on one staging row. The global route's
-  estimate read setup -15.7 ps on one endpoint and hold met. Run 31 has no DRC or whole
-  sign-off verdict yet, and the ECO stage that would repair the last endpoints on the routed
-  database has not run since run 11.
+  estimate read setup -15.7 ps on one endpoint and hold met. Run 31 (and run 33, the same
+  database rebuilt) has no DRC or whole sign-off verdict yet.
 - The clock tree, flat: insertion 625.1 ps and skew 142.0 ps at SS on run 31, extracted (run
   18: 636.1 and 218.4 ps). On run 31's
   tree-stage estimate the tiles' flops come at 609.4 ps and the top's at 624.1 ps on average
@@ -104,8 +104,15 @@ are estimates.
 - The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
   `views_liberty` in `signoff/pending`).
-- The ECO stage (`make nr_engine-eco`) broke down in its detailed route (run 11), and has not
-  run since.
+- The ECO stage (`make nr_engine-eco`) completes its detailed route with no violation since
+  run 33, but it routes every net again, and on run 33 its result read setup -306.1 ps (a
+  cross-die path into column 7's RAM whose nets came out longer than the repair measured)
+  and hold -23.3 ps, against the routed database's -62.8 and -16.5 ps; it is not used until
+  it gains (`runs/engine_eco.rst`).
+- `make signoff` from an empty build folder is longer than one working session: the tile
+  took 73 minutes, the top's own stages about 1 h 45 min to its routed database (run 33),
+  and the top's whole sign-off run 88 minutes in run 14, most of it DRC; no run of it has
+  ended.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
   made 50% more wire and missed setup by 235 ps after placement (run 19,
   `runs/engine_column_placement.rst`).
@@ -121,8 +128,8 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make cases` | writes the bench vectors in `tests/cases/` from the model |
 | `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
-| `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, the ECO stage, fill and GDS |
-| `make nr_engine-eco` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, then every signal net routed again, globally and in detail |
+| `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, fill and GDS |
+| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, every signal net routed again, globally and in detail, and then fill and GDS (variant `eco`, not yet used by sign-off: run 33 made it worse) |
 | `make signoff` | both levels to GDS side by side (`make -j2 nr_tile-final nr_engine-final`), their views, `signoff run` on each with `--record`, and our own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
 | `make views` | copies the LEF and Liberty views (and the tile's typical Liberty and clock latency) from `build/handoff/` into `views/`, which the top is built against and sign-off compares with the rebuilt ones |
