@@ -142,3 +142,20 @@ unchanged nets and give the changed nets guides from a global route that counts 
 in place. Until one of them gains, ``make nr_engine-final``, sign-off and the hand-off take
 the flow's routed database (commit after e0718e3), and ``make nr_engine-eco`` and
 ``nr_engine-eco-final`` run the stage on its own.
+
+Sign-off checks on run 33's routed top (``signoff run signoff/nr_engine.toml --only
+ir,slack,electrical,clocks -j 8``, commit 0f6acea, the flow's routed database):
+
+* IR passes with the bump list written from the floorplan: VDD 1.397% (9.78 mV at
+  ``control_store.gate.gate``, 17.7, 348.6 um), VSS 1.131% (7.92 mV at ``column[6].tile``),
+  against the top's share of 2% (run 31 with the stale list: VDD 2.353%). The pending row
+  ``nr_engine:ir`` was removed.
+* Slack, electrical and clocks read run 31's figures: setup -62.8 ps at SS in ``func`` (5
+  endpoints, ``column[0].bank.grant[5]`` into its RAM's ``wd_in[27]``), hold -16.5 ps at FF
+  (36 endpoints) and -8.9 ps at TT in ``shift``; 914 pins over 320 ps at SS (worst 504.8
+  ps), 12 at TT and 2 at FF; clock slew 129.7 ps at TT on 6 pins of ``decoder.staging[7]``.
+
+``make handoff-engine`` on run 33 wrote the top's LEF and SS and FF Liberty byte for byte as
+the committed views (run 31's). DRC, LVS, routing, the bench and gate simulation were not
+run on run 33 in this session, nor our own flat checks; for the same database run 31's
+record holds routing and LVS passing and the flat clock figures.

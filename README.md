@@ -78,7 +78,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
 | Neighbour timing, flat, every tile-to-tile hop | met | run 31: hold met at FF on every hop, at least +56.5 ps (setup not yet run on it); run 18: setup at least +438 ps (SS), hold at least +95.3 ps (FF) | runs 31 and 18 |
 | Flat setup and hold, both modes, SS and FF | at least 0 | **hold -5.6 ps at SS** (one RAM read register) and **-15.8 ps at FF** (162 feeder request registers) | run 18, 2cf8bfc |
-| Top IR drop (2% of the 3%) | as specified | run 31: **VDD 2.353%, missed** (16.5 mV at column 7's RAM), VSS within; run 14 (old RTL): 1.16% VDD, 1.04% VSS; our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | runs 31, 14, 17 and 18 |
+| Top IR drop (2% of the 3%) | as specified | run 33 (run 31's database rebuilt), with the bump list written from its floorplan: **VDD 1.397% (9.78 mV at the control store's clock gate), VSS 1.131%, pass** (run 31 with the stale list of a narrower die: VDD 2.353%); run 14 (old RTL): 1.16% and 1.04%; our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | run 33, 0f6acea |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
@@ -153,8 +153,9 @@ Our own checks, which `make signoff` runs after the sign-off command:
 The test command, which CI runs on every landing, is `bash .ci/run`. It runs the bench with
 its mutants and coverage, and the top's synthesis and early sign-off (against the tile's
 committed views), beside the tile's flow through placement, and the tile's early sign-off
-beside the tile's own checks. From a clean checkout of commit 8ed7f6c it ended with `7 passed, 0 failed`
-in 13 minutes with one of the top's flow runs beside it (21 minutes at d6cf24e with two).
+beside the tile's own checks. From a clean checkout of commit 0f6acea it ended with `6 passed, 0 failed` in about 11
+minutes (the bench, the longest step, 630 s), with a sign-off run and a hand-off build of the
+top beside it.
 
 ## Layout of the repository
 
