@@ -124,12 +124,13 @@ nr_engine-route: nr_engine-groute nr_tile-final
 nr_engine-final: nr_engine-route
 	$(NR_ENGINE_ORFS_HOLD) finish
 
-# The ECO stage: repair on the routed database's extracted parasitics (eco.tcl), every
-# signal net routed again, and the flow's last stages, in the variant eco. It completes its
-# detailed route with no violation, but on run 33 the reroute made setup and hold worse
+# The ECO stage: repair on the routed database's extracted parasitics, legalisation and the
+# guides of the changed nets (eco.tcl, 5_4_eco_groute.odb), then the flow's detailed route
+# with the unchanged nets' wires in place (eco_route.tcl), and the flow's last stages, in the
+# variant eco. Run 33's version, which routed every net again, made setup and hold worse
 # than the routed database it started from (runs/engine_eco.rst), so nr_engine-final,
-# sign-off and the hand-off take the flow's routed database (NR_ENGINE_SIGNED) until it
-# gains. Sign-off reads the ECO's result with -D variant=eco.
+# sign-off and the hand-off take the flow's routed database (NR_ENGINE_SIGNED) until the
+# stage gains. Sign-off reads the ECO's result with -D variant=eco.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
 NR_ENGINE_SIGNED      := $(NR_ENGINE_RESULTS)
 
@@ -138,12 +139,18 @@ NR_ENGINE_SIGNED      := $(NR_ENGINE_RESULTS)
 nr_engine-eco: nr_engine-route
 	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/5_route.odb
 
-$(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_RESULTS)/5_route.odb $(NR_ENGINE_FLOW)/eco.tcl
+$(NR_ENGINE_ECO_RESULTS)/5_4_eco_groute.odb: $(NR_ENGINE_RESULTS)/5_route.odb \
+		$(NR_ENGINE_FLOW)/eco.tcl $(NR_ENGINE_FLOW)/eco_common.tcl
 	mkdir -p $(NR_ENGINE_ECO_RESULTS)
 	cp $(NR_ENGINE_RESULTS)/5_route.odb $(NR_ENGINE_ECO_RESULTS)/eco_source.odb
 	cp $(NR_ENGINE_RESULTS)/5_route.sdc $(NR_ENGINE_ECO_RESULTS)/eco_source.sdc
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
 		RUN_LOG_NAME_STEM=5_4_eco
+
+$(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_groute.odb \
+		$(NR_ENGINE_FLOW)/eco_route.tcl $(NR_ENGINE_FLOW)/eco_common.tcl $(NR_ENGINE_FLOW)/pre_detail_route.tcl
+	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco_route.tcl) \
+		RUN_LOG_NAME_STEM=5_5_eco_route
 
 nr_engine-eco-final: nr_engine-eco
 	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/6_final.gds

@@ -159,3 +159,54 @@ ir,slack,electrical,clocks -j 8``, commit 0f6acea, the flow's routed database):
 the committed views (run 31's). DRC, LVS, routing, the bench and gate simulation were not
 run on run 33 in this session, nor our own flat checks; for the same database run 31's
 record holds routing and LVS passing and the flat clock figures.
+
+Run 33, whole sign-off
+----------------------
+
+``signoff run signoff/nr_engine.toml -j 10 --record`` on run 33's routed top (the flow's
+database, variant ``base``, commit ad629cc's scripts), 14:45 to 15:35: ``SIGNOFF FAIL
+nr_engine``, 25 passed. DRC passes for the first time on the new structure (50 minutes, 548
+of 2,736 windows; 223,206 markers in the 18 rules that stock blocks break too, not judged),
+as do LVS, routing, IR, gate simulation (24 of 24), the bench, mutants, coverage and the
+rest. Open: slack, electrical and clocks with run 31's figures (setup -62.8 ps, hold -16.5
+ps at FF, 914 slew pins at SS, clock slew 129.7 ps at TT) and the outline goal. Failed:
+
+* ``record``: nothing failed under the pending row ``nr_engine:record`` any more, since this
+  run wrote the top's figures of the new structure to ``runs/signoff.csv`` (group cycles
+  1,928, setup -62.8 ps, hold -16.5 ps, 1,543,210 um of wire, 68.4 mW); the row was removed.
+* ``levels``: "no run of its own has judged this GDS" for ``nr_tile``. The tile's GDS had been
+  written again at 13:48, after its sign-off run of 11:58, by the merge step of the tile's
+  finish stage when ``make handoff-engine`` ran it again. ``make signoff`` runs the tile's
+  finish before the tile's sign-off in one invocation, so it does not meet this; run by hand
+  it does. The tile's sign-off was run again on that GDS (``-j 3 --record``, 15:52 to 16:21):
+  ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal, figures unchanged.
+
+Run 34: the ECO with the unchanged nets' wires kept
+---------------------------------------------------
+
+The stage was changed to keep what the repair measured: every signal net is still routed
+globally in the session (the global router leaves nets with wires unrouted, 0 um on a
+routed test database, and the resizer needs its routes), but after legalisation each net
+that the repair left alone gets its routed wire back, copied from a second copy of the
+source database, and only the changed nets get guides, over their bounding box widened by
+3 um on M2 to M7 and over each pin's cell on M1. On the flow's test design (``gcd``, a hold
+margin of 40 ps to force changes) the stage ended with no violation and its own extraction
+read within 1 ps of the repair's estimate.
+
+On run 33's routed top (15:04 to 16:23): the same repair as before (2,785 nets changed,
+setup +19.6 ps and hold +15.0 ps on the estimate), 45,837 nets kept their wires. The detailed
+route went from 19,748 violations after its first pass (19.8 minutes) to 696 after the second
+and 523 at 80% of the third, and there stopped::
+
+   [ERROR DRT-1231] Pin column\[2\].feeder.request_data\[40\]$_DFF_P_/SE does not have access point
+
+The pin's net (``net7476``, 57 pins, the feeders' scan enable) was one of the kept nets: it
+had its wire and no guide. The detailed router rips up nets near a violation in its later
+passes, and a net without guides has no access points to route from. No result.
+
+Run 35 gives the kept nets their guides from the flow's global route as well (copied from the
+source database beside their wires), so that every net stands as the flow's detailed route
+left it. The stage was split at its database: ``eco.tcl`` writes ``5_4_eco_groute.odb`` and
+``eco_route.tcl`` routes it in detail, so a change to the route restarts there. Run 35 took
+run 34's ``5_4_eco_groute.odb`` and added the guides with a one-off script that does what the
+changed ``eco.tcl`` does (45,837 nets, the same count).

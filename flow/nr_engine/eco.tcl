@@ -1,4 +1,6 @@
-# ECO on the routed top: slew, setup, hold and clock slew repair on extracted parasitics
+# ECO on the routed top, first stage: slew, setup, hold and clock slew repair on extracted
+# parasitics, legalisation, and the guides for the detailed route (5_4_eco_groute.odb).
+# eco_route.tcl routes the result in detail.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,47 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
-# Parasitics of the routed database
-
-# Repair estimates the nets it changes from placement and keeps the extraction on the rest.
-# One extraction serves both corners. Read once without a corner, the SPEF left the fast
-# corner's hold a few ps off sign-off's, so each corner reads it.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
-# Sign-off's clock slew limit is 60 ps at TT. The flow has no typical corner, and on these
-# wires the slow corner reads within a few ps of TT, so the slow corner stands in.
-proc slow_clock_pins {limit} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $limit} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc report_state {label} {
-  puts "== $label"
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts "setup in func"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  puts "hold in both modes"
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 1 \
-    > $::env(REPORTS_DIR)/eco_[string map {" " _} [string tolower $label]]_slew.rpt
-  utl::info FLW 960 "$label: [llength [slow_clock_pins 60]] clock pins over 60 ps at SS."
-}
+source $flow_dir/eco_common.tcl
 
 read_extracted eco_before
 report_state "Routed"
@@ -115,16 +77,13 @@ foreach pin [slow_clock_pins 55] {
   }
 }
 
-# Every signal net routed again, globally first
+# Every signal net routed globally in the session
 
-# Run 11 took the wires off the changed nets alone and routed them again between the others
-# (802,266 markers a fifth of the way into the first pass), and so did run 32 (1,053,609 at
-# 30%): a global route in a new session does not count the wires already in place, so the
-# changed nets' guides ran through full regions, and the detailed router keeps the wires of
-# nets without guides fixed. So every signal net's wire and guides go, and the global route
-# runs before the repair: the resizer takes its buffered trees and its incremental reroutes
-# from the global router, and without routes in the session it crashed in
-# GlobalRouter::getPinGridPositions and GlobalRouter::addDirtyNet on a routed test database.
+# The resizer takes its buffered trees and its incremental reroutes from the global router,
+# and without routes in the session it crashed in GlobalRouter::getPinGridPositions and
+# GlobalRouter::addDirtyNet on a routed test database. The global router leaves nets with
+# wires unrouted (0 um on that database), so every signal net's wire and guides go before
+# it runs. The wires of the nets that the repair leaves alone come back afterwards (below).
 remove_fillers
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -202,8 +161,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets that the repair changed, for the record
-set changed 0
+# Nets that the repair changed
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -223,10 +182,10 @@ foreach net [$block getNets] {
     }
   }
   if {$moved || ![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
-    incr changed
+    dict set changed $name 1
   }
 }
-utl::info FLW 971 "$changed nets changed in the repair."
+utl::info FLW 971 "[dict size $changed] nets changed in the repair."
 
 # The detoured clock nets get one guide over their bounding box on each clock layer, and one
 # over each pin on M2 and M3 for the access.
@@ -253,45 +212,101 @@ dict for {name box} $detoured {
   }
 }
 
+# Wires back on the nets that the repair left alone
+
+# Run 33's ECO routed every signal net again in detail, and the new routes came out longer
+# than the ones the repair had measured (setup -306.1 ps against -62.8 ps before,
+# runs/engine_eco.rst). So each net that the repair left alone gets its routed wire back,
+# copied from a second copy of the source database, with the guides of the flow's global
+# route. The copy keeps the wire's encoding, whose vias and pins are numbered as in the
+# source; the cells of these nets are unchanged, so the numbers hold. Run 34 gave these nets
+# their wires without guides, and the detailed router stopped in its third pass on a pin of
+# such a net without an access point (DRT-1231).
+set tech [ord::get_db_tech]
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $::env(RESULTS_DIR)/eco_source.odb
+set source_block [[$source_db getChip] getBlock]
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $changed $name] || [dict exists $detoured $name]} {
+    continue
+  }
+  $net clearGuides
+  set source_net [$source_block findNet $name]
+  if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
+    if {[$net getITermCount] + [$net getBTermCount] > 1} {
+      utl::error FLW 973 "Net $name, left alone by the repair, has no routed wire in the source database."
+    }
+    continue
+  }
+  [odb::dbWire_create $net] append [$source_net getWire]
+  foreach guide [$source_net getGuides] {
+    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+      [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]
+  }
+  incr restored
+}
+odb::dbDatabase_destroy $source_db
+
+# The changed nets get a guide over their bounding box, widened by 3 um and held to the
+# die, on every signal layer, and one over each pin's cell on M1. The global route in this
+# session did not see the routed wires, so its guides for these nets could run through full
+# regions: run 11 and run 32 routed the changed nets alone along such guides and reached
+# 802,266 and 1,053,609 markers in the first pass. The box lets the detailed router find
+# free tracks around the wires it holds.
+set die [$block getDieArea]
+set widen [ord::microns_to_dbu 3.0]
+set signal_layers {}
+foreach name {M2 M3 M4 M5 M6 M7} {
+  lappend signal_layers [[ord::get_db_tech] findLayer $name]
+}
+set m1 [[ord::get_db_tech] findLayer M1]
+set boxed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [dict exists $detoured $name]} {
+    continue
+  }
+  $net clearGuides
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set x0 [$die xMax]
+  set y0 [$die yMax]
+  set x1 [$die xMin]
+  set y1 [$die yMin]
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set rect [odb::new_Rect [expr {max([$die xMin], $x0 - $widen)}] \
+              [expr {max([$die yMin], $y0 - $widen)}] \
+              [expr {min([$die xMax], $x1 + $widen)}] \
+              [expr {min([$die yMax], $y1 + $widen)}]]
+  foreach layer $signal_layers {
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  foreach iterm [$net getITerms] {
+    set pin_box [[$iterm getInst] getBBox]
+    odb::dbGuide_create $net $m1 $m1 [odb::new_Rect \
+      [expr {[$pin_box xMin] - 1080}] [expr {[$pin_box yMin] - 1080}] \
+      [expr {[$pin_box xMax] + 1080}] [expr {[$pin_box yMax] + 1080}]] 0
+  }
+  incr boxed
+}
+utl::info FLW 972 "$restored nets keep their routed wires; $boxed changed nets are routed again inside their boxes."
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_groute.odb
-
-# Detailed route
-
-# The flow's own detailed route: its arguments, and antenna repair after it.
-source $flow_dir/pre_detail_route.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
-foreach {variable option} {
-  OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-  VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
-  REPAIR_PDN_VIA_LAYER -repair_pdn_vias DETAILED_ROUTE_END_ITERATION -droute_end_iter
-} {
-  if {[env_var_exists_and_non_empty $variable]} {
-    lappend route_args $option $::env($variable)
-  }
-}
-lappend route_args -drc_report_iter_step 5 -verbose 1
-detailed_route {*}$route_args
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_droute.odb
-if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1]} {
-  set antenna_limit 5
-  if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_limit $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
-  }
-  set antenna_passes 0
-  while {$antenna_passes < $antenna_limit && [repair_antennas]} {
-    detailed_route {*}$route_args
-    incr antenna_passes
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 963 "The ECO left nets unrouted."
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-read_extracted eco_after
-report_state "After the ECO"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -129,7 +129,7 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
 | `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, fill and GDS |
-| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, every signal net routed again, globally and in detail, and then fill and GDS (variant `eco`, not yet used by sign-off: run 33 made it worse) |
+| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, the changed nets routed again in detail around the unchanged nets' wires, then fill and GDS (variant `eco`, not yet used by sign-off) |
 | `make signoff` | both levels to GDS side by side (`make -j2 nr_tile-final nr_engine-final`), their views, `signoff run` on each with `--record`, and our own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
 | `make views` | copies the LEF and Liberty views (and the tile's typical Liberty and clock latency) from `build/handoff/` into `views/`, which the top is built against and sign-off compares with the rebuilt ones |
