@@ -204,9 +204,33 @@ The pin's net (``net7476``, 57 pins, the feeders' scan enable) was one of the ke
 had its wire and no guide. The detailed router rips up nets near a violation in its later
 passes, and a net without guides has no access points to route from. No result.
 
-Run 35 gives the kept nets their guides from the flow's global route as well (copied from the
-source database beside their wires), so that every net stands as the flow's detailed route
-left it. The stage was split at its database: ``eco.tcl`` writes ``5_4_eco_groute.odb`` and
-``eco_route.tcl`` routes it in detail, so a change to the route restarts there. Run 35 took
-run 34's ``5_4_eco_groute.odb`` and added the guides with a one-off script that does what the
-changed ``eco.tcl`` does (45,837 nets, the same count).
+Run 35: the same, with the kept nets' guides
+--------------------------------------------
+
+The stage was split at its database: ``eco.tcl`` writes ``5_4_eco_groute.odb`` and
+``eco_route.tcl`` routes it in detail, so that a change to the route restarts there. Run 35
+took run 34's ``5_4_eco_groute.odb`` and gave each kept net the guides of the flow's global
+route beside its wire (copied from the source database by a one-off script that does what
+the changed ``eco.tcl`` does; 45,837 nets, the same count), so that every net stood as the
+flow's detailed route had left it. The detailed route (16:34 to 17:10) went from 19,185
+violations after its first pass to 717 after the second and stopped in the third on the same
+pin::
+
+   [ERROR DRT-1231] Pin column\[2\].feeder.request_data\[40\]$_DFF_P_/SE does not have access point
+
+The pin access step had reported an access point on every pin (``#stdCellPinNoAp = 0``), and
+no new, moved or resized cell lies within 2 um of that register (the one-off query of the
+database listed 28 cells around it, all as in the source). The cause was not found from the
+log; what both runs share is that the router ripped up a kept net whose wire it had not
+routed itself.
+
+Run 36: the kept nets FIXED
+---------------------------
+
+Each kept net is now marked FIXED, as a DEF route with ``+ FIXED``, so that the detailed
+router routes the changed nets around it and never rips it up. On the test design the
+stage ended with no violation, 254 of 259 kept nets came out with their wire's encoding
+unchanged (with ROUTED, the router had written every one again), and setup read -812.6 ps
+against the estimate's -804.4 ps (that design's own constraints, far from met). Run 36 took
+run 35's database and marked its 45,837 kept nets FIXED, again by a one-off script that does
+what ``eco.tcl`` now does.
