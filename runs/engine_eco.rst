@@ -227,10 +227,22 @@ routed itself.
 Run 36: the kept nets FIXED
 ---------------------------
 
-Each kept net is now marked FIXED, as a DEF route with ``+ FIXED``, so that the detailed
-router routes the changed nets around it and never rips it up. On the test design the
-stage ended with no violation, 254 of 259 kept nets came out with their wire's encoding
-unchanged (with ROUTED, the router had written every one again), and setup read -812.6 ps
-against the estimate's -804.4 ps (that design's own constraints, far from met). Run 36 took
-run 35's database and marked its 45,837 kept nets FIXED, again by a one-off script that does
-what ``eco.tcl`` now does.
+Each kept net was marked FIXED, as a DEF route with ``+ FIXED``, so that the detailed router
+would route the changed nets around it and not rip it up. On the test design the stage
+ended with no violation and 254 of 259 kept nets came out with their wire's encoding
+unchanged (with ROUTED and guides, the router had written every one again), and setup read
+-812.6 ps against the estimate's -804.4 ps (that design's own constraints, far from met).
+Run 36 took run 35's database and marked its 45,837 kept nets FIXED with a one-off script
+(the mark was read back from the database: 45,837 FIXED nets, ``net7476`` among them). The
+detailed route (17:22 to 18:07) read exactly as run 35, 19,185 violations after the first
+pass and 717 after the second, and stopped in the third on the same DRT-1231 at the same
+pin. So the net's mark does not reach the router's rip-up on this database, and the line
+was taken out of ``eco.tcl`` again.
+
+Three runs of 45 to 80 minutes stopped on one pin, so the ECO stage stays out of ``make
+signoff`` and the flow's routed database stays the one signed. What is known: the repair
+itself is sound and small (2,785 changed nets; setup +19.6 ps and hold +15.0 ps on its
+estimate), the router converges quickly around the kept wires (19,185, then 696 or 717
+violations), and it stops when a later pass rips up a kept net. Not tried: routing the
+changed nets with the router's passes held to the regions of their boxes, or writing the
+kept nets as special wiring that the router treats as blockage.

@@ -42,6 +42,10 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 32     ``nr_engine``    (trial)    ECO (stopped)    -62.8 [27]_  -98.2       -16.5 [27]_   0           1,053,609  run 31 plus 994 buffers
 33     ``nr_tile``      e0718e3    sign-off [29]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
 33     ``nr_engine``    e0718e3    ECO [28]_        -306 [28]_   -654.7      -23.3 [28]_   0           0          run 31 plus ECO
+33     ``nr_engine``    e0718e3    sign-off [30]_   -62.8        -98.2       -16.5         0           pass       7,293 (43,256 cells)
+34     ``nr_engine``    (trial)    ECO (stopped)    +19.6 [31]_  0           +15.0 [31]_   0           523 [31]_  run 31 plus ECO
+35     ``nr_engine``    038d8e4    ECO (stopped)    +19.6 [31]_  0           +15.0 [31]_   0           717 [31]_  run 31 plus ECO
+36     ``nr_engine``    51bd67c    ECO (stopped)    +19.6 [31]_  0           +15.0 [31]_   0           717 [31]_  run 31 plus ECO
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -104,6 +108,13 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    -62.8 ps and hold -16.5 ps), then the ECO stage, which routes every net again: its result
    read with its own extraction, setup in ``func`` at SS and hold at FF. The ECO is not used
    (``engine_eco.rst``).
+.. [30] The whole sign-off run on run 33's routed top (the flow's database): ``SIGNOFF FAIL
+   nr_engine``, 25 passed; DRC, LVS, routing, IR and gate simulation pass; slack, electrical,
+   clocks and the outline goal open; ``levels`` failed on a tile GDS written again after the
+   tile's sign-off run, and ``record`` on a pending row that it made stale (``engine_eco.rst``).
+.. [31] The ECO keeping the unchanged nets' wires: slack is the repair's estimate; the DRC
+   column is the detailed router's count when it stopped on DRT-1231 (run 34 at 80% of its
+   third pass, runs 35 and 36 after their second) (``engine_eco.rst``).
 .. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
@@ -134,7 +145,8 @@ Records:
 * ``structure_build.rst``: both levels built with that structure: the tile routed and run
   through sign-off (run 20), the top's placement trials and the reset register (runs 21 to
   23), and the top's tree, placement fixes and routing (runs 24 to 31).
-* ``engine_eco.rst``: the ECO stage on the routed top (run 32), and both levels built again
-  from an empty build folder with the top against the tile's committed views (run 33).
+* ``engine_eco.rst``: the ECO stage on the routed top (runs 32 and 34 to 36), both levels
+  built again from an empty build folder with the top against the tile's committed views
+  (run 33), and run 33's whole sign-off run.
 
 The RTL is frozen at commit bfd0828.

@@ -218,12 +218,12 @@ dict for {name box} $detoured {
 # than the ones the repair had measured (setup -306.1 ps against -62.8 ps before,
 # runs/engine_eco.rst). So each net that the repair left alone gets its routed wire back,
 # copied from a second copy of the source database, with the guides of the flow's global
-# route, and is marked FIXED so that the detailed router routes around it and does not rip
-# it up. The copy keeps the wire's encoding, whose vias and pins are numbered as in the
-# source; the cells of these nets are unchanged, so the numbers hold. Runs 34 and 35 kept
-# these nets ROUTED (without and with guides): the detailed router ripped some of them up
-# near violations in its second and third passes and stopped on DRT-1231, a pin of such a
-# net without an access point.
+# route. The copy keeps the wire's encoding, whose vias and pins are numbered as in the
+# source; the cells of these nets are unchanged, so the numbers hold. On run 33's database
+# the detailed route of this state has not completed: runs 34 to 36 (kept nets without
+# guides, with guides, and marked FIXED) stopped in its second or third pass on DRT-1231, a
+# pin of a kept net without an access point, although the pin access step had found one
+# for every pin.
 set tech [ord::get_db_tech]
 set source_db [odb::dbDatabase_create]
 odb::read_db $source_db $::env(RESULTS_DIR)/eco_source.odb
@@ -246,7 +246,6 @@ foreach net [$block getNets] {
     continue
   }
   [odb::dbWire_create $net] append [$source_net getWire]
-  $net setWireType FIXED
   foreach guide [$source_net getGuides] {
     odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
       [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]

@@ -30,12 +30,18 @@ tree, a hold delay cell on the reset register's output, an enable gate beside ea
 clock gate copy, repeater lines on long clock leaves before the tree's balancing, setup
 repair at the tree stage in `func` alone, and the decoder's beat count and valid flags held
 beside the decoder's head. The routed top misses setup by 62.8 ps and hold by 16.5 ps on
-extracted parasitics, with slew and clock-slew misses (targets below). The ECO stage now
-completes its detailed route with no violation (run 33, `runs/engine_eco.rst`), but its
-reroute of every net made setup -306.1 ps and hold -23.3 ps, so the flow's routed database
-stays the one that sign-off and the hand-off read. The top's last whole sign-off run is still
-run 18 (commit 2cf8bfc, old RTL): `SIGNOFF OPEN nr_engine`; the top's recorded figures are
-run 18's. The committed top views (`views/`) were written by `make handoff` from run 31.
+extracted parasitics, with slew and clock-slew misses (targets below). The ECO stage
+completed its detailed route with no violation in run 33, but its reroute of every net made
+setup -306.1 ps and hold -23.3 ps, and the version that keeps the unchanged nets' wires
+stopped in its detailed route on DRT-1231 (runs 34 to 36, `runs/engine_eco.rst`), so the
+flow's routed database stays the one that sign-off and the hand-off read. The top's whole sign-off run on run 33
+(`signoff run signoff/nr_engine.toml -j 10 --record`, scripts of ad629cc, recorded in
+038d8e4) gave `SIGNOFF FAIL nr_engine`, 25 passed: DRC, LVS, routing, IR, gate simulation,
+the bench and mutants pass; open on slack, electrical, clocks and the outline goal; failed on
+`levels`, since the tile's GDS had been written again by its merge step after the tile's
+sign-off run (the tile's run was repeated on it: `SIGNOFF OPEN nr_tile`, 27 passed), and on
+`record`, whose pending row was then removed. The top's recorded figures (`runs/signoff.csv`)
+are run 33's. The committed top views (`views/`) were written by `make handoff` from run 31.
 
 ## RTL freeze
 
@@ -59,8 +65,8 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile IR drop, static | 1% | 0.264% VDD, 0.226% VSS (1.85 mV) | run 20, 6758ef8 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 306 ps at SS, 55 ps skew, port-register skew 29.7 ps | run 20, 6758ef8 |
 | Tile power, bench workload | none | 12.6 mW (run 6: 10.5 mW) | run 20, 6758ef8 |
-| Top setup and hold slack, sign-off, extracted | at least 0 | run 31 (new structure): **setup -62.8 ps at SS** (5 endpoints, a bank grant into its RAM's write data), **hold -16.5 ps at FF** (36 endpoints, a scan link into a bank read register), -8.9 ps TT, -2.3 ps SS; port-register skew met; **clock slew 129.7 ps at TT on 6 pins, 914 pins over 320 ps at SS**; read from a sign-off run stopped in its DRC (run 18, old RTL: setup +65.9 ps, hold -14.1 ps at FF) | run 31, 5b12a20 |
-| Top routing, DRC, LVS | as specified | run 31: overflow 0, 0 router violations after 42.5 min on 12 threads, sign-off's routing and LVS pass, DRC not yet run on it (run 18, old RTL: routing, DRC of 476 windows and LVS pass, whole run SIGNOFF OPEN, 24 passed) | runs 31 and 18 |
+| Top setup and hold slack, sign-off, extracted | at least 0 | run 31 (new structure): **setup -62.8 ps at SS** (5 endpoints, a bank grant into its RAM's write data), **hold -16.5 ps at FF** (36 endpoints, a scan link into a bank read register), -8.9 ps TT, -2.3 ps SS; port-register skew met; **clock slew 129.7 ps at TT on 6 pins, 914 pins over 320 ps at SS**; the same in run 33's whole sign-off run (run 18, old RTL: setup +65.9 ps, hold -14.1 ps at FF) | runs 31 and 33, 038d8e4 |
+| Top routing, DRC, LVS | as specified | run 33 (run 31's database rebuilt): overflow 0, 0 router violations after 38.7 min on 12 threads; in its whole sign-off run routing, LVS and DRC pass (548 windows, 50 min; 223,206 markers in the 18 rules that stock blocks break too, not judged) | run 33, 038d8e4 |
 | Tile cells, synthesized | 27,000 planned | 42,237 with the new structure (run 6: 35,930) | run 20 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58%; at most 9,300 um2 (locked) | **75.6 x 151.2 um (11,430.7 um2) for the new structure, over the limit** (run 6: 68.04 x 136.08 um) | run 20 |
@@ -87,12 +93,11 @@ are estimates.
 
 - The outline goals: the tile at 11,430.7 um2 against 9,300 and the top at 267,085 um2
   against 235,000, both from the throughput structure (`signoff/pending`).
-- The top's misses on run 31, from a sign-off run stopped in its DRC
-  (`runs/structure_build.rst`): setup -62.8 ps at SS on 5 endpoints (column 0's bank grant
+- The top's misses on run 31, read again in run 33's whole sign-off run
+  (`runs/structure_build.rst`, `runs/engine_eco.rst`): setup -62.8 ps at SS on 5 endpoints (column 0's bank grant
   into its RAM's write data), hold -16.5 ps at FF on 36 endpoints, 914 pins over the 320 ps
   slew limit at SS, and 129.7 ps of clock slew at TT on one staging row. The global route's
-  estimate read setup -15.7 ps on one endpoint and hold met. Run 31 (and run 33, the same
-  database rebuilt) has no DRC or whole sign-off verdict yet.
+  estimate read setup -15.7 ps on one endpoint and hold met.
 - The clock tree, flat: insertion 625.1 ps and skew 142.0 ps at SS on run 31, extracted (run
   18: 636.1 and 218.4 ps). On run 31's
   tree-stage estimate the tiles' flops come at 609.4 ps and the top's at 624.1 ps on average
@@ -104,15 +109,16 @@ are estimates.
 - The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
   `views_liberty` in `signoff/pending`).
-- The ECO stage (`make nr_engine-eco`) completes its detailed route with no violation since
-  run 33, but it routes every net again, and on run 33 its result read setup -306.1 ps (a
-  cross-die path into column 7's RAM whose nets came out longer than the repair measured)
-  and hold -23.3 ps, against the routed database's -62.8 and -16.5 ps; it is not used until
-  it gains (`runs/engine_eco.rst`).
+- The ECO stage (`make nr_engine-eco`) is not used. Run 33's version routed every net again
+  and read setup -306.1 ps and hold -23.3 ps against the routed database's -62.8 and -16.5
+  ps. The stage now keeps the wires of the nets that its repair leaves alone (2,785 nets
+  changed; setup +19.6 ps and hold +15.0 ps on its estimate), but on run 33's database its
+  detailed route stopped three times (runs 34 to 36) on DRT-1231, a kept net's pin without
+  an access point, after converging to 696 to 717 violations (`runs/engine_eco.rst`).
 - `make signoff` from an empty build folder is longer than one working session: the tile
   took 73 minutes, the top's own stages about 1 h 45 min to its routed database (run 33),
-  and the top's whole sign-off run 88 minutes in run 14, most of it DRC; no run of it has
-  ended.
+  and the top's whole sign-off run 50 minutes in run 33 at -j 10, most of it DRC; no run of
+  `make signoff` has ended.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
   made 50% more wire and missed setup by 235 ps after placement (run 19,
   `runs/engine_column_placement.rst`).
