@@ -9,8 +9,9 @@ NR_ENGINE_REPORTS := $(NR_ENGINE_WORK)/reports/asap7/nr_engine/base
 NR_ENGINE_FLOW    := flow/nr_engine
 
 # The platform overwrites DONT_USE_CELLS in its config.mk, so it goes on the command line.
-# Without DFFHQx4, Yosys maps flops to DFFHQN, which has a scan twin.
-NR_ENGINE_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Without DFFHQx4, Yosys maps flops to DFFHQN, which has a scan twin. The flow's steps run
+# one at a time (-j1), as in flow/nr_tile.mk.
+NR_ENGINE_ORFS_BASE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(NR_ENGINE_FLOW)/config.mk) \
 	WORK_HOME=$(NR_ENGINE_WORK) \
 	NUM_CORES=8
@@ -40,7 +41,7 @@ NR_ENGINE_VIEWS_OUT    := $(NR_ENGINE_VIEWS_WORK)/results/asap7/nr_tile/base
 NR_ENGINE_VIEWS        := $(NR_ENGINE_WORK)/views
 NR_ENGINE_VIEW_ODB     := $(NR_ENGINE_TILE_RESULTS)/$(NR_TILE_VIEW_STAGE).odb
 
-NR_ENGINE_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+NR_ENGINE_VIEWS_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/nr_tile/config.mk) \
 	WORK_HOME=$(NR_ENGINE_VIEWS_WORK) \
 	NUM_CORES=4 \

@@ -8,8 +8,10 @@ NR_TILE_RESULTS := $(NR_TILE_WORK)/results/asap7/nr_tile/base
 NR_TILE_FLOW    := flow/nr_tile
 
 # The platform overwrites DONT_USE_CELLS in its config.mk, so it goes on the command line.
-# Without DFFHQx4, Yosys maps flops to DFFHQN, which has a scan twin.
-NR_TILE_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Without DFFHQx4, Yosys maps flops to DFFHQN, which has a scan twin. The flow's steps run
+# one at a time (-j1): under make signoff's -j2 its floorplan target stopped with "No rule to
+# make target 2_1_floorplan.sdc", a file that the step before it writes.
+NR_TILE_ORFS_BASE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(NR_TILE_FLOW)/config.mk) \
 	WORK_HOME=$(NR_TILE_WORK) \
 	NUM_CORES=8
