@@ -11,10 +11,10 @@ specification and the interface specification.
 Status
 ------
 
-The status is that of run 14 (commit 7940042, the top routed and taken through a whole
-sign-off run) and of runs 6 and 12 (the tile, signed off), with case 9 and case 13 brought to
-the new structure: the tile of runs 20 and 33 and the routed top of runs 31 and 33 (commit
-e0718e3), which has no whole sign-off run yet.
+The status is that of the present structure: the tile of run 20 (signed off but for its
+outline) and the routed top of run 33 (commit e0718e3) with its whole sign-off run (recorded in
+commit 038d8e4, SIGNOFF FAIL on setup, hold, slew and clock slew). Runs 6, 12 and 14 measured
+the same cases on the structure before commit 4e3fc4c.
 
 =========================  ==========  ===================================================================
 Cases                      Status      Evidence
@@ -22,28 +22,30 @@ Cases                      Status      Evidence
 1, 4, 5, 6, 7, 14, 15,     closed      The bench runs named in the cases pass on the RTL, bit for bit
 16, 18                                 against the model (15 of 15 bench items on commit 78b217d), and
                                        sign-off's gate simulation passes 24 of 24 runs on the final
-                                       netlist of the routed top in run 14 (run 8: 0 of 24).
+                                       netlist of the routed top in run 33 (run 14, old structure: 24
+                                       of 24; run 8: 0 of 24).
 3                          closed      The shipped program assembles into the 256-word store.
-8                          closed      Run 14's global route has overflow 0, its detailed route ends with
-                                       no violation, and sign-off's routing and DRC checks pass.
+8                          closed      Run 33's global route has overflow 0, its detailed route ends with
+                                       no violation, and sign-off's routing and DRC checks pass (as in
+                                       run 14 on the old structure).
 10                         closed      The first syntheses are counted (runs 1 and 2), and the
                                        specification's planned sizes follow them.
 11                         closed      The bench runs with in-place write-back pass on the RTL and in
-                                       gate simulation of run 14's final netlist, with our own model
-                                       named as the macro's model.
-2, 12                      fixed       The fixes are in the design and hold where they can be measured.
-                                       The pass itself is open under case 13.
+                                       gate simulation of run 33's final netlist (and run 14's before
+                                       it), with our own model named as the macro's model.
+2, 12, 13                  closed      The sustained workload measures 1,928 cycles a pass against 2,000
+                                       on the RTL since commit 4e3fc4c (was 2,717), and run 33's
+                                       sign-off run reads the same figure; the bursty runs pass. The
+                                       changed tile is routed and passes sign-off but for its outline
+                                       (run 20, case 19).
 9                          partly      Hold buffers are 6.95% of the tile's area (run 20) and 7.54% of the
                            open        top's (run 31), under the 8% limit. Hold at the top still misses
                                        at FF: -16.5 ps on a scan link into a bank read register (runs
                                        31 and 33).
-13                         fixed       1,928 cycles a pass on the RTL since commit 4e3fc4c (was 2,717);
-                                       the changed tile is routed and passes sign-off but for its
-                                       outline (run 20, case 19).
 17                         no test     The state cannot be reached from the ports.
 =========================  ==========  ===================================================================
 
-Case 13, the first case of the second reading, is fixed in the RTL by a change of the tile's
+Case 13, the first case of the second reading, was closed by a change of the tile's
 structure: the sustained workload measures 1,928 cycles a pass (commit 4e3fc4c), where it
 measured 2,717. The change was reviewed like the plan and gave cases 19 to 21 below. Case 9's
 hold miss is carried by the top's pending items.

@@ -13,3 +13,4 @@ on ASAP7 at 800 MHz.
    interface
    design_review
    integration
+   release

@@ -9,23 +9,24 @@ filtered rows to its aggregation block from its east edge. It runs on one clock,
 specification (Floydada-NR interface), and the design behind them in the design specification
 (Floydada-NR design specification).
 
-The block is not signed off. The tile (``nr_tile``) signs off (runs 6 and 12). The top was
-routed with no router violation in run 14 (commit 7940042) and taken through a whole sign-off
-run, which ended SIGNOFF FAIL on the hold, slew and clock misses listed under Open items. Run 16
-(commit aa9aae0) changes the top's clock tree for these misses and had reached global routing
-when these notes were written. Every measured figure below names its run, and a figure that
-rests on the SRAMs' typical-only timing view or on a timing abstract is marked as an estimate.
+The block is not signed off. The tile (``nr_tile``) of the present structure passes every
+sign-off check but its outline goal (run 20). The top was routed with no router violation in run
+31 and rebuilt to the same database from an empty build folder in run 33 (commit e0718e3),
+whose whole sign-off run ended SIGNOFF FAIL on the setup, hold, slew and clock misses listed
+under Open items. Every measured figure below names its run, and a figure that rests on the
+SRAMs' typical-only timing view or on a timing abstract is marked as an estimate.
 
 Outline
 -------
 
-The block is 696.82 x 336.96 um, a die of 234,799 um² with a core of 230,352 um² (run 14). The
+The block is 758.59 x 352.08 um, a die of 267,085 um² with a core of 262,306 um² (run 33). The
 core sits 2.16 um inside the die on every side. From south to north it holds a 12 um strip for
-the clock trunk and the reset, run and scan wires, the row of eight tiles (68.04 x 136.08 um
-each, with channels of just under 10 um), a feeder band of about 100 um, and the row of nine
-RAMs flush with the core's north edge. The decoder and sequencer sit in a 40 um column west of
-the tiles, with the control store above them, and the output merger in a 40 um column east of
-them. All figures in these notes are for the block in R0.
+the clock trunk and the reset, run and scan wires, the row of eight tiles (75.6 x 151.2 um
+each, 85.536 um apart, so the channels are 9.936 um), a feeder band of about 100 um, and the
+row of nine RAMs flush with the core's north edge. The decoder and sequencer sit in a 40 um
+column west of the tiles, with the control store above them, and the output merger in a 40 um
+column east of them. All figures in these notes are for the block in R0. The outline is over
+the specification's goal of 235,000 um² (see Open items).
 
 Pins
 ----
@@ -77,20 +78,21 @@ each as a 16 um pad along its M9 strap (``signoff/nr_engine.power.toml``, writte
 =====  =====  ==============================  ==============================
 Rail   Bumps  x (um)                          y (um)
 =====  =====  ==============================  ==============================
-VDD    136    32.16 + 40 i, i = 0 to 16       32.16 + 40 j, j = 0 to 7
-VSS    162    12.16 + 40 i, i = 0 to 17       12.16 + 40 j, j = 0 to 8
+VDD    152    32.16 + 40 i, i = 0 to 18       32.16 + 40 j, j = 0 to 7
+VSS    171    12.16 + 40 i, i = 0 to 18       12.16 + 40 j, j = 0 to 8
 =====  =====  ==============================  ==============================
 
 The IR figures below hold for these points only, so a different bump map at the chip calls for
-the analysis to be run again. Note that the easternmost and northernmost VSS bumps lie about 4.7
-and 4.8 um inside the die edge, where a 16 um pad would reach past it.
+the analysis to be run again. Note that the easternmost VDD column lies 6.4 um inside the die's east edge, where a 16 um pad
+would reach past it, and that sign-off takes only the part of each pad that lies on its strap.
 
 Static IR drop, as sign-off reads it with the activity of the bench's sustained workload, is
-1.16% on ``VDD`` and 1.04% on ``VSS`` at the top against its 2% share (run 14), and 0.29%
-(2.1 mV) in the tile against its 1% (run 6). The top's figure is an estimate, since each RAM
-draws an assumed 3 mW. Our own vectorless script reads 6.48% and 7.03% for both levels summed
-against 3% (run 14). It puts 32.1 mW into each tile against the workload's 10.5 mW, so it is
-pessimistic, but it is not closed.
+1.396% on ``VDD`` and 1.074% on ``VSS`` at the top against its 2% share (run 33), and 0.264%
+and 0.226% in the tile against its 1% (run 20). The top's figure is an estimate, since each RAM
+draws an assumed 3 mW. Our own script, with the same workload's activity, sums 1.68% and
+1.75% over both levels, but its top part was read on run 18's tree stage (old structure,
+estimated parasitics), so that figure is an estimate too. Vectorless, it reads 5.95% and 6.48%
+(run 17's tile), which we keep as a stress case.
 
 Layers
 ------
@@ -116,31 +118,32 @@ Clock
 clock. It enters on M5 at the middle of the south edge. Inside, a trunk along the south strip
 feeds the eight tiles' clock pins, the tool's tree feeds the top's registers, and a spine of
 repeaters feeds the nine RAM clock gates, which are clocked about 60 ps ahead of the registers
-by design. The design specification describes the tree (section Clocks). Run 14 measures it as
-follows, flat over both levels with extracted parasitics. The mean arrival, the port registers
-and the clock slew are sign-off's readings of the top.
+by design. The design specification describes the tree (section Clocks). Runs 31 and 33 measure
+it as follows, with extracted parasitics. Insertion, the top's flops, the skew and the RAM lead
+are our own flat reading over both levels (run 31); the mean arrival, the port registers and the
+clock slew are sign-off's readings of the top (run 33, the same database).
 
 =============================================  ==================================  ==========
-Figure                                         Run 14                              Limit
+Figure                                         Runs 31 and 33                      Limit
 =============================================  ==================================  ==========
-insertion, ``clk`` pin to the latest register  626.9 ps at SS                      595 ps
-top's flops                                    408.5 to 626.9 ps at SS
-mean arrival at the top's registers            507 ps at SS
-stream (port) registers, furthest from the     123.9 ps at SS, 94.7 at TT, 78.7    62.5 ps
-mean arrival                                   at FF
-skew, all registers and RAM pins               218.3 ps at SS, 147.3 ps at FF      100 ps
-RAM clock pins                                 73.7 ps ahead of the flops' mean
-                                               at SS
-clock slew                                     123.5 ps at TT on 30 pins           60 ps
+insertion, ``clk`` pin to the latest register  625.1 ps at SS                      595 ps
+top's flops                                    509.9 to 625.1 ps at SS, mean
+                                               571.3 ps
+mean arrival at the top's registers            535.3 ps at SS, 420.3 at TT, 358.5
+                                               at FF
+stream (port) registers, furthest from the     34.8 ps at SS                       62.5 ps
+mean arrival
+skew, all registers and RAM pins               142.0 ps at SS                      100 ps
+RAM clock pins                                 60.2 ps ahead of the registers'
+                                               mean at SS
+clock slew                                     129.7 ps at TT on 6 pins            60 ps
 =============================================  ==================================  ==========
 
 The stream budgets below count from the mean clock arrival at the block's registers, not from the
 ``clk`` pin. The Liberty views are written from the routed database, so their port arcs include
-the block's own insertion, and chip timing with those views sees it. Note that the merger's
-``m_axis`` registers are clocked at 383 ps at SS in run 14, 124 ps before the mean, so the east
-outputs change earlier than the budget assumes, which counts against hold at the aggregation
-block. At run 16's tree stage the port registers lie between 540 and 604 ps at SS (an estimate
-before routing).
+the block's own insertion, and chip timing with those views sees it. The stream registers lie
+within 34.8 ps of the mean, so the east outputs change close to the time that the budget
+assumes.
 
 Reset and test pins
 -------------------
@@ -169,9 +172,11 @@ specification gives them.
 In scan shift, ``scan_en`` and ``test_mode`` are high and ``clk`` runs at 100 MHz. ``test_mode``
 bypasses the synchronizer, so ``rst_n`` must then be driven in step with ``clk`` like any other
 input. The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, each through all eight
-tiles and then the top's own flops. They are 2,780 to 2,792 flops long (gate-level scan check of
-run 5, repeated on run 8's placed netlist with the routed tile), so one load takes about 28 us.
-A pattern shifts through all 16 chains of run 14's routed netlist. The chip's scan controller
+tiles and then the top's own flops. The tile's flow stitches its 6,996 flops into 16 chains and
+the top's flow its own 6,502 flops onto their east ends, so a chain holds about 3,900 flops
+(62,470 in all) and one load takes about 39 us. In run 38 the chains of the routed top are
+3,900 to 3,911 flops long, and a pattern shifted through all 16 of them and through the
+tile's own 16 (437 or 438 flops). The chip's scan controller
 connects the chains as it needs.
 
 Port budgets
@@ -200,9 +205,9 @@ every port                                      shift  4 ns (40%)           4 ns
 Every minimum delay is 0 ps, so a neighbour's outputs must not change before the block's mean
 clock arrival. Each input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output with
 5 fF of load, and every pin is held to 320 ps of transition. In function ``rst_n`` is bounded by
-one period to the synchronizer's first stage and has no hold requirement. With these budgets the
-top's setup slack is +99.5 ps at SS (run 14, an estimate through the tiles' timing view and the
-RAMs' typical view).
+one period to the synchronizer's first stage and has no hold requirement. Sign-off of run 33
+reads these budgets with the top's worst setup path inside the block (see Open items), not at a
+port.
 
 A pass takes 1,024 west data beats and sends 1,144 east beats (143 rows from each tile). The
 bench's sustained workload measures 1,928 cycles a pass on the RTL of commit 4e3fc4c, a pass
@@ -233,11 +238,13 @@ interrupt. It has no timing relation to the streams and falls under the budget f
 Power
 -----
 
-Sign-off's power check reads 152.4 mW for the top on the bench's sustained workload at 800 MHz,
-from the final netlist with its parasitics (run 14). The tile alone reads 10.5 mW on the same
-workload (runs 6 and 12). The top's figure is an estimate, since each RAM enters at the 3 mW
-that the specification's limits give it, and the run records do not split it by level. The
-tile's record notes that its figure has no glitch power.
+Sign-off's power check reads 169.3 mW at TT for the top on the bench's sustained workload at
+800 MHz, from the final netlist with its parasitics (run 38). Run 33's sign-off run read 68.4
+mW on the same routed database, and the cause of the difference has not been read yet, so we
+give both. The figure counts each RAM at the 3 mW that the specification's limits give it and
+each tile only as far as the tile's Liberty view states power, so it is an estimate. The tile
+alone reads 12.6 mW on the same workload (run 20). Neither figure has glitch power, since the
+activity comes from a simulation without cell delays.
 
 Views and how to build them
 ---------------------------
@@ -278,13 +285,14 @@ tile pin order                                        ``pin_order.tcl``         
 Our view check (``make checks-views``) compares every LEF pin of a level with its routed
 database (name, side, layer and offset, so the west and east pairs of the tile stay
 aligned) and the Liberty's port timing with flat timing of the routed netlist at SS and FF.
-On the tile of run 17 the LEF passed (838 signal pins, 279 of 279 pairs aligned), and input
-setup and hold agreed within 0.05 ps. The clock-to-output figures did not: each output has
-one arc, taken from the late path, so the views put the outputs 7.4 to 37.5 ps later at SS
-and 3.1 to 19.0 ps later at FF than flat early analysis. A tool that reads hold from the
-tile's view therefore reads it up to 37.5 ps better than it is. The top's views have not
-been written from a routed top of this flow, and its Liberty figures through a tile or a RAM
-are estimates, since they rest on the tile's view and the RAM's typical-only view.
+On the tile of run 20 the LEF passes (838 signal pins, 279 of 279 pairs aligned), and input
+setup and hold agree within 0.01 ps. The clock-to-output figures do not: each output has one
+arc, taken from the late path, so the views put the outputs up to 34.95 ps later at SS and
+17.74 ps later at FF than flat early analysis. A tool that reads hold from the tile's view
+therefore reads it up to 34.95 ps better than it is, and the top's own flow keeps 30 ps of
+extra hold margin at the registers that capture tile outputs for this reason. The top's views
+in ``views/`` were written from run 31's routed top, and its Liberty figures through a tile or
+a RAM are estimates, since they rest on the tile's view and the RAM's typical-only view.
 
 The RAM (``fakeram_256x128``) is the platform's abstract. The platform ships no layout for it, so
 its nine cells are empty in the top's GDS, and its timing view is typical only, derated by 10%
@@ -297,46 +305,34 @@ Open items
 =====================================  ==================================================================
 Item                                   State
 =====================================  ==================================================================
-tile outline                           the structure change that brings a pass to 1,928 cycles (commit
-                                       4e3fc4c) grows the tile to 75.6 x 151.2 um at 58%, against the
-                                       locked 9,300 um2, and the top with it. Neither level has been
-                                       built with it, so every physical figure here is of the tile
-                                       before the change.
-hold into the control store            -40.3 ps at FF, -30.4 ps at TT and -11.3 ps at SS, 116 of 17,384
-                                       endpoints at FF, all into the control store's write data (run
-                                       14, an estimate on the RAM's typical view)
-hold into the tiles' feeder inputs,    -26.3 ps at SS, 42 endpoints into tile 4, which the tile's timing
-flat                                   view reads about 25 ps better (run 14)
-slew                                   453 pins over 320 ps at SS, worst 411 ps at
-                                       ``column[1].tile/fd_rdata[67]`` (run 14). Run 14 was routed
-                                       without the second design repair, which run 16 has.
-port-register skew                     123.9 ps at SS against 62.5 (136 of 417 port registers, run 14)
-clock slew                             123.5 ps at TT against 60 on 30 pins (run 14)
-clock insertion and skew, flat         626.9 ps against 595 and 218.3 ps against 100 at SS (run 14)
-IR drop, own vectorless script         6.48% and 7.03% summed against 3% (run 14), while sign-off's
-                                       reading passes
-run 18                                 run 16's clock changes with a repeater in each 155 um branch of
-                                       the tile trunk. Its global route has overflow 0, and repair there
-                                       ends at hold +15.0 ps with setup met (+1.0 ps), all estimates.
-                                       It had not finished detailed routing when this was written.
-ECO stage                              ``make nr_engine-eco`` broke down in its detailed route (run 11)
-                                       and is not part of ``nr_engine-final``
-stray ``rst_n`` bound                  in run 14's written SDC, removed at commit 70d67ff and not yet in
-                                       a routed run. Sign-off reads the committed SDC and never saw it.
+outlines                               the structure change that brings a pass to 1,928 cycles (commit
+                                       4e3fc4c) grows the tile to 75.6 x 151.2 um (11,430.7 um²) at
+                                       58%, against the goal of 9,300 um², and the top to 758.59 x
+                                       352.08 um (267,085 um²) against 235,000 um²
+setup                                  -62.8 ps at SS in function on 5 endpoints, column 0's bank grant
+                                       into its RAM's write data (run 33, an estimate on the RAM's
+                                       typical view)
+hold                                   -16.5 ps at FF on 36 endpoints, -8.9 ps at TT and -2.3 ps at SS,
+                                       the worst a scan link from a feeder read register into a bank
+                                       read register (run 33)
+slew                                   914 pins over 320 ps at SS (worst 504.8 ps), 12 at TT and 2 at
+                                       FF (run 33)
+clock slew                             129.7 ps at TT against 60 on 6 pins, the row registers of the
+                                       decoder's staging row 7 (run 33)
+clock insertion and skew, flat         625.1 ps against 595 and 142.0 ps against 100 at SS (run 31)
 hand-off views                         the tile's Liberty views read clock-to-output from the late path
-                                       only (up to 37.5 ps late at SS), and the top's views wait for a
-                                       routed top of this flow (see Views)
+                                       only (up to 34.95 ps late at SS, run 20), and the top's views
+                                       rest on the tile's view and the RAM's typical view (see Views)
 RAM                                    typical-only timing view and no layout (see Views)
 scan capture                           no mode of its own in the constraints, and the gate-level scan
-                                       check shifts only (run 5 record)
+                                       check shifts only
 LVS and DRC                            sign-off's LVS traces the GDS's metal to the cells' pins without
-                                       device extraction, since the kit has no LVS deck (noted in run
-                                       6). The top's DRC passes with 183,537 markers in rules that stock
-                                       blocks also break (run 14), and the tile's DRC ran on 36 of its
-                                       98 windows (run 6).
-tile                                   the flow's own report reads three hold misses of at most -2.75 ps
-                                       on ``fd_rdata`` at FF, which sign-off does not see (runs 6 and
-                                       12).
-top's detailed route                   1 h 48 min on 12 threads (run 14), most of it above the middle
-                                       channel, where the placer gathers the feeder and bank-port logic
+                                       device extraction, since the kit has no LVS deck. The top's DRC
+                                       passes with 223,206 markers in 18 rules that stock blocks also
+                                       break (run 33, 548 of its 2,736 windows), and the tile's with
+                                       14,017 markers in 13 such rules (run 20, 36 of its 128 windows).
+ECO stage                              ``make nr_engine-eco`` repairs the routed top on its extracted
+                                       parasitics, but no version of it has yet given a routed result
+                                       better than the flow's (``runs/engine_eco.rst``), so it is not
+                                       part of ``make signoff``
 =====================================  ==================================================================

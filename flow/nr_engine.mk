@@ -127,7 +127,7 @@ nr_engine-final: nr_engine-route
 
 # The ECO stage: repair on the routed database's extracted parasitics, legalisation and the
 # guides of the changed nets (eco.tcl, 5_4_eco_groute.odb), then the flow's detailed route
-# with the unchanged nets' wires in place (eco_route.tcl), and the flow's last stages, in the
+# of every net, the unchanged ones along the flow's guides (eco_route.tcl), and the flow's last stages, in the
 # variant eco. Run 33's version, which routed every net again, made setup and hold worse
 # than the routed database it started from (runs/engine_eco.rst), so nr_engine-final,
 # sign-off and the hand-off take the flow's routed database (NR_ENGINE_SIGNED) until the

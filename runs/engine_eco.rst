@@ -246,3 +246,33 @@ estimate), the router converges quickly around the kept wires (19,185, then 696 
 violations), and it stops when a later pass rips up a kept net. Not tried: routing the
 changed nets with the router's passes held to the regions of their boxes, or writing the
 kept nets as special wiring that the router treats as blockage.
+
+Run 37: every net routed again, the unchanged ones along the flow's guides
+--------------------------------------------------------------------------
+
+Runs 34 to 36 show that the detailed router stops when it rips up a wire it has not routed
+itself. Run 33's version, which routed every net again, did complete, but along the guides of
+a new global route, so unchanged nets took new paths. Run 37 (``eco.tcl`` of this commit) keeps
+the first stage as it was and changes what the unchanged nets take into the detailed route:
+no wire, but the guides of the flow's own global route, copied from the source database. The
+changed nets keep their boxes. The first stage (18:52 to 19:36, 12 threads) repeated run 34's
+repair exactly (2,785 changed nets, setup +19.6 ps and hold +15.0 ps on the estimate)::
+
+   [INFO FLW-0971] 2785 nets changed in the repair.
+   [INFO FLW-0972] 45837 nets keep the flow's guides; 2785 changed nets are routed inside their boxes.
+
+The detailed route (12 threads, from 21:34) found an access point for every pin and came
+down from 16,939 violations after its first pass to 2,698 after its second, with 1,546,076
+and then 1,545,357 um of wire, within 0.14% of the flow's 1,543,210 um (run 33's reroute:
+1,553,358 um). So the unchanged nets follow their old paths. Run 33's reroute had 13,343 and
+1,929 violations after the same passes.
+
+At 30% of its third pass, 58 minutes in, the kernel's out-of-memory killer stopped it::
+
+   Out of memory: Killed process 28148 (openroad.bin) total-vm:24640664kB, anon-rss:22920696kB
+
+The route held 22.9 GB. Beside it ran run 38's whole sign-off of the top (twelve DRC windows,
+the IR analysis and the sign-off process) and a dry run of ``.ci/run``, which read about 21 GB
+together ten minutes later, and with the peaks of either they passed the machine's 48 GB. It has no result. The stage needs the machine's
+memory to itself, or at most one other process of a few GB, and it was not started again in
+this session, since run 38 had the machine's remaining hours.

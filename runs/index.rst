@@ -46,6 +46,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 34     ``nr_engine``    (trial)    ECO (stopped)    +19.6 [31]_  0           +15.0 [31]_   0           523 [31]_  run 31 plus ECO
 35     ``nr_engine``    038d8e4    ECO (stopped)    +19.6 [31]_  0           +15.0 [31]_   0           717 [31]_  run 31 plus ECO
 36     ``nr_engine``    51bd67c    ECO (stopped)    +19.6 [31]_  0           +15.0 [31]_   0           717 [31]_  run 31 plus ECO
+37     ``nr_engine``    (trial)    ECO [32]_        +19.6 [31]_  0           +15.0 [31]_   0           2,447      run 31 plus ECO
+38     ``nr_tile``      fc8f76f    sign-off [33]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+38     ``nr_engine``    fc8f76f    sign-off [33]_   -62.8        -98.2       -16.5         0           pass       7,293 (43,256 cells)
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -115,6 +118,11 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 .. [31] The ECO keeping the unchanged nets' wires: slack is the repair's estimate; the DRC
    column is the detailed router's count when it stopped on DRT-1231 (run 34 at 80% of its
    third pass, runs 35 and 36 after their second) (``engine_eco.rst``).
+.. [32] Every net routed again, the unchanged ones along the flow's guides: slack is the
+   repair's estimate; the DRC column is the router's count at 30% of its third pass, where the
+   out-of-memory killer stopped it (``engine_eco.rst``).
+.. [33] ``make signoff`` from an empty build folder on a clean clone: both levels as runs 20
+   and 33, ``SIGNOFF OPEN`` on both (``engine_clean_build.rst``).
 .. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
@@ -136,6 +144,7 @@ Records:
 * ``engine_signoff.rst``: the top's whole sign-off runs on runs 14 and 18, and run 16.
 * ``engine_column_placement.rst``: the top placed by column, a trial that was not kept (runs
   18 and 19).
+* ``engine_clean_build.rst``: ``make signoff`` from an empty build folder (run 38).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 * ``throughput_structure.rst``: a study in the model of a tile with previous-result registers,

@@ -83,7 +83,7 @@ foreach pin [slow_clock_pins 55] {
 # and without routes in the session it crashed in GlobalRouter::getPinGridPositions and
 # GlobalRouter::addDirtyNet on a routed test database. The global router leaves nets with
 # wires unrouted (0 um on that database), so every signal net's wire and guides go before
-# it runs. The wires of the nets that the repair leaves alone come back afterwards (below).
+# it runs. The nets that the repair leaves alone get the flow's guides back afterwards (below).
 remove_fillers
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -212,23 +212,20 @@ dict for {name box} $detoured {
   }
 }
 
-# Wires back on the nets that the repair left alone
+# Guides of the flow's global route on the nets that the repair left alone
 
-# Run 33's ECO routed every signal net again in detail, and the new routes came out longer
-# than the ones the repair had measured (setup -306.1 ps against -62.8 ps before,
-# runs/engine_eco.rst). So each net that the repair left alone gets its routed wire back,
-# copied from a second copy of the source database, with the guides of the flow's global
-# route. The copy keeps the wire's encoding, whose vias and pins are numbered as in the
-# source; the cells of these nets are unchanged, so the numbers hold. On run 33's database
-# the detailed route of this state has not completed: runs 34 to 36 (kept nets without
-# guides, with guides, and marked FIXED) stopped in its second or third pass on DRT-1231, a
-# pin of a kept net without an access point, although the pin access step had found one
-# for every pin.
+# Run 33's ECO routed every signal net again along this session's global route, and the new
+# routes came out longer than the ones the repair had measured (setup -306.1 ps against
+# -62.8 ps before, runs/engine_eco.rst). Runs 34 to 36 kept those nets' routed wires
+# instead, and their detailed routes stopped on DRT-1231 when a later pass ripped up a kept
+# wire (a pin without an access point). So each net that the repair left alone is routed
+# again in detail, but along the guides of the flow's global route, copied from a second
+# copy of the source database, so that it takes the path it had.
 set tech [ord::get_db_tech]
 set source_db [odb::dbDatabase_create]
 odb::read_db $source_db $::env(RESULTS_DIR)/eco_source.odb
 set source_block [[$source_db getChip] getBlock]
-set restored 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -239,27 +236,26 @@ foreach net [$block getNets] {
   }
   $net clearGuides
   set source_net [$source_block findNet $name]
-  if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
+  if {$source_net eq "NULL" || [llength [$source_net getGuides]] == 0} {
     if {[$net getITermCount] + [$net getBTermCount] > 1} {
-      utl::error FLW 973 "Net $name, left alone by the repair, has no routed wire in the source database."
+      utl::error FLW 973 "Net $name, left alone by the repair, has no guides in the source database."
     }
     continue
   }
-  [odb::dbWire_create $net] append [$source_net getWire]
   foreach guide [$source_net getGuides] {
     odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
       [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]
   }
-  incr restored
+  incr kept
 }
 odb::dbDatabase_destroy $source_db
 
 # The changed nets get a guide over their bounding box, widened by 3 um and held to the
 # die, on every signal layer, and one over each pin's cell on M1. The global route in this
-# session did not see the routed wires, so its guides for these nets could run through full
-# regions: run 11 and run 32 routed the changed nets alone along such guides and reached
-# 802,266 and 1,053,609 markers in the first pass. The box lets the detailed router find
-# free tracks around the wires it holds.
+# session did not see the flow's guides, so its guides for these nets could run through full
+# regions: run 11 and run 32 routed the changed nets alone along such guides beside the kept
+# wires and reached 802,266 and 1,053,609 markers in the first pass. Beside the kept wires
+# of runs 34 and 35, the boxes came down to about 700 violations in two passes.
 set die [$block getDieArea]
 set widen [ord::microns_to_dbu 3.0]
 set signal_layers {}
@@ -309,6 +305,6 @@ foreach name [dict keys $changed] {
   }
   incr boxed
 }
-utl::info FLW 972 "$restored nets keep their routed wires; $boxed changed nets are routed again inside their boxes."
+utl::info FLW 972 "$kept nets keep the flow's guides; $boxed changed nets are routed inside their boxes."
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_groute.odb

@@ -1,0 +1,77 @@
+Release 1.0
+===========
+
+Release 1.0 of Floydada-NR is commit named in the README (the commit that carries this note). It holds the RTL and its testbench, the
+reference model and the bench vectors, the constraints of both modes, the flow scripts of both
+levels, the sign-off configuration with its pending list, the committed LEF and Liberty views
+of both levels, and these documents. The views that are not committed (GDS, netlists, SPEF and
+the SDC of each mode) are rebuilt by ``make handoff``.
+
+The release is not signed off. The tile passes every sign-off check but its outline goal. The
+top misses setup, hold, slew and clock-slew targets, which the flow's repair and four versions
+of the ECO stage have not closed, and its flat clock insertion and skew. The specification lets
+the release go on from the best routed database once a target has been missed by three
+well-founded attempts, so that the chip team can start on the views.
+
+Every figure below comes from run 38: ``make signoff`` on a clean clone of commit fc8f76f with
+an empty build folder, which built both levels to GDS, wrote their views, ran sign-off on each
+and then our own checks (``runs/engine_clean_build.rst``). Its routed top is the same database
+as runs 31 and 33 (the same detailed route, 1,543,210 um of wire), and its tile is run 20's.
+
+Contents
+--------
+
+=============================  ==================================================================
+Item                           Where
+=============================  ==================================================================
+RTL, one module a file         ``rtl/``, with the RAM's behavioural model in ``rtl/macros/``
+testbench                      ``tb/``
+reference model and program    ``model/``
+bench vectors                  ``tests/cases/``, written by ``make cases`` from the model
+constraints, by mode           ``flow/nr_tile/constraints.sdc``, ``flow/nr_engine/constraints.sdc``
+flow scripts                   ``flow/``, run by ``Makefile``
+sign-off configuration         ``signoff/``, ``design.json`` and ``designs/``
+committed views                ``views/``: the tile's LEF and SS, TT and FF Liberty and its clock
+                               latency, and the top's LEF and SS and FF Liberty
+built views                    ``make handoff``: GDS, netlist, SPEF at SS and FF and the SDC of
+                               each mode of both levels, and the tile's pin order
+documents                      ``doc/``: specification, interface, design review, integration
+                               notes and this release note
+run records                    ``runs/``
+=============================  ==================================================================
+
+Verdicts
+--------
+
+=====================================  ==================================================================
+Run                                    Verdict
+=====================================  ==================================================================
+run 38, ``nr_tile``                    SIGNOFF OPEN, 27 passed, open only on the outline goal
+run 38, ``nr_engine``                  SIGNOFF OPEN, 25 passed (DRC, LVS, routing, IR, gate simulation
+                                       and bench among them); open on slack, clocks, electrical, levels
+                                       (the tile's open outline goal) and goals
+``signoff run --release``, tile        SIGNOFF FAIL, 28 passed, failed on goals: the outline goal is a
+                                       pending row, and the release bars allow none (on the build of
+                                       run 33, the same tile)
+``signoff run --release``, top         not run in this session
+run 38, our own checks                 scan shift passes on both netlists (16 of 16 chains each), the
+                                       cell mix passes; flat timing fails (setup -62.8 ps at SS, hold
+                                       -2.3 ps at SS and -16.5 ps at FF), flat clock fails (insertion
+                                       625.1 ps, skew 142.0 ps at SS and 112.9 ps at FF); the IR, view
+                                       and picture steps had not ended when this note was written
+=====================================  ==================================================================
+
+Open items
+----------
+
+Every open item is a row of ``signoff/pending`` with its best figure and cause:
+
+* the outline goals of both levels (tile 11,430.7 um² against 9,300, top 267,085 um² against
+  235,000), from the throughput structure;
+* setup -62.8 ps at SS on 5 endpoints and hold -16.5 ps at FF on 36 endpoints at the top;
+* 914 pins over the 320 ps slew limit at SS and 129.7 ps of clock slew at TT on 6 pins;
+* flat clock insertion 625.1 ps against 595 and skew 142.0 ps against 100;
+* the tile's Liberty views give one clock-to-output arc an output, up to 34.95 ps late at SS.
+
+The ECO stage that is meant to close the timing, slew and clock-slew misses on the routed top
+has not yet given a routed result (``runs/engine_eco.rst``, runs 33 to 37).

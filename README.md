@@ -10,38 +10,18 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 
 ![The routed top of run 31, 758.6 x 352.1 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
-**Status: not signed off.** Since commit 4e3fc4c the tile has a new structure
-(previous-result registers, an exchange on FMA operand a, 22-row output queues, fair chain
-slots), and the sustained workload takes 1,928 cycles a pass against the limit of 2,000
-(2,717 before). That tile needs 24% more cell area, so at 58% its outline is 75.6 x 151.2 um
-against the locked 9,300 um2, and the top's die grows to 758.6 x 352.1 um against 235,000
-um2; both outline goals are listed in `signoff/pending`.
-
-The new tile is routed (run 20, 0 violations) and its sign-off run passes every check but the
-outline goal: `SIGNOFF OPEN nr_tile`, 27 passed (second whole run, commit 9ed90cc); setup +23.8 ps, hold +5.5 ps, IR 0.26%,
-12.6 mW. The committed tile views and the tile's recorded figures come from run 20. The old
-tile signed off (`SIGNOFF PASS nr_tile` in runs 6, 12 and 17, and a `--release` run).
-
-The top with the new tile is routed (run 31, rebuilt to the same figures from an empty build
-folder as run 33, commit e0718e3, against the tile's committed views). Its placement, tree
-stage and global route were worked through runs 21 to 31 (`runs/structure_build.rst`), each
-fix from a read path: the core reset register's place, a far leaf of the clock builder's
-tree, a hold delay cell on the reset register's output, an enable gate beside each core
-clock gate copy, repeater lines on long clock leaves before the tree's balancing, setup
-repair at the tree stage in `func` alone, and the decoder's beat count and valid flags held
-beside the decoder's head. The routed top misses setup by 62.8 ps and hold by 16.5 ps on
-extracted parasitics, with slew and clock-slew misses (targets below). The ECO stage
-completed its detailed route with no violation in run 33, but its reroute of every net made
-setup -306.1 ps and hold -23.3 ps, and the version that keeps the unchanged nets' wires
-stopped in its detailed route on DRT-1231 (runs 34 to 36, `runs/engine_eco.rst`), so the
-flow's routed database stays the one that sign-off and the hand-off read. The top's whole sign-off run on run 33
-(`signoff run signoff/nr_engine.toml -j 10 --record`, scripts of ad629cc, recorded in
-038d8e4) gave `SIGNOFF FAIL nr_engine`, 25 passed: DRC, LVS, routing, IR, gate simulation,
-the bench and mutants pass; open on slack, electrical, clocks and the outline goal; failed on
-`levels`, since the tile's GDS had been written again by its merge step after the tile's
-sign-off run (the tile's run was repeated on it: `SIGNOFF OPEN nr_tile`, 27 passed), and on
-`record`, whose pending row was then removed. The top's recorded figures (`runs/signoff.csv`)
-are run 33's. The committed top views (`views/`) were written by `make handoff` from run 31.
+**Status: release 1.0, not signed off** (`doc/release.rst`). Run 38 is the first `make signoff`
+to reach sign-off from a clean clone with an empty build folder (commit fc8f76f): both levels
+built to GDS and came out as runs 20 and 33 (same detailed route, 1,543,210 um of wire).
+`SIGNOFF OPEN nr_tile`, 27 passed, open only on its outline goal (75.6 x 151.2 um against
+9,300 um2, from the throughput structure that brings a pass to 1,928 cycles).
+`SIGNOFF OPEN nr_engine`, 25 passed: DRC, LVS, routing, IR, gate simulation and the bench pass.
+It is open on setup (-62.8 ps at SS), hold (-16.5 ps at FF), slew (914 pins at SS), clock slew
+(129.7 ps at TT), the outline goal and `levels`. Our flat clock check misses insertion (625.1 ps)
+and skew (142.0 ps), and the flat timing check reads the same setup and hold misses. Every miss
+is in `signoff/pending`. The ECO stage meant to close the top's timing has not yet given a
+routed result (runs 33 to 37, `runs/engine_eco.rst`). `signoff run --release` on the tile
+gives SIGNOFF FAIL on its pending outline goal.
 
 ## RTL freeze
 
@@ -110,15 +90,15 @@ are estimates.
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
   `views_liberty` in `signoff/pending`).
 - The ECO stage (`make nr_engine-eco`) is not used. Run 33's version routed every net again
-  and read setup -306.1 ps and hold -23.3 ps against the routed database's -62.8 and -16.5
-  ps. The stage now keeps the wires of the nets that its repair leaves alone (2,785 nets
-  changed; setup +19.6 ps and hold +15.0 ps on its estimate), but on run 33's database its
-  detailed route stopped three times (runs 34 to 36) on DRT-1231, a kept net's pin without
-  an access point, after converging to 696 to 717 violations (`runs/engine_eco.rst`).
-- `make signoff` from an empty build folder is longer than one working session: the tile
-  took 73 minutes, the top's own stages about 1 h 45 min to its routed database (run 33),
-  and the top's whole sign-off run 50 minutes in run 33 at -j 10, most of it DRC; no run of
-  `make signoff` has ended.
+  and read setup -306.1 ps and hold -23.3 ps. Keeping the unchanged nets' wires stopped on
+  DRT-1231 (runs 34 to 36). Run 37 routes every net again along the flow's own guides: its
+  detailed route stayed within 0.14% of the flow's wire length and came down to 2,698
+  violations after two passes, then the out-of-memory killer stopped it while run 38's
+  sign-off and a CI dry run shared the machine (`runs/engine_eco.rst`).
+- Run 38's `make signoff` reached both sign-off runs and most of our checks; its IR, view and
+  picture steps were still running at the end of the session (`runs/engine_clean_build.rst`).
+  Its power reading (169.3 mW at TT) differs from run 33's 68.4 mW on the same database, and
+  the cause has not been read.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
   made 50% more wire and missed setup by 235 ps after placement (run 19,
   `runs/engine_column_placement.rst`).
@@ -135,7 +115,7 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
 | `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, fill and GDS |
-| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, the changed nets routed again in detail around the unchanged nets' wires, then fill and GDS (variant `eco`, not yet used by sign-off) |
+| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, then every net routed again in detail, the unchanged ones along the flow's guides, then fill and GDS (variant `eco`, not yet used by sign-off) |
 | `make signoff` | both levels to GDS side by side (`make -j2 nr_tile-final nr_engine-final`), their views, `signoff run` on each with `--record`, and our own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
 | `make views` | copies the LEF and Liberty views (and the tile's typical Liberty and clock latency) from `build/handoff/` into `views/`, which the top is built against and sign-off compares with the rebuilt ones |
