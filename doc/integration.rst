@@ -238,12 +238,14 @@ interrupt. It has no timing relation to the streams and falls under the budget f
 Power
 -----
 
-Sign-off's power check reads 169.3 mW at TT for the top on the bench's sustained workload at
-800 MHz, from the final netlist with its parasitics (run 38). Run 33's sign-off run read 68.4
-mW on the same routed database, and the cause of the difference has not been read yet, so we
-give both. The figure counts each RAM at the 3 mW that the specification's limits give it and
-each tile only as far as the tile's Liberty view states power, so it is an estimate. The tile
-alone reads 12.6 mW on the same workload (run 20). Neither figure has glitch power, since the
+Sign-off's power check reads 169.3 mW at TT for the engine on the bench's sustained workload
+at 800 MHz, from the final netlist with its parasitics (runs 38 and 39). It is made of the
+top's own cells (19.7 mW), the eight tiles at 12.6 mW each, the figure of the tile's own
+sign-off run (100.9 mW), and the nine RAMs at 5.4 mW each (48.7 mW): 2.4 mW from the RAM's
+typical Liberty view plus the 3 mW that the specification's limits give each RAM. The RAM
+share rests on a typical-only view, so the figure is an estimate. Run 33's sign-off run read
+68.4 mW on the same database, which is this figure without the eight tiles (169.3 - 8 x 12.6),
+so that run counted the tiles at nothing. Neither figure has glitch power, since the
 activity comes from a simulation without cell delays.
 
 Views and how to build them
@@ -288,7 +290,12 @@ aligned) and the Liberty's port timing with flat timing of the routed netlist at
 On the tile of run 20 the LEF passes (838 signal pins, 279 of 279 pairs aligned), and input
 setup and hold agree within 0.01 ps. The clock-to-output figures do not: each output has one
 arc, taken from the late path, so the views put the outputs up to 34.95 ps later at SS and
-17.74 ps later at FF than flat early analysis. A tool that reads hold from the tile's view
+17.74 ps later at FF than flat early analysis. Early analysis takes each cell pin's minimum
+capacitance from the Liberty capacitance ranges (0.87 against 1.16 fF at a BUFx12 input at
+SS), so the tile's clock tree and output stages are faster early than late. On ``cw_out[75]``
+at SS the register's clock arrives at 273.8 ps early and 287.3 ps late, and the port rises
+at 465.1 and 483.3 ps (run 39). A view with one arc an output carries only the late figure.
+A tool that reads hold from the tile's view
 therefore reads it up to 34.95 ps better than it is, and the top's own flow keeps 30 ps of
 extra hold margin at the registers that capture tile outputs for this reason. The top's views
 in ``views/`` were written from run 31's routed top, and its Liberty figures through a tile or

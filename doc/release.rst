@@ -13,10 +13,11 @@ of the ECO stage have not closed, and its flat clock insertion and skew. The spe
 the release go on from the best routed database once a target has been missed by three
 well-founded attempts, so that the chip team can start on the views.
 
-Every figure below comes from run 38: ``make signoff`` on a clean clone of commit fc8f76f with
+Every figure below comes from run 39: ``make signoff`` on a clean clone of commit e77c5ff with
 an empty build folder, which built both levels to GDS, wrote their views, ran sign-off on each
-and then our own checks (``runs/engine_clean_build.rst``). Its routed top is the same database
-as runs 31 and 33 (the same detailed route, 1,543,210 um of wire), and its tile is run 20's.
+and then our own checks (``runs/engine_clean_build.rst``). Run 38 on commit fc8f76f read the
+same. Its routed top is the same database as runs 31, 33 and 38 (the same detailed route,
+1,543,210 um of wire), and its tile is run 20's.
 
 Contents
 --------
@@ -46,19 +47,20 @@ Verdicts
 =====================================  ==================================================================
 Run                                    Verdict
 =====================================  ==================================================================
-run 38, ``nr_tile``                    SIGNOFF OPEN, 27 passed, open only on the outline goal
-run 38, ``nr_engine``                  SIGNOFF OPEN, 25 passed (DRC, LVS, routing, IR, gate simulation
+run 39, ``nr_tile``                    SIGNOFF OPEN, 27 passed, open only on the outline goal
+run 39, ``nr_engine``                  SIGNOFF OPEN, 25 passed (DRC, LVS, routing, IR, gate simulation
                                        and bench among them); open on slack, clocks, electrical, levels
                                        (the tile's open outline goal) and goals
 ``signoff run --release``, tile        SIGNOFF FAIL, 28 passed, failed on goals: the outline goal is a
                                        pending row, and the release bars allow none (on the build of
                                        run 33, the same tile)
 ``signoff run --release``, top         not run in this session
-run 38, our own checks                 scan shift passes on both netlists (16 of 16 chains each), the
-                                       cell mix passes; flat timing fails (setup -62.8 ps at SS, hold
-                                       -2.3 ps at SS and -16.5 ps at FF), flat clock fails (insertion
-                                       625.1 ps, skew 142.0 ps at SS and 112.9 ps at FF); the IR, view
-                                       and picture steps had not ended when this note was written
+run 39, our own checks                 scan shift, four-state reset, the netlist bench (1,928 cycles),
+                                       pin alignment and the cell mix pass; flat timing fails (setup
+                                       -62.8 ps at SS, hold -2.3 ps at SS and -16.5 ps at FF), flat
+                                       clock fails (insertion 625.1 ps, skew 142.0 ps at SS and 112.9
+                                       ps at FF); the IR, view and picture steps had not ended when
+                                       this note was written
 =====================================  ==================================================================
 
 Open items
@@ -74,4 +76,7 @@ Every open item is a row of ``signoff/pending`` with its best figure and cause:
 * the tile's Liberty views give one clock-to-output arc an output, up to 34.95 ps late at SS.
 
 The ECO stage that is meant to close the timing, slew and clock-slew misses on the routed top
-has not yet given a routed result (``runs/engine_eco.rst``, runs 33 to 37).
+gave its first routed result in run 40, on run 39's database: 0 router violations, and on its
+own extraction setup +19.0 ps, hold +6.4 ps, 22 slew pins and 2 clock pins over 60 ps at SS
+(``runs/engine_eco.rst``). Sign-off has not read it, and release 1.0 does not contain it: its
+views and figures are those of the flow's routed database.

@@ -1,5 +1,5 @@
-``make signoff`` from an empty build folder (run 38)
-====================================================
+``make signoff`` from an empty build folder (runs 38 and 39)
+=============================================================
 
 Until this run no ``make signoff`` had ended: each level had been built to GDS by its own
 targets, and the sign-off runs were started by hand. Run 38 is ``make signoff`` on a fresh
@@ -62,3 +62,65 @@ timing fails at SS (setup -62.8 ps, hold -2.3 ps) and at FF (hold -16.5 ps) in b
 flat clock fails (insertion 625.1 ps, skew 142.0 ps at SS and 112.9 ps at FF). The IR, view and
 picture steps were still running and are not judged here, so ``make signoff`` has still not
 been seen to end.
+
+Run 39: the release commit from an empty build folder
+-----------------------------------------------------
+
+The build folder of run 38 did not survive, so ``make signoff`` ran again on a clean clone of
+commit e77c5ff, the release commit, with an empty build folder and an empty ``HOME`` (00:42
+onwards). This time it had the machine to itself until the top's sign-off began, and the
+ECO stage ran beside the sign-off steps (``engine_eco.rst``, run 40).
+
+==========================================  ============  ================================================
+Step                                        Ended         Figures
+==========================================  ============  ================================================
+top to its global route (46.3 min)          01:47         as run 33
+tile to GDS (detailed route 55.9 min)       02:05         324,646 um, the same as run 20
+top's detailed route (42.4 min, 26.9 GB)    02:45         0 violations, 1,543,210 um, as run 33
+top's GDS                                   03:03
+hand-off views of both levels               03:10         sign-off's rebuilt check passes on both levels
+tile's sign-off                             03:26         ``SIGNOFF OPEN nr_tile``, 27 passed
+top's sign-off (DRC 56 min)                 04:21         ``SIGNOFF OPEN nr_engine``, 25 passed
+own checks                                  see below
+==========================================  ============  ================================================
+
+Both levels came out as in runs 20, 33 and 38, and so did every sign-off figure: the tile
+with setup +23.8 ps, hold +5.5 ps and 12.6 mW, open only on its outline goal; the top with
+setup -62.8 ps at SS (column 0's bank grant into its RAM's write data), hold -16.5 ps at FF
+(a scan link from column 1's feeder read register into its bank read register), 914 slew
+pins at SS, clock slew 129.7 ps at TT, IR 1.397%, and DRC, LVS, routing, gate simulation
+and the bench passing. Sign-off recorded its figures in ``runs/signoff.csv``, where the top's
+power changes from run 33's 68.4 mW to 169.3 mW.
+
+The power reading is now explained. Sign-off adds each tile at the figure of the tile's own
+sign-off run (its note: "each nr_tile counts with the 12.61 mW of its own run"), and its
+instance list gives the rest::
+
+   power_mw 169.25   macro_power_mw 149.59   (8 x 12.607 tiles, 9 x 5.41 RAMs)
+   column[0].bank.memory.ram  fakeram_256x128  total 2.67 mW from Liberty, plus 3.0 mW
+
+The top's own cells take 19.7 mW. Run 33's 68.4 mW is exactly this figure without the eight
+tiles, so that run counted the tiles at nothing.
+
+Our own checks, in ``make signoff`` after the sign-off runs:
+
+========================================  ==========================================================
+Check                                     Result
+========================================  ==========================================================
+scan shift on both final netlists         pass: tile 16 chains of 437 or 438 flops, top 16 chains of
+                                          3,900 to 3,912 flops through the eight tiles
+four-state reset on both netlists         pass
+workload and reset runs on the netlists   pass: 1,928 cycles a group pass, as on RTL, on the tile
+                                          and on the top
+tile pin alignment                        pass: 279 of 279 west/east pairs, 6,996 flops in 16 chains
+cell mix                                  pass: hold buffers under 8% and SLVT at most 32%
+flat timing, SS                           fail: setup -62.8 ps in func, hold -2.3 ps in both modes
+flat timing, FF                           fail: hold -16.5 ps in both modes
+flat clock, SS                            fail: insertion 625.1 ps, skew 142.0 ps
+flat clock, FF                            fail: skew 112.9 ps
+IR with the workload's activity, views,   still running when this record was written (05:40); not
+pictures                                  judged here
+========================================  ==========================================================
+
+So ``make signoff`` has again not been seen to end, since its last steps (IR on both levels,
+the view checks and the pictures) take over an hour after the flat checks.

@@ -276,3 +276,56 @@ the IR analysis and the sign-off process) and a dry run of ``.ci/run``, which re
 together ten minutes later, and with the peaks of either they passed the machine's 48 GB. It has no result. The stage needs the machine's
 memory to itself, or at most one other process of a few GB, and it was not started again in
 this session, since run 38 had the machine's remaining hours.
+
+Run 40: run 37 again, with the machine's memory to spare
+--------------------------------------------------------
+
+Run 40 is run 37's stage (commit e77c5ff) on run 39's routed top, which is the same database
+as runs 31, 33 and 38. The first stage (02:46 to 03:36, 12 threads) repeated the same repair
+exactly: 2,785 changed nets, 984 buffers from the slew repair and 22 hold buffers, setup
++19.6 ps and hold +15.0 ps on its estimate. The detailed route was first started beside the
+top's sign-off run and stopped by hand after seven minutes, with 44 GB of the machine's 47 in
+use. It was started again once the sign-off run had ended (04:22, 12 threads, beside our own
+flat checks of a few GB).
+
+It ended with no violation after six passes (55.3 minutes, 26.0 GB at its peak), and antenna
+repair found nothing::
+
+   [INFO DRT-0199]   Number of violations = 16939.
+   [INFO DRT-0199]   Number of violations = 2698.
+   [INFO DRT-0199]   Number of violations = 1562.
+   [INFO DRT-0199]   Number of violations = 23.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1545224 um.
+
+The stage then extracts its own result and times it with the flow's constraints at SS and
+FF::
+
+   == After the ECO
+   setup in func
+   worst slack max 19.0
+   hold in both modes
+   worst slack min 6.4
+   [INFO FLW-0960] After the ECO: 2 clock pins over 60 ps at SS.
+
+===========================  ===============  ===============  ======================
+Figure                       Routed (run 39)  Repair estimate  After the ECO (run 40)
+===========================  ===============  ===============  ======================
+setup, func                  -62.8 ps         +19.6 ps         +19.0 ps
+hold, both modes             -16.5 ps         +15.0 ps         +6.4 ps
+pins over 320 ps at SS       914              not read         22 (worst 351.6 ps)
+clock pins over 60 ps at SS  9                9                2
+wire                         1,543,210 um     --               1,545,224 um
+router violations            0                --               0
+===========================  ===============  ===============  ======================
+
+This is the first ECO on the routed top that completes and gains. Setup came out within
+0.6 ps of the repair's estimate, since the unchanged nets kept their paths. Hold lost 8.6 ps
+of its estimate, but stays positive. These figures are the flow's own timing, with the
+sign-off constraints and both corners loaded, not sign-off's. The stage's finish and GDS
+steps (``make nr_engine-eco-final``) were started at 05:28, and sign-off on variant ``eco``
+had not run when this record was written, so sign-off's figures, the remaining 22 slew pins
+and the two clock pins are still to be read. ``make signoff`` still takes the flow's routed
+database: taking the ECO into it changes the signed database, the top's committed views and
+our checks' database, and needs a clean ``make signoff`` to confirm.

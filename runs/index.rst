@@ -49,6 +49,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 37     ``nr_engine``    (trial)    ECO [32]_        +19.6 [31]_  0           +15.0 [31]_   0           2,447      run 31 plus ECO
 38     ``nr_tile``      fc8f76f    sign-off [33]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
 38     ``nr_engine``    fc8f76f    sign-off [33]_   -62.8        -98.2       -16.5         0           pass       7,293 (43,256 cells)
+39     ``nr_tile``      e77c5ff    sign-off [34]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+39     ``nr_engine``    e77c5ff    sign-off [34]_   -62.8        -98.2       -16.5         0           pass       7,293 (43,256 cells)
+40     ``nr_engine``    e77c5ff    ECO [35]_        +19.0 [35]_  0           +6.4 [35]_    0           0          run 39 plus ECO
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -123,6 +126,11 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    out-of-memory killer stopped it (``engine_eco.rst``).
 .. [33] ``make signoff`` from an empty build folder on a clean clone: both levels as runs 20
    and 33, ``SIGNOFF OPEN`` on both (``engine_clean_build.rst``).
+.. [34] ``make signoff`` from an empty build folder on a clean clone of the release commit:
+   both levels as runs 20 and 33, ``SIGNOFF OPEN`` on both; power 169.3 mW with the tiles
+   counted (``engine_clean_build.rst``).
+.. [35] Run 37's ECO stage on run 39's top, routed to 0 violations: slack is the stage's own
+   extraction with the flow's constraints at SS and FF, not sign-off's (``engine_eco.rst``).
 .. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
@@ -144,7 +152,7 @@ Records:
 * ``engine_signoff.rst``: the top's whole sign-off runs on runs 14 and 18, and run 16.
 * ``engine_column_placement.rst``: the top placed by column, a trial that was not kept (runs
   18 and 19).
-* ``engine_clean_build.rst``: ``make signoff`` from an empty build folder (run 38).
+* ``engine_clean_build.rst``: ``make signoff`` from an empty build folder (runs 38 and 39).
 * ``cube_order.rst``: a study in the model of the filter in cube order, and why it stays above
   2,000 cycles a pass.
 * ``throughput_structure.rst``: a study in the model of a tile with previous-result registers,
@@ -154,7 +162,7 @@ Records:
 * ``structure_build.rst``: both levels built with that structure: the tile routed and run
   through sign-off (run 20), the top's placement trials and the reset register (runs 21 to
   23), and the top's tree, placement fixes and routing (runs 24 to 31).
-* ``engine_eco.rst``: the ECO stage on the routed top (runs 32 and 34 to 36), both levels
+* ``engine_eco.rst``: the ECO stage on the routed top (runs 32, 34 to 37 and 40), both levels
   built again from an empty build folder with the top against the tile's committed views
   (run 33), and run 33's whole sign-off run.
 

@@ -9,7 +9,7 @@ nr_engine,exceptions,3
 nr_engine,hold_slack_ns,-0.016505
 nr_engine,max_delays_ns,1.25
 nr_engine,period_ns,1.25
-nr_engine,power_mw,68.3975
+nr_engine,power_mw,169.253
 nr_engine,setup_slack_ns,-0.062805
 nr_engine,synth_cells,26675
 nr_engine,timed_endpoints,35128

@@ -10,17 +10,19 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 
 ![The routed top of run 31, 758.6 x 352.1 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
-**Status: release 1.0, not signed off** (`doc/release.rst`). Run 38 is the first `make signoff`
-to reach sign-off from a clean clone with an empty build folder (commit fc8f76f): both levels
-built to GDS and came out as runs 20 and 33 (same detailed route, 1,543,210 um of wire).
+**Status: release 1.0, not signed off** (`doc/release.rst`). Run 39 is `make signoff` on a
+clean clone of the release commit (e77c5ff) with an empty build folder: both levels built to
+GDS and came out as runs 20, 33 and 38 (same detailed route, 1,543,210 um of wire).
 `SIGNOFF OPEN nr_tile`, 27 passed, open only on its outline goal (75.6 x 151.2 um against
 9,300 um2, from the throughput structure that brings a pass to 1,928 cycles).
 `SIGNOFF OPEN nr_engine`, 25 passed: DRC, LVS, routing, IR, gate simulation and the bench pass.
 It is open on setup (-62.8 ps at SS), hold (-16.5 ps at FF), slew (914 pins at SS), clock slew
 (129.7 ps at TT), the outline goal and `levels`. Our flat clock check misses insertion (625.1 ps)
 and skew (142.0 ps), and the flat timing check reads the same setup and hold misses. Every miss
-is in `signoff/pending`. The ECO stage meant to close the top's timing has not yet given a
-routed result (runs 33 to 37, `runs/engine_eco.rst`). `signoff run --release` on the tile
+is in `signoff/pending`. The ECO stage completed on run 39's routed top for the first time
+(run 40): 0 router violations, and on its own extraction setup +19.0 ps, hold +6.4 ps, 22 slew
+pins and 2 clock pins over 60 ps at SS (`runs/engine_eco.rst`). It is not yet part of
+`make signoff`, and sign-off has not read its result. `signoff run --release` on the tile
 gives SIGNOFF FAIL on its pending outline goal.
 
 ## RTL freeze
@@ -88,17 +90,20 @@ are estimates.
   buffers for hundreds of iterations without gain; it is capped at 1% of the instances.
 - The tile's Liberty views carry one clock-to-output arc an output, from the late path, so
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
-  `views_liberty` in `signoff/pending`).
-- The ECO stage (`make nr_engine-eco`) is not used. Run 33's version routed every net again
-  and read setup -306.1 ps and hold -23.3 ps. Keeping the unchanged nets' wires stopped on
-  DRT-1231 (runs 34 to 36). Run 37 routes every net again along the flow's own guides: its
-  detailed route stayed within 0.14% of the flow's wire length and came down to 2,698
-  violations after two passes, then the out-of-memory killer stopped it while run 38's
-  sign-off and a CI dry run shared the machine (`runs/engine_eco.rst`).
-- Run 38's `make signoff` reached both sign-off runs and most of our checks; its IR, view and
-  picture steps were still running at the end of the session (`runs/engine_clean_build.rst`).
-  Its power reading (169.3 mW at TT) differs from run 33's 68.4 mW on the same database, and
-  the cause has not been read.
+  `views_liberty` in `signoff/pending`). Early analysis takes the cells' minimum pin
+  capacitance from the Liberty ranges, so the tile's clock tree and output stages are faster
+  early than late, and a one-arc view can only carry the late figure.
+- The ECO stage (`make nr_engine-eco`) is not used by `make signoff` yet. Run 33's version
+  routed every net again and read setup -306.1 ps and hold -23.3 ps. Keeping the unchanged
+  nets' wires stopped on DRT-1231 (runs 34 to 36). Routing every net again along the flow's
+  own guides (run 37, stopped by the out-of-memory killer; run 40, completed) keeps the wire
+  within 0.13% of the flow's and the repair's gain: setup +19.0 ps and hold +6.4 ps on the
+  stage's own extraction (`runs/engine_eco.rst`). Its finish, views and sign-off are next.
+- Runs 38 and 39 of `make signoff` reached both sign-off runs and our flat checks; their IR,
+  view and picture steps take over an hour more and had not ended when the runs were recorded
+  (`runs/engine_clean_build.rst`). Their power reading (169.3 mW at TT) counts each tile at
+  its own sign-off run's 12.6 mW; run 33's 68.4 mW on the same database is that figure
+  without the eight tiles.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
   made 50% more wire and missed setup by 235 ps after placement (run 19,
   `runs/engine_column_placement.rst`).
