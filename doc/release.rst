@@ -76,7 +76,8 @@ Every open item is a row of ``signoff/pending`` with its best figure and cause:
 * the tile's Liberty views give one clock-to-output arc an output, up to 34.95 ps late at SS.
 
 The ECO stage that is meant to close the timing, slew and clock-slew misses on the routed top
-gave its first routed result in run 40, on run 39's database: 0 router violations, and on its
-own extraction setup +19.0 ps, hold +6.4 ps, 22 slew pins and 2 clock pins over 60 ps at SS
-(``runs/engine_eco.rst``). Sign-off has not read it, and release 1.0 does not contain it: its
-views and figures are those of the flow's routed database.
+gave its first routed result in run 40, on run 39's database: 0 router violations, and
+sign-off's slack, electrical and clock groups on it read setup +19.0 ps and hold +6.4 ps with
+every item passing, 22 slew pins at SS and one clock pin at 66.3 ps at TT
+(``runs/engine_eco.rst``). Its other sign-off groups have not run, and release 1.0 does not
+contain it: its views and figures are those of the flow's routed database.

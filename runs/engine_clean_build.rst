@@ -118,9 +118,17 @@ flat timing, SS                           fail: setup -62.8 ps in func, hold -2.
 flat timing, FF                           fail: hold -16.5 ps in both modes
 flat clock, SS                            fail: insertion 625.1 ps, skew 142.0 ps
 flat clock, FF                            fail: skew 112.9 ps
-IR with the workload's activity, views,   still running when this record was written (05:40); not
-pictures                                  judged here
+IR with the workload's activity           pass: tile 0.278% on VDD and 0.240% on VSS, top 1.540% and
+                                          1.235%, summed over both levels 1.817% and 1.475% against 3%
+tile LEF view                             pass: 838 signal pins, supply pins on M6, 6 layers obstructed
+tile Liberty views                        fail, as listed: 842 early clock-to-output figures at SS
+                                          and 840 at FF outside the tolerance
+top views, pictures                       still running when this record was written (06:00); not
+                                          judged here
 ========================================  ==========================================================
 
-So ``make signoff`` has again not been seen to end, since its last steps (IR on both levels,
-the view checks and the pictures) take over an hour after the flat checks.
+The IR check read the top with its routed parasitics for the first time on this structure
+(run 18's 1.403% was an estimate on the tree stage's database). With vectorless activity,
+kept as a stress case, the sum reads 4.921% and 5.046%. So ``make signoff`` has again not
+been seen to end, since its last steps (the top's view checks and the pictures) run long
+after the flat checks.

@@ -323,9 +323,36 @@ router violations            0                --               0
 This is the first ECO on the routed top that completes and gains. Setup came out within
 0.6 ps of the repair's estimate, since the unchanged nets kept their paths. Hold lost 8.6 ps
 of its estimate, but stays positive. These figures are the flow's own timing, with the
-sign-off constraints and both corners loaded, not sign-off's. The stage's finish and GDS
-steps (``make nr_engine-eco-final``) were started at 05:28, and sign-off on variant ``eco``
-had not run when this record was written, so sign-off's figures, the remaining 22 slew pins
-and the two clock pins are still to be read. ``make signoff`` still takes the flow's routed
-database: taking the ECO into it changes the signed database, the top's committed views and
-our checks' database, and needs a clean ``make signoff`` to confirm.
+sign-off constraints and both corners loaded.
+
+The stage's finish and GDS steps (``make nr_engine-eco-final``, 05:28 to 05:45) followed, and
+then sign-off on variant ``eco`` with only its slack, electrical and clock groups
+(``signoff run signoff/nr_engine.toml -D variant=eco --only slack,electrical,clocks``,
+6 minutes)::
+
+   OPEN  electrical   11 of 13 items passed, 253 s
+           fail slew/func/SS: 22 pins over; worst _38047_/B 0.3516 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 254 s
+           fail pending/*: nothing fails under the pending row nr_engine:slack: remove the row
+   OPEN  clocks       8 of 10 items passed, 386 s
+           fail slew/func/TT: 66.258 ps (at most 60), column[3].feeder.fd_rdata[112]$_DFF_P_/CLK; 1 of 6502 pins over
+   figures: period_ns=1.25 setup_slack_ns=0.019047 hold_slack_ns=0.006422
+
+===============================  =======================  ===================
+Sign-off figure                  Flow's database, run 39  ECO, run 40
+===============================  =======================  ===================
+setup, SS                        -62.8 ps (5 endpoints)   +19.0 ps
+hold, SS, TT and FF, both modes  -16.5 ps at FF           +6.4 ps
+slew, pins over 320 ps           914 at SS, 12 TT, 2 FF   22 at SS (351.6 ps)
+clock slew at TT                 129.7 ps on 6 pins       66.3 ps on 1 pin
+===============================  =======================  ===================
+
+Every setup and hold item passes on the ECO's database, and the slack group fails only
+because its pending row no longer matches anything there. Sign-off's figures equal the
+stage's own within 0.1 ps. The 22 slew pins at SS and the one clock pin at 66.3 ps are left.
+The other sign-off groups (DRC, LVS, routing, IR, gate simulation) have not run on it.
+
+``make signoff`` still takes the flow's routed database, so the pending rows stay for it.
+Taking the ECO into ``make signoff`` changes the signed database, the top's committed views
+and our checks' database, and adds about two hours to the run. It is the next step, with a
+whole sign-off run and a clean ``make signoff`` to confirm it.

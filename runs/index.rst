@@ -129,8 +129,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 .. [34] ``make signoff`` from an empty build folder on a clean clone of the release commit:
    both levels as runs 20 and 33, ``SIGNOFF OPEN`` on both; power 169.3 mW with the tiles
    counted (``engine_clean_build.rst``).
-.. [35] Run 37's ECO stage on run 39's top, routed to 0 violations: slack is the stage's own
-   extraction with the flow's constraints at SS and FF, not sign-off's (``engine_eco.rst``).
+.. [35] Run 37's ECO stage on run 39's top, routed to 0 violations: slack is sign-off's on
+   the result, read with its slack, electrical and clock groups only (``engine_eco.rst``).
 .. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read

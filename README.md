@@ -20,9 +20,10 @@ It is open on setup (-62.8 ps at SS), hold (-16.5 ps at FF), slew (914 pins at S
 (129.7 ps at TT), the outline goal and `levels`. Our flat clock check misses insertion (625.1 ps)
 and skew (142.0 ps), and the flat timing check reads the same setup and hold misses. Every miss
 is in `signoff/pending`. The ECO stage completed on run 39's routed top for the first time
-(run 40): 0 router violations, and on its own extraction setup +19.0 ps, hold +6.4 ps, 22 slew
-pins and 2 clock pins over 60 ps at SS (`runs/engine_eco.rst`). It is not yet part of
-`make signoff`, and sign-off has not read its result. `signoff run --release` on the tile
+(run 40): 0 router violations, and sign-off's slack, electrical and clock groups on its result
+read setup +19.0 ps and hold +6.4 ps (every item passes), 22 slew pins at SS (worst 351.6 ps)
+and one clock pin at 66.3 ps at TT (`runs/engine_eco.rst`). It is not yet part of
+`make signoff`, and its other sign-off groups have not run. `signoff run --release` on the tile
 gives SIGNOFF FAIL on its pending outline goal.
 
 ## RTL freeze
@@ -67,6 +68,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Neighbour timing, flat, every tile-to-tile hop | met | run 31: hold met at FF on every hop, at least +56.5 ps (setup not yet run on it); run 18: setup at least +438 ps (SS), hold at least +95.3 ps (FF) | runs 31 and 18 |
 | Flat setup and hold, both modes, SS and FF | at least 0 | **hold -5.6 ps at SS** (one RAM read register) and **-15.8 ps at FF** (162 feeder request registers) | run 18, 2cf8bfc |
 | Top IR drop (2% of the 3%) | as specified | run 33 (run 31's database rebuilt), with the bump list written from its floorplan: **VDD 1.397% (9.78 mV at the control store's clock gate), VSS 1.131%, pass** (run 31 with the stale list of a narrower die: VDD 2.353%); run 14 (old RTL): 1.16% and 1.04%; our script with the workload's activity, both levels summed, 1.71% and 1.80% (top from run 18's tree stage, estimate) | run 33, 0f6acea |
+| IR drop summed over both levels, own check, workload activity | 3% a rail | tile 0.278% and 0.240%, top 1.540% and 1.235% (routed, extracted), **sum 1.817% VDD and 1.475% VSS, pass** (vectorless stress case: 4.921% and 5.046%) | run 39, e77c5ff |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
@@ -97,8 +99,9 @@ are estimates.
   routed every net again and read setup -306.1 ps and hold -23.3 ps. Keeping the unchanged
   nets' wires stopped on DRT-1231 (runs 34 to 36). Routing every net again along the flow's
   own guides (run 37, stopped by the out-of-memory killer; run 40, completed) keeps the wire
-  within 0.13% of the flow's and the repair's gain: setup +19.0 ps and hold +6.4 ps on the
-  stage's own extraction (`runs/engine_eco.rst`). Its finish, views and sign-off are next.
+  within 0.13% of the flow's and the repair's gain: sign-off reads setup +19.0 ps and hold
+  +6.4 ps on run 40's result (`runs/engine_eco.rst`). Taking it into `make signoff`, with the
+  top's views written again from it and a whole sign-off run, is next.
 - Runs 38 and 39 of `make signoff` reached both sign-off runs and our flat checks; their IR,
   view and picture steps take over an hour more and had not ended when the runs were recorded
   (`runs/engine_clean_build.rst`). Their power reading (169.3 mW at TT) counts each tile at
