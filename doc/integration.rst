@@ -339,7 +339,7 @@ LVS and DRC                            sign-off's LVS traces the GDS's metal to 
                                        break (run 33, 548 of its 2,736 windows), and the tile's with
                                        14,017 markers in 13 such rules (run 20, 36 of its 128 windows).
 ECO stage                              ``make nr_engine-eco`` repairs the routed top on its extracted
-                                       parasitics, but no version of it has yet given a routed result
-                                       better than the flow's (``runs/engine_eco.rst``), so it is not
-                                       part of ``make signoff``
+                                       parasitics and routes it again; its result is the top that
+                                       ``make signoff`` signs and ``make handoff`` hands off
+                                       (``runs/engine_eco.rst``)
 =====================================  ==================================================================

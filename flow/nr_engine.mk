@@ -1,7 +1,7 @@
 # nr_engine through OpenROAD-flow-scripts, one target a stage
 #
 #   make nr_engine-synth nr_engine-floorplan nr_engine-place nr_engine-cts nr_engine-groute nr_engine-route
-#   make nr_engine-eco nr_engine-final nr_engine-views
+#   make nr_engine-eco nr_engine-eco-final nr_engine-final nr_engine-views
 
 NR_ENGINE_WORK    := build/nr_engine
 NR_ENGINE_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/base
@@ -127,13 +127,13 @@ nr_engine-final: nr_engine-route
 
 # The ECO stage: repair on the routed database's extracted parasitics, legalisation and the
 # guides of the changed nets (eco.tcl, 5_4_eco_groute.odb), then the flow's detailed route
-# of every net, the unchanged ones along the flow's guides (eco_route.tcl), and the flow's last stages, in the
-# variant eco. Run 33's version, which routed every net again, made setup and hold worse
-# than the routed database it started from (runs/engine_eco.rst), so nr_engine-final,
-# sign-off and the hand-off take the flow's routed database (NR_ENGINE_SIGNED) until the
-# stage gains. Sign-off reads the ECO's result with -D variant=eco.
+# of every net, the unchanged ones along the flow's guides (eco_route.tcl), and the flow's
+# last stages, in the variant eco. Its result is the top that make signoff signs and hands
+# off (NR_ENGINE_SIGNED): on run 39's routed top it took setup from -62.8 to +19.0 ps and hold
+# from -16.5 to +6.4 ps (run 40, runs/engine_eco.rst). nr_engine-final still finishes the
+# flow's own routed database, which sign-off reads with -D variant=base.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
-NR_ENGINE_SIGNED      := $(NR_ENGINE_RESULTS)
+NR_ENGINE_SIGNED      := $(NR_ENGINE_ECO_RESULTS)
 
 .PHONY: nr_engine-eco-final
 
