@@ -87,7 +87,7 @@ the analysis to be run again. Note that the easternmost VDD column lies 6.4 um i
 would reach past it, and that sign-off takes only the part of each pad that lies on its strap.
 
 Static IR drop, as sign-off reads it with the activity of the bench's sustained workload, is
-1.396% on ``VDD`` and 1.074% on ``VSS`` at the top against its 2% share (run 33), and 0.264%
+1.397% on ``VDD`` and 1.131% on ``VSS`` at the top against its 2% share (run 33), and 0.264%
 and 0.226% in the tile against its 1% (run 20). The top's figure is an estimate, since each RAM
 draws an assumed 3 mW. Our own script, with the same workload's activity, sums 1.68% and
 1.75% over both levels, but its top part was read on run 18's tree stage (old structure,

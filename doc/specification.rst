@@ -17,11 +17,17 @@ the control word, the arithmetic and the registers that software sees are given 
 interface specification (Floydada-NR interface). This document is the plan that we build from.
 
 Figures marked "(plan)" are plan estimates. Where a run has measured a figure, the text gives
-the measured value beside it and names the run by its number in the project's run table. Tile
-figures come from runs 6 and 12 (the tile built twice, with equal figures), top figures from
-run 14 (routed, with a whole sign-off run), and a few from run 16, which reached global
-routing only. A figure that rests on the SRAMs' typical-only timing view, on the tile's
-timing abstract or on a parasitic estimate before extraction is marked as an estimate.
+the measured value beside it and names the run by its number in the project's run table. The
+present design has the throughput structure of commit 4e3fc4c. Tile figures come from run 20,
+its first build, and the tile came out identical in runs 33, 38 and 39. Top figures come from
+run 31, the first routed top of the structure, and from run 39, which built the same database
+again with ``make signoff`` from an empty build folder on the release commit and ran the whole
+sign-off run and our own checks on it (runs 33 and 38 read the same). Run 40 is the ECO stage
+on run 39's routed top, and where it changed a figure, both the flow's routed figure and the
+ECO's are given. A few figures of the RTL before the structure change remain, each named by its
+run (6, 12, 14 or 18) and marked as old RTL. A figure that rests on the SRAMs' typical-only
+timing view, on the tile's timing abstract or on a parasitic estimate before extraction is
+marked as an estimate.
 
 Levels and names
 ----------------
@@ -48,8 +54,9 @@ modes ``func`` and ``shift``, because the sign-off limits are written against th
 
 The interface fixes a row at eight FP16 values. With ``LANES`` below 8 a tile would need two
 issues for each row, and that mapping is not defined. The first synthesis (run 1) reported the
-tile's area, and ``LANES`` stays at 8, because the program already misses the cycle limit at
-eight lanes and four would double the miss.
+tile's area, and ``LANES`` stayed at 8, because the program then missed the cycle limit at
+eight lanes and four would have doubled the miss. With the throughput structure the program
+meets the limit at eight lanes (see Throughput).
 
 Units
 -----
@@ -91,10 +98,13 @@ registers, 8:1 selects and staging rows gives 24,000 to 30,000, and the planned 
 probably low. The first synthesis counted 26,505 cells for the top, or 22,985 without
 buffers and ties (run 2), most of it the two crossbars between feeders and banks (about
 10,000 cells) and 6,489 flops. The planned size of the top is therefore about 27,000 cells,
-with no function cut and nothing added to reach a size. On the frozen RTL, synthesis gives
-35,930 cells for the tile (run 6) and 26,626 for the top (run 14), so the engine comes to
-8 x 35,930 + 26,626 = 314,066 cells before repair. After routing the tile holds 38,557 cells
-in 5,485 um² (run 6) and the top 40,173 cells in 6,831 um² (run 14), macros not counted.
+with no function cut and nothing added to reach a size. With the throughput structure,
+synthesis gives 42,237 cells for the tile (run 20) and 26,675 for the top (runs 33 and 39), so
+the engine comes to 8 x 42,237 + 26,675 = 364,571 cells before repair. After routing the
+tile's cells take 7,064.2 um² (run 20, whose routed cell count is not in the records), and the
+top holds 43,256 cells in 7,293.2 um² (runs 31 and 39), macros not counted. On the old RTL
+synthesis gave 35,930 cells for the tile (run 6) and 26,626 for the top (run 14), 314,066 in
+all.
 
 Memories are nine ``fakeram_256x128`` macros of the ASAP7 platform (16.72 x 84 um, every pin on
 the west edge on M4, typical timing view only): eight scratchpad banks and the control store.
@@ -357,16 +367,16 @@ remaining work. If the program instead pushed only after the inverse across the 
 1,168 issues in), the pass would take about 1,168 + 1,024 = 2,192 cycles. The margin of about 20
 cycles is the main schedule risk, and the sustained workload is the run that decides it.
 
-The programs measure well above this plan. The first took 3,576 cycles a pass (bench on commit
-18ef7fa). The current one issues 1,579 FMA operations and 1,367 feeder accesses a group in
-2,692 cycles of words and drain, and the sustained workload measures 2,717 cycles a pass
-(recorded by the whole sign-off run of run 14), so the limit of 2,000 is missed by 36%. Two
-causes were found. The register file has one write port, and every lane exchange and every row
-that waits for its partner needs a register write, so the loops run at 1.1 to 1.4 register
-writes per FMA issue and their initiation intervals follow the write port, not the FMA. And
-with the across-block inverse as the last step, the first pixel row is final only after about
-1,088 FMA issues, which with 992 cycles of port time gives about 2,100 cycles even for a
-perfect schedule.
+The programs before the structure change measured well above this plan. The first took 3,576
+cycles a pass (bench on commit 18ef7fa). The last of them issues 1,579 FMA operations and 1,367
+feeder accesses a group in 2,692 cycles of words and drain, and the sustained workload measured
+2,717 cycles a pass (recorded by the whole sign-off run of run 14, old RTL), which missed the
+limit of 2,000 by 36%. Two causes were found. The register file has one write port, and every
+lane exchange and every row that waits for its partner needs a register write, so the loops
+run at 1.1 to 1.4 register writes per FMA issue and their initiation intervals follow the write
+port, not the FMA. And with the across-block inverse as the last step, the first pixel row is
+final only after about 1,088 FMA issues, which with 992 cycles of port time gives about 2,100
+cycles even for a perfect schedule.
 
 A second program in the model (the cube-order study, commit d86b0aa) filters the group as four
 independent cubes of 32 rows, which keeps the push order and brings the first pixel row
@@ -411,9 +421,11 @@ and the drain. The bench measures ``group_cycles`` as the spacing of tile 0's la
 spacing moves by up to 8 cycles with the phase of the slot count against the pass, while the
 pass itself stays at 1,921. The model gives the bench's 1,920, 1,920 and 1,928 when its slot
 count starts at 3, and 1,920 three times when it starts at 0, 1, 2, 6 or 7. The limit of 2,000
-is met with 72 cycles to spare. The queue depth is the price of this. Below 20 rows the queues
-fill during the inverse loops and stop the core, because the inverse loop of a cube pushes 32
-rows a tile in about 160 cycles, and the port gives a tile 32 rows in 256.
+is met with 72 cycles to spare. Sign-off's bench reads the same 1,928 (runs 20 and 39), and so
+do the workload runs on the routed netlists of the tile and the top (run 39). The queue depth is
+the price of this. Below 20 rows the queues fill during the inverse loops and stop the core,
+because the inverse loop of a cube pushes 32 rows a tile in about 160 cycles, and the port gives
+a tile 32 rows in 256.
 
 Clocks
 ------
@@ -429,8 +441,7 @@ clock tree synthesis:
 The top branch is delayed to match the tile's own tree. All registers of the engine, in the
 tiles and at the top, then share one arrival.
 
-As built, the tree has the parts below. The two items marked "run 16" came after run 14, so
-run 14 was routed without them.
+As built in runs 31 and 39, the tree has the parts below.
 
 * The tile's own tree is made by the flow's clock tree builder from the tile's ``clk`` pin,
   with BUFx12 buffers and the clock wires estimated on M5 (19 ohm/um, where the platform
@@ -438,13 +449,21 @@ run 14 was routed without them.
   and hands it to the top with the tile's views.
 * The tiles' trunk is our own (``flow/nr_engine/post_cts.tcl``). Seven BUFx12 buffers in
   three levels run along the south strip, pairing neighbours, so that every tile's clock
-  pin sees the same wire and the same two buffers below the root.
+  pin sees the same wire and the same buffers below the root. A branch longer than 100 um
+  gets a repeater at its middle. Run 14 (old RTL) routed the root's two branches without
+  one, and the tiles' clock pins came out 46 ps apart.
 * The top's registers get the builder's tree, with the tiles' clock pins taken off the net
   first (``flow/nr_engine/pre_cts.tcl``). The run gate is cut into eight copies, each for an
-  eighth of its 2,650 flops from west to east, and the RAM clock gates are ICGx4, since an
-  ICGx1 took 204 ps to drive a RAM's clock pin. A leaf drives at most 16 sinks within 25 um
-  (run 16). The builder's own choice of up to 30 sinks in 50 um gave leaves beside the
-  RAMs' pin edges 123.5 ps of clock slew at TT in run 14.
+  eighth of its flops from west to east and each with its own copy of the enable gate beside
+  it, and the RAM clock gates are ICGx4, since an ICGx1 took 204 ps to drive a RAM's clock
+  pin. A leaf drives at most 16 sinks within 25 um. The builder's own choice of up to 30
+  sinks in 50 um gave leaves beside the RAMs' pin edges 123.5 ps of clock slew at TT in run
+  14 (old RTL). A leaf more than 400 um from its tree node is hung beside the nearest leaf of the same
+  tree, because in run 24 the builder hung 14 decoder registers on a node 691 um away.
+* Any register or clock gate more than 100 um from its driver then gets a repeater line of
+  its own, since sign-off allows 60 ps of clock slew at TT. The lines go in before any
+  balancing. In run 29 they came after it, and the 333 flops behind one copy of the run gate
+  arrived three buffers later than the balancing had left them.
 * Delay buffers then go in at the root of whichever side is early, until the tiles' flops
   (trunk plus the tile's own tree) and the top's flops meet at SS.
 * The merger's part of the builder's tree is cut where it enters the merger's column, east of
@@ -454,69 +473,77 @@ run 14 was routed without them.
   which clocked the merger's stream registers about 90 ps late once routed.
 * Every group of the top's flops on one driver that arrives more than 20 ps before the mean
   of the top's flops gets a leaf buffer of its own, with delay buffers ahead of it until it
-  is within 20 ps of that mean (``flow/nr_engine/leaf_balance.tcl``, run 16). The tiles'
-  side is then delayed again to meet the top's new mean.
+  is within 20 ps of that mean (``flow/nr_engine/leaf_balance.tcl``). The tiles' side is
+  then delayed again to meet the top's new mean.
 * The nine RAM clock gates hang on a spine of their own (``flow/nr_engine/ram_clock.tcl``):
   a repeater line north through the middle channel from the root of the top's tree, and from
   its end a repeater line to each gate. Delay buffers, first common and then on each gate's
   line, bring every RAM's clock pin to between 50 and 80 ps ahead of the top's flops at SS.
-  From run 16 no delay goes in where a RAM's lead at FF would fall under 62 ps.
-* Any register or clock gate left more than 100 um from its driver after the tree stage's
-  repair gets a repeater line of its own, since sign-off allows 60 ps of clock slew at TT.
+  No delay goes in where a RAM's lead at FF would fall under 62 ps.
 
 The repeater lines use BUFx12 at most 70 um apart, and each stands where the script puts it
 before legalization.
 
-The tile's own tree reaches its flops at 279 ps at SS with 41 ps of skew (sign-off, runs 6
-and 12), against the plan's 200 and 30. Its flops' mean arrival is 273.4 ps at SS and 163.4 ps
-at FF (run 6), and these are the figures that the top's build takes from the tile.
+The tile's own tree reaches its flops at 306 ps at SS with 55.0 ps of skew (sign-off, run 20),
+against the plan's 200 and 30. Its flops' mean arrival is 302.6 ps at SS and 180.3 ps at FF
+(run 33, whose tile is run 20's), and these are the figures that the top's build takes from
+the tile.
 
-At the top, run 14 is the latest routed tree. Its figures are flat over both levels with the
-extracted parasitics of both, except the port registers, which are sign-off's reading of the
-top, and those of the tree stage, which are estimates on placement parasitics. Run 16 has the two changes marked above and had reached global routing
-when these figures were written.
+At the top, runs 31 and 39 measure the present tree on the same routed database. Its figures
+are flat over both levels with the extracted parasitics of both, except the port registers,
+which are sign-off's reading of the top, the flops within one tile, which come from the tile's
+own sign-off, and those of the tree stage, which are estimates on placement parasitics.
 
-==========================================  ====================  =====================  =====================
-Figure at SS                                Run 14, routed        Run 14, tree stage     Run 16, tree stage
-                                                                  (estimate)             (estimate)
-==========================================  ====================  =====================  =====================
-insertion, ``clk`` pin to latest register   626.9 ps              not read               not read
-top's flops                                 408.5 to 626.9 ps     453 to 631 ps          536 to 615 ps
-top's port registers                        merger's ``m_axis``   453 to 623 ps          540 to 604 ps
-                                            registers at 383 ps,
-                                            mean of the top's
-                                            registers 507 ps
-tiles' clock pins                           264 to 310 ps         not read               not read
-flops within one tile                       44.5 ps               not read               not read
-skew, all registers and RAM pins            218.3 ps (147.3 ps    not read               not read
-                                            at FF)
-RAM clock pins                              73.7 ps ahead of the  57.9 to 77.3 ps ahead  not read
-                                            flops' mean
-==========================================  ====================  =====================  =====================
+==========================================  ============================  ======================
+Figure at SS                                Runs 31 and 39, routed        Run 31, tree stage
+                                                                          (estimate)
+==========================================  ============================  ======================
+insertion, ``clk`` pin to latest register   625.1 ps                      not read
+top's flops                                 509.9 to 625.1 ps, mean       mean 624.1 ps, latest
+                                            571.3 ps                      664.5 ps
+top's port registers                        within 34.8 ps of the         not read
+                                            registers' mean arrival
+tiles' flops                                neighbours up to 81.7 ps      mean 609.4 ps
+                                            apart (columns 3 and 4)
+flops within one tile                       55.0 ps (run 20)              not read
+all flops of the engine                     mean 563.7 ps, spread over    not read
+                                            115.1 ps
+skew, all registers and RAM pins            142.0 ps (112.9 ps at FF)     not read
+RAM clock pins                              60.2 ps ahead of the          not read
+                                            registers' mean
+==========================================  ============================  ======================
 
-Insertion and skew miss their limits. The latest flops are the decoder's, behind six delay
-buffers that the builder put into its tree of the free registers, and the builder balances
-its gated branches against the free ones only coarsely, which left the top's flops spread
-over 178 ps at the tree stage and the merger's stream registers 124 ps before the mean once
-routed. The tiles' trunk has no repeater on its 155 um top-level wires, and once routed it
-puts the tiles' clock pins 46 ps apart. Run 16's group balancing narrows the top's flops to
-79 ps at its tree stage. Whether that holds once routed, and the trunk's wires, are open.
-Earlier attempts are in the run table: the builder's tree alone gave 632 ps of insertion and
-200 ps of skew among flops in run 8, and a trial with a root of our own for each place put
-the feeder band's gates too deep (run 10).
+Insertion and skew miss their limits, by 30.1 ps and 42.0 ps. The top's tree is too deep for
+595 ps. On the tree stage's estimate the top's flops already average 624.1 ps, and the latest
+are the sequencer's, behind a builder buffer that drives twelve leaves over about 130 um (runs
+30 and 31). The flops alone spread over 115.1 ps, and the RAM pins lead the registers' mean by
+60.2 ps, as planned. Neighbouring tiles differ by up to 81.7 ps. The port registers meet
+sign-off's limit of 62.5 ps, where run 14 (old RTL) read 123.9 ps. Earlier attempts are in the
+run table: the builder's tree alone gave 632 ps of insertion and 200 ps of skew among flops in
+run 8, a trial with a root of our own for each place put the feeder band's gates too deep (run
+10), and run 18 (old RTL) routed at 636.1 ps of insertion and 218.4 ps of skew.
+
+Sign-off's clock slew at TT misses its 60 ps on the flow's routed top: 129.7 ps on 6 pins, the
+row registers of the decoder's staging row 7, whose clock net the global route takes around the
+bank selects in the middle of the feeder band (runs 31 and 39). The ECO stage routes that net
+again inside its bounding box, and on its result one pin is left over, at 66.3 ps (the
+register of ``column[3].feeder.fd_rdata[112]``, run 40). Flat insertion and skew were not read
+on the ECO's result.
 
 =======================================  =====================  ==========================  ==============================
 Item                                     Specification's limit  Plan                        Measured at SS
 =======================================  =====================  ==========================  ==============================
-insertion, ``clk`` pin to any register   595 ps                 about 500 ps (300 at the    626.9 ps (run 14)
+insertion, ``clk`` pin to any register   595 ps                 about 500 ps (300 at the    625.1 ps (runs 31 and 39)
                                                                 top and 200 in the tile)
-tile's own tree                                                 about 200 ps, 30 ps skew    279 ps, 41 ps skew (run 6)
-skew among all registers, tiles and top  100 ps                 40 ps (500 ps, plus or      about 218 ps, the top's flops
-                                                                minus 20)                   408.5 to 626.9 ps (run 14)
-SRAM clock pins                                                 about 440 ps, 60 ps early   73.7 ps ahead of the flops'
-                                                                                            mean (run 14)
-skew with the SRAM clock pins included   100 ps                 about 90 ps (430 to 520     218.3 ps, 147.3 ps at FF
-                                                                ps)                         (run 14)
+tile's own tree                                                 about 200 ps, 30 ps skew    306 ps, 55.0 ps skew (run 20)
+skew among all registers, tiles and top  100 ps                 40 ps (500 ps, plus or      115.1 ps among the flops, the
+                                                                minus 20)                   top's 509.9 to 625.1 ps (run
+                                                                                            31)
+SRAM clock pins                                                 about 440 ps, 60 ps early   60.2 ps ahead of the
+                                                                                            registers' mean (run 31)
+skew with the SRAM clock pins included   100 ps                 about 90 ps (430 to 520     142.0 ps (runs 31 and 39),
+                                                                ps)                         112.9 ps at FF (runs 38 and
+                                                                                            39)
 =======================================  =====================  ==========================  ==============================
 
 The macros' view gives 50 ps of setup and hold on each of their 138 inputs and 218 ps from clock
@@ -530,15 +557,18 @@ come from the route out of the bank's logic column or one buffer. The cost is 60
 the request and write paths into the macros, which have about 300 ps to spare (plan), and the
 read path from E0 to E1 gains the same 60 ps.
 
-As measured, hold buffers take 5.8% of the top's cell area (run 14) and 5.2% of the tile's
-(run 6). The lead holds at SS but shrinks at FF where a RAM's clock line has more wire than
-the builder's tree. For the control store it falls to about 8 ps at FF once routed, and its
-write data comes from a leaf that the builder clocked 70 ps before the decoder's mean, so
-hold into the control store misses by 40.3 ps at FF and 11.3 ps at SS (116 endpoints, run 14,
-estimates on the RAM's typical view). The global route's estimate had put that leaf 70 ps
-later than routed, so hold repair there read +27.6 ps on the same path. Run 16 keeps 40 ps of
-hold uncertainty at the nine RAM and eight tile clock pins during its repair on the global
-route and ends at +15.0 ps on that estimate. It has not been routed.
+As measured, hold buffers take 7.54% of the top's cell area and 7.02% of the engine's (run 31),
+and 6.95% of the tile's (run 20). The RAM clock pins lead the registers' mean by 60.2 ps at SS
+(run 31), and their lead at FF was not recorded on the present structure. The lead shrinks at
+FF where a RAM's clock line has more wire than the builder's tree. In run 14 (old RTL) the
+control store's fell to about 8 ps at FF once routed, and hold into it missed by 40.3 ps at FF
+(116 endpoints, estimates on the RAM's typical view), while the global route's estimate had
+read the same path at +27.6 ps. The spine therefore adds no delay where a lead at FF would fall
+under 62 ps, and the global route's hold repair keeps 40 ps of uncertainty at the nine RAM and
+eight tile clock pins. On the present top, sign-off's worst hold endpoint is not at a RAM. It
+is a scan link from column 1's feeder read register into its bank read register, -16.5 ps at
+FF on 36 endpoints (runs 31 and 39), and every hold item passes on the ECO's result, at +6.4
+ps (run 40).
 
 Reset
 -----
@@ -582,13 +612,14 @@ behind a wrapper with SE on ``scan_en``, which opens all gated clocks during shi
 are swapped in and stitched by our own odb script, because ``scan_replace`` fails on ASAP7.
 
 We expected about 5,000 flip-flops a tile and 6,000 at the top, about 46,000 in all, and
-chains of about 2,900 (plan). Synthesis gives 4,760 flops a tile (run 1) and 6,489 at the top
-(run 2). The tile's chains hold 297 or 298 flops (runs 1 and 6), and the top's chains 2,780
-to 2,792, with 404 to 408 of the top's own flops on each (gate-level scan check of run 5, and
-again on run 8's placed netlist with the routed tile). One load takes about 28 us at 100 MHz.
-A pattern shifts through all 16 chains of the routed tile (run 6) and of the routed top with
-its tiles (run 14). Capture has no mode of its own in the constraints, and the gate-level
-scan check shifts only.
+chains of about 2,900 (plan). The first syntheses gave 4,760 flops a tile (run 1) and 6,489 at
+the top (run 2). The throughput structure brings the tile to 6,996 flops, whose 16 chains hold
+437 or 438 flops each, and the top's chains run through the eight tiles and the top's own flops
+with 3,900 to 3,912 flops each (run 39). One load therefore takes about 39 us at 100 MHz. A
+pattern shifts through all 16 chains of the routed tile and of the routed top with its tiles
+(run 39). On the old RTL the chains held 297 or 298 flops in the tile and 2,780 to 2,792 at the
+top (runs 1 and 6 for the tile, runs 5 and 8 for the top). Capture has no mode of its own in the
+constraints, and the gate-level scan check shifts only.
 
 Floorplan
 ---------
@@ -615,8 +646,8 @@ When synthesis gives the cell area ``A``, the width becomes ``sqrt(A / (2 x 0.58
 height twice that, snapped to the row. The first synthesis gave 35,651 cells and 4,727 um², and
 the swap to scan flip-flops adds 347 um², so the tile came to 67.5 x 135 um at 58.5% (run 1).
 The FMA lanes took about 2,400 cells each rather than the planned 1,750. The reset fix of the
-frozen RTL added a few flops, and the routed tile is 68.04 x 136.08 um (runs 6 and 12), a die
-of 9,258.9 um² against the 9,300 um² set at the RTL freeze.
+frozen RTL added a few flops, and the routed tile of the old RTL was 68.04 x 136.08 um (runs 6
+and 12), a die of 9,258.9 um² against the 9,300 um² set at the RTL freeze.
 
 The throughput structure makes the tile larger. A trial synthesis of the changed tile (commit
 e5b3639, synthesis only) gives 42,237 cells and 5,853.2 um², against 35,930 cells and
@@ -636,10 +667,14 @@ Nearly all the new flops are the 14 extra queue rows of 130 bits and FMA1, CMP1 
 (384 bits). The netlist is flat, so how the new AND-OR cells split between the queue's
 wider read select and the transport's three new sources was not measured. With the scan
 swap at 347 um² for 4,760 flops (run 1), the cell area comes to about 6,360 um² (estimate).
-That fills the present core of 8,822.6 um² to about 72% at the start, against the 58% of the
+That would fill the old core of 8,822.6 um² to about 72% at the start, against the 58% of the
 plan. At 58% the core would be about 10,970 um², a tile of about 74.1 x 148.1 um before
-snapping to the row (estimate), and the locked outline of 9,300 um² no longer holds. The
-changed tile was not placed or routed.
+snapping to the row (estimate), and the locked outline of 9,300 um² no longer holds.
+
+Run 20 built the changed tile at 75.6 x 151.2 um, a die of 11,430.7 um² with a core of
+10,945.5 um². It was 60% utilized after placement and 65% after repair, and its cells take
+7,064.2 um² once routed. The tile passes every sign-off check at this outline but the outline
+goal, which stays open against 9,300 um².
 
 The lanes are horizontal slices stacked north to south, so each lane's result-chain bits run
 straight from the west pins to the east pins. Control decode sits near the west edge, the
@@ -667,10 +702,10 @@ Ports                                                                   Dir  Wid
 ======================================================================  ===  ==========  =====  =====
 
 Each east pin sits at the offset and layer of its west pin, and each channel net is then a
-straight M4 run. On the routed tile all 279 west and east pairs match in offset and layer
-(runs 6 and 14). The west edge carries 279 pins on 116 um (one every 0.42 um, about nine M4
-tracks), and the north edge 270 pins on 58 um (one every 0.21 um, about four M5 tracks), in the
-plan. The routed tile's edges are 136.08 and 68.04 um long, which spreads the pins a little
+straight M4 run. On the routed tile all 279 west and east pairs match in offset and layer (run
+20, and our own check of run 39). The west edge carries 279 pins on 116 um (one every 0.42 um,
+about nine M4 tracks), and the north edge 270 pins on 58 um (one every 0.21 um, about four M5
+tracks), in the plan. The routed tile's edges are 151.2 and 75.6 um long, which spreads the pins
 further. ``tile_id`` is tied at the top. The tile's supply pins are its M6 straps. The pin order
 file (``flow/nr_tile/pin_order.tcl``, written by ``pin_order.py`` beside it) is delivered with
 the tile.
@@ -705,19 +740,31 @@ more than 45 ps between neighbours, the west minimum becomes ``15 - s`` and the 
 The north and south inputs come from the top's registers, and any hold repair on them is made at
 the top, where those nets have room.
 
-In run 14 the flops of each tile span 44.5 ps, the tiles' clock pins lie 46 ps apart (264 to
-310 ps at SS), and every tile-to-tile hop meets hold by at least 52.7 ps at FF and setup by at
-least 438 ps at SS, flat with extracted parasitics, so the west minimum stands. The north
-inputs do not yet meet hold. Flat, 42 endpoints into tile 4's feeder inputs miss by 26.3 ps at
-SS (run 14), where the tile's timing view reads them about 25 ps better, so the top's repair
-did not see the miss. Run 16 repairs hold with 40 ps of uncertainty at the tiles' clock pins
-for this reason, and is not yet routed.
+On the present structure the flops of each tile span 55.0 ps at SS (run 20), and every
+tile-to-tile hop meets hold at FF by at least 56.5 ps, flat with extracted parasitics (runs 31
+and 39). The worst hop is from column 3 to column 4, where the tiles' clocks differ most, by
+81.7 ps. That is more than the 45 ps that the west minimum covers, so by the rule above the
+tile would be rebuilt with a new minimum. It has not been, and every hop meets hold with the
+present -30 ps. The hops' setup was not recorded on the present structure (run 14, old RTL: at
+least +438 ps at SS).
+
+At the north inputs, run 14 (old RTL) missed hold flat by 26.3 ps at SS into tile 4's feeder
+inputs, which the tile's timing view read about 25 ps better, so the top's repair did not see
+the miss. The top's hold repair on the global route therefore keeps 40 ps of uncertainty at the
+eight tile clock pins (and the nine RAM clock pins). The tile's timing view gives each output
+one clock-to-output arc, from the late path, up to 34.95 ps later at SS and 17.74 ps later at FF
+than flat early analysis of the routed tile (run 20), so the top's repairs at the tree stage and
+on the global route also keep 30 ps of hold uncertainty at the top registers that capture a tile
+output. On the present top the worst flat hold endpoint is not at a tile but a scan link into a
+bank read register, -16.5 ps at FF (runs 31 and 39) and -2.3 ps at SS (run 39).
 
 Top outline
 ~~~~~~~~~~~
 
-The top is about 640 x 320 um (plan), and 696.82 x 336.96 um as built for the 68.04 um tile
-(die area 234,799 um² in run 14, against the 235,000 um² set at the RTL freeze). From south to
+The top is about 640 x 320 um (plan), and 758.6 x 352.1 um as built for the 75.6 um tile (die
+area 267,085 um² and core area 262,306 um² in runs 31 and 39, against the 235,000 um² set at
+the RTL freeze). The tiles stand 85.536 um apart, so the channels are 9.936 um wide. The top's
+outline goal stays open in its sign-off for this reason, as does the tile's. From south to
 north it has a strip for the clock trunk, reset, run and scan routing, the tile row, the feeder
 band with one feeder above each tile, and the SRAM row. Each bank sits in R0 above its own tile
 with its logic column to its west (the macro's pins face west), and the control store is at the
@@ -770,10 +817,14 @@ The buses take about 2,300 of 3,400 usable tracks, or 67%. A 60 um band would gi
 tracks after the straps and 2,400 usable, a use of 96%, which is why the band is 100 um. The
 band also holds the feeders' cells and their local wiring. The top's global route and its
 congestion map must confirm this figure before anything else at the top is tuned. The first
-global route did (run 2: no overflow, M2 the fullest layer at 17%), and run 14 routed with overflow
-0 on 10.7% of the resources and finished its detailed route with no violation after 1 h 48 min
-on 12 threads. The placer still gathers the feeder and bank-port logic above the middle
-channel, and most of the detailed route's time goes there.
+global route did (run 2: no overflow, M2 the fullest layer at 17%). On the present structure
+run 31's global route has overflow 0 with 1.66 M um of wire, and its detailed route ended with
+no violation after 42.5 minutes on 12 threads (26.3 GB at its peak) and 1,543,210 um of wire.
+The same route took 38.7 minutes in run 33 and 42.4 minutes in run 39, and the ECO stage's
+detailed route of every net ended with no violation after 55.3 minutes and 1,545,224 um (run
+40). The share of the routing resources used was not recorded for these runs. The placer still
+gathers the bank selects in the middle of the feeder band (run 31's congestion map), and the
+global route takes a few short clock nets around that crowd (13 in run 29).
 
 Layers
 ~~~~~~
@@ -797,7 +848,10 @@ As built, the tile has M5 and M6 straps every 5.4 um. The top has M5 every 5.4 u
 10.8 um (twice the kit's pitch, since the feeder band's buses need M6 tracks) and M7 every
 10.8 um. M8 and M9 carry 1.6 um straps, VDD and VSS alternating every 20 um, and each rail
 has a bump at every crossing of its own M8 and M9 straps, 40 um apart, the two rails in a
-checkerboard (``flow/nr_engine/bumps.py``).
+checkerboard (``flow/nr_engine/bumps.py``). The floorplan step writes the bump list that
+sign-off reads and fails if it differs from the committed list. Run 31's IR was first read
+against a list written for run 18's narrower die, with no VDD bumps at the east end, and missed
+with 2.353% on VDD at column 7's RAM.
 
 The specification allows 3% static IR drop per rail, about 19 mV at 0.63 V. A cell in a tile
 sees the top's drop from the bumps to the tile's M6 pins plus the tile's own drop from those
@@ -807,12 +861,15 @@ level is signed off against its own share. The tile gets the smaller share becau
 travels a short way from M6 pins that lie over every row, while the top's grid carries the
 current of eight tiles and nine macros (3 mW each for this analysis) from the bumps.
 
-Sign-off reads 0.29% (2.1 mV) in the tile (run 6) and 1.16% on VDD and 1.04% on VSS at the top
-(run 14), both with the activity of the bench's sustained workload. The top's figure is an
-estimate, since each RAM draws the assumed 3 mW. Our own script, with vectorless activity that
-puts 32.1 mW into a tile against the workload's 10.5 mW, reads 3.16% and 3.41% in the tile and
-3.32% and 3.62% at the top, 6.48% and 7.03% summed (run 14). It is pessimistic, but its sum
-misses the 3% and stays open until it is run with the workload's activity.
+Sign-off reads 0.264% on VDD and 0.226% on VSS in the tile (run 20), and 1.397% on VDD
+(9.78 mV, at the control store's clock gate) and 1.131% on VSS at the top (run 33, with the
+same VDD figure in run 39), both with the activity of the bench's sustained workload. The
+top's figure is an estimate, since each RAM draws the assumed 3 mW. Our own script, with the
+same workload's activity and the routed top's extracted parasitics, reads 0.278% and 0.240% in
+the tile and 1.540% and 1.235% at the top, 1.817% and 1.475% summed against 3% (run 39), so the
+sum is met. Its top figures rest on the same 3 mW a RAM and are estimates too. With vectorless
+activity, which we keep as a stress case, the sum reads 4.921% and 5.046% (run 39). IR was not
+read on the ECO stage's result.
 
 Budgets
 -------
@@ -820,43 +877,58 @@ Budgets
 Clock, latency, floorplan and schedule figures are derived in the sections above. The remaining
 limits, and what the runs measure against them, are:
 
-==============================  ====================================  ============================================
+==============================  ====================================  ==================================================
 Item                            Budget                                Measured
-==============================  ====================================  ============================================
-setup                           1,250 ps at SS, 0.63 V, 100 C, with   tile +147.1 ps (run 6). Top +99.5 ps (run
-                                35 ps uncertainty and 5% OCV          14), an estimate through the tiles' timing
-                                                                      view and the RAMs' typical view. Flat over
-                                                                      both levels +75.6 ps (run 14)
-hold                            8 ps uncertainty, at the slow and     tile +1.5 ps at FF (run 6). Top -40.3 ps at
-                                fast corners                          FF and -11.3 ps at SS into the control store
-                                                                      (run 14, estimates). Flat -26.3 ps at SS
-                                                                      into tile 4's feeder inputs (run 14). Missed
-west stream                     560 ps input delay on data, valid,    setup met (run 14). The 116 hold misses at
-                                user and last, 500 ps output delay    FF all lie inside the block
-                                on ``s_axis_tready``
-east stream                     500 ps output delay on data, valid,   as the west stream. Port-register skew 123.9
-                                user and last, 625 ps input delay on  ps at SS against sign-off's 62.5 (run 14),
-                                ``m_axis_tready``                     missed
+==============================  ====================================  ==================================================
+setup                           1,250 ps at SS, 0.63 V, 100 C, with   tile +23.8 ps (run 20). Top -62.8 ps on 5
+                                35 ps uncertainty and 5% OCV          endpoints, column 0's bank grant into its RAM's
+                                                                      write data (runs 31 and 39), and +19.0 ps after
+                                                                      the ECO stage (run 40), estimates through the
+                                                                      tiles' timing view and the RAMs' typical view.
+                                                                      Flat over both levels -62.8 ps (run 39, an
+                                                                      estimate on the RAMs' typical view). Missed on
+                                                                      the flow's routed top, met after the ECO
+hold                            8 ps uncertainty, at the slow and     tile +5.5 ps at FF (run 20). Top -16.5 ps at FF
+                                fast corners                          on 36 endpoints, -8.9 ps at TT and -2.3 ps at SS
+                                                                      (runs 31 and 39), and +6.4 ps after the ECO
+                                                                      stage (run 40), estimates. Flat -16.5 ps at FF
+                                                                      (runs 31 and 39) and -2.3 ps at SS (run 39).
+                                                                      Missed on the flow's routed top, met after the
+                                                                      ECO
+west stream                     560 ps input delay on data, valid,    the worst setup and hold paths lie inside the
+                                user and last, 500 ps output delay    block (run 39), and every setup and hold item
+                                on ``s_axis_tready``                  passes after the ECO (run 40)
+east stream                     500 ps output delay on data, valid,   as the west stream. Port-register skew 34.8 ps
+                                user and last, 625 ps input delay on  at SS against sign-off's 62.5 (run 39), met,
+                                ``m_axis_tready``                     and met after the ECO (run 40)
 other engine ports, both modes  40% of the period in and out, BUFx4   as the west stream
                                 RVT driver, 5 fF load
-cells                           tile 27,000, top 16,000, 232,000 in   tile 35,930 and top 26,626 after synthesis
-                                all (the top is corrected after its   (runs 6 and 14), 314,066 in all
+cells                           tile 27,000, top 16,000, 232,000 in   tile 42,237 (run 20) and top 26,675 (run 39)
+                                all (the top is corrected after its   after synthesis, 364,571 in all
                                 first synthesis)
-Vt mix                          SLVT on at most 32% of cells, LVT     SLVT tile 18.1%, top 19.0%, engine 18.2%
-                                and RVT free                          (runs 6 and 14)
-hold buffers                    under 8% of cell area                 tile 5.2%, top 5.8%, engine 5.3% (runs 6 and
-                                                                      14)
-neighbour timing                setup and hold met on every           met, setup at least +438 ps at SS and hold
-                                tile-to-tile path in flat analysis    at least +52.7 ps at FF (run 14)
-                                of all eight instances
-slew                            320 ps on every pin (the cell         tile met (run 6). Top 453 pins over at SS,
-                                library's, set in the SDC)            worst 411 ps (run 14), missed
-==============================  ====================================  ============================================
+Vt mix                          SLVT on at most 32% of cells, LVT     SLVT tile 12.4% (run 20), top 16.0%, engine
+                                and RVT free                          12.8% (run 31), and the check passes in run 39.
+                                                                      Not read after the ECO
+hold buffers                    under 8% of cell area                 tile 6.95% (run 20), top 7.54%, engine 7.02%
+                                                                      (run 31), and the check passes in run 39. Not
+                                                                      read after the ECO, which adds 22 hold buffers
+                                                                      (run 40)
+neighbour timing                setup and hold met on every           hold met, at least +56.5 ps at FF (runs 31 and
+                                tile-to-tile path in flat analysis    39). Setup not recorded on the present
+                                of all eight instances                structure (run 14, old RTL: at least +438 ps)
+slew                            320 ps on every pin (the cell         tile met (run 20). Top 914 pins over at SS,
+                                library's, set in the SDC)            worst 504.8 ps, 12 at TT and 2 at FF (runs 31
+                                                                      and 39), and 22 at SS, worst 351.6 ps, after
+                                                                      the ECO (run 40). Missed
+==============================  ====================================  ==================================================
 
-Run 16 had reached global routing when these figures were written. On the global route's
-parasitics it ends its repair with setup +1.5 ps in ``func`` (the two endpoints left lie on a
-bound that only the flow's SDC holds) and hold +15.0 ps, with overflow 0. These are estimates,
-and none of its figures is routed or signed off.
+Run 40 is the ECO stage on run 39's routed top. It repairs slew, setup and hold on the routed
+database's extracted parasitics and then routes every net again in detail, the unchanged nets
+along the flow's own guides. Its detailed route ended with no violation, and only sign-off's
+slack, electrical and clock groups were run on its result, whose figures equal the stage's
+own timing within 0.1 ps. DRC, LVS, routing, IR, gate simulation and our own flat checks have
+not run on it. The flow now takes the ECO's result into the top's sign-off, views and our own
+checks, but no whole sign-off run on it is in the run table yet.
 
 Every stream port is registered at the boundary, and ``m_axis_tready`` and ``s_axis_tready`` each
 reach only a skid register and its control. With 625 ps of input delay, ``m_axis_tready`` has
