@@ -45,10 +45,11 @@ Cases                      Status      Evidence
 17                         no test     The state cannot be reached from the ports.
 =========================  ==========  ===================================================================
 
-Case 13, the first case of the second reading, was closed by a change of the tile's
-structure: the sustained workload measures 1,928 cycles a pass (commit 4e3fc4c), where it
-measured 2,717. The change was reviewed like the plan and gave cases 19 to 21 below. Case 9's
-hold miss is carried by the top's pending items.
+Case 13, the first case of the second reading, was closed by a change of the tile's structure:
+the sustained workload measures 1,928 cycles a pass (commit 4e3fc4c), where it measured 2,717.
+The change was reviewed like the plan and gave cases 19 to 21 below. Case 22 came from reading
+the interface specification against the RTL after the change. Case 9's hold miss is carried by
+the top's pending items.
 
 Cases
 -----
@@ -289,3 +290,16 @@ passes, as the bench does today.
        the interface states that the loops around the marked push run at least two passes.
      - The config run's pass with LOOP3 = 1. A mutant that drops only the reset clear is
        equivalent, since the pass-start clear always comes first, so no run can catch it.
+   * - 22
+     - ``rst_n`` is sampled low on exactly one edge while rows flow east with
+       ``m_axis_tready`` high. The merger is in reset for one edge (edge 3) and the tiles for
+       the next (edge 4). On edge 4 the merger takes the row still held in tile 7's chain
+       register, and a row of the interrupted pass (tile 6's, in a scratch simulation of the
+       RTL) is valid on the east stream from edge 5, with no pass loaded.
+     - low
+     - Open in the RTL. The interface specification and the integration notes require
+       ``rst_n`` low on at least two edges, and with two edges nothing leaks. The RTL fix,
+       holding the merger's FIFO writes for one more edge after its reset, is not made in the
+       signed-off design.
+     - None in the bench, whose shortest reset is three edges. Found by reading the interface
+       specification against the RTL after the structure change, with a scratch simulation.

@@ -162,7 +162,9 @@ Pin                  Dir  Use
 In function, ``scan_en`` and ``test_mode`` are held low and ``clk`` runs. Every reset inside is
 synchronous, so the clock must run while ``rst_n`` is low. ``rst_n`` passes a two-stage
 synchronizer and should be held low for at least three rising edges of ``clk``, the shortest
-reset that the bench applies. Counting from the first edge that samples ``rst_n`` low (edge 0),
+reset that the bench applies. Two is the least that works. A reset that only one edge samples
+low clears the output merger one edge before the tiles, and the merger can then take a row of
+the interrupted pass from tile 7 and send it east after the reset. Counting from the first edge that samples ``rst_n`` low (edge 0),
 ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 2, the top is in reset from edge 3 and
 the tiles from edge 4. Counting from the first edge that samples ``rst_n`` high (edge 0),
 ``s_axis_tready`` can rise at edge 3 and the first west beat can be accepted at edge 4. The
