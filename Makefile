@@ -64,7 +64,7 @@ ci:
 	bash .ci/run
 
 # Full sign-off from a clean checkout: both levels to GDS side by side, the top built against
-# the tile's committed views and repaired by the ECO stage on its routed database, their
+# the tile's committed views, their
 # hand-off views, the sign-off command on each, and our own gate-level, flat and cross-level
 # checks. The views come first because sign-off compares them with the committed ones. Every
 # step runs, and the target fails if any did. It takes hours and runs outside CI.
@@ -96,7 +96,7 @@ signoff-tile-steps: nr_tile-final
 	status=0; $(MAKE) handoff-tile || status=1; $(MAKE) signoff-tile SIGNOFF_CORES=$(SIGNOFF_TILE_CORES) || status=1; \
 	$(MAKE) pin-alignment || status=1; echo $$status > $(SIGNOFF_TILE_STATUS)
 
-signoff-engine-steps: nr_engine-eco-final signoff-tile-steps
+signoff-engine-steps: nr_engine-final signoff-tile-steps
 	status=0; $(MAKE) handoff-engine || status=1; \
 	$(MAKE) -j2 -k signoff-engine signoff-checks || status=1; exit $$status
 
@@ -173,7 +173,7 @@ handoff-tile: nr_engine-views
 	$(PYTHON) flow/nr_tile/pin_order.py $(HANDOFF_TILE)/pin_order.tcl
 	cmp $(HANDOFF_TILE)/pin_order.tcl flow/nr_tile/pin_order.tcl
 
-handoff-engine: nr_engine-eco-final
+handoff-engine: nr_engine-final
 	mkdir -p $(HANDOFF_ENGINE) $(HANDOFF_ABSTRACT)
 	cp $(NR_ENGINE_SIGNED)/6_final.odb $(NR_ENGINE_SIGNED)/6_final.spef $(HANDOFF_ABSTRACT)/
 	grep -v '^set_driving_cell' $(NR_ENGINE_SIGNED)/6_final.sdc > $(HANDOFF_ABSTRACT)/6_final.sdc

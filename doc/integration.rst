@@ -341,7 +341,7 @@ LVS and DRC                            sign-off's LVS traces the GDS's metal to 
                                        break (run 33, 548 of its 2,736 windows), and the tile's with
                                        14,017 markers in 13 such rules (run 20, 36 of its 128 windows).
 ECO stage                              ``make nr_engine-eco`` repairs the routed top on its extracted
-                                       parasitics and routes it again; its result is the top that
-                                       ``make signoff`` signs and ``make handoff`` hands off
-                                       (``runs/engine_eco.rst``)
+                                       parasitics and routes it again; its result fails sign-off's
+                                       routing, DRC and LVS checks (run 41), so the views are those
+                                       of the flow's routed top (``runs/engine_clean_build.rst``)
 =====================================  ==================================================================

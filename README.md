@@ -95,12 +95,13 @@ are estimates.
   `views_liberty` in `signoff/pending`). Early analysis takes the cells' minimum pin
   capacitance from the Liberty ranges, so the tile's clock tree and output stages are faster
   early than late, and a one-arc view can only carry the late figure.
-- The ECO stage (`make nr_engine-eco`) is part of `make signoff`. Run 33's
-  version routed every net again and read setup -306.1 ps and hold -23.3 ps. Keeping the
-  unchanged nets' wires stopped on DRT-1231 (runs 34 to 36). Routing every net again along the
-  flow's own guides (run 37, stopped by the out-of-memory killer; run 40, completed) keeps the
-  wire within 0.13% of the flow's and the repair's gain: sign-off reads setup +19.0 ps and hold
-  +6.4 ps on run 40's result (`runs/engine_eco.rst`).
+- The ECO stage (`make nr_engine-eco`) closes setup and hold on the routed top (setup +19.0 ps,
+  hold +6.4 ps in runs 40 and 41), but run 41, `make signoff` with the stage in it, showed that
+  its result fails sign-off's routing, DRC and LVS checks (32,514 M2 minimum-area markers,
+  37,978 V1 enclosure markers, 8 M2 shapes missing from the GDS). The stage extracts its result
+  before it writes the database, and the extraction drops the detailed router's patch shapes
+  (sign-off's routing note). `make signoff` therefore signs the flow's routed database again
+  until the stage writes its database first and is run again (`runs/engine_clean_build.rst`).
 - Runs 38 and 39 of `make signoff` reached both sign-off runs and our flat checks; their IR,
   view and picture steps take over an hour more and had not ended when the runs were recorded
   (`runs/engine_clean_build.rst`). Their power reading (169.3 mW at TT) counts each tile at
@@ -122,8 +123,8 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
 | `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, fill and GDS |
-| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, then every net routed again in detail, the unchanged ones along the flow's guides, then fill and GDS (variant `eco`, the top that `make signoff` signs and hands off) |
-| `make signoff` | both levels to GDS side by side, the top through the ECO stage; the tile's views and sign-off while the top is routed; then the top's views, `signoff run` on each level with `--record`, and our own checks beside the top's sign-off |
+| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, then every net routed again in detail, the unchanged ones along the flow's guides, then fill and GDS (variant `eco`; its result fails routing, DRC and LVS in run 41, so sign-off takes the flow's database) |
+| `make signoff` | both levels to GDS side by side; the tile's views and sign-off while the top is routed; then the top's views, `signoff run` on each level with `--record`, and our own checks beside the top's sign-off |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
 | `make views` | copies the LEF and Liberty views (and the tile's typical Liberty and clock latency) from `build/handoff/` into `views/`, which the top is built against and sign-off compares with the rebuilt ones |
 | `make nr_tile-gate floorplan-check` | our own checks of the placed tile |
