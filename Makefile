@@ -63,42 +63,22 @@ floorplan-check: nr_tile-place
 ci:
 	bash .ci/run
 
-# Full sign-off from a clean checkout: both levels to GDS side by side, the top built against
-# the tile's committed views, their
-# hand-off views, the sign-off command on each, and our own gate-level, flat and cross-level
-# checks. The views come first because sign-off compares them with the committed ones. Every
-# step runs, and the target fails if any did. It takes hours and runs outside CI.
-# The tile's views and sign-off run while the top is still being routed and repaired, and the
-# top's sign-off beside our own checks, taken one at a time (-j2). The top's sign-off reads the
-# tile's record (its levels group), so the tile's steps end first: they write their status
-# to a file and never fail the chain, which the last line reads.
+# Full sign-off from a clean checkout: both levels to GDS, the top built against the tile's
+# committed views while the tile is built beside it, their hand-off views, the sign-off
+# command on each, and our own gate-level, flat and cross-level checks. The views come first
+# because sign-off compares them with the committed ones. Every step runs, and the target
+# fails if any did. It takes hours and runs outside CI.
 # The machine is free by then. The top's DRC is most of its run: it read two windows at a
 # time with -j 6 in run 8, which would have taken about 4.5 hours in all.
 SIGNOFF_CORES ?= 12
 NR_TILE_FINAL   = $(NR_TILE_RESULTS)/6_final.odb
 NR_ENGINE_FINAL = $(NR_ENGINE_SIGNED)/6_final.odb
-SIGNOFF_TILE_STATUS := build/make_signoff/tile_steps.status
-# The tile's sign-off runs beside the top's detailed route, so it takes four cores.
-SIGNOFF_TILE_CORES ?= 4
 
 .PHONY: signoff-tile signoff-engine gate-scan gate-reset pin-alignment pictures signoff-checks handoff
-.PHONY: signoff-tile-steps signoff-engine-steps
 
 signoff:
-	rm -f $(SIGNOFF_TILE_STATUS)
-	status=0; $(MAKE) -j2 -k signoff-engine-steps || status=1; \
-	$(MAKE) pictures || status=1; \
-	test "$$(cat $(SIGNOFF_TILE_STATUS) 2>/dev/null)" = 0 || { echo "the tile's steps failed or did not run"; status=1; }; \
-	exit $$status
-
-signoff-tile-steps: nr_tile-final
-	mkdir -p $(dir $(SIGNOFF_TILE_STATUS))
-	status=0; $(MAKE) handoff-tile || status=1; $(MAKE) signoff-tile SIGNOFF_CORES=$(SIGNOFF_TILE_CORES) || status=1; \
-	$(MAKE) pin-alignment || status=1; echo $$status > $(SIGNOFF_TILE_STATUS)
-
-signoff-engine-steps: nr_engine-final signoff-tile-steps
-	status=0; $(MAKE) handoff-engine || status=1; \
-	$(MAKE) -j2 -k signoff-engine signoff-checks || status=1; exit $$status
+	$(MAKE) -j2 nr_tile-final nr_engine-final
+	$(MAKE) -k handoff signoff-tile signoff-engine signoff-checks pictures
 
 signoff-tile:
 	signoff run signoff/nr_tile.toml -j $(SIGNOFF_CORES) --record
@@ -106,7 +86,7 @@ signoff-tile:
 signoff-engine:
 	signoff run signoff/nr_engine.toml -j $(SIGNOFF_CORES) --record
 
-signoff-checks: gate-scan gate-reset gate-bench checks
+signoff-checks: gate-scan gate-reset gate-bench pin-alignment checks
 
 gate-scan:
 	$(PYTHON) tests/gate/scan_shift.py $(NR_TILE_FINAL) $(NR_ENGINE_FINAL) --work build/gate/scan

@@ -132,3 +132,61 @@ The IR check read the top with its routed parasitics for the first time on this 
 kept as a stress case, the sum reads 4.921% and 5.046%. So ``make signoff`` has again not
 been seen to end, since its last steps (the top's view checks and the pictures) run long
 after the flat checks.
+
+Run 41: ``make signoff`` with the ECO stage
+-------------------------------------------
+
+Run 41 took the ECO stage into ``make signoff`` (commit 1506c97 and the document commits after
+it, run at commit 3649825). The build folder of run 39 did not survive, so the run started from
+an empty build folder on a clean clone. The stages up to the top's detailed route were started
+at a07f7a7, whose flow files are the same, and ``make signoff`` at 3649825 then found them up
+to date. In this version the tile's views and sign-off ran while the top was routed, and the
+top's sign-off ran beside our own checks.
+
+==========================================  ============  ================================================
+Step                                        Ended         Figures
+==========================================  ============  ================================================
+top's global route (45.9 min)               07:30         as run 39
+tile to GDS (detailed route 56.8 min)       07:47         as run 39
+top's detailed route (40.1 min, 26.5 GB)    08:27         0 violations, 1,543,210 um, as run 39
+tile's sign-off (4 cores)                   08:55         ``SIGNOFF OPEN nr_tile``, 27 passed, as run 39
+ECO, repair (40 min)                        09:08         2,785 changed nets, as run 40
+ECO, detailed route (45.9 min, 25.9 GB)     09:58         0 violations, 1,545,224 um, as run 40
+ECO, fill and GDS                           10:11
+top's views                                 10:14         LEF as committed, both Liberty views differ
+top's sign-off                              about 11:10   ``SIGNOFF FAIL nr_engine``, 22 passed
+==========================================  ============  ================================================
+
+The ECO's result repeats run 40 exactly. Sign-off's slack group passes all 36 items (setup
++19.0 ps, hold +6.4 ps), and electrical and clocks are open only on the pending 22 slew pins
+and the one clock pin at 66.3 ps. But three layout groups fail, where the flow's database
+passes them (runs 33 and 39)::
+
+   FAIL  routing      5 of 21 items passed, 3236 s
+           fail rules/Min_Area/M2: 32514 in build/signoff/nr_engine/routing/violations.txt
+           fail rules/Corner_Spacing/M3: 2713 ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  drc          2 of 9 items passed, 3310 s
+           fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 ...
+           fail rule/V1.M2.EN.2: 37978 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   FAIL  lvs          6 of 7 items passed, 1033 s
+           fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS ...
+
+The cause is in ``eco_route.tcl``. It extracted its result for its own timing report before it
+wrote ``5_route.odb``, and the extraction drops the detailed router's patch shapes, which are
+what fill the M2 minimum areas and the via enclosures. The script now writes the database
+first. This fix has not been run. ``rebuilt`` failed because the committed top views were
+still those of the flow's database (with the views of this run committed, a rerun of that
+check alone passed), and ``levels`` failed because the top's GDS step writes the tile's GDS
+again after the tile's sign-off, which ran earlier in this version of ``make signoff``.
+
+Our own flat checks first failed, because they still read the flow's variant, whose final
+netlist this version does not build. Run again by hand on the ECO's result, flat timing
+passes in both modes at both corners (SS func setup +19.0 ps and hold +22.8 ps, FF func hold
++2.5 ps), and so does the flat clock at FF. The flat clock at SS reads 603.7 ps of insertion
+and 120.9 ps of skew (run 39: 625.1 and 142.0 ps), both still over their limits. The top's
+IR, view and picture checks were stopped unfinished.
+
+Because the ECO's result fails routing, DRC and LVS, ``make signoff`` signs the flow's routed
+database again, as in run 39, with run 39's plumbing. ``runs/signoff.csv`` keeps run 39's
+figures, since run 41's recorded figures belong to a database that is not signed.

@@ -52,6 +52,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 39     ``nr_tile``      e77c5ff    sign-off [34]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
 39     ``nr_engine``    e77c5ff    sign-off [34]_   -62.8        -98.2       -16.5         0           pass       7,293 (43,256 cells)
 40     ``nr_engine``    e77c5ff    ECO [35]_        +19.0 [35]_  0           +6.4 [35]_    0           0          run 39 plus ECO
+41     ``nr_tile``      3649825    sign-off [36]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+41     ``nr_engine``    3649825    sign-off [36]_   +19.0        0           +6.4          0           fail       7,429 (ECO)
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -131,6 +133,10 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    counted (``engine_clean_build.rst``).
 .. [35] Run 37's ECO stage on run 39's top, routed to 0 violations: slack is sign-off's on
    the result, read with its slack, electrical and clock groups only (``engine_eco.rst``).
+.. [36] ``make signoff`` with the ECO stage, from an empty build folder: the tile as run 39;
+   the top's sign-off on the ECO's result passes setup and hold but fails routing, DRC and LVS
+   (patch shapes lost to an extraction before the database was written), so the ECO is taken
+   out of ``make signoff`` again (``engine_clean_build.rst``).
 .. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read

@@ -49,8 +49,10 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-read_extracted eco_after
-report_state "After the ECO"
-
+# The database goes out before the extraction, which drops the router's patch shapes (run 41
+# lost them: minimum-area, enclosure and missing GDS shapes at sign-off).
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+read_extracted eco_after
+report_state "After the ECO"

@@ -22,8 +22,13 @@ and skew (142.0 ps), and the flat timing check reads the same setup and hold mis
 is in `signoff/pending`. The ECO stage completed on run 39's routed top for the first time
 (run 40): 0 router violations, and sign-off's slack, electrical and clock groups on its result
 read setup +19.0 ps and hold +6.4 ps (every item passes), 22 slew pins at SS (worst 351.6 ps)
-and one clock pin at 66.3 ps at TT (`runs/engine_eco.rst`). It is not yet part of
-`make signoff`, and its other sign-off groups have not run. `signoff run --release` on the tile
+and one clock pin at 66.3 ps at TT (`runs/engine_eco.rst`). Run 41 took the stage into
+`make signoff` from an empty build folder and repeated run 40 exactly, and its whole sign-off
+run on the ECO's result passes every setup and hold item, but fails routing, DRC and LVS: the
+stage extracted its result before writing the database, which drops the router's patch
+shapes. Our flat timing check passes on that result in both modes at SS and FF, and flat
+insertion and skew read 603.7 and 120.9 ps at SS. `make signoff` signs the flow's database
+again, and the stage's write order is fixed but not yet run (`runs/engine_clean_build.rst`). `signoff run --release` on the tile
 gives SIGNOFF FAIL on its pending outline goal.
 
 ## RTL freeze
@@ -124,7 +129,7 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
 | `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, fill and GDS |
 | `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics, then every net routed again in detail, the unchanged ones along the flow's guides, then fill and GDS (variant `eco`; its result fails routing, DRC and LVS in run 41, so sign-off takes the flow's database) |
-| `make signoff` | both levels to GDS side by side; the tile's views and sign-off while the top is routed; then the top's views, `signoff run` on each level with `--record`, and our own checks beside the top's sign-off |
+| `make signoff` | both levels to GDS side by side (`make -j2 nr_tile-final nr_engine-final`), their views, `signoff run` on each with `--record`, and our own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
 | `make views` | copies the LEF and Liberty views (and the tile's typical Liberty and clock latency) from `build/handoff/` into `views/`, which the top is built against and sign-off compares with the rebuilt ones |
 | `make nr_tile-gate floorplan-check` | our own checks of the placed tile |
