@@ -130,8 +130,9 @@ nr_engine-final: nr_engine-route
 # of every net, the unchanged ones along the flow's guides (eco_route.tcl), and the flow's
 # last stages, in the variant eco. On run 39's routed top it took setup from -62.8 to +19.0 ps
 # and hold from -16.5 to +6.4 ps (runs 40 and 41), but its result fails sign-off's routing,
-# DRC and LVS checks (run 41): the stage extracts before it writes the database, and the
-# extraction drops the detailed router's patches. Until that is fixed and rerun, make signoff
+# DRC and LVS checks (run 41): the stage extracted before it wrote the database, and the
+# extraction drops the detailed router's patches. eco_route.tcl now writes first, but has not
+# run since. Until it has, make signoff
 # signs and hands off the flow's routed database (NR_ENGINE_SIGNED), and sign-off reads the
 # ECO's result with -D variant=eco.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
