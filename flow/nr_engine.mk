@@ -127,12 +127,13 @@ nr_engine-final: nr_engine-route
 
 # The ECO stage: repair on the routed database's extracted parasitics, legalisation and the
 # guides of the changed nets (eco.tcl, 5_4_eco_groute.odb), then the flow's detailed route
-# of every net, the unchanged ones along the flow's guides (eco_route.tcl), and the flow's
-# last stages, in the variant eco. On run 39's routed top it took setup from -62.8 to +19.0 ps
-# and hold from -16.5 to +6.4 ps (runs 40 and 41), but its result fails sign-off's routing,
+# of every net, the unchanged ones along the flow's guides (eco_route.tcl,
+# 5_4_eco_droute.odb), fill and the routed database (eco_finish.tcl), and the flow's last
+# stages, in the variant eco. On run 39's routed top it took setup from -62.8 to +19.0 ps
+# and hold from -16.5 to +6.4 ps (runs 40 and 41), but its result failed sign-off's routing,
 # DRC and LVS checks (run 41): the stage extracted before it wrote the database, and the
-# extraction drops the detailed router's patches. eco_route.tcl now writes first, but has not
-# run since. Until it has, make signoff
+# extraction drops the detailed router's patches. eco_finish.tcl now writes first. Until its
+# result has signed, make signoff
 # signs and hands off the flow's routed database (NR_ENGINE_SIGNED), and sign-off reads the
 # ECO's result with -D variant=eco.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
@@ -151,10 +152,15 @@ $(NR_ENGINE_ECO_RESULTS)/5_4_eco_groute.odb: $(NR_ENGINE_RESULTS)/5_route.odb \
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
 		RUN_LOG_NAME_STEM=5_4_eco
 
-$(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_groute.odb \
+$(NR_ENGINE_ECO_RESULTS)/5_4_eco_droute.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_groute.odb \
 		$(NR_ENGINE_FLOW)/eco_route.tcl $(NR_ENGINE_FLOW)/eco_common.tcl $(NR_ENGINE_FLOW)/pre_detail_route.tcl
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco_route.tcl) \
 		RUN_LOG_NAME_STEM=5_5_eco_route
+
+$(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_droute.odb \
+		$(NR_ENGINE_FLOW)/eco_finish.tcl $(NR_ENGINE_FLOW)/eco_common.tcl
+	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco_finish.tcl) \
+		RUN_LOG_NAME_STEM=5_6_eco_finish
 
 nr_engine-eco-final: nr_engine-eco
 	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/6_final.gds

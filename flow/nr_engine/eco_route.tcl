@@ -1,6 +1,6 @@
 # ECO on the routed top, second stage: the flow's detailed route on the first stage's
-# database (5_4_eco_groute.odb), antenna repair, fill, and the timing of the result on its
-# own extraction (5_route.odb).
+# database (5_4_eco_groute.odb) and antenna repair (5_4_eco_droute.odb). eco_finish.tcl
+# checks, fills and writes the routed database.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,7 +30,6 @@ foreach {variable option} {
 }
 lappend route_args -drc_report_iter_step 5 -verbose 1
 detailed_route {*}$route_args
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_droute.odb
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1]} {
   set antenna_limit 5
   if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
@@ -42,17 +41,4 @@ if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1]} {
     incr antenna_passes
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 963 "The ECO left nets unrouted."
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# The database goes out before the extraction, which drops the router's patch shapes (run 41
-# lost them: minimum-area, enclosure and missing GDS shapes at sign-off).
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-read_extracted eco_after
-report_state "After the ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_droute.odb
