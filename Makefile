@@ -64,10 +64,12 @@ ci:
 	bash .ci/run
 
 # Full sign-off from a clean checkout: both levels to GDS, the top built against the tile's
-# committed views while the tile is built beside it, their hand-off views, the sign-off
-# command on each, and our own gate-level, flat and cross-level checks. The views come first
-# because sign-off compares them with the committed ones. Every step runs, and the target
-# fails if any did. It takes hours and runs outside CI.
+# committed views while the tile is built beside it, then repaired by the ECO stage on its
+# routed database; their hand-off views, the sign-off command on each, and our own
+# gate-level, flat and cross-level checks. The views come first because sign-off compares
+# them with the committed ones, and the tile's sign-off comes before the top's, whose levels
+# group reads it. Every step runs, and the target fails if any did. It takes hours and runs
+# outside CI.
 # The machine is free by then. The top's DRC is most of its run: it read two windows at a
 # time with -j 6 in run 8, which would have taken about 4.5 hours in all.
 SIGNOFF_CORES ?= 12
@@ -77,7 +79,7 @@ NR_ENGINE_FINAL = $(NR_ENGINE_SIGNED)/6_final.odb
 .PHONY: signoff-tile signoff-engine gate-scan gate-reset pin-alignment pictures signoff-checks handoff
 
 signoff:
-	$(MAKE) -j2 nr_tile-final nr_engine-final
+	$(MAKE) -j2 nr_tile-final nr_engine-eco-final
 	$(MAKE) -k handoff signoff-tile signoff-engine signoff-checks pictures
 
 signoff-tile:
@@ -153,7 +155,7 @@ handoff-tile: nr_engine-views
 	$(PYTHON) flow/nr_tile/pin_order.py $(HANDOFF_TILE)/pin_order.tcl
 	cmp $(HANDOFF_TILE)/pin_order.tcl flow/nr_tile/pin_order.tcl
 
-handoff-engine: nr_engine-final
+handoff-engine: nr_engine-eco-final
 	mkdir -p $(HANDOFF_ENGINE) $(HANDOFF_ABSTRACT)
 	cp $(NR_ENGINE_SIGNED)/6_final.odb $(NR_ENGINE_SIGNED)/6_final.spef $(HANDOFF_ABSTRACT)/
 	grep -v '^set_driving_cell' $(NR_ENGINE_SIGNED)/6_final.sdc > $(HANDOFF_ABSTRACT)/6_final.sdc

@@ -341,7 +341,10 @@ LVS and DRC                            sign-off's LVS traces the GDS's metal to 
                                        break (run 33, 548 of its 2,736 windows), and the tile's with
                                        14,017 markers in 13 such rules (run 20, 36 of its 128 windows).
 ECO stage                              ``make nr_engine-eco`` repairs the routed top on its extracted
-                                       parasitics and routes it again; its result fails sign-off's
-                                       routing, DRC and LVS checks (run 41), so the views are those
-                                       of the flow's routed top (``runs/engine_clean_build.rst``)
+                                       parasitics and routes it again, and the top's views are written
+                                       from its result. Run 41's result failed sign-off's routing, DRC
+                                       and LVS checks (patch shapes lost to an extraction before the
+                                       database was written); run 42's, with the write order fixed,
+                                       passes them, and every setup and hold item
+                                       (``runs/engine_eco.rst``)
 =====================================  ==================================================================

@@ -81,3 +81,17 @@ sign-off's slack, electrical and clock groups on it read setup +19.0 ps and hold
 every item passing, 22 slew pins at SS and one clock pin at 66.3 ps at TT
 (``runs/engine_eco.rst``). Its other sign-off groups have not run, and release 1.0 does not
 contain it: its views and figures are those of the flow's routed database.
+
+Since release 1.0
+-----------------
+
+This section is not part of release 1.0. After it, the ECO stage's result became the top that
+``make signoff`` signs and hands off (commit 554f5f5 and the commit after it). Run 41 had
+shown its routing, DRC and LVS failures to come from an extraction that ran before the stage
+wrote its database, and run 42 finished run 41's detailed route again with the database
+written first. Its whole sign-off run passes routing, DRC, LVS, IR, gate simulation, the
+bench and every setup and hold item (setup +19.0 ps at SS, hold +6.4 ps at FF). The top is
+open on 22 slew pins at SS (worst 351.6 ps), one clock pin at 66.3 ps at TT and the outline
+goals. Our flat checks pass timing in both modes at SS and FF, and miss flat clock insertion
+(603.7 ps) and skew (120.9 ps) at SS. The top's committed Liberty views are written from
+that result. The record is ``runs/engine_eco.rst``, run 42.

@@ -24,7 +24,9 @@ run 31, the first routed top of the structure, and from run 39, which built the 
 again with ``make signoff`` from an empty build folder on the release commit and ran the whole
 sign-off run and our own checks on it (runs 33 and 38 read the same). Run 40 is the ECO stage
 on run 39's routed top, and where it changed a figure, both the flow's routed figure and the
-ECO's are given. A few figures of the RTL before the structure change remain, each named by its
+ECO's are given. Run 42 is the same ECO result with its database written before its
+extraction, the top that ``make signoff`` now signs, with a whole sign-off run and our own
+checks on it. A few figures of the RTL before the structure change remain, each named by its
 run (6, 12, 14 or 18) and marked as old RTL. A figure that rests on the SRAMs' typical-only
 timing view, on the tile's timing abstract or on a parasitic estimate before extraction is
 marked as an estimate.
@@ -527,8 +529,8 @@ Sign-off's clock slew at TT misses its 60 ps on the flow's routed top: 129.7 ps 
 row registers of the decoder's staging row 7, whose clock net the global route takes around the
 bank selects in the middle of the feeder band (runs 31 and 39). The ECO stage routes that net
 again inside its bounding box, and on its result one pin is left over, at 66.3 ps (the
-register of ``column[3].feeder.fd_rdata[112]``, run 40). Flat insertion and skew were not read
-on the ECO's result.
+register of ``column[3].feeder.fd_rdata[112]``, runs 40 and 42). On the ECO's result flat
+insertion reads 603.7 ps and skew 120.9 ps at SS, and 402.3 ps and 83.2 ps at FF (run 42).
 
 =======================================  =====================  ==========================  ==============================
 Item                                     Specification's limit  Plan                        Measured at SS
@@ -568,7 +570,7 @@ under 62 ps, and the global route's hold repair keeps 40 ps of uncertainty at th
 eight tile clock pins. On the present top, sign-off's worst hold endpoint is not at a RAM. It
 is a scan link from column 1's feeder read register into its bank read register, -16.5 ps at
 FF on 36 endpoints (runs 31 and 39), and every hold item passes on the ECO's result, at +6.4
-ps (run 40).
+ps (runs 40 and 42).
 
 Reset
 -----
@@ -868,8 +870,8 @@ top's figure is an estimate, since each RAM draws the assumed 3 mW. Our own scri
 same workload's activity and the routed top's extracted parasitics, reads 0.278% and 0.240% in
 the tile and 1.540% and 1.235% at the top, 1.817% and 1.475% summed against 3% (run 39), so the
 sum is met. Its top figures rest on the same 3 mW a RAM and are estimates too. With vectorless
-activity, which we keep as a stress case, the sum reads 4.921% and 5.046% (run 39). IR was not
-read on the ECO stage's result.
+activity, which we keep as a stress case, the sum reads 4.921% and 5.046% (run 39). On the ECO
+stage's result sign-off reads 1.399% on the worse rail (run 42).
 
 Budgets
 -------
@@ -886,15 +888,16 @@ setup                           1,250 ps at SS, 0.63 V, 100 C, with   tile +23.8
                                                                       the ECO stage (run 40), estimates through the
                                                                       tiles' timing view and the RAMs' typical view.
                                                                       Flat over both levels -62.8 ps (run 39, an
-                                                                      estimate on the RAMs' typical view). Missed on
-                                                                      the flow's routed top, met after the ECO
+                                                                      estimate on the RAMs' typical view), +19.0 ps
+                                                                      after the ECO (run 42). Missed on the flow's
+                                                                      routed top, met after the ECO
 hold                            8 ps uncertainty, at the slow and     tile +5.5 ps at FF (run 20). Top -16.5 ps at FF
                                 fast corners                          on 36 endpoints, -8.9 ps at TT and -2.3 ps at SS
                                                                       (runs 31 and 39), and +6.4 ps after the ECO
                                                                       stage (run 40), estimates. Flat -16.5 ps at FF
-                                                                      (runs 31 and 39) and -2.3 ps at SS (run 39).
-                                                                      Missed on the flow's routed top, met after the
-                                                                      ECO
+                                                                      (runs 31 and 39) and -2.3 ps at SS (run 39),
+                                                                      +2.5 ps at FF after the ECO (run 42). Missed on
+                                                                      the flow's routed top, met after the ECO
 west stream                     560 ps input delay on data, valid,    the worst setup and hold paths lie inside the
                                 user and last, 500 ps output delay    block (run 39), and every setup and hold item
                                 on ``s_axis_tready``                  passes after the ECO (run 40)
@@ -908,27 +911,28 @@ cells                           tile 27,000, top 16,000, 232,000 in   tile 42,23
                                 first synthesis)
 Vt mix                          SLVT on at most 32% of cells, LVT     SLVT tile 12.4% (run 20), top 16.0%, engine
                                 and RVT free                          12.8% (run 31), and the check passes in run 39.
-                                                                      Not read after the ECO
+                                                                      After the ECO top 15.2%, engine 12.7% (run 42)
 hold buffers                    under 8% of cell area                 tile 6.95% (run 20), top 7.54%, engine 7.02%
-                                                                      (run 31), and the check passes in run 39. Not
-                                                                      read after the ECO, which adds 22 hold buffers
-                                                                      (run 40)
+                                                                      (run 31), and the check passes in run 39. After
+                                                                      the ECO, which adds 22 hold buffers, top 7.63%,
+                                                                      engine 7.03% (run 42)
 neighbour timing                setup and hold met on every           hold met, at least +56.5 ps at FF (runs 31 and
-                                tile-to-tile path in flat analysis    39). Setup not recorded on the present
-                                of all eight instances                structure (run 14, old RTL: at least +438 ps)
+                                tile-to-tile path in flat analysis    39 and 42). Setup met, at least +406.8 ps at SS
+                                of all eight instances                (run 42)
 slew                            320 ps on every pin (the cell         tile met (run 20). Top 914 pins over at SS,
                                 library's, set in the SDC)            worst 504.8 ps, 12 at TT and 2 at FF (runs 31
                                                                       and 39), and 22 at SS, worst 351.6 ps, after
-                                                                      the ECO (run 40). Missed
+                                                                      the ECO (runs 40 and 42). Missed
 ==============================  ====================================  ==================================================
 
 Run 40 is the ECO stage on run 39's routed top. It repairs slew, setup and hold on the routed
 database's extracted parasitics and then routes every net again in detail, the unchanged nets
 along the flow's own guides. Its detailed route ended with no violation, and only sign-off's
 slack, electrical and clock groups were run on its result, whose figures equal the stage's
-own timing within 0.1 ps. DRC, LVS, routing, IR, gate simulation and our own flat checks have
-not run on it. The flow now takes the ECO's result into the top's sign-off, views and our own
-checks, but no whole sign-off run on it is in the run table yet.
+own timing within 0.1 ps. Run 41's whole sign-off run found its routing, DRC and LVS broken by
+an extraction that ran before the stage wrote its database. Run 42 wrote it first, and its
+whole sign-off run passes routing, DRC, LVS, IR and gate simulation, with the same timing
+figures. The flow takes this result into the top's sign-off, views and our own checks.
 
 Every stream port is registered at the boundary, and ``m_axis_tready`` and ``s_axis_tready`` each
 reach only a skid register and its control. With 625 ps of input delay, ``m_axis_tready`` has

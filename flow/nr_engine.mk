@@ -129,15 +129,15 @@ nr_engine-final: nr_engine-route
 # guides of the changed nets (eco.tcl, 5_4_eco_groute.odb), then the flow's detailed route
 # of every net, the unchanged ones along the flow's guides (eco_route.tcl,
 # 5_4_eco_droute.odb), fill and the routed database (eco_finish.tcl), and the flow's last
-# stages, in the variant eco. On run 39's routed top it took setup from -62.8 to +19.0 ps
-# and hold from -16.5 to +6.4 ps (runs 40 and 41), but its result failed sign-off's routing,
-# DRC and LVS checks (run 41): the stage extracted before it wrote the database, and the
-# extraction drops the detailed router's patches. eco_finish.tcl now writes first. Until its
-# result has signed, make signoff
-# signs and hands off the flow's routed database (NR_ENGINE_SIGNED), and sign-off reads the
-# ECO's result with -D variant=eco.
+# stages, in the variant eco. Its result is the top that make signoff signs and hands off
+# (NR_ENGINE_SIGNED): on run 39's routed top it took setup from -62.8 to +19.0 ps and hold
+# from -16.5 to +6.4 ps (runs 40 to 42, runs/engine_eco.rst). Run 41's result failed
+# sign-off's routing, DRC and LVS checks, since the stage extracted before it wrote the
+# database and the extraction drops the detailed router's patches; eco_finish.tcl writes
+# first, and run 42's result passes them. nr_engine-final still finishes the flow's own
+# routed database, which sign-off reads with -D variant=base.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
-NR_ENGINE_SIGNED      := $(NR_ENGINE_RESULTS)
+NR_ENGINE_SIGNED      := $(NR_ENGINE_ECO_RESULTS)
 
 .PHONY: nr_engine-eco-final
 

@@ -1,5 +1,5 @@
-The ECO stage on the routed top (runs 32 and 33)
-================================================
+The ECO stage on the routed top (runs 32 to 42)
+===============================================
 
 Run 31's routed top (commit 5b12a20) left setup, hold, slew, clock slew and IR misses in
 sign-off (``structure_build.rst``). These runs build the stage that repairs the last
@@ -356,3 +356,105 @@ The other sign-off groups (DRC, LVS, routing, IR, gate simulation) have not run 
 Taking the ECO into ``make signoff`` changes the signed database, the top's committed views
 and our checks' database, and adds about two hours to the run. It is the next step, with a
 whole sign-off run and a clean ``make signoff`` to confirm it.
+
+Run 42: the ECO's result with the router's patches
+---------------------------------------------------
+
+Run 41 (``make signoff`` with the ECO stage, ``engine_clean_build.rst``) failed routing, DRC
+and LVS on the stage's result, and sign-off's routing note named the cause: no wire had a
+patch. A scratch script that walks every net's wire with odb's decoder counted the patch
+rectangles in run 41's databases:
+
+=================================================  ================  =================
+Database (run 41)                                  Patch rectangles  Nets with patches
+=================================================  ================  =================
+flow's routed top, ``base/5_route.odb``            98,090            33,102
+ECO, after its detailed route, 5_4_eco_droute.odb  97,600            33,646
+ECO, after its extraction, ``eco/5_route.odb``     0                 0
+=================================================  ================  =================
+
+So the extraction in ``eco_route.tcl``, which ran before the stage wrote ``5_route.odb``,
+dropped every patch. Commit 554f5f5 splits the stage at the detailed route's database:
+``eco_route.tcl`` routes, repairs antennas and writes ``5_4_eco_droute.odb``, and
+``eco_finish.tcl`` checks antennas, fills, writes ``5_route.odb`` and only then extracts
+and reports. Run 41's ``5_4_eco_droute.odb`` was written by the same detailed route just
+before its antenna repair, which found nothing there (0 net and 0 pin violations), so run 42
+took it as it was: ``make -o .../eco/5_4_eco_droute.odb .../eco/6_final.gds`` on run 41's
+clean clone at commit 554f5f5 (12:05 to 12:28: the finish stage, the flow's finish and the
+GDS). The new ``5_route.odb`` is 261.1 MB against 295.3 MB in run 41, and the stage's own
+timing is unchanged::
+
+   == After the ECO
+   setup in func
+   worst slack max 19.0
+   hold in both modes
+   worst slack min 6.4
+   [INFO FLW-0960] After the ECO: 2 clock pins over 60 ps at SS.
+
+``make handoff-engine NR_ENGINE_SIGNED=<eco results>`` (12:42 to 13:00) wrote the top's views
+from it. The LEF equals the committed one, and the SS and FF Liberty views equal run 41's
+(commit 3942ff7) byte for byte. The tile's sign-off (``signoff run signoff/nr_tile.toml -j 4``,
+13:06 to 13:27) read ``SIGNOFF OPEN nr_tile``, 28 passed, open only on its outline goal.
+
+The top's whole sign-off run on the result (``signoff run signoff/nr_engine.toml -D
+variant=eco -j 10 --out build/signoff/eco_full``, 13:06 to 13:52) read ``SIGNOFF FAIL
+nr_engine``, 25 passed::
+
+   PASS  routing      6 of 6 items passed, 1844 s
+   PASS  drc          3 of 3 items passed, 2766 s
+           note: the deck ran on 548 of the die's 2736 windows; --seed draws others
+           note: 223644 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed, 831 s
+   PASS  ir           2 of 2 items passed, 1091 s
+   PASS  gatesim      24 of 24 items passed, 214 s
+   FAIL  slack        36 of 37 items passed, 490 s
+           fail pending/*: nothing fails under the pending row nr_engine:slack: remove the row
+   OPEN  electrical   11 of 13 items passed, 488 s
+           fail slew/func/SS: 22 pins over; worst _38047_/B 0.3516 ns (at most 0.32)
+   OPEN  clocks       8 of 10 items passed, 722 s
+           fail slew/func/TT: 66.258 ps (at most 60), column[3].feeder.fd_rdata[112]$_DFF_P_/CLK; 1 of 6502 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail nr_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 17 items passed, 0 s
+           fail power_mw: 68.461, recorded as 169.25 (within 3.39)
+           fail setup_slack_ns: 0.019047, recorded as -0.062805 (within 0.025)
+
+* Routing, DRC and LVS pass on the ECO's result, where run 41's failed. The IR figure is
+  1.399% (9.79 mV), against 1.397% on the flow's database.
+* ``slack`` fails only on its pending row, since every setup and hold item passes: setup
+  +19.0 ps at SS, hold +6.4 ps at FF (+18.5 ps at TT, +34.0 ps at SS). The row is removed.
+* ``levels`` failed with the tile's sign-off running beside the top's: it ended 21 minutes
+  after the top's run had started. The tile's GDS is the one that run judged (its SHA-256 is
+  the one in the tile's report), and the same check, run again after it, reads OPEN on the
+  tile's open outline goal (below). ``make signoff`` runs the tile's sign-off first.
+* ``record`` failed on the power, which without a judged tile run leaves the eight tiles
+  out (68.461 mW), and on the setup slack, which the ECO moved from -62.8 to +19.0 ps.
+
+Then ``signoff run signoff/nr_engine.toml --only levels,power,slack,electrical,clocks
+--record -j 12`` (13:54 to 14:00, variant ``eco`` as committed, with the slack row removed
+from ``signoff/pending``) read levels open on the tile's open outline goal, power 169.32 mW
+with each tile at its own run's 12.61 mW, and slack 36 of 36, and wrote power, setup and hold
+slack to ``runs/signoff.csv``.
+
+The 22 slew pins were read on the result (a scratch session with the stage's own extraction
+before and after the ECO). They sit on 13 nets, with pin boxes of 90 to 130 um, driven by x1
+cells: AND4x1 and OR4x1 gates with one load, and the SDFHx1 outputs of two feeder registers
+(``column[1].feeder.request_data[81]``, ten pins on its net, and
+``column[5].feeder.fd_rdata[78]``). The repair left their drivers and loads as they were. On
+the routed database's extraction the 22 pins read 187.3 to 300.9 ps, and after the ECO 320.3
+to 351.6 ps. The ECO's detailed route routes every net again along the flow's guides, and
+on the one net read in full it gave the net more wire: ``_19304_`` (``_38046_``, AND4x1, to
+``_38047_/B``, 114 um apart) went from 18.61 to 24.48 fF of wire capacitance, the gate's
+output slew from 227.5 to 296.5 ps and its load pin's from 265.5 to 351.6 ps, with the gate's
+input slews on the worst paths about the same (23.1 ps at A before, 20.6 ps at C after). The other twelve nets were not read this far. Six pins of ``request_data[81]``'s net read
+295.0 to 300.9 ps before the ECO, above the 288 ps that the repair's 10% slew margin aims at;
+why the repair left them was not read.
+
+A second scratch session swapped the 13 drivers to their x2 SLVT cells (AND4x2, OR4x2 and
+SDFHx2) on the same wires and the same extraction. All 22 pins then read 157.2 to 246.3 ps,
+with setup +19.0 ps and hold +6.4 ps unchanged. This is an estimate: the wider cells were
+neither placed nor routed. A trial of a second repair round, the stage run again in a
+variant of its own with run 42's result as its source, stopped in its first stage: after
+the global route (14.7 minutes), ``repair_design`` ended on ``[ERROR EST-0104] inconsistent
+parasitics state``. The cause was not read. Upsizing these drivers in the stage's repair
+is the next step, and it was not run.

@@ -54,6 +54,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 40     ``nr_engine``    e77c5ff    ECO [35]_        +19.0 [35]_  0           +6.4 [35]_    0           0          run 39 plus ECO
 41     ``nr_tile``      3649825    sign-off [36]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
 41     ``nr_engine``    3649825    sign-off [36]_   +19.0        0           +6.4          0           fail       7,429 (ECO)
+42     ``nr_tile``      554f5f5    sign-off [37]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+42     ``nr_engine``    554f5f5    sign-off [37]_   +19.0        0           +6.4          0           pass       7,429 (ECO)
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -137,6 +139,11 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    the top's sign-off on the ECO's result passes setup and hold but fails routing, DRC and LVS
    (patch shapes lost to an extraction before the database was written), so the ECO is taken
    out of ``make signoff`` again (``engine_clean_build.rst``).
+.. [37] Run 41's ECO detailed route, finished again with the database written before the
+   extraction (commit 554f5f5), and the whole sign-off run on it: routing, DRC and LVS pass,
+   every setup and hold item passes, and the top is open on 22 slew pins, one clock pin, its
+   outline goal and the tile's; ``make signoff`` signs this result again
+   (``engine_eco.rst``).
 .. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
@@ -168,7 +175,7 @@ Records:
 * ``structure_build.rst``: both levels built with that structure: the tile routed and run
   through sign-off (run 20), the top's placement trials and the reset register (runs 21 to
   23), and the top's tree, placement fixes and routing (runs 24 to 31).
-* ``engine_eco.rst``: the ECO stage on the routed top (runs 32, 34 to 37 and 40), both levels
+* ``engine_eco.rst``: the ECO stage on the routed top (runs 32, 34 to 37, 40 and 42), both levels
   built again from an empty build folder with the top against the tile's committed views
   (run 33), and run 33's whole sign-off run.
 

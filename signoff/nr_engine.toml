@@ -3,9 +3,10 @@ include = ["signoff/nr_engine.limits.toml", "signoff/nr_engine.power.toml"]
 design = "design.json"
 patience = 4
 
-# The flow's routed database; -D variant=eco reads the ECO stage's result.
+# The ECO stage's result, which make signoff signs; -D variant=base reads the flow's routed
+# database before the ECO stage.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/nr_engine/results/asap7/nr_engine/base/1_2_yosys.v"

@@ -11,7 +11,8 @@ CHECKS_FLOW    := flow/checks
 CHECKS_TIMEOUT ?= 3600
 CHECKS_THREADS ?= 4
 
-CHECKS_TOP_RESULTS  := build/nr_engine/results/asap7/nr_engine/base
+# The top's signed database is the ECO stage's result; the stages before it are the flow's.
+CHECKS_TOP_RESULTS  := build/nr_engine/results/asap7/nr_engine/eco
 export CHECK_TOP_VARIANT = $(notdir $(CHECKS_TOP_RESULTS))
 CHECKS_TOP_STAGES   := build/nr_engine/results/asap7/nr_engine/base
 CHECKS_TILE_RESULTS := build/nr_tile/results/asap7/nr_tile/base

@@ -31,8 +31,8 @@ proc level_file {name final estimate} {
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set checks_dir [setting CHECK_DIR $root/build/checks]
 set estimates [setting CHECK_ESTIMATES $checks_dir/placed]
-# The top's signed variant, base unless given
-set top_results $root/build/nr_engine/results/asap7/nr_engine/[setting CHECK_TOP_VARIANT base]
+# The top's signed variant, eco unless given
+set top_results $root/build/nr_engine/results/asap7/nr_engine/[setting CHECK_TOP_VARIANT eco]
 set tile_results $root/build/nr_tile/results/asap7/nr_tile/base
 
 set corner [setting CHECK_CORNER]
