@@ -120,7 +120,35 @@ def main():
         end = next(k for k in range(obs, len(output)) if output[k].strip() == "END")
         obstructed = {match.group(1) for line in output[obs:end]
                       if (match := re.match(r"^\s*LAYER (\S+) ;", line))}
-    whole = f"     RECT  0 0 {micron(die.xMax() - die.xMin())} {micron(die.yMax() - die.yMin())} ;"
+    width = die.xMax() - die.xMin()
+    height = die.yMax() - die.yMin()
+    whole = f"     RECT  0 0 {micron(width)} {micron(height)} ;"
+
+    # write_abstract_lef obstructs the bounding box of the block's shapes, which on the top
+    # stops 0.877 um short of the die's north edge (no row or strap there), and leaves a strip
+    # inside the die open to the integrator's router. A listed layer whose obstruction does
+    # not reach every edge gets the whole die as well.
+    if obs is not None:
+        layer = None
+        reaches = {}
+        for k in range(obs, end):
+            match = re.match(r"^\s*LAYER (\S+) ;", output[k])
+            if match:
+                layer = match.group(1)
+                reaches.setdefault(layer, False)
+                continue
+            match = re.match(r"^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", output[k])
+            if match and layer is not None:
+                x0, y0, x1, y1 = (float(value) for value in match.groups())
+                if x0 <= 0 and y0 <= 0 and x1 >= width / dbu and y1 >= height / dbu:
+                    reaches[layer] = True
+        for k in range(end - 1, obs, -1):
+            match = re.match(r"^\s*LAYER (\S+) ;", output[k])
+            if match and match.group(1) in args.obstruct and not reaches[match.group(1)]:
+                output.insert(k + 1, whole)
+                reaches[match.group(1)] = True
+                print(f"obstruction on {match.group(1)} widened to the die")
+        end = next(k for k in range(obs, len(output)) if output[k].strip() == "END")
     added = []
     for layer in args.obstruct:
         if db.getTech().findLayer(layer) is None:

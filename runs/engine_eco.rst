@@ -436,6 +436,34 @@ from ``signoff/pending``) read levels open on the tile's open outline goal, powe
 with each tile at its own run's 12.61 mW, and slack 36 of 36, and wrote power, setup and hold
 slack to ``runs/signoff.csv``.
 
+Our own checks ran on run 42's result in the same tree (``make -k signoff-checks pictures``
+with this commit's checks on variant ``eco``, 13:55 to 15:16):
+
+* pass: scan shift through all 16 chains of both routed netlists, four-state reset, the
+  netlist bench (workload 1,928 cycles, as on RTL, and the reset runs), pin alignment, the
+  cell mix (hold buffers 7.63% of the top's cell area and 7.03% of the engine's; SLVT 15.2%
+  and 12.7%), the tile's LEF view;
+* pass: flat timing in both modes at SS and FF: setup +19.0 ps at SS, hold +22.8 ps at SS
+  and +2.5 ps (func) and +5.5 ps (shift) at FF; every tile-to-tile hop, setup at least
+  +406.8 ps at SS and hold at least +56.5 ps at FF. The pending row ``flat_hold`` is removed;
+* pass: IR with the workload's activity: tile 0.278% and 0.240%, top 1.543% and 1.235%,
+  summed 1.821% and 1.475% against 3% (vectorless stress case: 4.921% and 5.046%);
+* pass: flat clock at FF (insertion 402.3 ps, skew 83.2 ps);
+* fail: flat clock at SS, insertion 603.7 ps against 595 and skew 120.9 ps against 100. The
+  tiles of columns 4 to 7 reach their flops at a mean of 574.5 to 577.4 ps and those of
+  columns 0 to 3 at 547.3 to 552.9 ps; the flops alone spread over 93.9 ps, and the RAM pins
+  lead the registers' mean by 60.2 ps, as planned;
+* fail, as listed: the tile's Liberty views (early clock-to-output, one arc an output);
+* fail, first read: the top's views. Its Liberty views carry the same one late arc (early
+  clock-to-output up to 25.9 ps late at SS and 15.2 ps at FF), two late figures miss by up
+  to 9.0 ps at FF (``bank_conflict``), and the views hold no hold figure for ``rst_n``,
+  which flat analysis reads at 248.2 ps at SS. These are added to the ``views_liberty`` row.
+  Its LEF view failed on every routing layer: write_abstract_lef obstructs the bounding box
+  of the block's shapes, which stops 0.877 um short of the die's north edge (351.203 against
+  352.08 um). ``flow/handoff_lef.py`` now widens such an obstruction to the die, and the
+  check passes on the LEF written again from the same database; the tile's LEF comes out
+  unchanged. The committed ``views/nr_engine.lef`` is that LEF.
+
 The 22 slew pins were read on the result (a scratch session with the stage's own extraction
 before and after the ECO). They sit on 13 nets, with pin boxes of 90 to 130 um, driven by x1
 cells: AND4x1 and OR4x1 gates with one load, and the SDFHx1 outputs of two feeder registers
@@ -458,3 +486,11 @@ variant of its own with run 42's result as its source, stopped in its first stag
 the global route (14.7 minutes), ``repair_design`` ended on ``[ERROR EST-0104] inconsistent
 parasitics state``. The cause was not read. Upsizing these drivers in the stage's repair
 is the next step, and it was not run.
+
+A rule that picks the drivers by their slew on the routed database alone would reach far
+more cells than these 13. A third scratch session counted, on run 41's source database and
+its extraction, 2,133 drivers of drive x1 or smaller with a load over 176 ps (55% of the
+limit) and 1,443 with one over 220 ps: 774 AND4x1, 768 SDFHx1, 252 OR4x1, 214 HB4xp67 hold
+buffers, 105 OAI21x1 and a few others over 176 ps. Each upsized cell routes all its nets
+again inside their boxes, so the rule needs a second measure, such as the net's length, or
+the cause of the slower reroute, before a run.

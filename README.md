@@ -24,8 +24,11 @@ it. Run again after the tile's, those groups read open on the tile's outline goa
 at TT, and the outline goals of both levels. `SIGNOFF OPEN nr_tile`, 28 passed, open only on
 its outline goal (75.6 x 151.2 um against 9,300 um2, from the throughput structure that brings
 a pass to 1,928 cycles). Our own checks on run 42's result pass but the flat clock at SS
-(insertion 603.7 ps against 595, skew 120.9 ps against 100) and the tile's Liberty early
-clock-to-output. Every miss is in `signoff/pending`. No `make signoff` from an empty build
+(insertion 603.7 ps against 595, skew 120.9 ps against 100) and the Liberty views of both
+levels (one late clock-to-output arc an output; the top's, read for the first time, also
+lack a hold figure for `rst_n`). The top's LEF view failed too, on an obstruction 0.877 um
+short of the die's north edge; the hand-off script now widens it, and the LEF written again
+passes. Every miss is in `signoff/pending`. No `make signoff` from an empty build
 folder has run with the stage's new write order: run 42 reused run 41's detailed route. `signoff run --release` on the tile gives SIGNOFF FAIL on its
 pending outline goal; on the top it has not been run.
 
@@ -59,6 +62,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 20 |
 | Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (437 and 438 flops), top 16 of 16, on the routed netlists | run 42, 554f5f5 |
 | Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.01 ps, late clock-to-output within 3.0 ps, **early clock-to-output up to 34.95 ps late at SS, 17.74 ps at FF** (one late arc an output) | run 20 |
+| Top hand-off views | LEF and SS/FF Liberty match the routed top | LEF: 305 signal pins, supply pins on M9, obstruction over the die on M1 to M9 (after the fix of this run); Liberty: setup and hold within 0.01 ps, late clock-to-output within 7.1 ps at SS and 9.0 ps at FF (2 misses), **early clock-to-output up to 25.9 ps late at SS, 15.2 ps at FF; no hold figure for `rst_n`** | run 42, 554f5f5 |
 | Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile and top final netlists (the top the ECO stage's result): the workload (1,928 cycles, as on RTL) and the reset runs pass, and four-state reset passes | run 42, 554f5f5 |
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
 | Hold buffers | under 8% of cell area | tile 6.95%, top 7.63%, engine 7.03% (own check passes) | run 42, 554f5f5 |
@@ -71,7 +75,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Neighbour timing, flat, every tile-to-tile hop | met | setup at least +406.8 ps (SS), hold at least +56.5 ps (FF) | run 42, 554f5f5 |
 | Flat setup and hold, both modes, SS and FF | at least 0 | pass: setup +19.0 ps at SS, hold +22.8 ps at SS and +2.5 ps at FF in func, +5.5 ps at FF in shift (the flow's database before the ECO: -62.8 ps setup, -16.5 ps hold at FF) | run 42, 554f5f5 |
 | Top IR drop (2% of the 3%) | as specified | run 42, the ECO stage's result: **1.399% (9.79 mV) on the worse rail, pass**; run 33 on the flow's database: VDD 1.397%, VSS 1.131% (run 31 with the stale bump list of a narrower die: VDD 2.353%) | run 42, 554f5f5 |
-| IR drop summed over both levels, own check, workload activity | 3% a rail | tile 0.278% and 0.240%, top 1.540% and 1.235% (routed, extracted), **sum 1.817% VDD and 1.475% VSS, pass** (vectorless stress case: 4.921% and 5.046%) | run 39, e77c5ff |
+| IR drop summed over both levels, own check, workload activity | 3% a rail | tile 0.278% and 0.240%, top 1.543% and 1.235% (the ECO stage's result, extracted), **sum 1.821% VDD and 1.475% VSS, pass** (vectorless stress case: 4.921% and 5.046%) | run 42, 554f5f5 |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
