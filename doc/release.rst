@@ -54,7 +54,8 @@ run 39, ``nr_engine``                  SIGNOFF OPEN, 25 passed (DRC, LVS, routin
 ``signoff run --release``, tile        SIGNOFF FAIL, 28 passed, failed on goals: the outline goal is a
                                        pending row, and the release bars allow none (on the build of
                                        run 33, the same tile)
-``signoff run --release``, top         not run in this session
+``signoff run --release``, top         not run for release 1.0 (run 42, after it: SIGNOFF FAIL, 27
+                                       passed, failed on the groups with pending rows)
 run 39, our own checks                 scan shift, four-state reset, the netlist bench (1,928 cycles),
                                        pin alignment and the cell mix pass; flat timing fails (setup
                                        -62.8 ps at SS, hold -2.3 ps at SS and -16.5 ps at FF), flat
@@ -93,5 +94,7 @@ written first. Its whole sign-off run passes routing, DRC, LVS, IR, gate simulat
 bench and every setup and hold item (setup +19.0 ps at SS, hold +6.4 ps at FF). The top is
 open on 22 slew pins at SS (worst 351.6 ps), one clock pin at 66.3 ps at TT and the outline
 goals. Our flat checks pass timing in both modes at SS and FF, and miss flat clock insertion
-(603.7 ps) and skew (120.9 ps) at SS. The top's committed Liberty views are written from
-that result. The record is ``runs/engine_eco.rst``, run 42.
+(603.7 ps) and skew (120.9 ps) at SS. The top's committed views are written from that
+result, its LEF with the obstruction widened to the die. ``signoff run --release`` on the top
+read SIGNOFF FAIL, 27 groups passed, failing only on the groups with pending rows
+(electrical, clocks, levels and goals). The record is ``runs/engine_eco.rst``, run 42.

@@ -464,6 +464,24 @@ with this commit's checks on variant ``eco``, 13:55 to 15:16):
   check passes on the LEF written again from the same database; the tile's LEF comes out
   unchanged. The committed ``views/nr_engine.lef`` is that LEF.
 
+Last, ``signoff run signoff/nr_engine.toml --release -j 10`` on commit 0cb37b8 (15:17 to
+16:16, the same databases and views) read ``SIGNOFF FAIL nr_engine``, 27 passed, failed:
+clocks, electrical, levels and goals. These are the groups with pending rows, which the
+release bars do not allow. Every other group passes, ``record`` with 17 of 17 items against
+the figures recorded above::
+
+   FAIL  electrical   11 of 13 items passed, 442 s
+   PASS  slack        36 of 36 items passed, 444 s
+   FAIL  clocks       8 of 10 items passed, 567 s
+   PASS  lvs          7 of 7 items passed, 1023 s
+   PASS  ir           2 of 2 items passed, 1324 s
+   PASS  routing      6 of 6 items passed, 2376 s
+   PASS  drc          3 of 3 items passed, 3545 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        1 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL nr_engine (not signed off): 27 passed; failed: clocks, electrical, levels, goals; not applicable: frozen, antenna, faults
+
 The 22 slew pins were read on the result (a scratch session with the stage's own extraction
 before and after the ECO). They sit on 13 nets, with pin boxes of 90 to 130 um, driven by x1
 cells: AND4x1 and OR4x1 gates with one load, and the SDFHx1 outputs of two feeder registers

@@ -29,8 +29,10 @@ levels (one late clock-to-output arc an output; the top's, read for the first ti
 lack a hold figure for `rst_n`). The top's LEF view failed too, on an obstruction 0.877 um
 short of the die's north edge; the hand-off script now widens it, and the LEF written again
 passes. Every miss is in `signoff/pending`. No `make signoff` from an empty build
-folder has run with the stage's new write order: run 42 reused run 41's detailed route. `signoff run --release` on the tile gives SIGNOFF FAIL on its
-pending outline goal; on the top it has not been run.
+folder has run with the stage's new write order: run 42 reused run 41's detailed route. `signoff run --release` gives SIGNOFF FAIL on both levels, since the
+release bars allow no open item: the tile on its outline goal (run 33's build), and the top
+(run 42, 27 groups passed, `record` among them) on exactly the groups that hold pending rows:
+electrical, clocks, levels and goals.
 
 ## RTL freeze
 
@@ -54,6 +56,7 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile IR drop, static | 1% | 0.264% VDD, 0.226% VSS (1.85 mV) | run 20, 6758ef8 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 306 ps at SS, 55 ps skew, port-register skew 29.7 ps | run 20, 6758ef8 |
 | Tile power, bench workload | none | 12.6 mW (run 6: 10.5 mW) | run 20, 6758ef8 |
+| Top sign-off | SIGNOFF PASS | **not signed off**: on the ECO stage's result, 25 groups pass in the whole run and 27 in the `--release` run; open on electrical (22 slew pins), clocks (one clock pin), levels (the tile's outline goal) and goals (the outline), each a pending row | run 42, 554f5f5 and 0cb37b8 |
 | Top setup and hold slack, sign-off, extracted | at least 0 | run 42, the ECO stage's result: **setup +19.0 ps at SS, hold +6.4 ps at FF** (+18.5 ps TT, +34.0 ps SS), every item passes; port-register skew met; **clock slew 66.3 ps at TT on 1 pin, 22 pins over 320 ps at SS** (worst 351.6 ps); the flow's routed database before the ECO: setup -62.8 ps, hold -16.5 ps, 914 slew pins, clock slew 129.7 ps on 6 pins (runs 31 to 39) | run 42, 554f5f5 |
 | Top routing, DRC, LVS | as specified | run 42, the ECO stage's result: 0 router violations (1,545,224 um), routing, LVS and DRC pass (548 of 2,736 windows, 46 min for the whole run; 223,644 markers in the 18 rules that stock blocks break too, not judged); run 41's result before the write-order fix failed all three | run 42, 554f5f5 |
 | Tile cells, synthesized | 27,000 planned | 42,237 with the new structure (run 6: 35,930) | run 20 |
