@@ -152,15 +152,27 @@ $(NR_ENGINE_ECO_RESULTS)/5_4_eco_groute.odb: $(NR_ENGINE_RESULTS)/5_route.odb \
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco.tcl) \
 		RUN_LOG_NAME_STEM=5_4_eco
 
+NR_ENGINE_ECO_ROUTE := $(NR_ENGINE_FLOW)/eco_detail_route.tcl $(NR_ENGINE_FLOW)/pre_detail_route.tcl
+
 $(NR_ENGINE_ECO_RESULTS)/5_4_eco_droute.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_groute.odb \
-		$(NR_ENGINE_FLOW)/eco_route.tcl $(NR_ENGINE_FLOW)/eco_common.tcl $(NR_ENGINE_FLOW)/pre_detail_route.tcl
+		$(NR_ENGINE_FLOW)/eco_route.tcl $(NR_ENGINE_FLOW)/eco_common.tcl $(NR_ENGINE_ECO_ROUTE)
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco_route.tcl) \
 		RUN_LOG_NAME_STEM=5_5_eco_route
 
-$(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_droute.odb \
+$(NR_ENGINE_ECO_RESULTS)/eco_droute.spef: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_droute.odb \
+		$(NR_ENGINE_FLOW)/eco_extract.tcl $(NR_ENGINE_FLOW)/eco_common.tcl
+	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco_extract.tcl) \
+		RUN_LOG_NAME_STEM=5_6_eco_extract
+
+$(NR_ENGINE_ECO_RESULTS)/5_4_eco_resize.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_droute.odb $(NR_ENGINE_ECO_RESULTS)/eco_droute.spef \
+		$(NR_ENGINE_FLOW)/eco_resize.tcl $(NR_ENGINE_FLOW)/eco_common.tcl $(NR_ENGINE_ECO_ROUTE)
+	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco_resize.tcl) \
+		RUN_LOG_NAME_STEM=5_7_eco_resize
+
+$(NR_ENGINE_ECO_RESULTS)/5_route.odb: $(NR_ENGINE_ECO_RESULTS)/5_4_eco_resize.odb \
 		$(NR_ENGINE_FLOW)/eco_finish.tcl $(NR_ENGINE_FLOW)/eco_common.tcl
 	$(NR_ENGINE_ORFS_HOLD) NUM_CORES=12 FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(NR_ENGINE_FLOW)/eco_finish.tcl) \
-		RUN_LOG_NAME_STEM=5_6_eco_finish
+		RUN_LOG_NAME_STEM=5_8_eco_finish
 
 nr_engine-eco-final: nr_engine-eco
 	$(MAKE) --no-print-directory $(NR_ENGINE_ECO_RESULTS)/6_final.gds

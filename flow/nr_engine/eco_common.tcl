@@ -1,4 +1,4 @@
-# Parasitics and reports shared by the two ECO stages (eco.tcl and eco_route.tcl)
+# Parasitics and reports shared by the ECO stages
 
 # Parasitics of the routed database
 

@@ -1,9 +1,9 @@
-# ECO on the routed top, third stage: the antenna check, fill and the routed database of the
-# detailed route's result (5_route.odb), and its timing on its own extraction.
+# ECO on the routed top, last stage: the antenna check, fill and the routed database of the
+# resized route (5_route.odb), and its timing on its own extraction.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_droute.odb eco_source.sdc
+load_design 5_4_eco_resize.odb eco_source.sdc
 
 set ::clock_tree_built 1
 source $::env(NR_ENGINE_SDC)
