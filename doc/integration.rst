@@ -345,6 +345,8 @@ ECO stage                              ``make nr_engine-eco`` repairs the routed
                                        from its result. Run 41's result failed sign-off's routing, DRC
                                        and LVS checks (patch shapes lost to an extraction before the
                                        database was written); run 42's, with the write order fixed,
-                                       passes them, and every setup and hold item
-                                       (``runs/engine_eco.rst``)
+                                       passes them, and every setup and hold item. A last resize round
+                                       on the stage's own route takes the drivers near the slew limits
+                                       one size up; run 43's result passes every sign-off group but the
+                                       outline goals (``runs/engine_eco.rst``)
 =====================================  ==================================================================

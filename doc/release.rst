@@ -98,3 +98,10 @@ goals. Our flat checks pass timing in both modes at SS and FF, and miss flat clo
 result, its LEF with the obstruction widened to the die. ``signoff run --release`` on the top
 read SIGNOFF FAIL, 27 groups passed, failing only on the groups with pending rows
 (electrical, clocks, levels and goals). The record is ``runs/engine_eco.rst``, run 42.
+
+Commit d86580c ends the ECO stage with a resize round on its own detailed route: drivers of
+loads above 288 ps, and of clock pins above 60 ps at SS, go one size up, and only their nets
+are routed again. On run 41's ECO route (run 43) it resized 72 drivers and routed 324 nets
+again to no violation. Its whole sign-off run passes electrical and clocks as well (setup
++16.3 ps at SS, hold +6.2 ps at FF), so the top is open only on the outline goals of both
+levels. Flat clock insertion reads 603.8 ps and skew 124.6 ps at SS.

@@ -529,8 +529,11 @@ Sign-off's clock slew at TT misses its 60 ps on the flow's routed top: 129.7 ps 
 row registers of the decoder's staging row 7, whose clock net the global route takes around the
 bank selects in the middle of the feeder band (runs 31 and 39). The ECO stage routes that net
 again inside its bounding box, and on its result one pin is left over, at 66.3 ps (the
-register of ``column[3].feeder.fd_rdata[112]``, runs 40 and 42). On the ECO's result flat
-insertion reads 603.7 ps and skew 120.9 ps at SS, and 402.3 ps and 83.2 ps at FF (run 42).
+register of ``column[3].feeder.fd_rdata[112]``, runs 40 and 42). The stage's resize round
+gives that pin's clock buffer the next size, and no clock pin is over the limit afterwards
+(run 43). On the ECO's result flat insertion reads 603.8 ps and skew 124.6 ps at SS, and
+402.8 ps and 83.6 ps at FF (run 43). The round moved the RAM clock pins 3.7 ps earlier, to
+64.0 ps ahead of the registers' mean (run 42: 603.7 ps and 120.9 ps).
 
 =======================================  =====================  ==========================  ==============================
 Item                                     Specification's limit  Plan                        Measured at SS
@@ -871,7 +874,7 @@ same workload's activity and the routed top's extracted parasitics, reads 0.278%
 the tile and 1.540% and 1.235% at the top, 1.817% and 1.475% summed against 3% (run 39), so the
 sum is met. Its top figures rest on the same 3 mW a RAM and are estimates too. With vectorless
 activity, which we keep as a stress case, the sum reads 4.921% and 5.046% (run 39). On the ECO
-stage's result sign-off reads 1.399% on the worse rail (run 42).
+stage's result sign-off reads 1.40% on the worse rail (run 43).
 
 Budgets
 -------
@@ -884,19 +887,19 @@ Item                            Budget                                Measured
 ==============================  ====================================  ==================================================
 setup                           1,250 ps at SS, 0.63 V, 100 C, with   tile +23.8 ps (run 20). Top -62.8 ps on 5
                                 35 ps uncertainty and 5% OCV          endpoints, column 0's bank grant into its RAM's
-                                                                      write data (runs 31 and 39), and +19.0 ps after
-                                                                      the ECO stage (run 40), estimates through the
+                                                                      write data (runs 31 and 39), and +16.3 ps after
+                                                                      the ECO stage (run 43), estimates through the
                                                                       tiles' timing view and the RAMs' typical view.
                                                                       Flat over both levels -62.8 ps (run 39, an
-                                                                      estimate on the RAMs' typical view), +19.0 ps
-                                                                      after the ECO (run 42). Missed on the flow's
+                                                                      estimate on the RAMs' typical view), +16.3 ps
+                                                                      after the ECO (run 43). Missed on the flow's
                                                                       routed top, met after the ECO
 hold                            8 ps uncertainty, at the slow and     tile +5.5 ps at FF (run 20). Top -16.5 ps at FF
                                 fast corners                          on 36 endpoints, -8.9 ps at TT and -2.3 ps at SS
-                                                                      (runs 31 and 39), and +6.4 ps after the ECO
-                                                                      stage (run 40), estimates. Flat -16.5 ps at FF
+                                                                      (runs 31 and 39), and +6.2 ps after the ECO
+                                                                      stage (run 43), estimates. Flat -16.5 ps at FF
                                                                       (runs 31 and 39) and -2.3 ps at SS (run 39),
-                                                                      +2.5 ps at FF after the ECO (run 42). Missed on
+                                                                      +2.3 ps at FF after the ECO (run 43). Missed on
                                                                       the flow's routed top, met after the ECO
 west stream                     560 ps input delay on data, valid,    the worst setup and hold paths lie inside the
                                 user and last, 500 ps output delay    block (run 39), and every setup and hold item
@@ -911,18 +914,19 @@ cells                           tile 27,000, top 16,000, 232,000 in   tile 42,23
                                 first synthesis)
 Vt mix                          SLVT on at most 32% of cells, LVT     SLVT tile 12.4% (run 20), top 16.0%, engine
                                 and RVT free                          12.8% (run 31), and the check passes in run 39.
-                                                                      After the ECO top 15.2%, engine 12.7% (run 42)
+                                                                      After the ECO top 15.2%, engine 12.7% (run 43)
 hold buffers                    under 8% of cell area                 tile 6.95% (run 20), top 7.54%, engine 7.02%
                                                                       (run 31), and the check passes in run 39. After
                                                                       the ECO, which adds 22 hold buffers, top 7.63%,
-                                                                      engine 7.03% (run 42)
+                                                                      engine 7.03% (run 43)
 neighbour timing                setup and hold met on every           hold met, at least +56.5 ps at FF (runs 31 and
-                                tile-to-tile path in flat analysis    39 and 42). Setup met, at least +406.8 ps at SS
-                                of all eight instances                (run 42)
+                                tile-to-tile path in flat analysis    39 and 43). Setup met, at least +406.8 ps at SS
+                                of all eight instances                (run 43)
 slew                            320 ps on every pin (the cell         tile met (run 20). Top 914 pins over at SS,
                                 library's, set in the SDC)            worst 504.8 ps, 12 at TT and 2 at FF (runs 31
                                                                       and 39), and 22 at SS, worst 351.6 ps, after
-                                                                      the ECO (runs 40 and 42). Missed
+                                                                      the ECO (runs 40 and 42), none after the
+                                                                      stage's resize round (run 43). Met
 ==============================  ====================================  ==================================================
 
 Run 40 is the ECO stage on run 39's routed top. It repairs slew, setup and hold on the routed
@@ -932,7 +936,12 @@ slack, electrical and clock groups were run on its result, whose figures equal t
 own timing within 0.1 ps. Run 41's whole sign-off run found its routing, DRC and LVS broken by
 an extraction that ran before the stage wrote its database. Run 42 wrote it first, and its
 whole sign-off run passes routing, DRC, LVS, IR and gate simulation, with the same timing
-figures. The flow takes this result into the top's sign-off, views and our own checks.
+figures. Its detailed route left 22 slew pins, because that route moves nets between layers
+and made some nets slower than the repair had read them. So the stage ends with a resize
+round on its own route's extraction, which takes the drivers of loads above 288 ps (72 in
+run 43) one size up and routes only their nets again, beside every other net's wire. Run
+43's whole sign-off run then passes every group but the outline goals of both levels. The
+flow takes this result into the top's sign-off, views and our own checks.
 
 Every stream port is registered at the boundary, and ``m_axis_tready`` and ``s_axis_tready`` each
 reach only a skid register and its control. With 625 ps of input delay, ``m_axis_tready`` has

@@ -128,14 +128,16 @@ nr_engine-final: nr_engine-route
 # The ECO stage: repair on the routed database's extracted parasitics, legalisation and the
 # guides of the changed nets (eco.tcl, 5_4_eco_groute.odb), then the flow's detailed route
 # of every net, the unchanged ones along the flow's guides (eco_route.tcl,
-# 5_4_eco_droute.odb), fill and the routed database (eco_finish.tcl), and the flow's last
-# stages, in the variant eco. Its result is the top that make signoff signs and hands off
-# (NR_ENGINE_SIGNED): on run 39's routed top it took setup from -62.8 to +19.0 ps and hold
-# from -16.5 to +6.4 ps (runs 40 to 42, runs/engine_eco.rst). Run 41's result failed
-# sign-off's routing, DRC and LVS checks, since the stage extracted before it wrote the
-# database and the extraction drops the detailed router's patches; eco_finish.tcl writes
-# first, and run 42's result passes them. nr_engine-final still finishes the flow's own
-# routed database, which sign-off reads with -D variant=base.
+# 5_4_eco_droute.odb). That route moves nets between layers, so its own extraction
+# (eco_extract.tcl) picks the drivers still close to the slew limits, which go one size up
+# with only their nets routed again (eco_resize.tcl, 5_4_eco_resize.odb). Fill and the routed
+# database come last (eco_finish.tcl), then the flow's last stages, in the variant eco. Its
+# result is the top that make signoff signs and hands off (NR_ENGINE_SIGNED): on run 39's
+# routed top it took setup from -62.8 to +16.3 ps and hold from -16.5 to +6.2 ps, and the
+# 914 slew pins to none on its own extraction (runs 40 to 43, runs/engine_eco.rst). No
+# session writes a database after an extraction, which drops the detailed router's patches
+# (run 41). nr_engine-final still finishes the flow's own routed database, which sign-off
+# reads with -D variant=base.
 NR_ENGINE_ECO_RESULTS := $(NR_ENGINE_WORK)/results/asap7/nr_engine/eco
 NR_ENGINE_SIGNED      := $(NR_ENGINE_ECO_RESULTS)
 

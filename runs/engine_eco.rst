@@ -1,4 +1,4 @@
-The ECO stage on the routed top (runs 32 to 42)
+The ECO stage on the routed top (runs 32 to 43)
 ===============================================
 
 Run 31's routed top (commit 5b12a20) left setup, hold, slew, clock slew and IR misses in
@@ -512,3 +512,118 @@ limit) and 1,443 with one over 220 ps: 774 AND4x1, 768 SDFHx1, 252 OR4x1, 214 HB
 buffers, 105 OAI21x1 and a few others over 176 ps. Each upsized cell routes all its nets
 again inside their boxes, so the rule needs a second measure, such as the net's length, or
 the cause of the slower reroute, before a run.
+
+Run 43: a resize round on the ECO's own detailed route
+------------------------------------------------------
+
+The 22 slew pins of run 42 could not be picked ahead of the ECO's detailed route. Two
+scratch sessions read every net over 50 um or with a load over 150 ps, once on run 41's
+source database with its extraction and once on run 41's ``5_4_eco_droute.odb`` with the
+ECO's extraction. For the 1,340 nets over 85 um with a load over 100 ps and the same driver
+in both, the worst load slew after the ECO's route is 0.39 to 1.73 times the one before:
+median 1.00, 99th percentile 1.36, 41 nets above 1.2. The detailed route moves nets between
+layers, and a rule on the flow's route would have to take far more drivers than fail:
+
+=========================================================  ===========  =================
+Rule on the flow's route (x1 or smaller drivers)           Drivers      Of the 13 drivers
+=========================================================  ===========  =================
+pin box over 85 um                                         1,159        13
+pin box over 85 um, load over 185 ps                       1,064        13
+pin box over 90 um                                         1,036        12
+load over 176 ps (run 42's count)                          2,133        13
+=========================================================  ===========  =================
+
+So commit d86580c adds a round on the ECO's own route. ``eco_extract.tcl`` extracts
+``5_4_eco_droute.odb`` in a session that writes no database (``eco_droute.spef``).
+``eco_resize.tcl`` reads that extraction and takes every driver of a load above 288 ps
+(90% of the SDC's 320 ps, the first stage's margin) and every driver of a clock pin above
+60 ps at SS (which reads about 10% above TT there) one size up, in its own function and Vt.
+Every other cell is locked for the legalisation, the nets of the resized cells lose their
+wires and get the first stage's box guides, and every other net keeps its wire for the
+detailed route. ``eco_finish.tcl`` then reads ``5_4_eco_resize.odb``.
+
+The round ran on run 41's clean clone with run 41's first two ECO databases, which the new
+scripts do not change (``make -o .../5_4_eco_groute.odb -o .../5_4_eco_droute.odb
+.../eco/6_final.gds``, 17:05 to 18:12, the scripts of d86580c but for one comment line):
+
+* extraction, 1.6 minutes;
+* 72 drivers resized: 32 AND4x1, 30 SDFHx1, 3 OR4x1, 4 BUFx16f to BUFx24, one BUFx4f and two
+  clock buffers (BUFx12 to BUFx16f, on ``clknet_1_1__leaf_core_clock_1`` and ``run_local``'s
+  leaf); three HB4xp67 hold buffers, at 291.5 to 305.2 ps, have no larger size and stayed;
+* on the same wires the 13 failing nets read 192.0 to 246.3 ps at their worst loads, where
+  they read 320.3 to 351.6 ps; on the four BUFx24 the gain is only 3.1 to 5.2 ps, since their
+  slew comes from the wire, so the rule resizes some drivers for little;
+* 21 of the resized cells moved in legalisation and no other cell; 324 nets were routed
+  again, and no other net lacked guides;
+* detailed route, 5 passes, 44.4 minutes on 12 threads, 30.7 GB peak::
+
+     [INFO DRT-0199]   Number of violations = 3737.
+     [INFO DRT-0199]   Number of violations = 450.
+     [INFO DRT-0199]   Number of violations = 386.
+     [INFO DRT-0199]   Number of violations = 57.
+     [INFO DRT-0199]   Number of violations = 0.
+
+  1,544,553 um of wire (1,545,224 before), no antenna violation. Runs 34 to 36, which kept
+  wires beside 2,785 changed nets, stopped on DRT-1231; with 324 this one did not;
+* the finish on the stage's own extraction: no slew or capacitance violator, setup +16.3 ps,
+  hold +6.2 ps, one clock pin over 60 ps at SS (two before).
+
+``make handoff`` wrote the top's views from the result: the LEF is unchanged and both
+Liberty views changed. The tile's GDS was merged again on the way, so the tile's sign-off ran
+again first (``signoff run signoff/nr_tile.toml -j 4 --record``, 18:37 to 19:00): ``SIGNOFF
+OPEN nr_tile``, 27 passed, open only on its outline goal.
+
+The top's whole sign-off run on the result (``signoff run signoff/nr_engine.toml -j 10
+--record``, variant ``eco`` as committed, the ``electrical`` row taken out of
+``signoff/pending`` beforehand, 18:59 to 19:59) read ``SIGNOFF FAIL nr_engine``, 27 passed::
+
+   PASS  electrical   13 of 13 items passed, 465 s
+   PASS  slack        36 of 36 items passed, 470 s
+   FAIL  clocks       10 of 11 items passed, 651 s
+           fail pending/*: nothing fails under the pending row nr_engine:clocks: remove the row
+   PASS  lvs          7 of 7 items passed, 1029 s
+   PASS  ir           2 of 2 items passed, 1269 s
+   PASS  routing      6 of 6 items passed, 2472 s
+   PASS  drc          3 of 3 items passed, 3538 s
+           note: 223902 markers lie in 18 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL nr_engine (not signed off): 27 passed; failed: clocks; open: levels, goals; not applicable: frozen, antenna, faults, record
+
+So the 22 slew pins and the clock pin are gone: ``electrical`` passes, and ``clocks`` fails
+only on its pending row, which is removed; run again without it (``--only clocks -j 4 --out
+build/signoff/eco_clocks``, 20:00 to 20:07) it reads ``PASS  clocks  10 of 10 items
+passed``. Setup is +16.3 ps at SS and hold +6.2 ps at FF;
+``runs/signoff.csv`` holds these figures, the power (169.31 mW) and the cell area (7,430.4
+um2, 7,429 before). ``levels`` and ``goals`` are open on the outline goals of both levels.
+
+Our own checks on the result (``make -k signoff-checks pictures``, 18:37 to 19:56):
+
+* pass: scan shift through all 16 chains of both netlists, four-state reset, the netlist
+  bench (workload 1,928 cycles and the reset runs), the cell mix (hold buffers 7.63% of the
+  top's cell area and 7.03% of the engine's; SLVT 15.22% and 12.69%), both LEF views;
+* pass: flat timing in both modes at SS and FF: setup +16.3 ps at SS, hold +22.8 ps at SS,
+  +2.3 ps (func) and +5.5 ps (shift) at FF;
+* pass: IR with the workload's activity, top 1.543% and 1.235%, summed with the tile's
+  1.821% and 1.475%;
+* pass: flat clock at FF (402.8 ps, skew 83.6 ps);
+* fail: flat clock at SS, insertion 603.8 ps (603.7 before) and skew 124.6 ps (120.9
+  before). The flops are as before (509.8 to 603.8 ps), but the RAM clock pins now arrive
+  at 479.2 to 512.5 ps, 3.7 ps earlier, and lead the registers' mean by 64.0 ps. Which of the
+  two resized clock buffers or rerouted clock nets moved them was not read;
+* fail, as listed: the Liberty views of both levels, with the same counts as in run 42
+  (early clock-to-output on every output, two late figures at FF and ``rst_n``'s hold
+  figure at the top).
+
+========================================  ===================  ===================
+Top, ECO stage's result                   Run 42               Run 43
+========================================  ===================  ===================
+sign-off slew pins over 320 ps (SS)       22 (351.6 ps)        0
+sign-off clock pins over 60 ps (TT)       1 (66.3 ps)          0
+setup at SS, hold at FF (sign-off)        +19.0 / +6.4 ps      +16.3 / +6.2 ps
+wire length                               1,545,224 um         1,544,553 um
+flat clock insertion / skew at SS         603.7 / 120.9 ps     603.8 / 124.6 ps
+========================================  ===================  ===================
+
+Not run: the round from an empty build folder (its first two stages were run 41's), and
+``make signoff`` as one command with it.

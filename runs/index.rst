@@ -56,6 +56,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 41     ``nr_engine``    3649825    sign-off [36]_   +19.0        0           +6.4          0           fail       7,429 (ECO)
 42     ``nr_tile``      554f5f5    sign-off [37]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
 42     ``nr_engine``    554f5f5    sign-off [37]_   +19.0        0           +6.4          0           pass       7,429 (ECO)
+43     ``nr_tile``      d86580c    sign-off [38]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+43     ``nr_engine``    d86580c    sign-off [38]_   +16.3        0           +6.2          0           pass       7,430 (ECO)
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -144,6 +146,11 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    every setup and hold item passes, and the top is open on 22 slew pins, one clock pin, its
    outline goal and the tile's; ``make signoff`` signs this result again
    (``engine_eco.rst``).
+.. [38] The ECO stage's resize round on run 41's ECO detailed route (commit d86580c): 72
+   drivers one size up, 324 nets routed again beside the kept wires; the whole sign-off run
+   passes electrical and clocks (clocks after its stale pending row is removed), and the top
+   is open only on the outline goals of both levels; the tile's sign-off ran again first
+   (``engine_eco.rst``).
 .. [29] The tile rebuilt from an empty build folder, the same as run 20 (its views byte for
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
@@ -175,7 +182,7 @@ Records:
 * ``structure_build.rst``: both levels built with that structure: the tile routed and run
   through sign-off (run 20), the top's placement trials and the reset register (runs 21 to
   23), and the top's tree, placement fixes and routing (runs 24 to 31).
-* ``engine_eco.rst``: the ECO stage on the routed top (runs 32, 34 to 37, 40 and 42), both levels
+* ``engine_eco.rst``: the ECO stage on the routed top (runs 32, 34 to 37, 40, 42 and 43), both levels
   built again from an empty build folder with the top against the tile's committed views
   (run 33), and run 33's whole sign-off run.
 

@@ -8,31 +8,26 @@ eight FP16 FMA lanes each) run one statically scheduled program under a top leve
 (`nr_engine`) that holds the stream decoder, the sequencer, nine 256x128 SRAMs, the feeders
 and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C).
 
-![The routed top of run 42 (the ECO stage's result), 758.6 x 352.1 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
+![The routed top of run 43 (the ECO stage's result), 758.6 x 352.1 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
 **Status: release 1.0, not signed off** (`doc/release.rst`). `make signoff` signs the top
-repaired by the ECO stage on its routed database again (`runs/engine_eco.rst`, run 42). Run 41
-took that stage into `make signoff` from an empty build folder, and its result failed routing,
-DRC and LVS, since the stage extracted before it wrote its database, which drops the router's
-patch shapes. The stage now writes first (commit 554f5f5). Run 42 finished run 41's detailed
-route again that way, and its whole sign-off run reads `SIGNOFF FAIL nr_engine`, 25 passed:
-routing, DRC, LVS, IR (1.399%), gate simulation and the bench pass, and every setup and hold
-item passes (setup +19.0 ps at SS, hold +6.4 ps at FF). It failed `slack` only on the pending
-row that this commit removes, and `levels` and `record` because the tile's sign-off ran beside
-it. Run again after the tile's, those groups read open on the tile's outline goal and recorded
-169.3 mW. So the top is open on 22 slew pins at SS (worst 351.6 ps), one clock pin at 66.3 ps
-at TT, and the outline goals of both levels. `SIGNOFF OPEN nr_tile`, 28 passed, open only on
-its outline goal (75.6 x 151.2 um against 9,300 um2, from the throughput structure that brings
-a pass to 1,928 cycles). Our own checks on run 42's result pass but the flat clock at SS
-(insertion 603.7 ps against 595, skew 120.9 ps against 100) and the Liberty views of both
-levels (one late clock-to-output arc an output; the top's, read for the first time, also
-lack a hold figure for `rst_n`). The top's LEF view failed too, on an obstruction 0.877 um
-short of the die's north edge; the hand-off script now widens it, and the LEF written again
-passes. Every miss is in `signoff/pending`. No `make signoff` from an empty build
-folder has run with the stage's new write order: run 42 reused run 41's detailed route. `signoff run --release` gives SIGNOFF FAIL on both levels, since the
-release bars allow no open item: the tile on its outline goal (run 33's build), and the top
-(run 42, 27 groups passed, `record` among them) on exactly the groups that hold pending rows:
-electrical, clocks, levels and goals.
+repaired by the ECO stage on its routed database (`runs/engine_eco.rst`). The stage now ends
+with a resize round on its own detailed route (commit d86580c): drivers still close to the
+slew limits go one size up, and only their nets are routed again. Run 43 took that round on
+run 41's ECO route. Its whole sign-off run reads `SIGNOFF FAIL nr_engine`, 27 passed, and
+failed only `clocks`, on its pending row, which is now removed (`clocks` then passes 10 of
+10). Routing, DRC, LVS, IR (1.40%), gate simulation, electrical (no slew pin over the limit,
+22 in run 42) and every setup and hold item pass (setup +16.3 ps at SS, hold +6.2 ps at FF).
+So the top is open only on the outline goals of both levels (`levels` and `goals`).
+`SIGNOFF OPEN nr_tile`, 27 passed, open only on its outline goal (75.6 x 151.2 um against
+9,300 um2, from the throughput structure that brings a pass to 1,928 cycles). Our own checks
+on run 43's result pass but the flat clock at SS (insertion 603.8 ps against 595, skew
+124.6 ps against 100) and the Liberty views of both levels (one late clock-to-output arc an
+output). Every miss is in `signoff/pending`. No `make signoff` from an empty build folder has
+run with the resize round: run 43 reused run 41's first two ECO stages. `signoff run
+--release` gives SIGNOFF FAIL on both levels, since the release bars allow no open item: the
+tile on its outline goal (run 33's build), and the top (run 42, 27 groups passed) on the
+groups that held pending rows then.
 
 ## RTL freeze
 
@@ -56,29 +51,29 @@ the throughput goal (2,717 cycles a pass against 2,000).
 | Tile IR drop, static | 1% | 0.264% VDD, 0.226% VSS (1.85 mV) | run 20, 6758ef8 |
 | Tile clock tree | about 200 ps, 30 ps skew (plan) | 306 ps at SS, 55 ps skew, port-register skew 29.7 ps | run 20, 6758ef8 |
 | Tile power, bench workload | none | 12.6 mW (run 6: 10.5 mW) | run 20, 6758ef8 |
-| Top sign-off | SIGNOFF PASS | **not signed off**: on the ECO stage's result, 25 groups pass in the whole run and 27 in the `--release` run; open on electrical (22 slew pins), clocks (one clock pin), levels (the tile's outline goal) and goals (the outline), each a pending row | run 42, 554f5f5 and 0cb37b8 |
-| Top setup and hold slack, sign-off, extracted | at least 0 | run 42, the ECO stage's result: **setup +19.0 ps at SS, hold +6.4 ps at FF** (+18.5 ps TT, +34.0 ps SS), every item passes; port-register skew met; **clock slew 66.3 ps at TT on 1 pin, 22 pins over 320 ps at SS** (worst 351.6 ps); the flow's routed database before the ECO: setup -62.8 ps, hold -16.5 ps, 914 slew pins, clock slew 129.7 ps on 6 pins (runs 31 to 39) | run 42, 554f5f5 |
-| Top routing, DRC, LVS | as specified | run 42, the ECO stage's result: 0 router violations (1,545,224 um), routing, LVS and DRC pass (548 of 2,736 windows, 46 min for the whole run; 223,644 markers in the 18 rules that stock blocks break too, not judged); run 41's result before the write-order fix failed all three | run 42, 554f5f5 |
+| Top sign-off | SIGNOFF PASS | **not signed off**: on the ECO stage's result, 27 groups pass in the whole run, electrical and clocks among them (clocks after its stale pending row was removed: 10 of 10); open only on levels (the tile's outline goal) and goals (the outline), each a pending row | run 43, d86580c |
+| Top setup and hold slack, sign-off, extracted | at least 0 | run 43, the ECO stage's result: **setup +16.3 ps at SS, hold +6.2 ps at FF** (+18.2 ps TT, +33.6 ps SS), every item passes; port-register skew met; no slew or clock-slew violation (run 42, before the resize round: 22 slew pins at SS, worst 351.6 ps, and one clock pin at 66.3 ps at TT); the flow's routed database before the ECO: setup -62.8 ps, hold -16.5 ps, 914 slew pins, clock slew 129.7 ps on 6 pins (runs 31 to 39) | run 43, d86580c |
+| Top routing, DRC, LVS | as specified | run 43, the ECO stage's result: 0 router violations (1,544,553 um), routing, LVS and DRC pass (548 of 2,736 windows, 60 min for the whole run; 223,902 markers in the 18 rules that stock blocks break too, not judged); run 41's result before the write-order fix failed all three | run 43, d86580c |
 | Tile cells, synthesized | 27,000 planned | 42,237 with the new structure (run 6: 35,930) | run 20 |
 | Top cells, synthesized, without buffers and ties | 16,000 planned | 22,985 | run 2, 48b5a54 |
 | Tile outline | 1:2 at 58%; at most 9,300 um2 (locked) | **75.6 x 151.2 um (11,430.7 um2) for the new structure, over the limit** (run 6: 68.04 x 136.08 um) | run 20 |
 | Tile pin alignment, west/east pairs | same offset and layer | 279 of 279, routed tile | run 20 |
-| Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (437 and 438 flops), top 16 of 16, on the routed netlists | run 42, 554f5f5 |
+| Scan chains, shifted in gate simulation | every chain | tile 16 of 16 (437 and 438 flops), top 16 of 16, on the routed netlists | run 43, d86580c |
 | Tile hand-off views | LEF and SS/FF Liberty match the routed tile | LEF: 838 pins, 279 of 279 pairs aligned; Liberty: setup and hold within 0.01 ps, late clock-to-output within 3.0 ps, **early clock-to-output up to 34.95 ps late at SS, 17.74 ps at FF** (one late arc an output) | run 20 |
-| Top hand-off views | LEF and SS/FF Liberty match the routed top | LEF: 305 signal pins, supply pins on M9, obstruction over the die on M1 to M9 (after the fix of this run); Liberty: setup and hold within 0.01 ps, late clock-to-output within 7.1 ps at SS and 9.0 ps at FF (2 misses), **early clock-to-output up to 25.9 ps late at SS, 15.2 ps at FF; no hold figure for `rst_n`** | run 42, 554f5f5 |
-| Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile and top final netlists (the top the ECO stage's result): the workload (1,928 cycles, as on RTL) and the reset runs pass, and four-state reset passes | run 42, 554f5f5 |
+| Top hand-off views | LEF and SS/FF Liberty match the routed top | LEF: 305 signal pins, supply pins on M9, obstruction over the die on M1 to M9 (after the fix of this run); Liberty: setup and hold within 0.01 ps, late clock-to-output within 7.1 ps at SS and 9.0 ps at FF (2 misses), **early clock-to-output up to 25.9 ps late at SS, 15.2 ps at FF; no hold figure for `rst_n`**, since the views are written with the func constraints, which declare no hold requirement on `rst_n` (run 43 reads the same counts) | run 42, 554f5f5 |
+| Reset tests on the final netlist | each reset alone, in traffic, first access after it | tile and top final netlists (the top the ECO stage's result): the workload (1,928 cycles, as on RTL) and the reset runs pass, and four-state reset passes | run 43, d86580c |
 | No control output unknown after reset | four-state simulation | pass on both routed netlists (both failed before the fix of bfd0828) | runs 5, 6 and 14 |
-| Hold buffers | under 8% of cell area | tile 6.95%, top 7.63%, engine 7.03% (own check passes) | run 42, 554f5f5 |
-| SLVT share | at most 32% | tile 12.4%, top 15.2%, engine 12.7% (own check passes) | run 42, 554f5f5 |
-| Clock insertion, flat, SS | at most 595 ps | **603.7 ps, missed** (column 5's tile flops; the tiles of columns 4 to 7 about 27 ps later than those of 0 to 3; 402.3 ps at FF passes; the flow's database before the ECO: 625.1 ps) | run 42, 554f5f5 |
-| Clock skew, flat, SS | at most 100 ps | **120.9 ps with the RAM pins, missed** (flops alone 93.9 ps; 83.2 ps at FF passes; before the ECO: 142.0 ps) | run 42, 554f5f5 |
-| SRAM clock lead | about 60 ps | 60.2 ps ahead of the registers' mean at SS, flat | run 42, 554f5f5 |
+| Hold buffers | under 8% of cell area | tile 6.95%, top 7.63%, engine 7.03% (own check passes) | run 43, d86580c |
+| SLVT share | at most 32% | tile 12.4%, top 15.2%, engine 12.7% (own check passes) | run 43, d86580c |
+| Clock insertion, flat, SS | at most 595 ps | **603.8 ps, missed** (column 5's tile flops; the tiles of columns 4 to 7 about 27 ps later than those of 0 to 3; 402.8 ps at FF passes; the flow's database before the ECO: 625.1 ps) | run 43, d86580c |
+| Clock skew, flat, SS | at most 100 ps | **124.6 ps with the RAM pins, missed** (flops alone 94.0 ps; 83.6 ps at FF passes; run 42 before the resize round: 120.9 ps; before the ECO: 142.0 ps) | run 43, d86580c |
+| SRAM clock lead | about 60 ps | 64.0 ps ahead of the registers' mean at SS, flat | run 43, d86580c |
 | Operand fetch, bank read to lane input | exactly 4 cycles | 4: registers fixed in the RTL, the top's part asserted | bench |
 | Result chain, tile 0 to east port | at most 10 cycles | 9: one register a tile, the merger's two asserted | bench |
-| Neighbour timing, flat, every tile-to-tile hop | met | setup at least +406.8 ps (SS), hold at least +56.5 ps (FF) | run 42, 554f5f5 |
-| Flat setup and hold, both modes, SS and FF | at least 0 | pass: setup +19.0 ps at SS, hold +22.8 ps at SS and +2.5 ps at FF in func, +5.5 ps at FF in shift (the flow's database before the ECO: -62.8 ps setup, -16.5 ps hold at FF) | run 42, 554f5f5 |
-| Top IR drop (2% of the 3%) | as specified | run 42, the ECO stage's result: **1.399% (9.79 mV) on the worse rail, pass**; run 33 on the flow's database: VDD 1.397%, VSS 1.131% (run 31 with the stale bump list of a narrower die: VDD 2.353%) | run 42, 554f5f5 |
-| IR drop summed over both levels, own check, workload activity | 3% a rail | tile 0.278% and 0.240%, top 1.543% and 1.235% (the ECO stage's result, extracted), **sum 1.821% VDD and 1.475% VSS, pass** (vectorless stress case: 4.921% and 5.046%) | run 42, 554f5f5 |
+| Neighbour timing, flat, every tile-to-tile hop | met | setup at least +406.8 ps (SS), hold at least +56.5 ps (FF) | run 43, d86580c |
+| Flat setup and hold, both modes, SS and FF | at least 0 | pass: setup +16.3 ps at SS, hold +22.8 ps at SS and +2.3 ps at FF in func, +5.5 ps at FF in shift (the flow's database before the ECO: -62.8 ps setup, -16.5 ps hold at FF) | run 43, d86580c |
+| Top IR drop (2% of the 3%) | as specified | run 43, the ECO stage's result: **1.40% (9.79 mV) on the worse rail, pass**; run 33 on the flow's database: VDD 1.397%, VSS 1.131% (run 31 with the stale bump list of a narrower die: VDD 2.353%) | run 43, d86580c |
+| IR drop summed over both levels, own check, workload activity | 3% a rail | tile 0.278% and 0.240%, top 1.543% and 1.235% (the ECO stage's result, extracted), **sum 1.821% VDD and 1.475% VSS, pass** (vectorless stress case: 4.921% and 5.046%) | run 43, d86580c |
 
 Figures that rest on the SRAMs use their typical-only timing view with a 10% derate, so they
 are estimates.
@@ -87,18 +82,11 @@ are estimates.
 
 - The outline goals: the tile at 11,430.7 um2 against 9,300 and the top at 267,085 um2
   against 235,000, both from the throughput structure (`signoff/pending`).
-- 22 pins over the 320 ps slew limit at SS on the ECO stage's result (worst 351.6 ps), on 13
-  nets driven by x1 cells. The ECO's detailed route routes every net again and made these
-  nets slower than the routed database that its repair read (187.3 to 300.9 ps before it).
-  With the 13 drivers swapped to x2 on the same wires, a scratch session reads all 22 under
-  247 ps with setup and hold unchanged (an estimate). Upsizing them in the stage's repair is
-  the next step (`runs/engine_eco.rst`, run 42).
-- One clock pin at 66.3 ps against 60 at TT (column 3's feeder read register).
-- The clock tree, flat: insertion 603.7 ps and skew 120.9 ps at SS on run 42 (the flow's
+- The clock tree, flat: insertion 603.8 ps and skew 124.6 ps at SS on run 43 (the flow's
   database before the ECO: 625.1 and 142.0 ps). The east half of the top's tree reaches its
-  tiles about 27 ps after the west half, and the RAM pins lead the flops' mean by 60.2 ps as
-  planned, so the earliest RAM pin against the latest flop makes the skew (flops alone:
-  93.9 ps). On run 31's tree-stage estimate the latest of the top's flops were the
+  tiles about 27 ps after the west half, and the RAM pins lead the flops' mean by 64.0 ps (60 ps
+  planned), so the earliest RAM pin against the latest flop makes the skew (flops alone:
+  94.0 ps). On run 31's tree-stage estimate the latest of the top's flops were the
   sequencer's, behind a builder buffer that drives twelve leaves over about 130 um.
 - The global route takes a few short clock nets around the crowd of bank selects in the
   middle of the feeder band (13 in run 29, one in run 18), and its hold repair then adds
@@ -107,11 +95,12 @@ are estimates.
   early analysis at the top reads a tile's outputs up to 34.95 ps late at SS (run 20,
   `views_liberty` in `signoff/pending`). Early analysis takes the cells' minimum pin
   capacitance from the Liberty ranges, so the tile's clock tree and output stages are faster
-  early than late, and a one-arc view can only carry the late figure.
-- `make signoff` with the ECO stage has not run from an empty build folder since the stage's
-  write order was fixed: run 42 finished run 41's detailed route again. Such a run takes
-  about 4 hours 50 minutes to the end of the top's sign-off run, and our own checks follow
-  (run 41).
+  early than late, and a one-arc view can only carry the late figure. The top's views have
+  the same limit, and no hold figure for `rst_n`, on which the func constraints set no hold
+  requirement.
+- `make signoff` with the ECO stage's write order and resize round has not run from an empty
+  build folder: run 43 took the round on run 41's ECO route. Such a run takes about 5 hours
+  40 minutes to the end of the top's sign-off run, and our own checks follow (runs 41 and 43).
 - The top's power reading (169.3 mW at TT) counts each tile at its own sign-off run's
   12.6 mW; without the eight tiles it is 68.5 mW.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
@@ -130,7 +119,7 @@ Verilog, KLayout and Python 3. `build/` holds every result and is rebuilt by `ma
 | `make bench` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make nr_tile-final` | the tile through synthesis, scan, placement, clock tree, routing and GDS |
 | `make nr_engine-final` | the top to GDS against the tile's committed views: synthesis, placement, clock tree, global and detailed route, fill and GDS |
-| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics (`eco.tcl`), then every net routed again in detail, the unchanged ones along the flow's guides (`eco_route.tcl`), then fill and the routed database written before its extraction (`eco_finish.tcl`), then the flow's finish and GDS (variant `eco`, the top that sign-off and the hand-off take) |
+| `make nr_engine-eco`, `make nr_engine-eco-final` | slew, setup, hold and clock-slew repair on the routed top's extracted parasitics (`eco.tcl`), then every net routed again in detail, the unchanged ones along the flow's guides (`eco_route.tcl`), then a resize round on that route's own extraction, where drivers near the slew limits go one size up and only their nets are routed again (`eco_extract.tcl`, `eco_resize.tcl`), then fill and the routed database written before its extraction (`eco_finish.tcl`), then the flow's finish and GDS (variant `eco`, the top that sign-off and the hand-off take) |
 | `make signoff` | both levels to GDS side by side, the top through the ECO stage (`make -j2 nr_tile-final nr_engine-eco-final`), their views, `signoff run` on each with `--record`, and our own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of each mode of both levels in `build/handoff/` |
 | `make views` | copies the LEF and Liberty views (and the tile's typical Liberty and clock latency) from `build/handoff/` into `views/`, which the top is built against and sign-off compares with the rebuilt ones |
