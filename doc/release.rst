@@ -104,4 +104,6 @@ loads above 288 ps, and of clock pins above 60 ps at SS, go one size up, and onl
 are routed again. On run 41's ECO route (run 43) it resized 72 drivers and routed 324 nets
 again to no violation. Its whole sign-off run passes electrical and clocks as well (setup
 +16.3 ps at SS, hold +6.2 ps at FF), so the top is open only on the outline goals of both
-levels. Flat clock insertion reads 603.8 ps and skew 124.6 ps at SS.
+levels. ``signoff run --release`` on that result reads SIGNOFF FAIL, 29 groups passed,
+failing only on those goals' pending rows. Flat clock insertion reads 603.8 ps and skew
+124.6 ps at SS.

@@ -625,5 +625,17 @@ wire length                               1,545,224 um         1,544,553 um
 flat clock insertion / skew at SS         603.7 / 120.9 ps     603.8 / 124.6 ps
 ========================================  ===================  ===================
 
+Last, ``signoff run signoff/nr_engine.toml --release -j 10 --out
+build/signoff/eco_release43`` on the same databases, views and pending rows as commit
+16b8c89 (20:00 to 21:02) read ``SIGNOFF FAIL nr_engine``, 29 passed, failed only on
+``levels`` and ``goals``, whose items are the outline goals' pending rows; ``clocks`` and
+``electrical`` pass, and ``record`` passes 17 of 17::
+
+   PASS  drc          3 of 3 items passed, 3661 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        1 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL nr_engine (not signed off): 29 passed; failed: levels, goals; not applicable: frozen, antenna, faults
+
 Not run: the round from an empty build folder (its first two stages were run 41's), and
 ``make signoff`` as one command with it.

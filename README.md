@@ -26,8 +26,8 @@ on run 43's result pass but the flat clock at SS (insertion 603.8 ps against 595
 output). Every miss is in `signoff/pending`. No `make signoff` from an empty build folder has
 run with the resize round: run 43 reused run 41's first two ECO stages. `signoff run
 --release` gives SIGNOFF FAIL on both levels, since the release bars allow no open item: the
-tile on its outline goal (run 33's build), and the top (run 42, 27 groups passed) on the
-groups that held pending rows then.
+tile on its outline goal (run 33's build), and the top on run 43's result (29 groups passed,
+`record` 17 of 17) only on `levels` and `goals`, the outline goals' pending rows.
 
 ## RTL freeze
 
