@@ -282,13 +282,22 @@ module nr_engine (
   // Control store writes and reads never meet
   assert property (@(posedge clk) disable iff (core_reset) !(control_write && store_read));
 
-  // Read data reaches the feeder read register two edges after the SRAM read edge
+  // Read data reaches the feeder read register two edges after the SRAM read edge. A reset
+  // drops the reads in flight, so the check waits until the three edges it looks back over
+  // are all out of reset. Power-up counts as reset.
+`ifndef SYNTHESIS
+  logic [2:0] core_reset_history = 3'b111;
+
+  always_ff @(posedge core_clock)
+    core_reset_history <= {core_reset_history[1:0], core_reset};
+
   for (genvar k = 0; k < 8; k++) begin : read_check
     for (genvar b = 0; b < 8; b++) begin : bank_check
-      assert property (@(posedge core_clock) disable iff (core_reset)
+      assert property (@(posedge core_clock) disable iff (core_reset || |core_reset_history)
         $past(read_select[k][b] && bank_sram_read[b], 3) |->
           feeder_read_valid[k] && feeder_read_data[k] == $past(bank_sram_data[b], 2));
     end
   end
+`endif
 
 endmodule
