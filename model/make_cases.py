@@ -739,6 +739,61 @@ def short_reset_streams(seed=16):
     return cut, fresh
 
 
+# Feeder reads cut by a reset
+
+FEEDER_RESET_READS = 200
+FEEDER_RESET_MARK = 0x5A01
+FEEDER_RESET_BANK_READS = 16
+
+
+def feeder_reset_a_program():
+    """A read of the tile's own bank in every word, rows 0, 1, 2 and on, with a marker pushed
+    by the first word and a second row pushed after the last read."""
+    assembler = Assembler()
+    for word in range(FEEDER_RESET_READS):
+        assembler.emit(fd_en=1, fd_home=1, fd_offset=word % HALF_ROWS)
+    assembler.set(0, push_en=1, push_src="IMM", imm=FEEDER_RESET_MARK, push_kind=1)
+    assembler.emit(push_en=1, push_src="IMM", imm=FEEDER_RESET_MARK ^ 0xFFFF, push_kind=1,
+                   push_last=1)
+    end = assembler.emit()
+    assembler.loop_end(end, LOOP_END, 0)
+    assembler.emit()
+    return assembler.assemble()
+
+
+def feeder_reset_b_program():
+    """Reads of every bank, one word a bank in turn so that no two tiles meet, then reads of
+    the tile's own bank. Each read is pushed six words later."""
+    assembler = Assembler()
+    reads = [dict(fd_bank=n % TILES, fd_offset=(9 * n + 5) % HALF_ROWS, kind=0)
+             for n in range(FEEDER_RESET_BANK_READS)]
+    reads += [dict(fd_home=1, fd_offset=(7 * n + 100) % HALF_ROWS, kind=1) for n in range(TILES)]
+    for _ in range(len(reads) + 6):
+        assembler.emit()
+    for n, read in enumerate(reads):
+        kind = read.pop("kind")
+        assembler.set(n, fd_en=1, **read)
+        assembler.set(n + 6, push_en=1, push_src="FEED", push_kind=kind,
+                      push_last=int(n == len(reads) - 1))
+    end = assembler.emit()
+    assembler.loop_end(end, LOOP_END, 0)
+    assembler.emit()
+    return assembler.assemble()
+
+
+def feeder_reset_streams(seed=17):
+    """The bench sends feeder_reset_a right after feeder_reset_b, so each data packet ends
+    with s_axis_tlast."""
+    generator = random.Random(seed)
+    cut = program_beats(feeder_reset_a_program())
+    cut += data_beats([random_group(generator) for _ in range(TILES)])
+    cut[-1].last = True
+    fresh = program_beats(feeder_reset_b_program())
+    fresh += data_beats([random_group(generator) for _ in range(TILES)])
+    fresh[-1].last = True
+    return cut, fresh
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
 
@@ -777,6 +832,17 @@ def main():
     if first.run_stream(fresh).rows != fresh_result.rows:
         raise RuntimeError("short_reset_b depends on what the cut pass left")
     write_case("short_reset_b", fresh, fresh_result)
+
+    cut, fresh = feeder_reset_streams()
+    first = Engine()
+    write_case("feeder_reset_a", cut, first.run_stream(cut))
+    fresh_result = Engine().run_stream(fresh)
+    if fresh_result.bank_conflict:
+        raise RuntimeError("two tiles meet on a bank in feeder_reset_b")
+    first.reset()
+    if first.run_stream(fresh).rows != fresh_result.rows:
+        raise RuntimeError("feeder_reset_b depends on what the cut pass left")
+    write_case("feeder_reset_b", fresh, fresh_result)
 
 
 if __name__ == "__main__":

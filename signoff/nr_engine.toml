@@ -55,6 +55,12 @@ top = "nr_engine_tb"
 files = ["tb/nr_engine_tb.sv"]
 plusargs = ["+test=reset_traffic +seed=3"]
 
+# Resets of two and three edges that cut feeder reads in flight, each followed by a checked pass
+[[extra_bench]]
+top = "nr_engine_tb"
+files = ["tb/nr_engine_tb.sv"]
+plusargs = ["+test=feeder_reset"]
+
 # Committed views against those that make handoff has just built
 [[rebuilt]]
 committed = "views/nr_engine.lef"

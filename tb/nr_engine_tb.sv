@@ -18,6 +18,7 @@ module nr_engine_tb;
   // offered with the release is never one that the reset discards.
   localparam int ShortResetEdges = 3;
   localparam int TrafficResetRows = 64;
+  localparam int FeederResetOffsets = 3;
   // A reset leaves the stream logic at edge 3, so edge 4 is the first that can take a beat.
   localparam int FirstTakeEdge = 4;
   // Chain edge 0 is edge 4 after the release. A row that enters tile 0 on chain edge n is on
@@ -607,14 +608,8 @@ module nr_engine_tb;
     ticks(cycles - 3);
   endtask
 
-  // Raise rst_n and offer the set's first beat in the same cycle, or offer_delay edges later.
-  task automatic release_reset(input int set);
-    tick();
-    rst_n = 1'b1;
-    release_edge = edge_index + 1;
-    slot_origin_edge = release_edge;
-    slots_in_step = 1'b1;
-    west_start_edge = release_edge + offer_delay - 1;
+  // Check the east rows against the set and stream its beats from west_start_edge on
+  function automatic void select_set(input int set);
     check_set = set;
     for (int tile = 0; tile < Tiles; tile++) begin
       rows_seen[tile] = 0;
@@ -631,6 +626,17 @@ module nr_engine_tb;
     west_fired = 1'b0;
     burst_left = random_range(1, 48);
     gap_left = 0;
+  endfunction
+
+  // Raise rst_n and offer the set's first beat in the same cycle, or offer_delay edges later.
+  task automatic release_reset(input int set);
+    tick();
+    rst_n = 1'b1;
+    release_edge = edge_index + 1;
+    slot_origin_edge = release_edge;
+    slots_in_step = 1'b1;
+    west_start_edge = release_edge + offer_delay - 1;
+    select_set(set);
     s_axis_tvalid = 1'b0;
     drive_west();
     drive_east_ready();
@@ -786,7 +792,7 @@ module nr_engine_tb;
   endtask
 
   // Hold rst_n low from this falling edge over the given number of rising edges, then
-  // release it with the set's first beat offered.
+  // release it into the set.
   task automatic pulse_reset(input int edges, input int set);
     rst_n = 1'b0;
     slots_in_step = 1'b0;
@@ -901,6 +907,60 @@ module nr_engine_tb;
     finish_set(1);
   endtask
 
+  // Stream the cut pass and reset the engine the given offset after its marker rows have
+  // left, when each tile is well into its reads. The checked pass's first beat is offered
+  // from edge 3 after the release, because a reset of two edges may discard a beat offered
+  // with the release.
+  task automatic cut_feeder_reads(input int edges, input int offset);
+    int last_beat_edge;
+
+    begin_stage({set_name[0], " up to its marker rows"}, watchdog_cycles(0));
+    west_start_edge = edge_index;
+    select_set(0);
+    drive_west();
+    last_beat_edge = -1;
+    while (!(rows_total >= Tiles && last_beat_edge >= 0)) begin
+      tick();
+      if (last_beat_edge < 0 && west_index >= west_end) begin
+        last_beat_edge = edge_index;
+      end
+    end
+    ticks(offset);
+
+    // A tile pushes its second row after its last read, so only the markers may have left.
+    if (rows_total != Tiles) begin
+      report_error($sformatf("%0d rows of %s left before the reset, expected only the %0d marker rows",
+                             rows_total, set_name[0], Tiles));
+    end
+    $display("INFO reset of %0d edges at cycle %0d, %0d edges after the last beat of %s",
+             edges, edge_index + 1, edge_index + 1 - last_beat_edge, set_name[0]);
+    offer_delay = FirstTakeEdge - 1;
+    pulse_reset(edges, 1);
+    offer_delay = 0;
+  endtask
+
+  // Resets of two and three edges, each at three offsets, that cut feeder reads in flight.
+  // The checked pass runs once from power-up and once after each reset.
+  task automatic run_feeder_reset_test();
+    load_case(0, "feeder_reset_a");
+    load_case(1, "feeder_reset_b");
+    begin_stage("first reset", 20);
+    ticks(10);
+    release_reset(1);
+    run_set(1);
+    report_progress();
+    finish_set(1);
+
+    for (int edges = 2; edges <= 3; edges++) begin
+      for (int offset = 0; offset < FeederResetOffsets; offset++) begin
+        cut_feeder_reads(edges, offset);
+        run_set(1);
+        report_progress();
+        finish_set(1);
+      end
+    end
+  endtask
+
   // watchdog of last resort
   initial begin
     #1;
@@ -948,6 +1008,9 @@ module nr_engine_tb;
       end
       "reset_traffic": begin
         run_traffic_reset_test();
+      end
+      "feeder_reset": begin
+        run_feeder_reset_test();
       end
       default: begin
         fail_now($sformatf("ERROR unknown test '%s'", test_name));

@@ -11,7 +11,8 @@ from pathlib import Path
 import gatelib
 from gatelib import CheckError
 
-RUNS = ["+test=workload", "+test=reset +seed=3", "+test=short_reset", "+test=reset_traffic +seed=3"]
+RUNS = ["+test=workload", "+test=reset +seed=3", "+test=short_reset", "+test=reset_traffic +seed=3",
+        "+test=feeder_reset"]
 FIGURES = ("cycles", "group_cycles")
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?\d+)$")
 BENCH_TOP = "nr_engine_tb"
