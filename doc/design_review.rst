@@ -12,9 +12,9 @@ Status
 ------
 
 The status is that of the present structure: the tile of run 20 (signed off but for its
-outline) and the routed top of run 33 (commit e0718e3) with its whole sign-off run (recorded in
-commit 038d8e4, SIGNOFF FAIL on setup, hold, slew and clock slew). Runs 6, 12 and 14 measured
-the same cases on the structure before commit 4e3fc4c.
+outline) and the top of run 43, the ECO stage's result (commit d86580c), whose whole sign-off
+run passes every group but the outline goals of both levels. Runs 6, 12 and 14 measured the
+same cases on the structure before commit 4e3fc4c.
 
 =========================  ==========  ===================================================================
 Cases                      Status      Evidence
@@ -22,34 +22,31 @@ Cases                      Status      Evidence
 1, 4, 5, 6, 7, 14, 15,     closed      The bench runs named in the cases pass on the RTL, bit for bit
 16, 18                                 against the model (15 of 15 bench items on commit 78b217d), and
                                        sign-off's gate simulation passes 24 of 24 runs on the final
-                                       netlist of the routed top in run 33 (run 14, old structure: 24
-                                       of 24; run 8: 0 of 24).
+                                       netlist of the top in run 43.
 3                          closed      The shipped program assembles into the 256-word store.
-8                          closed      Run 33's global route has overflow 0, its detailed route ends with
-                                       no violation, and sign-off's routing and DRC checks pass (as in
-                                       run 14 on the old structure).
+8                          closed      The top's global route has overflow 0, the ECO stage's detailed
+                                       route ends with no violation, and sign-off's routing and DRC
+                                       checks pass (run 43).
 10                         closed      The first syntheses are counted (runs 1 and 2), and the
                                        specification's planned sizes follow them.
 11                         closed      The bench runs with in-place write-back pass on the RTL and in
-                                       gate simulation of run 33's final netlist (and run 14's before
-                                       it), with our own model named as the macro's model.
+                                       gate simulation of run 43's final netlist, with our own model
+                                       named as the macro's model.
 2, 12, 13                  closed      The sustained workload measures 1,928 cycles a pass against 2,000
-                                       on the RTL since commit 4e3fc4c (was 2,717), and run 33's
+                                       on the RTL since commit 4e3fc4c (was 2,717), and run 43's
                                        sign-off run reads the same figure; the bursty runs pass. The
                                        changed tile is routed and passes sign-off but for its outline
                                        (run 20, case 19).
-9                          partly      Hold buffers are 6.95% of the tile's area (run 20) and 7.54% of the
-                           open        top's (run 31), under the 8% limit. Hold at the top still misses
-                                       at FF: -16.5 ps on a scan link into a bank read register (runs
-                                       31 and 33).
+9                          closed      Hold buffers are 6.95% of the tile's area (run 20) and 7.63% of the
+                                       top's (run 43), under the 8% limit, and hold passes at every
+                                       corner on the top (+6.2 ps at FF, run 43).
 17                         no test     The state cannot be reached from the ports.
 =========================  ==========  ===================================================================
 
 Case 13, the first case of the second reading, was closed by a change of the tile's structure:
 the sustained workload measures 1,928 cycles a pass (commit 4e3fc4c), where it measured 2,717.
 The change was reviewed like the plan and gave cases 19 to 21 below. Case 22 came from reading
-the interface specification against the RTL after the change. Case 9's hold miss is carried by
-the top's pending items.
+the interface specification against the RTL after the change.
 
 Cases
 -----
@@ -147,10 +144,11 @@ Cases
        the builder's tree, and its lead falls to about 8 ps at FF once routed, so hold into it
        misses by 40.3 ps at FF (116 endpoints, an estimate on the RAM's typical view). The skew
        among all registers is 218.3 ps at SS. Run 16 stops adding delay where a RAM's lead at
-       FF would fall under 62 ps and keeps 40 ps of hold margin at the RAM clock pins, but is
-       not yet routed. Open for the hold miss.
+       FF would fall under 62 ps and keeps 40 ps of hold margin at the RAM clock pins. The ECO
+       stage's repair on the routed top's extraction closes the rest: hold passes at every
+       corner in run 43, with hold buffers at 7.63% of the top's area.
      - Hold-buffer area and flat clock skew scripts (``flow/checks/``) and sign-off's hold
-       check, run on the routed top (run 14).
+       check, run on the routed top (run 43).
    * - 10
      - The feeders and bank ports alone need about 11,700 cells before repeaters and staging,
        so the top comes to 24,000 to 30,000 cells rather than the planned 16,000.
@@ -206,7 +204,7 @@ Cases
      - A pass can start while its control store is being rewritten.
      - high
      - A control-word packet waits while a fully accepted pass waits or runs, and no pass
-       starts from the packet's first accepted beat until its last word is written.
+       starts from the edge that writes the packet's first word until its last word is written.
      - Config run.
    * - 17
      - Control words loaded while ``run`` is low are lost, because the control store's clock
@@ -301,5 +299,5 @@ passes, as the bench does today.
        ``rst_n`` low on at least two edges, and with two edges nothing leaks. The RTL fix,
        holding the merger's FIFO writes for one more edge after its reset, is not made in the
        signed-off design.
-     - None in the bench, whose shortest reset is three edges. Found by reading the interface
+     - None in the bench, whose shortest reset is two edges. Found by reading the interface
        specification against the RTL after the structure change, with a scratch simulation.

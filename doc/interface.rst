@@ -345,10 +345,13 @@ sequencer is idle (the previous pass has ended), all eight next halves hold thei
 no control-word packet is being written. On that edge the halves swap, the pending registers
 become active, and the pointers, the loop counters and their last-pass flags clear. If the pass
 starts at the end of cycle ``s``, the sequencer issues the word at address 0 in cycle ``s+2``
-and then one word each running cycle. Addresses wrap from 255 to 0.
+and then one word each running cycle. Addresses wrap from 255 to 0. When the sequencer is idle,
+the core runs and no beat waits ahead of it, a pass whose last data beat is accepted on edge
+``a`` starts on edge ``a+3``.
 
 A loop-end field acts one word late: the word after the marked word always issues, so it
-belongs to the loop body. The sequencer has three loop levels, each with its own counter:
+belongs to the loop body. A loop end in the delay slot of another acts one word late in the
+same way, so its jump follows the word at the first one's target. The sequencer has three loop levels, each with its own counter:
 ``loop`` 1 ends the inner loop, ``loop`` 2 the outer loop, and ``loop`` 2 with
 ``loop_third`` the third loop. When such a word issues, its level's counter is compared with
 ``LOOPn - 1``, where ``n`` is ``count_sel``. While it is smaller, the counter increments and
@@ -402,8 +405,8 @@ Output queues and the result chain
 ----------------------------------
 
 Each tile has a 22-row output queue. A row from the west always keeps its result-chain slot.
-Every slot has an owner: the slot that passes tile 0 on chain edge ``n`` belongs to tile
-``n mod 8``. Chain edges are the edges on which the chain moves, and chain edge 0 is the
+Every slot has an owner: the slot that tile 0's chain register loads on chain edge ``n``
+belongs to tile ``n mod 8``. Chain edges are the edges on which the chain moves, and chain edge 0 is the
 tiles' first edge out of reset (edge 4 after the release, see Reset). An empty slot that
 reaches tile ``k`` takes the head of its queue only if the slot's owner is tile ``k`` or a
 tile west of it, so a tile gets at least one slot in eight however busy the tiles west of it
@@ -444,8 +447,8 @@ open, so that every register is reset even when the engine was stopped by back-p
 Reset clears the sequencer, the pointers, the three loop counters and their last-pass
 flags, the active and pending registers, the staging rows, the queues, the result chain and
 its edge count, the merger and ``bank_conflict``, and sets each tile's FMA, FMA1, CMP and
-CMP1 rows to +0. It does not clear the banks, the control store, the register files or the
-feeder input and previous-row registers, so source FEED is undefined until the tile's first
+CMP1 rows to +0. It does not clear the banks, the bank read registers, the control store, the
+register files or the feeder input and previous-row registers, so source FEED is undefined until the tile's first
 feeder read after reset, and FEED1 until its second.
 
 ``m_axis_tuser`` and ``m_axis_tlast`` are 0 after edge 2 and then change only when a row

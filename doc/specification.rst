@@ -161,10 +161,10 @@ Result chain
 A push puts one row (a filtered pixel row or a distance row) into the tile's 22-row output
 queue. The result chain is one register per tile carrying 128 data bits, a valid bit and a
 5-bit tag (tile number, kind, last). A row that arrives from the west keeps its slot. Each slot
-has an owner, tile ``n mod 8`` for the slot that leaves tile 0 on chain edge ``n``, and an
-empty slot takes the head of a tile's queue, tagged with the tile's number, only if its owner
-is that tile or a tile west of it. Every tile counts the chain edges from reset, so no owner
-travels with the slot. With the first empty slot instead, tile 0 took every slot it could and
+has an owner: the slot that tile 0's chain register loads on chain edge ``n`` belongs to tile
+``n mod 8``. An empty slot takes the head of a tile's queue, tagged with the tile's number,
+only if its owner is that tile or a tile west of it. Every tile counts the chain edges from
+reset, so no owner travels with the slot. With the first empty slot instead, tile 0 took every slot it could and
 tile 7's queue filled while the port served the others (2,285 cycles a pass in the model with
 24-row queues, against 1,921 with owners, in the throughput structure study). The order between
 tiles depends on back-pressure. Only the order within one tile is specified, and the testbench
@@ -264,7 +264,7 @@ words apply to the pass that follows them in the stream, and three rules keep it
   ``s_axis_tready`` low, until that pass has started. It cannot overwrite the pending values of
   a pass that is already loaded.
 * A control-word packet waits while a pass runs and while a fully loaded pass waits to start.
-  From its first accepted beat until its last word is written, no pass starts.
+  From the edge that writes its first word until its last word is written, no pass starts.
 * A control-store write completes only on an edge where the store's clock runs.
 
 Filter program
