@@ -10,16 +10,17 @@ specification (Floydada-NR interface), and the design behind them in the design 
 (Floydada-NR design specification).
 
 The block is not signed off. The tile (``nr_tile``) of the present structure passes every
-sign-off check but its outline goal (run 20). The top was routed with no router violation in run
-31 and rebuilt to the same database from an empty build folder in run 33 (commit e0718e3),
-whose whole sign-off run ended SIGNOFF FAIL on the setup, hold, slew and clock misses listed
-under Open items. Every measured figure below names its run, and a figure that rests on the
-SRAMs' typical-only timing view or on a timing abstract is marked as an estimate.
+sign-off check but its outline goal (run 20). The delivered top is the ECO stage's result of run
+43, the routed top repaired on its own extracted parasitics and routed again (commit d86580c).
+Its whole sign-off run passes every group but the outline goals of both levels, and our own
+checks pass but the flat clock at SS and the Liberty views, as listed under Open items. Every
+measured figure below names its run, and a figure that rests on the SRAMs' typical-only timing
+view or on a timing abstract is marked as an estimate.
 
 Outline
 -------
 
-The block is 758.59 x 352.08 um, a die of 267,085 um² with a core of 262,306 um² (run 33). The
+The block is 758.59 x 352.08 um, a die of 267,085 um² with a core of 262,306 um² (run 43). The
 core sits 2.16 um inside the die on every side. From south to north it holds a 12 um strip for
 the clock trunk and the reset, run and scan wires, the row of eight tiles (75.6 x 151.2 um
 each, 85.536 um apart, so the channels are 9.936 um), a feeder band of about 100 um, and the
@@ -87,12 +88,12 @@ the analysis to be run again. Note that the easternmost VDD column lies 6.4 um i
 would reach past it, and that sign-off takes only the part of each pad that lies on its strap.
 
 Static IR drop, as sign-off reads it with the activity of the bench's sustained workload, is
-1.397% on ``VDD`` and 1.131% on ``VSS`` at the top against its 2% share (run 33), and 0.264%
-and 0.226% in the tile against its 1% (run 20). The top's figure is an estimate, since each RAM
-draws an assumed 3 mW. Our own script, with the same workload's activity, sums 1.68% and
-1.75% over both levels, but its top part was read on run 18's tree stage (old structure,
-estimated parasitics), so that figure is an estimate too. Vectorless, it reads 5.95% and 6.48%
-(run 17's tile), which we keep as a stress case.
+1.40% on the worse rail at the top against its 2% share (run 43), and 0.264% on ``VDD`` and
+0.226% on ``VSS`` in the tile against its 1% (run 20). The top's figure is an estimate, since
+each RAM draws an assumed 3 mW. Our own script, with the same workload's activity and the
+routed parasitics of both levels, reads 1.543% and 1.235% at the top and 0.278% and 0.240% in
+the tile, and sums 1.821% on ``VDD`` and 1.475% on ``VSS`` against 3% (run 43). Vectorless, the
+sum is 4.921% and 5.046%, which we keep as a stress case.
 
 Layers
 ------
@@ -118,31 +119,32 @@ Clock
 clock. It enters on M5 at the middle of the south edge. Inside, a trunk along the south strip
 feeds the eight tiles' clock pins, the tool's tree feeds the top's registers, and a spine of
 repeaters feeds the nine RAM clock gates, which are clocked about 60 ps ahead of the registers
-by design. The design specification describes the tree (section Clocks). Runs 31 and 33 measure
-it as follows, with extracted parasitics. Insertion, the top's flops, the skew and the RAM lead
-are our own flat reading over both levels (run 31); the mean arrival, the port registers and the
-clock slew are sign-off's readings of the top (run 33, the same database).
+by design. The design specification describes the tree (section Clocks). It is measured as
+follows, with extracted parasitics. Insertion, the registers, the skew and the RAM lead are our
+own flat reading over both levels (run 43). The mean arrival, the port registers and the clock
+slew are sign-off's readings of the top in run 44, which rebuilt run 43's database with the
+same wire length and slack.
 
 =============================================  ==================================  ==========
-Figure                                         Runs 31 and 33                      Limit
+Figure                                         Runs 43 and 44                      Limit
 =============================================  ==================================  ==========
-insertion, ``clk`` pin to the latest register  625.1 ps at SS                      595 ps
-top's flops                                    509.9 to 625.1 ps at SS, mean
-                                               571.3 ps
-mean arrival at the top's registers            535.3 ps at SS, 420.3 at TT, 358.5
+insertion, ``clk`` pin to the latest register  603.8 ps at SS, 402.8 ps at FF      595 ps
+every register of both levels                  509.8 to 603.8 ps at SS, mean
+                                               563.5 ps
+mean arrival at the top's registers            532.5 ps at SS, 418.1 at TT, 356.7
                                                at FF
-stream (port) registers, furthest from the     34.8 ps at SS                       62.5 ps
+stream (port) registers, furthest from the     33.1 ps at SS                       62.5 ps
 mean arrival
-skew, all registers and RAM pins               142.0 ps at SS                      100 ps
-RAM clock pins                                 60.2 ps ahead of the registers'
-                                               mean at SS
-clock slew                                     129.7 ps at TT on 6 pins            60 ps
+skew, all registers and RAM pins               124.6 ps at SS, 83.6 ps at FF       100 ps
+RAM clock pins                                 479.2 to 512.5 ps at SS, 64.0 ps
+                                               ahead of the registers' mean
+clock slew                                     54.8 ps at TT, worst pin            60 ps
 =============================================  ==================================  ==========
 
 The stream budgets below count from the mean clock arrival at the block's registers, not from the
 ``clk`` pin. The Liberty views are written from the routed database, so their port arcs include
 the block's own insertion, and chip timing with those views sees it. The stream registers lie
-within 34.8 ps of the mean, so the east outputs change close to the time that the budget
+within 33.1 ps of the mean, so the east outputs change close to the time that the budget
 assumes.
 
 Reset and test pins
@@ -161,11 +163,11 @@ Pin                  Dir  Use
 
 In function, ``scan_en`` and ``test_mode`` are held low and ``clk`` runs. Every reset inside is
 synchronous, so the clock must run while ``rst_n`` is low. ``rst_n`` passes a two-stage
-synchronizer and should be held low for at least three rising edges of ``clk``, the shortest
-reset that the bench applies. Two is the least that works. A reset that only one edge samples
-low clears the output merger one edge before the tiles, and the merger can then take a row of
-the interrupted pass from tile 7 and send it east after the reset. Counting from the first edge that samples ``rst_n`` low (edge 0),
-``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 2, the top is in reset from edge 3 and
+synchronizer and must be held low for at least two rising edges of ``clk``, the shortest reset
+that the bench applies. A reset that only one edge samples low clears the output merger one
+edge before the tiles, and the merger can then take a row of the interrupted pass from tile 7
+and send it east after the reset. Counting from the first edge that samples ``rst_n`` low (edge
+0), ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 2, the top is in reset from edge 3 and
 the tiles from edge 4. Counting from the first edge that samples ``rst_n`` high (edge 0),
 ``s_axis_tready`` can rise at edge 3 and the first west beat can be accepted at edge 4. The
 software then sends the control words, the configuration and the data, as the interface
@@ -207,15 +209,13 @@ every port                                      shift  4 ns (40%)           4 ns
 Every minimum delay is 0 ps, so a neighbour's outputs must not change before the block's mean
 clock arrival. Each input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output with
 5 fF of load, and every pin is held to 320 ps of transition. In function ``rst_n`` is bounded by
-one period to the synchronizer's first stage and has no hold requirement. Sign-off of run 33
-reads these budgets with the top's worst setup path inside the block (see Open items), not at a
-port.
+one period to the synchronizer's first stage and has no hold requirement. Sign-off of run 43
+times these budgets in both modes at SS and FF, and every setup and hold item passes.
 
 A pass takes 1,024 west data beats and sends 1,144 east beats (143 rows from each tile). The
 bench's sustained workload measures 1,928 cycles a pass on the RTL of commit 4e3fc4c, a pass
 of eight groups every 2.4 us, so on average the west stream carries 0.53 data beats a cycle and
-the east stream 0.59. Before the tile's structure change it measured 2,717 cycles (run 14). A program load adds up to
-256 control-word beats and each configuration register one beat. An east stall stops the
+the east stream 0.59. A program load adds up to 256 control-word beats and each configuration register one beat. An east stall stops the
 block's core once its output queues fill, and a long one then also holds ``s_axis_tready`` low.
 
 East rows
@@ -241,21 +241,20 @@ Power
 -----
 
 Sign-off's power check reads 169.3 mW at TT for the engine on the bench's sustained workload
-at 800 MHz, from the final netlist with its parasitics (runs 38 and 39). It is made of the
+at 800 MHz, from the final netlist with its parasitics (run 43). It is made of the
 top's own cells (19.7 mW), the eight tiles at 12.6 mW each, the figure of the tile's own
 sign-off run (100.9 mW), and the nine RAMs at 5.4 mW each (48.7 mW): 2.4 mW from the RAM's
 typical Liberty view plus the 3 mW that the specification's limits give each RAM. The RAM
-share rests on a typical-only view, so the figure is an estimate. Run 33's sign-off run read
-68.4 mW on the same database, which is this figure without the eight tiles (169.3 - 8 x 12.6),
-so that run counted the tiles at nothing. Neither figure has glitch power, since the
-activity comes from a simulation without cell delays.
+share rests on a typical-only view, so the figure is an estimate. It has no glitch power,
+since the activity comes from a simulation without cell delays.
 
 Views and how to build them
 ---------------------------
 
 ``make handoff`` collects the views of both levels in ``build/handoff/nr_engine/`` and
 ``build/handoff/nr_tile/``. It needs the routed databases of both levels and builds them first
-if they are missing (``make nr_tile-final`` and ``make nr_engine-final``). The top is built
+if they are missing (``make nr_tile-final`` and ``make nr_engine-eco-final``, the top through
+the ECO stage). The top is built
 against the tile's committed views in ``views/`` (LEF, Liberty at SS, TT and FF, and
 ``nr_tile_clock.tcl``, the tile's mean clock arrival at its flops, which the top's tree is
 built to), so the two levels build side by side, and the top's detailed route waits for the
@@ -300,8 +299,12 @@ at 465.1 and 483.3 ps (run 39). A view with one arc an output carries only the l
 A tool that reads hold from the tile's view
 therefore reads it up to 34.95 ps better than it is, and the top's own flow keeps 30 ps of
 extra hold margin at the registers that capture tile outputs for this reason. The top's views
-in ``views/`` were written from run 31's routed top, and its Liberty figures through a tile or
-a RAM are estimates, since they rest on the tile's view and the RAM's typical-only view.
+in ``views/`` were written from run 43's routed top, the ECO stage's result. Their Liberty
+figures through a tile or a RAM are estimates, since they rest on the tile's view and the RAM's
+typical-only view. Against flat timing of run 43 they have the same one-arc limit (early
+clock-to-output up to 25.9 ps late at SS and 15.2 ps at FF). Two late figures at FF miss by up
+to 9.0 ps (``bank_conflict``, 467.0 ps in the view against 476.0 flat), and the views have no
+hold figure for ``rst_n``, on which the func constraints set no hold requirement.
 
 The RAM (``fakeram_256x128``) is the platform's abstract. The platform ships no layout for it, so
 its nine cells are empty in the top's GDS, and its timing view is typical only, derated by 10%
@@ -318,35 +321,18 @@ outlines                               the structure change that brings a pass t
                                        4e3fc4c) grows the tile to 75.6 x 151.2 um (11,430.7 um²) at
                                        58%, against the goal of 9,300 um², and the top to 758.59 x
                                        352.08 um (267,085 um²) against 235,000 um²
-setup                                  -62.8 ps at SS in function on 5 endpoints, column 0's bank grant
-                                       into its RAM's write data (run 33, an estimate on the RAM's
-                                       typical view)
-hold                                   -16.5 ps at FF on 36 endpoints, -8.9 ps at TT and -2.3 ps at SS,
-                                       the worst a scan link from a feeder read register into a bank
-                                       read register (run 33)
-slew                                   914 pins over 320 ps at SS (worst 504.8 ps), 12 at TT and 2 at
-                                       FF (run 33)
-clock slew                             129.7 ps at TT against 60 on 6 pins, the row registers of the
-                                       decoder's staging row 7 (run 33)
-clock insertion and skew, flat         625.1 ps against 595 and 142.0 ps against 100 at SS (run 31)
-hand-off views                         the tile's Liberty views read clock-to-output from the late path
-                                       only (up to 34.95 ps late at SS, run 20), and the top's views
-                                       rest on the tile's view and the RAM's typical view (see Views)
+clock insertion and skew, flat         603.8 ps against 595 and 124.6 ps against 100 at SS (run 43, see
+                                       Clock)
+hand-off views                         the Liberty views of both levels read clock-to-output from the
+                                       late path only (the tile's up to 34.95 ps late at SS, run 20,
+                                       the top's up to 25.9 ps, run 43), and the top's views rest on the
+                                       tile's view and the RAM's typical view (see Views)
 RAM                                    typical-only timing view and no layout (see Views)
 scan capture                           no mode of its own in the constraints, and the gate-level scan
                                        check shifts only
 LVS and DRC                            sign-off's LVS traces the GDS's metal to the cells' pins without
                                        device extraction, since the kit has no LVS deck. The top's DRC
-                                       passes with 223,206 markers in 18 rules that stock blocks also
-                                       break (run 33, 548 of its 2,736 windows), and the tile's with
+                                       passes with 223,902 markers in 18 rules that stock blocks also
+                                       break (run 43, 548 of its 2,736 windows), and the tile's with
                                        14,017 markers in 13 such rules (run 20, 36 of its 128 windows).
-ECO stage                              ``make nr_engine-eco`` repairs the routed top on its extracted
-                                       parasitics and routes it again, and the top's views are written
-                                       from its result. Run 41's result failed sign-off's routing, DRC
-                                       and LVS checks (patch shapes lost to an extraction before the
-                                       database was written); run 42's, with the write order fixed,
-                                       passes them, and every setup and hold item. A last resize round
-                                       on the stage's own route takes the drivers near the slew limits
-                                       one size up; run 43's result passes every sign-off group but the
-                                       outline goals (``runs/engine_eco.rst``)
 =====================================  ==================================================================

@@ -107,3 +107,10 @@ again to no violation. Its whole sign-off run passes electrical and clocks as we
 levels. ``signoff run --release`` on that result reads SIGNOFF FAIL, 29 groups passed,
 failing only on those goals' pending rows. Flat clock insertion reads 603.8 ps and skew
 124.6 ps at SS.
+
+Commit 739d409 makes the feeder read check wait after a reset until the three edges that it
+looks back over are out of reset, so a legal reset of two or three edges with feeder reads in
+flight no longer stops the simulation. The bench's ``feeder_reset`` run applies exactly such
+resets. The check is simulation-only, and the top's synthesized netlist is byte for byte the
+same. Run 44 rebuilt both levels from an empty build folder on that commit. Its top repeats run 43's through the ECO stage, and the top's whole sign-off
+run on it has not run.

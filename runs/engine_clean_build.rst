@@ -190,3 +190,77 @@ IR, view and picture checks were stopped unfinished.
 Because the ECO's result fails routing, DRC and LVS, ``make signoff`` signs the flow's routed
 database again, as in run 39, with run 39's plumbing. ``runs/signoff.csv`` keeps run 39's
 figures, since run 41's recorded figures belong to a database that is not signed.
+
+Run 44: ``make signoff`` after the feeder read check's fix
+-----------------------------------------------------------
+
+The build folder of run 43 did not survive, and commit 739d409 changed the feeder read
+check in ``rtl/top/nr_engine.sv``: its ``$past(..., 3)`` looked back across a reset of two or
+three edges, and it now waits until the three edges it looks back over are out of reset. The
+check and its history register are simulation-only, and synthesis reads the RTL with ``-D
+SYNTHESIS --ignore-assertions``. To show that the netlist does not change, the top was
+synthesized by the flow from commit 18b363a (the RTL before the fix) in a scratch folder and
+compared with this run's synthesis at 739d409::
+
+   fb82dea75d06d0dec1994c99eeda6e0d  (18b363a) build/nr_engine/results/asap7/nr_engine/base/1_2_yosys.v
+   fb82dea75d06d0dec1994c99eeda6e0d  (739d409) build/nr_engine/results/asap7/nr_engine/base/1_2_yosys.v
+
+The two netlists (200,228 lines) and their SDC are byte for byte the same, and so is the
+canonical RTLIL that synthesis starts from, once the checkout path is taken out. The tile's
+RTL did not change.
+
+``make signoff`` then ran on a clean clone of commit 739d409 with an empty build folder and an
+empty ``HOME`` (03:10 onwards). The bench, vector and document commits that followed
+(5226337, 0ed7ab4) were pulled into the clone at 03:50, before any sign-off step; they touch
+no flow input. The tile's views and sign-off were run by hand as soon as the tile was built,
+beside the top's detailed route and ECO stage, with 4 cores. The first tile sign-off found no
+lock folder beside the clone and read ``lock`` as not applicable (26 passed); with the locked
+limits put beside the clone it ran again and passed 27.
+
+==========================================  ============  ================================================
+Step                                        Ended         Figures
+==========================================  ============  ================================================
+both levels synthesized                     03:13         the top's netlist as at 18b363a
+tile to GDS (detailed route 59 min)         04:35         324,646 um, as runs 20 to 43
+top's global route (48 min)                 04:18         as run 39
+top's detailed route (49.5 min, 26.5 GB)    05:25         0 violations, 1,543,210 um, as runs 33 to 43
+tile's views (``make handoff-tile``)        04:43         byte for byte the committed views
+tile's sign-off                             05:45         ``SIGNOFF OPEN nr_tile``, 27 passed
+tile's own checks                           05:50         as run 43
+ECO, repair (40 min)                        06:07         2,785 changed nets, as runs 40 and 41
+ECO, detailed route (41.6 min, 25.9 GB)     06:51         0 violations, 1,545,224 um, as run 41
+ECO, resize round (30 min)                  07:29         72 drivers, 21 moved, 324 nets, 0 violations
+ECO, fill, finish and GDS                   07:45         1,544,553 um, setup +16.3 ps, hold +6.2 ps
+top's views (``make handoff``)              07:51         byte for byte the committed views
+top, partial sign-off                       08:05         equiv, slack, electrical, clocks, rebuilt pass
+==========================================  ============  ================================================
+
+So the rebuild repeats runs 41 and 43 at every stage: the same detailed route counts, the same
+72 resized drivers and the same wire length and slack on the ECO stage's result. Our own tile
+checks pass as in run 43 (pin alignment 279 of 279, the netlist bench on the tile level in
+271 s, IR 0.278% and 0.240%, the LEF view), and its Liberty views fail as listed (842 and 840
+early clock-to-output figures).
+
+On the top, a partial sign-off run (``--only equiv,slack,electrical,clocks,rebuilt -j 12``)
+passed all five groups::
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 26 s
+   PASS  electrical   13 of 13 items passed, 183 s
+   PASS  slack        36 of 36 items passed, 183 s
+   PASS  clocks       10 of 10 items passed, 294 s
+   figures: period_ns=1.25 setup_slack_ns=0.016312 hold_slack_ns=0.006188
+
+Its clock readings give the integration notes' table: mean arrival at the top's registers
+532.5 ps at SS, 418.1 ps at TT and 356.7 ps at FF, the furthest port register 33.1 ps from it
+(``sequencer.issue_register[23]``), and clock slew 54.8 ps at TT at worst.
+
+``make signoff`` was stopped when it began its second step, for lack of time for the top's
+whole sign-off run (about an hour). That step's ``make handoff`` wrote the tile's GDS again
+(07:48, new checksum, the database and netlist unchanged), because its prerequisites walk
+through the tile's ``finish`` target, whose merge ran again. The tile's sign-off of 05:45
+therefore reads an older GDS, and it must run again before the top's whole sign-off run,
+whose ``levels`` group reads the tile's record.
+
+Not run: the top's whole sign-off run and our own checks of the top (scan, reset, netlist
+bench, flat timing and clock, cell mix, IR, views) on run 44's result, and the pictures.

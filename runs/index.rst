@@ -58,6 +58,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 42     ``nr_engine``    554f5f5    sign-off [37]_   +19.0        0           +6.4          0           pass       7,429 (ECO)
 43     ``nr_tile``      d86580c    sign-off [38]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
 43     ``nr_engine``    d86580c    sign-off [38]_   +16.3        0           +6.2          0           pass       7,430 (ECO)
+44     ``nr_tile``      739d409    sign-off [39]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+44     ``nr_engine``    739d409    ECO [39]_        +16.3        0           +6.2          0           not run    7,430 (ECO)
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -155,6 +157,10 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    byte); sign-off ``SIGNOFF OPEN nr_tile``, 27 passed, open only on the outline goal.
 .. [15] Run 18's commit with a placement hook that held each column's feeder and bank read
    registers at their column. The hook was not kept (``engine_column_placement.rst``).
+.. [39] ``make signoff`` from an empty build folder after the feeder read check's fix (the
+   top's synthesized netlist byte for byte as before): both levels repeat runs 41 and 43
+   through the ECO stage; the tile's sign-off reads SIGNOFF OPEN, 27 passed; on the top only
+   equiv, slack, electrical, clocks and rebuilt ran, and pass (``engine_clean_build.rst``).
 
 Records:
 

@@ -11,23 +11,27 @@ and the output merger. It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 1
 ![The routed top of run 43 (the ECO stage's result), 758.6 x 352.1 um: the eight tiles in one row, the feeder band and the RAM row above](runs/nr_engine_routed.png)
 
 **Status: release 1.0, not signed off** (`doc/release.rst`). `make signoff` signs the top
-repaired by the ECO stage on its routed database (`runs/engine_eco.rst`). The stage now ends
-with a resize round on its own detailed route (commit d86580c): drivers still close to the
-slew limits go one size up, and only their nets are routed again. Run 43 took that round on
-run 41's ECO route. Its whole sign-off run reads `SIGNOFF FAIL nr_engine`, 27 passed, and
-failed only `clocks`, on its pending row, which is now removed (`clocks` then passes 10 of
-10). Routing, DRC, LVS, IR (1.40%), gate simulation, electrical (no slew pin over the limit,
-22 in run 42) and every setup and hold item pass (setup +16.3 ps at SS, hold +6.2 ps at FF).
-So the top is open only on the outline goals of both levels (`levels` and `goals`).
+repaired by the ECO stage on its routed database, which ends with a resize round on its own
+detailed route (`runs/engine_eco.rst`). Run 43's whole sign-off run of that result passes
+every group but the outline goals of both levels (`levels` and `goals`): routing, DRC, LVS,
+IR (1.40%), gate simulation, electrical and every setup and hold item (setup +16.3 ps at SS,
+hold +6.2 ps at FF), and `clocks` once its stale pending row was removed. The tile reads
 `SIGNOFF OPEN nr_tile`, 27 passed, open only on its outline goal (75.6 x 151.2 um against
 9,300 um2, from the throughput structure that brings a pass to 1,928 cycles). Our own checks
 on run 43's result pass but the flat clock at SS (insertion 603.8 ps against 595, skew
 124.6 ps against 100) and the Liberty views of both levels (one late clock-to-output arc an
-output). Every miss is in `signoff/pending`. No `make signoff` from an empty build folder has
-run with the resize round: run 43 reused run 41's first two ECO stages. `signoff run
---release` gives SIGNOFF FAIL on both levels, since the release bars allow no open item: the
-tile on its outline goal (run 33's build), and the top on run 43's result (29 groups passed,
-`record` 17 of 17) only on `levels` and `goals`, the outline goals' pending rows.
+output). Every miss is in `signoff/pending`. `signoff run --release` gives SIGNOFF FAIL on
+both levels, since the release bars allow no open item: the tile on its outline goal, and the
+top on run 43's result (29 groups passed, `record` 17 of 17) only on `levels` and `goals`.
+
+Run 44 is `make signoff` from an empty build folder at commit 739d409, whose feeder read check
+no longer fires on a legal reset of two or three edges. The check is simulation-only, and the
+top's synthesized netlist is byte for byte that of the RTL before it. Both levels came out as
+before through the ECO stage (72 drivers resized, 1,544,553 um, setup +16.3 ps, hold
++6.2 ps, as run 43), their views are byte for byte the committed ones, and the tile's
+sign-off reads `SIGNOFF OPEN nr_tile`, 27 passed. On the top, sign-off's equiv, slack,
+electrical, clocks and rebuilt groups pass (a partial run). The top's whole sign-off run and
+our own checks of the top have not run on run 44's result (`runs/engine_clean_build.rst`).
 
 ## RTL freeze
 
@@ -41,11 +45,11 @@ the throughput goal (2,717 cycles a pass against 2,000).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs) | bench, 78b217d |
+| Bench on RTL, bit-exact against the model | every run passes | 15 of 15 bench items (12 runs); the extra runs `reset_traffic` and `feeder_reset` (resets of exactly two and three edges that cut feeder reads in flight) pass | bench, 5226337 |
 | Cycles per group pass of one tile | at most 2,000 | 1,928 on the RTL (2,717 before the structure change) | bench workload, 4e3fc4c |
 | Mutants caught | 26 of 30, and 14 of 20 in control | tile 30 of 30 (one more proved equivalent) and 20 of 20, with a test for each of run 20's three survivors (29 of 30 by the engine's bench alone; run 20: 28 of 30 and 19 of 20); top 29 of 30 and 19 of 20, its two survivors shown equivalent in `func` (`runs/structure_build.rst`) | mutants runs, 853a14a and cc4f8cf |
 | Coverage, lines and branches | 90% | 99.8% and 99.2% | bench, 2effccb |
-| Tile sign-off | SIGNOFF PASS | new structure: every check passes but the outline goal, so **SIGNOFF OPEN** (run 20); before it SIGNOFF PASS in runs 6, 12 and 17 and a `--release` run | run 20, 6758ef8 |
+| Tile sign-off | SIGNOFF PASS | new structure: every check passes but the outline goal, so **SIGNOFF OPEN**, 27 passed (runs 20 to 44); before it SIGNOFF PASS in runs 6, 12 and 17 and a `--release` run | run 44, 739d409 |
 | Tile setup and hold slack, sign-off, extracted | at least 0 | +23.8 ps, +5.5 ps (run 6: +147 ps, +1.5 ps) | run 20, 6758ef8 |
 | Tile DRC, LVS, routing | as specified | pass (0 router violations; LVS traces metal to pins, the kit has no LVS deck) | run 20, 6758ef8 |
 | Tile IR drop, static | 1% | 0.264% VDD, 0.226% VSS (1.85 mV) | run 20, 6758ef8 |
@@ -98,9 +102,10 @@ are estimates.
   early than late, and a one-arc view can only carry the late figure. The top's views have
   the same limit, and no hold figure for `rst_n`, on which the func constraints set no hold
   requirement.
-- `make signoff` with the ECO stage's write order and resize round has not run from an empty
-  build folder: run 43 took the round on run 41's ECO route. Such a run takes about 5 hours
-  40 minutes to the end of the top's sign-off run, and our own checks follow (runs 41 and 43).
+- The top's whole sign-off run and our own checks of the top on run 44's result, the first
+  build from an empty folder with the resize round and the feeder read check's fix. Run 44
+  reached the top's GDS in about 5 hours and ran the tile's sign-off beside it, and the top's
+  sign-off run takes about an hour more.
 - The top's power reading (169.3 mW at TT) counts each tile at its own sign-off run's
   12.6 mW; without the eight tiles it is 68.5 mW.
 - Placing each column's feeder and bank logic at its own column was tried and not kept: it
