@@ -137,8 +137,11 @@ handoff_sdc = for mode in func shift; do \
 
 handoff: handoff-tile handoff-engine
 
-# The tile's views must be newer than its routed database, not those of a placed one.
-handoff-tile: nr_engine-views
+# The tile's views must be newer than its routed database, not those of a placed one. The
+# flow merges a GDS again on every call of its finish target, since the merge depends on a
+# phony check, and the new file differs in its date fields alone. The top's chain calls the
+# tile's target too, and make runs a phony target once, so the copy waits for it here.
+handoff-tile: nr_engine-views nr_tile-final
 	test $(NR_ENGINE_VIEWS)/nr_tile.lef -nt $(NR_TILE_FINAL)
 	mkdir -p $(HANDOFF_TILE)
 	cp $(NR_TILE_RESULTS)/6_final.gds $(HANDOFF_TILE)/nr_tile.gds
