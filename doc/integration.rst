@@ -13,7 +13,8 @@ The block is not signed off. The tile (``nr_tile``) of the present structure pas
 sign-off check but its outline goal (run 20). The delivered top is the ECO stage's result of run
 43, the routed top repaired on its own extracted parasitics and routed again (commit d86580c).
 Its whole sign-off run passes every group but the outline goals of both levels, and our own
-checks pass but the flat clock at SS and the Liberty views, as listed under Open items. Every
+checks pass but the flat clock at SS and the Liberty views, as listed under Open items. Runs
+44 and 45 built it again from committed files in an empty build folder and read the same. Every
 measured figure below names its run, and a figure that rests on the SRAMs' typical-only timing
 view or on a timing abstract is marked as an estimate.
 

@@ -112,5 +112,7 @@ Commit 739d409 makes the feeder read check wait after a reset until the three ed
 looks back over are out of reset, so a legal reset of two or three edges with feeder reads in
 flight no longer stops the simulation. The bench's ``feeder_reset`` run applies exactly such
 resets. The check is simulation-only, and the top's synthesized netlist is byte for byte the
-same. Run 44 rebuilt both levels from an empty build folder on that commit. Its top repeats run 43's through the ECO stage, and the top's whole sign-off
-run on it has not run.
+same. Run 44 rebuilt both levels from an empty build folder on that commit, and its top
+repeats run 43's through the ECO stage. Run 45 ran the rest of that ``make signoff``. The
+top's whole sign-off run reads SIGNOFF OPEN, 28 groups passed, open only on the outline goals
+of both levels, and our own checks read as in run 43.

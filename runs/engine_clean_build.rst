@@ -264,3 +264,77 @@ whose ``levels`` group reads the tile's record.
 
 Not run: the top's whole sign-off run and our own checks of the top (scan, reset, netlist
 bench, flat timing and clock, cell mix, IR, views) on run 44's result, and the pictures.
+
+Run 45: the rest of ``make signoff`` on run 44's build
+------------------------------------------------------
+
+Run 44's build folder survived, and ``make signoff`` ran again in the same clone, now at
+commit ac740fe, whose commits since 739d409 touch no flow input (08:55 onwards). Its first
+step found every stage of both levels up to date. The tile's GDS was merged again all the
+same, twice: the flow's merge rule depends on a phony check, so every call of the tile's
+``finish`` target merges anew. The rest of the target then ran in order.
+
+==========================================  ============  ================================================
+Step                                        Ended         Figures
+==========================================  ============  ================================================
+both levels, up to date                     08:56         tile GDS merged again
+views of both levels (``make handoff``)     09:04         byte for byte the committed views
+tile's sign-off (15 min)                    09:19         ``SIGNOFF OPEN nr_tile``, 27 passed
+top's whole sign-off run (58 min)           10:17         ``SIGNOFF OPEN nr_engine``, 28 passed
+scan shift, four-state reset                10:30         16 of 16 chains at both levels, pass
+netlist bench (14 min)                      10:44         every run passes on RTL, tile and top
+cell mix, flat timing and clock, IR         12:10         as run 43
+LEF and Liberty views, pictures             12:17         as run 43
+==========================================  ============  ================================================
+
+The top's whole sign-off run passes every group but the outline goals of both levels. It is
+the first whole run on the ECO stage's result in which ``clocks`` passes as it stands (run 43
+read SIGNOFF FAIL on its stale pending row)::
+
+   PASS  slack        36 of 36 items passed, 480 s
+   PASS  clocks       10 of 10 items passed, 671 s
+   PASS  lvs          7 of 7 items passed, 1143 s
+   PASS  ir           2 of 2 items passed, 1691 s
+   PASS  routing      6 of 6 items passed, 2703 s
+   PASS  drc          3 of 3 items passed, 3496 s
+           note: 223902 markers lie in 18 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail nr_tile: build/signoff/nr_tile/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN nr_engine (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, faults, record
+
+Its figures (setup +16.3 ps, hold +6.2 ps, 169.31 mW, 1,544,553 um) are those of run 43, and
+the record it wrote left ``runs/signoff.csv`` unchanged.
+
+Our own checks on the same databases:
+
+* pass: scan, 16 of 16 chains in the tile (437 and 438 flops) and in the top
+* pass: four-state reset on both routed netlists (418 s)
+* pass: the netlist bench, the workload (1,928 cycles a group, as on RTL) and the reset runs
+  on RTL, the tile's level and the top's level, ``feeder_reset`` among them (844 s)
+* pass: pin alignment, 279 of 279 pairs; cell mix (top hold buffers 7.63%, engine 7.03%;
+  SLVT 15.22% and 12.69%)
+* pass: flat timing in func and shift at SS and FF: setup +16.3 ps, hold +22.8 ps at SS,
+  +2.3 ps at FF in func and +5.5 ps at FF in shift; hops at least +406.8 ps setup and +56.5 ps
+  hold
+* pass: IR summed over both levels, 1.821% VDD and 1.475% VSS with the workload's activity;
+  flat clock at FF, 402.8 and 83.6 ps
+* fail, as listed: flat clock at SS, insertion 603.8 ps and skew 124.6 ps
+* pass: the LEF views of both levels
+* fail, as listed: the Liberty views. The tile's early clock-to-output misses on 842 and 840
+  of 842 outputs (worst 34.95 ps at SS, 17.74 ps at FF). The top's misses on 304 and 302 of
+  304 (25.97 and 15.25 ps), its late figure for ``bank_conflict`` by 9.04 ps at FF, and its
+  views hold no ``rst_n`` hold figure (flat 249.9 and 252.3 ps at SS, 155.0 and 160.7 ps at
+  FF).
+
+The target then ended with ``Error 2``, from the flat clock and Liberty view checks alone. The
+layout pictures were drawn, and the top's, shrunk to 480 pixels, is pixel for pixel the
+committed one of run 43.
+
+The hand-off tile GDS is not byte for byte the GDS that the tile's sign-off read. ``make
+handoff`` copied it at 08:56, and the top's chain, which walks through the tile's ``finish``
+target, merged it again at 09:00. Read record by record, the two files differ only in the
+date fields of 189 records (the library header and 188 structure headers). Commit c18ace2
+makes ``handoff-tile`` wait for the tile's ``finish`` target, which make runs once in an
+invocation, so the copy now follows the last merge. That ordering has not run in a whole
+``make signoff`` yet.

@@ -60,6 +60,8 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
 43     ``nr_engine``    d86580c    sign-off [38]_   +16.3        0           +6.2          0           pass       7,430 (ECO)
 44     ``nr_tile``      739d409    sign-off [39]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
 44     ``nr_engine``    739d409    ECO [39]_        +16.3        0           +6.2          0           not run    7,430 (ECO)
+45     ``nr_tile``      ac740fe    sign-off [40]_   +23.8 [3]_   0           +5.5 [3]_     0           0 [4]_     7,064 (42,237 cells)
+45     ``nr_engine``    ac740fe    sign-off [40]_   +16.3        0           +6.2          0           pass       7,430 (ECO)
 =====  ===============  =========  ===============  ===========  ==========  ============  ==========  =========  ======================
 
 .. [1] Hold before the clock tree, on the west inputs, whose -30 ps minimum input delay asks
@@ -161,6 +163,9 @@ Run    Level            Commit     Stage reached    WNS (ps)     TNS (ps)    Hol
    top's synthesized netlist byte for byte as before): both levels repeat runs 41 and 43
    through the ECO stage; the tile's sign-off reads SIGNOFF OPEN, 27 passed; on the top only
    equiv, slack, electrical, clocks and rebuilt ran, and pass (``engine_clean_build.rst``).
+.. [40] The rest of run 44's ``make signoff``, on run 44's build: the tile's sign-off reads
+   SIGNOFF OPEN, 27 passed, and the top's whole run SIGNOFF OPEN, 28 passed, open only on the
+   outline goals of both levels; our own checks as in run 43 (``engine_clean_build.rst``).
 
 Records:
 
